@@ -1,0 +1,30 @@
+// Single-port 256x32 SRAM with its read data captured in a flop.
+module attn_sram_256x32 (
+  input  logic        clk,
+  input  logic        ce,           // access this cycle
+  input  logic        we,           // write when ce is 1
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  input  logic        capture,      // take the macro output into rdata this cycle
+  output logic [31:0] rdata
+);
+
+  logic [31:0] macro_out;
+
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (macro_out)
+  );
+
+  // READ CAPTURE
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      rdata <= macro_out;
+    end
+  end
+
+endmodule
