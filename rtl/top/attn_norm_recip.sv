@@ -1,0 +1,49 @@
+// Iterative reciprocal of the softmax sum for one normalizer lane.
+module attn_norm_recip (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        stall,
+  input  logic        start,
+  input  logic [15:0] divisor,        // sq, in [2^15, 2^16)
+  output logic        busy,
+  output logic [17:0] quotient        // floor(2^32 / sq), valid when busy is 0
+);
+
+  logic [4:0]  count;
+  logic [15:0] divisor_q;
+  logic [15:0] remainder;
+  logic [17:0] trial;
+
+  // ITERATION COUNT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (!stall) begin
+      if (start) begin
+        count <= 5'd18;
+      end else if (busy) begin
+        count <= count - 5'd1;
+      end
+    end
+  end
+
+  assign busy = count != 5'd0;
+
+  // RESTORING DIVISION
+  // The first 15 dividend bits give a partial remainder of 2^14, below any divisor, and
+  // the 18 remaining zero bits give the 18 quotient bits, one an iteration.
+  assign trial = {1'b0, remainder, 1'b0} - {2'b00, divisor_q};
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      if (start) begin
+        divisor_q <= divisor;
+        remainder <= 16'h4000;
+      end else if (busy) begin
+        remainder <= trial[17] ? {remainder[14:0], 1'b0} : trial[15:0];
+        quotient <= {quotient[16:0], ~trial[17]};
+      end
+    end
+  end
+
+endmodule
