@@ -1,0 +1,173 @@
+Design review
+=============
+
+The block plan was reviewed by reading only, against the requirements, in
+three parts: ordinary operation, limits, errors and mode changes, and the
+budgets. A second set of cases came from a later reading of the plan
+(rows S1 to S6). Each row gives the failing case, its severity, the fix now
+in the specification, and the test or run that covers it. The runs are
+those of the top-level testbench (``+test=NAME``) and of the reference
+model's accuracy check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The drain sent the 128 accumulators before S and m, so every
+       normalizer lane would have had to buffer a whole head, and the next
+       step's first score rewrote m and S before they were sent.
+     - high
+     - The tile sends S and {M, m} as soon as its last token leaves the
+       softmax and holds them until sent. The reciprocal runs before the
+       drain, which starts once 1/S is ready.
+     - ``workload`` (steps of 128 and 256 back to back, bit-exact);
+       ``limits`` (L = 1 three times back to back)
+   * - R2
+     - A step whose successor's queries or first half were not ready froze
+       its own drain. The next queries can depend on this output, and the
+       last step has no successor, so both deadlock.
+     - high
+     - The two next-step causes are held off until the previous step's
+       drain and output are done. An unfilled half inside a step still
+       freezes at once.
+     - ``stalls`` (queries of a step sent only after the previous output
+       was received); ``short`` case ending after its last step
+   * - R3
+     - A read issued on the edge where the stall flops set returned its
+       data into a frozen capture flop, so 32 dimensions of one bank went
+       lost across the freeze.
+     - high
+     - A read is issued only when the stall flops' next state is 0. The
+       capture flops freeze with the rest, and the port stays free for fill
+       writes during a stall.
+     - ``stalls`` (stalls at varied beat phases and half boundaries,
+       bit-exact); assertion in the feeder
+   * - R4
+     - With K and V scale reads one per two tokens and V P cycles after K,
+       any P that is a multiple of 8 put both reads on one cycle of the
+       single-port scale SRAM.
+     - low
+     - Fixed slots in a frame of eight cycles (K word in slot 0, V word in
+       slot 4, writes in the others), each word held until both its tokens
+       are served. Both scales now travel with K beat 0.
+     - assertion in the KV store, live in every run; ``workload``
+       token_cycles figure
+   * - R5
+     - At 16 lanes the query load over the K lines alone took 128 cycles
+       and outran the drain.
+     - low
+     - The load uses the K and V lines together after the last V beat:
+       4 beats a tile at 32 lanes, 8 at 16.
+     - ``workload`` at 32 lanes. A build at ``LANES`` = 16 is not run yet
+       (open).
+   * - R6
+     - A ``rst_n`` after the acknowledge had crossed, but before the
+       ``cfg_clk`` side loaded the data, completed a read with data from
+       logic in reset; the same for ``cfg_rst_n`` against a request in the
+       ``clk`` synchronizer.
+     - medium
+     - Each side sees the other's reset through a synchronized flag, an
+       access to a ``clk`` register is not acknowledged while that domain
+       is in reset, and an interrupted access ends as the interface
+       document states. The holding register has no reset (see S4).
+     - ``reset_cross`` (each reset alone and both, at minimum length, in
+       every ``cfg_clk`` cycle of the handshake, from a random start);
+       ``reset_clk``, ``reset_cfg``
+   * - R7
+     - A 32-bit accumulator whose exponent followed m alone could not span
+       the FP16 V-scale range, so a step with V scales near 0.01 gave zero.
+     - medium
+     - The accumulators follow their own running maximum M of n + ev (see
+       S2), with 46 bits (S1).
+     - ``limits`` (extreme V scales: largest, smallest normal, subnormal,
+       zero, mixed); model accuracy check
+   * - R8
+     - Near the feeder the fill bus, K read data, broadcast, output and
+       result buses needed 1,220 to 1,730 east-west signals against about
+       1,300 M6 tracks over the SRAM row.
+     - medium
+     - K and V banks form face-to-face pairs, the fill bus sheds a slice at
+       each pair, read data merge through an AND-OR chain, and the
+       normalizer sits by the output port. The floorplan document keeps
+       the cut table.
+     - the top's global route and congestion picture (floorplan document)
+   * - R9
+     - The plan's 6,000 top flops left out the write queues, capture
+       flops, broadcast stages and skid buffer.
+     - medium
+     - The top is planned at about 10,000 flops and 30,000 to 35,000
+       cells, and counted at the first synthesis.
+     - first synthesis, runs table
+   * - R10
+     - Balanced SRAM clock pins need about 5,000 hold buffers at FF, and a
+       tile's input flops could be clocked 100 ps after the broadcast
+       stage beside them.
+     - medium
+     - SRAM clock pins run 40 to 60 ps ahead of their input registers; each
+       broadcast stage and stall flop is clocked from its tiles' branch
+       within 20 ps of their input flops.
+     - hold at FF in the top's sign-off and the flat timing run (not run
+       yet, open)
+   * - R11
+     - The plan put a snapshot of the accumulators at 12% of a tile; it is
+       about a quarter of its cell area.
+     - low
+     - No snapshot; the figures are corrected.
+     - the step overhead printed by ``workload``
+   * - S1
+     - 32 to 40 accumulator bits are too few for 65,536 tokens: with one
+       dominant token the other weights round to 0 and the output falls
+       from 7 to 0.78 (32 bits) or 6.79 (40 bits).
+     - high
+     - 46-bit accumulators with 24 fraction bits and weights rounded to
+       nearest even; the result is sent as FP32, so ``res_data`` stays
+       32 bits.
+     - model accuracy check (65,536 tokens, one dominant, against double
+       precision)
+   * - S2
+     - A token with a large V scale and a negligible weight raised the
+       accumulators' exponent by the V-scale maximum alone and shifted the
+       useful sum to 0.
+     - high
+     - The accumulators' scale is the running maximum M of each token's
+       n + ev, not two separate maxima, and M is sent before the first
+       accumulator.
+     - ``limits`` (that pair of tokens, bit-exact); model accuracy check
+   * - S3
+     - A sink that waits for ``out_tvalid`` before raising ``out_tready``
+       froze the block when the back-pressure cause was "output path holds
+       data and tready is low".
+     - high
+     - Back-pressure is a presented beat that is refused, or two beats in
+       the skid buffer. Data inside the normalizer never causes it.
+     - ``sink_waits``
+   * - S4
+     - A ``rst_n`` during a read cleared the holding register after the
+       acknowledge had left, so the ``cfg_clk`` side returned 0 as a good
+       read.
+     - high
+     - The read-data holding register has no reset and changes only for a
+       new request.
+     - ``reset_cross``
+   * - S5
+     - An asynchronously asserted reset reached synchronous-reset flops
+       untimed, so ``kwb_valid`` could stay high for a cycle with cleared
+       data.
+     - high
+     - Both assertion and release are synchronized, and the reset is a
+       timed path; the minimum reset length counts the added cycles.
+     - ``reset_clk`` (reset while a writeback beat waits); sign-off timing
+       of the reset paths
+   * - S6
+     - The top's IR-drop loads named only the SRAMs, so the current of the
+       eight tiles was left out of the top grid.
+     - medium
+     - The top's analysis takes each tile's power from the tile's own
+       workload run, drawn at its M6 supply pins.
+     - the top's ir check (not run yet, open)
