@@ -1,0 +1,484 @@
+// Step sequencing, KV read schedule and query load of the broadcast.
+module attn_feeder
+  import attn_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           stall_next,
+
+  // QUERY READ PORT
+  output logic                           qrd_req,
+  output logic [$clog2(HEADS)-1:0]       qrd_head,
+  output logic [$clog2(QLOAD_BEATS)-1:0] qrd_beat,
+  input  logic [2*BEAT_BITS-1:0]         qrd_data,
+  input  logic [31:0]                    qrd_qf,
+  input  logic                           q_ready,
+  output logic                           q_release,
+
+  // HALVES
+  input  logic [1:0]                     k_full,
+  input  logic [1:0]                     v_full,
+  input  logic [1:0][7:0]                half_n,
+  input  logic [1:0]                     half_end,
+  output logic [1:0]                     k_release,
+  output logic [1:0]                     v_release,
+
+  // KV STORE
+  output logic [3:0]                     k_read_bank,     // planned, before the stall
+  output logic [7:0]                     k_read_addr,
+  output logic [3:0]                     v_read_bank,
+  output logic [7:0]                     v_read_addr,
+  output logic                           scale_read,
+  output logic [7:0]                     scale_read_addr,
+  output logic [3:0]                     k_merge_sel,
+  output logic [3:0]                     v_merge_sel,
+  input  logic [127:0]                   k_read_data,
+  input  logic [127:0]                   v_read_data,
+  input  logic [31:0]                    scale_read_data,
+
+  // STALL CAUSES AND EVENTS
+  output logic                           kv_wait,
+  output logic                           next_wait,
+  output logic                           ev_token,
+  output logic                           step_fed,
+
+  // BROADCAST
+  output logic [BEAT_BITS-1:0]           feed_k,
+  output logic [BEAT_BITS-1:0]           feed_v,
+  output logic [15:0]                    feed_kscale,
+  output logic [15:0]                    feed_vscale,
+  output logic                           feed_kvalid,
+  output logic                           feed_kfirst,
+  output logic                           feed_klast,
+  output logic                           feed_vvalid,
+  output logic                           feed_vlast,
+  output logic [HEADS-1:0]               feed_qload
+);
+
+  localparam int BEAT_W   = $clog2(TOKEN_BEATS);
+  localparam int SLICES   = TOKEN_BEATS / 4;           // beats served by one bank word
+  localparam int QLOAD_N  = HEADS * QLOAD_BEATS;
+  localparam int QCOUNT_W = $clog2(QLOAD_N);
+  localparam int QBEAT_W  = $clog2(QLOAD_BEATS);
+  localparam int LAG_W    = $clog2(V_LAG);
+  localparam int GAP_W    = $clog2(NEXT_K_GAP + 1);
+  localparam int LEAD_GAP = NEXT_K_GAP - TOKEN_BEATS;   // first V scale word one token ahead of K
+
+  localparam logic [BEAT_W-1:0]   BEAT_LAST  = BEAT_W'(TOKEN_BEATS - 1);
+  localparam logic [QCOUNT_W-1:0] QLOAD_LAST = QCOUNT_W'(QLOAD_N - 1);
+  localparam logic [LAG_W-1:0]    LAG_LAST   = LAG_W'(V_LAG - 1);
+  localparam logic [GAP_W-1:0]    GAP_MAX    = '1;
+
+  // STALL FLOP
+  logic stall;
+  logic advance;
+
+  assign advance = !stall_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall <= 1'b0;
+    end else begin
+      stall <= stall_next;
+    end
+  end
+
+  // HALF LIMITS
+  logic [1:0]      half_ready;
+  logic [1:0][6:0] half_last;      // index of the last token
+
+  assign half_ready = k_full & v_full;
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      half_last[h] <= half_n[h][6:0] - 7'd1;
+    end
+  end
+
+  // STEP STATE
+  typedef enum logic [1:0] {
+    STEP_WAIT,
+    STEP_QLOAD,
+    STEP_LEAD,
+    STEP_RUN
+  } step_state_t;
+
+  step_state_t         state;
+  logic [QCOUNT_W-1:0] q_count;
+  logic [GAP_W-1:0]    gap;          // advances since the last V read, saturating
+  logic                lead_fetched;
+  logic [BEAT_W-1:0]   lead_count;
+
+  logic                k_active;
+  logic                k_half;
+  logic [6:0]          k_tok;
+  logic [BEAT_W-1:0]   k_beat;
+  logic                k_first;
+
+  logic                v_active;
+  logic                v_half;
+  logic [6:0]          v_tok;
+  logic [BEAT_W-1:0]   v_beat;
+  logic [LAG_W-1:0]    lag;
+
+  // READ PLAN
+  logic       run;
+  logic       k_read;
+  logic       v_read;
+  logic       k_tok_last;
+  logic       k_end;
+  logic       k_beat_first;
+  logic       k_beat_last;
+  logic       v_tok_last;
+  logic       v_end;
+  logic       v_beat_last;
+  logic       k_scale_read;
+  logic       pair_read;
+  logic       lead_read;
+  logic       v_scale_read;
+  logic [7:0] v_scale_addr;
+
+  assign run = state == STEP_RUN;
+  assign k_read = run && k_active;
+  assign v_read = run && v_active;
+
+  assign k_tok_last = k_tok == half_last[k_half];
+  assign k_end = half_end[k_half];
+  assign k_beat_first = k_beat == '0;
+  assign k_beat_last = k_beat == BEAT_LAST;
+  assign v_tok_last = v_tok == half_last[v_half];
+  assign v_end = half_end[v_half];
+  assign v_beat_last = v_beat == BEAT_LAST;
+
+  // The K word of a pair is read with its even token's beat 0 and the V word
+  // of the next pair with the odd token's beat 0, so the two never meet.
+  assign k_scale_read = k_read && k_beat_first && !k_tok[0];
+  assign pair_read = k_read && k_beat_first && k_tok[0] && !(k_tok_last && k_end);
+  assign lead_read = state == STEP_LEAD && !lead_fetched && gap >= GAP_W'(LEAD_GAP);
+  assign v_scale_read = pair_read || lead_read;
+
+  always_comb begin
+    if (lead_read) begin
+      v_scale_addr = {k_half, 1'b1, 6'd0};
+    end else if (k_tok_last) begin
+      v_scale_addr = {!k_half, 1'b1, 6'd0};
+    end else begin
+      v_scale_addr = {k_half, 1'b1, k_tok[6:1] + 6'd1};
+    end
+  end
+
+  assign scale_read = k_scale_read || v_scale_read;
+  assign scale_read_addr = k_scale_read ? {k_half, 1'b0, k_tok[6:1]} : v_scale_addr;
+
+  assign k_read_bank = k_read ? 4'd1 << (k_beat / BEAT_W'(SLICES)) : 4'd0;
+  assign k_read_addr = {k_half, k_tok};
+  assign v_read_bank = v_read ? 4'd1 << (v_beat / BEAT_W'(SLICES)) : 4'd0;
+  assign v_read_addr = {v_half, v_tok};
+
+  assign qrd_req = state == STEP_QLOAD && advance;
+  assign qrd_head = q_count[QCOUNT_W-1:QBEAT_W];
+  assign qrd_beat = q_count[QBEAT_W-1:0];
+
+  // STALL CAUSES
+  // V reads need no check: a half is first read only when both of its parts
+  // are full, and its V part stays full until its last V read.
+  assign kv_wait = k_read && (!half_ready[k_half] || (pair_read && k_tok_last && !half_ready[!k_half]));
+  assign next_wait = state == STEP_WAIT && !(q_ready && half_ready[k_half]);
+
+  // SEQUENCING
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STEP_WAIT;
+      q_count <= '0;
+      gap <= GAP_MAX;
+      lead_fetched <= 1'b0;
+      lead_count <= '0;
+      k_active <= 1'b0;
+      k_half <= 1'b0;
+      k_tok <= '0;
+      k_beat <= '0;
+      k_first <= 1'b0;
+      v_active <= 1'b0;
+      v_half <= 1'b0;
+      v_tok <= '0;
+      v_beat <= '0;
+      lag <= '0;
+    end else if (advance) begin
+      if (!run && gap != GAP_MAX) begin
+        gap <= gap + 1'b1;
+      end
+
+      case (state)
+        STEP_WAIT: begin
+          if (q_ready && half_ready[k_half]) begin
+            state <= STEP_QLOAD;
+            q_count <= '0;
+          end
+        end
+
+        STEP_QLOAD: begin
+          q_count <= q_count + 1'b1;
+          if (q_count == QLOAD_LAST) begin
+            state <= STEP_LEAD;
+          end
+        end
+
+        STEP_LEAD: begin
+          if (lead_read) begin
+            lead_fetched <= 1'b1;
+            lead_count <= BEAT_LAST;
+          end else if (lead_fetched) begin
+            lead_count <= lead_count - 1'b1;
+            if (lead_count == BEAT_W'(1)) begin
+              state <= STEP_RUN;
+              lead_fetched <= 1'b0;
+              k_active <= 1'b1;
+              k_tok <= '0;
+              k_beat <= '0;
+              k_first <= 1'b1;
+              v_half <= k_half;
+              lag <= '0;
+            end
+          end
+        end
+
+        STEP_RUN: begin
+          if (k_active) begin
+            k_first <= 1'b0;
+            k_beat <= k_beat_last ? '0 : k_beat + 1'b1;
+            if (k_beat_last && k_tok_last) begin
+              k_half <= !k_half;
+              k_tok <= '0;
+              if (k_end) begin
+                k_active <= 1'b0;
+              end
+            end else if (k_beat_last) begin
+              k_tok <= k_tok + 7'd1;
+            end
+          end
+
+          if (!v_active) begin
+            lag <= lag + 1'b1;
+            if (lag == LAG_LAST) begin
+              v_active <= 1'b1;
+              v_tok <= '0;
+              v_beat <= '0;
+            end
+          end else begin
+            v_beat <= v_beat_last ? '0 : v_beat + 1'b1;
+            if (v_beat_last && v_tok_last) begin
+              v_half <= !v_half;
+              v_tok <= '0;
+              if (v_end) begin
+                v_active <= 1'b0;
+                state <= STEP_WAIT;
+                gap <= GAP_W'(1);
+              end
+            end else if (v_beat_last) begin
+              v_tok <= v_tok + 7'd1;
+            end
+          end
+        end
+
+        default: begin
+          state <= STEP_WAIT;
+        end
+      endcase
+    end
+  end
+
+  // RELEASES AND EVENTS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      k_release <= '0;
+      v_release <= '0;
+      ev_token <= 1'b0;
+      step_fed <= 1'b0;
+    end else begin
+      k_release <= (advance && k_read && k_beat_last && k_tok_last) ? (k_half ? 2'b10 : 2'b01) : 2'b00;
+      v_release <= (advance && v_read && v_beat_last && v_tok_last) ? (v_half ? 2'b10 : 2'b01) : 2'b00;
+      ev_token <= advance && v_read && v_beat_last;
+      step_fed <= advance && k_read && k_beat_last && k_tok_last && k_end;
+    end
+  end
+
+  // READ TAGS
+  // The first tag stage moves with the read issue, when stall_next is 0, and
+  // lines up with the macro output. The second moves with the stall flop and
+  // lines up with the capture flops.
+  logic                       t1_kvalid;
+  logic [BEAT_W-1:0]          t1_kbeat;
+  logic                       t1_kfirst;
+  logic                       t1_klast;
+  logic                       t1_keven;
+  logic                       t1_vword;
+  logic                       t1_vvalid;
+  logic [BEAT_W-1:0]          t1_vbeat;
+  logic                       t1_vlast;
+  logic                       t1_qvalid;
+  logic [$clog2(HEADS)-1:0]   t1_qhead;
+  logic                       t1_qlast;
+
+  logic                       t2_kvalid;
+  logic [BEAT_W-1:0]          t2_kbeat;
+  logic                       t2_kfirst;
+  logic                       t2_klast;
+  logic                       t2_keven;
+  logic                       t2_vword;
+  logic                       t2_vvalid;
+  logic [BEAT_W-1:0]          t2_vbeat;
+  logic                       t2_vlast;
+  logic                       t2_qvalid;
+  logic [$clog2(HEADS)-1:0]   t2_qhead;
+  logic                       t2_qlast;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t1_kvalid <= 1'b0;
+      t1_vword <= 1'b0;
+      t1_vvalid <= 1'b0;
+      t1_qvalid <= 1'b0;
+    end else if (advance) begin
+      t1_kvalid <= k_read;
+      t1_vword <= v_scale_read;
+      t1_vvalid <= v_read;
+      t1_qvalid <= state == STEP_QLOAD;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      t1_kbeat <= k_beat;
+      t1_kfirst <= k_first;
+      t1_klast <= k_tok_last && k_end;
+      t1_keven <= !k_tok[0];
+      t1_vbeat <= v_beat;
+      t1_vlast <= v_tok_last && v_end;
+      t1_qhead <= qrd_head;
+      t1_qlast <= q_count == QLOAD_LAST;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t2_kvalid <= 1'b0;
+      t2_vword <= 1'b0;
+      t2_vvalid <= 1'b0;
+      t2_qvalid <= 1'b0;
+    end else if (!stall) begin
+      t2_kvalid <= t1_kvalid;
+      t2_vword <= t1_vword;
+      t2_vvalid <= t1_vvalid;
+      t2_qvalid <= t1_qvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      t2_kbeat <= t1_kbeat;
+      t2_kfirst <= t1_kfirst;
+      t2_klast <= t1_klast;
+      t2_keven <= t1_keven;
+      t2_vbeat <= t1_vbeat;
+      t2_vlast <= t1_vlast;
+      t2_qhead <= t1_qhead;
+      t2_qlast <= t1_qlast;
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_merge
+    assign k_merge_sel[b] = t2_kvalid && t2_kbeat / BEAT_W'(SLICES) == BEAT_W'(b);
+    assign v_merge_sel[b] = t2_vvalid && t2_vbeat / BEAT_W'(SLICES) == BEAT_W'(b);
+  end
+
+  // SCALE WORDS
+  // The K word serves its even token straight from the capture flop and is
+  // kept for the odd one. The V word is read one token ahead and kept for both.
+  logic [15:0] k_odd_scale;
+  logic [31:0] v_word;
+  logic        t2_kbeat_first;
+
+  assign t2_kbeat_first = t2_kbeat == '0;
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      if (t2_kvalid && t2_kbeat_first && t2_keven) begin
+        k_odd_scale <= scale_read_data[31:16];
+      end
+      if (t2_vword) begin
+        v_word <= scale_read_data;
+      end
+    end
+  end
+
+  // BEAT SLICES
+  logic [BEAT_BITS-1:0] k_slice;
+  logic [BEAT_BITS-1:0] v_slice;
+
+  if (SLICES == 1) begin : g_whole
+    assign k_slice = k_read_data;
+    assign v_slice = v_read_data;
+  end else begin : g_sliced
+    assign k_slice = k_read_data[int'(t2_kbeat % BEAT_W'(SLICES)) * BEAT_BITS +: BEAT_BITS];
+    assign v_slice = v_read_data[int'(t2_vbeat % BEAT_W'(SLICES)) * BEAT_BITS +: BEAT_BITS];
+  end
+
+  // FEED REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      feed_kvalid <= 1'b0;
+      feed_kfirst <= 1'b0;
+      feed_klast <= 1'b0;
+      feed_vvalid <= 1'b0;
+      feed_vlast <= 1'b0;
+      feed_qload <= '0;
+      q_release <= 1'b0;
+    end else begin
+      q_release <= !stall && t2_qvalid && t2_qlast;
+      if (!stall) begin
+        feed_kvalid <= t2_kvalid;
+        feed_kfirst <= t2_kvalid && t2_kfirst;
+        feed_klast <= t2_kvalid && t2_klast;
+        feed_vvalid <= t2_vvalid;
+        feed_vlast <= t2_vvalid && t2_vlast;
+        feed_qload <= t2_qvalid ? HEADS'(1) << t2_qhead : '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      if (t2_qvalid) begin
+        feed_k <= qrd_data[BEAT_BITS-1:0];
+        feed_v <= qrd_data[2*BEAT_BITS-1:BEAT_BITS];
+        {feed_vscale, feed_kscale} <= qrd_qf;
+      end else begin
+        if (t2_kvalid) begin
+          feed_k <= k_slice;
+        end
+        if (t2_vvalid) begin
+          feed_v <= v_slice;
+        end
+        if (t2_kvalid && t2_kbeat_first) begin
+          feed_kscale <= t2_keven ? scale_read_data[15:0] : k_odd_scale;
+          feed_vscale <= t2_keven ? v_word[15:0] : v_word[31:16];
+        end
+      end
+    end
+  end
+
+  // SCHEDULE CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(k_scale_read && v_scale_read))
+        else $error("K and V scale words requested in one cycle");
+      assert (!(qrd_req && stall_next))
+        else $error("query read issued while stall_next is 1");
+      assert (!(advance && k_read && !half_ready[k_half]))
+        else $error("K read issued in a half that is not filled");
+      assert (!(advance && v_read && !v_full[v_half]))
+        else $error("V read issued in a half that is not filled");
+    end
+  end
+
+endmodule

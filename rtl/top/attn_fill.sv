@@ -1,0 +1,408 @@
+// KV fill port with half bookkeeping, bank write queues and scale word assembly.
+module attn_fill (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  // FILL PORT
+  input  logic               kv_tvalid,
+  output logic               kv_tready,
+  input  logic [511:0]       kv_tdata,
+  input  logic [17:0]        kv_tuser,
+  input  logic               kv_tlast,
+
+  // STATUS PULSES
+  output logic               st_kv_empty,
+  output logic               st_kv_misplaced_last,
+  output logic               st_kv_framing,
+  output logic               st_kv_short_half,
+  output logic               st_kv_nonfinite,
+
+  // HALVES
+  output logic [1:0]         k_full,
+  output logic [1:0]         v_full,
+  output logic [1:0][7:0]    half_n,
+  output logic [1:0]         half_end,
+  input  logic [1:0]         k_release,
+  input  logic [1:0]         v_release,
+
+  // PLANNED READS
+  input  logic [3:0]         k_read_bank,
+  input  logic [3:0]         v_read_bank,
+  input  logic               scale_read,
+
+  // WRITE QUEUE HEADS
+  output logic [3:0]         k_write_valid,
+  output logic [3:0][7:0]    k_write_addr,
+  output logic [3:0][127:0]  k_write_data,
+  input  logic [3:0]         k_write_done,
+  output logic [3:0]         v_write_valid,
+  output logic [3:0][7:0]    v_write_addr,
+  output logic [3:0][127:0]  v_write_data,
+  input  logic [3:0]         v_write_done,
+  output logic               scale_write_valid,
+  output logic [7:0]         scale_write_addr,
+  output logic [31:0]        scale_write_data,
+  input  logic               scale_write_done
+);
+
+  localparam int BEAT_W = 531;                  // {tlast, tuser, tdata}
+  localparam logic [14:0] FP16_MAX = 15'h7bff;  // 65504
+
+  // PORT BUFFER
+  logic [1:0][BEAT_W-1:0] port_beat;
+  logic [1:0]             port_valid;
+  logic [1:0]             port_valid_next;
+  logic                   port_wr;
+  logic                   port_rd;
+  logic                   port_take;
+  logic                   port_pop;
+
+  assign port_take = kv_tvalid && kv_tready;
+
+  // A free entry follows the port, so the wide enables need no handshake term.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (!port_valid[e]) begin
+        port_beat[e] <= {kv_tlast, kv_tuser, kv_tdata};
+      end
+    end
+  end
+
+  always_comb begin
+    port_valid_next = port_valid;
+    if (port_pop) begin
+      port_valid_next[port_rd] = 1'b0;
+    end
+    if (port_take) begin
+      port_valid_next[port_wr] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= '0;
+      port_wr <= 1'b0;
+      port_rd <= 1'b0;
+      kv_tready <= 1'b0;
+    end else begin
+      port_valid <= port_valid_next;
+      port_wr <= port_wr ^ port_take;
+      port_rd <= port_rd ^ port_pop;
+      kv_tready <= !(&port_valid_next);
+    end
+  end
+
+  // CURRENT BEAT
+  logic [511:0] head_data;
+  logic [17:0]  head_user;
+  logic         head_last;
+  logic         head_nonfinite;
+  logic         cur_valid;
+  logic [511:0] cur_data;
+  logic [15:0]  cur_scale;         // after the non-finite replacement
+  logic         cur_nonfinite;
+  logic         cur_is_v;
+  logic         cur_end;
+  logic         cur_last;
+  logic         cur_retire;
+  logic         cur_load;
+
+  assign {head_last, head_user, head_data} = port_beat[port_rd];
+  assign head_nonfinite = &head_user[14:10];
+  assign cur_load = port_valid[port_rd] && (!cur_valid || cur_retire);
+  assign port_pop = cur_load;
+
+  always_ff @(posedge clk) begin
+    if (cur_load) begin
+      cur_data <= head_data;
+      cur_scale <= head_nonfinite ? {head_user[15], FP16_MAX} : head_user[15:0];
+      cur_nonfinite <= head_nonfinite;
+      cur_is_v <= head_user[16];
+      cur_end <= head_user[17];
+      cur_last <= head_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_valid <= 1'b0;
+    end else begin
+      cur_valid <= cur_load || (cur_valid && !cur_retire);
+    end
+  end
+
+  // HALF STATE
+  logic        fill_half;
+  logic [7:0]  k_count;            // K beats taken into the half
+  logic [7:0]  v_count;            // V beats taken
+  logic [7:0]  v_left;             // V beats still due
+  logic        in_v_part;
+  logic        discarding;
+  logic        pend_valid;
+  logic [15:0] pend_scale;         // even token waiting for its pair
+  logic [1:0]  close_pending;
+
+  // BEAT CLASSIFICATION
+  logic err_empty;
+  logic err_last;
+  logic err_framing;
+  logic error;
+  logic take_k;
+  logic take_v;
+  logic close;
+  logic v_at_last;
+
+  assign v_at_last = v_left == 8'd1;
+
+  always_comb begin
+    err_empty = 1'b0;
+    err_last = 1'b0;
+    err_framing = 1'b0;
+    take_k = 1'b0;
+    take_v = 1'b0;
+    close = 1'b0;
+    if (cur_valid && !discarding) begin
+      if (!cur_is_v) begin
+        err_framing = in_v_part || k_count[7];
+        err_last = cur_last;
+        take_k = !(in_v_part || k_count[7] || cur_last);
+      end else if (!in_v_part && k_count == 8'd0) begin
+        err_empty = 1'b1;
+      end else if (cur_last != v_at_last) begin
+        err_last = cur_last;
+        err_framing = !cur_last;
+      end else begin
+        take_v = 1'b1;
+        close = cur_last;
+      end
+    end
+  end
+
+  assign error = err_empty || err_last || err_framing;
+
+  // SCALE WORD ASSEMBLY
+  // With an odd K count the last K scale still waits when the first V beat
+  // comes, so that beat first spends one cycle flushing it alone.
+  logic        flush;
+  logic        scale_need;
+  logic [31:0] scale_word;
+  logic [7:0]  scale_addr;
+
+  assign flush = take_v && !in_v_part && pend_valid;
+
+  always_comb begin
+    if (flush) begin
+      scale_need = 1'b1;
+      scale_word = {16'd0, pend_scale};
+      scale_addr = {fill_half, 1'b0, k_count[6:1]};
+    end else if (take_k) begin
+      scale_need = k_count[0];
+      scale_word = {cur_scale, pend_scale};
+      scale_addr = {fill_half, 1'b0, k_count[6:1]};
+    end else begin
+      scale_need = take_v && (v_count[0] || close);
+      scale_word = v_count[0] ? {cur_scale, pend_scale} : {16'd0, cur_scale};
+      scale_addr = {fill_half, 1'b1, v_count[6:1]};
+    end
+  end
+
+  // QUEUE ROOM AND RETIRE
+  logic [3:0] k_room;
+  logic [3:0] v_room;
+  logic       scale_room;
+  logic       k_part_free;
+  logic       v_part_free;
+  logic       k_go;
+  logic       v_go;
+  logic       flush_go;
+  logic       scale_push;
+
+  assign k_part_free = !k_full[fill_half] && !close_pending[fill_half];
+  assign v_part_free = !v_full[fill_half] && !close_pending[fill_half];
+
+  assign k_go = take_k && (&k_room) && k_part_free && (!scale_need || scale_room);
+  assign v_go = take_v && !flush && (&v_room) && v_part_free && (!scale_need || scale_room);
+  assign flush_go = flush && scale_room;
+  assign scale_push = scale_need && (k_go || v_go || flush_go);
+
+  assign cur_retire = cur_valid && (discarding || error || k_go || v_go);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_half <= 1'b0;
+      k_count <= '0;
+      v_count <= '0;
+      v_left <= '0;
+      in_v_part <= 1'b0;
+      discarding <= 1'b0;
+      pend_valid <= 1'b0;
+    end else begin
+      if (flush_go) begin
+        pend_valid <= 1'b0;
+      end
+      if (cur_retire && discarding) begin
+        discarding <= !cur_last;
+      end
+      if (cur_retire && error) begin
+        discarding <= !cur_last;
+        k_count <= '0;
+        v_count <= '0;
+        v_left <= '0;
+        in_v_part <= 1'b0;
+        pend_valid <= 1'b0;
+      end
+      if (k_go) begin
+        k_count <= k_count + 8'd1;
+        v_left <= v_left + 8'd1;
+        pend_valid <= !k_count[0];
+      end
+      if (v_go) begin
+        in_v_part <= 1'b1;
+        v_count <= v_count + 8'd1;
+        v_left <= v_left - 8'd1;
+        pend_valid <= !v_count[0] && !close;
+      end
+      if (v_go && close) begin
+        fill_half <= !fill_half;
+        k_count <= '0;
+        v_count <= '0;
+        v_left <= '0;
+        in_v_part <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((k_go && !k_count[0]) || (v_go && !v_count[0])) begin
+      pend_scale <= cur_scale;
+    end
+  end
+
+  // HALF RECORDS
+  always_ff @(posedge clk) begin
+    if (v_go && close) begin
+      half_n[fill_half] <= k_count;
+      half_end[fill_half] <= cur_end || !k_count[7];
+    end
+  end
+
+  // WRITE QUEUES
+  logic [3:0][1:0] k_holds;
+  logic [3:0][1:0] v_holds;
+  logic [1:0]      s_holds;
+
+  for (genvar b = 0; b < 4; b++) begin : g_queue
+    attn_kv_queue #(.WIDTH(128)) u_kqueue (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .push         (k_go),
+      .push_addr    ({fill_half, k_count[6:0]}),
+      .push_data    (cur_data[128*b +: 128]),
+      .read_planned (k_read_bank[b]),
+      .write_done   (k_write_done[b]),
+      .room         (k_room[b]),
+      .head_valid   (k_write_valid[b]),
+      .head_addr    (k_write_addr[b]),
+      .head_data    (k_write_data[b]),
+      .holds_half   (k_holds[b])
+    );
+
+    attn_kv_queue #(.WIDTH(128)) u_vqueue (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .push         (v_go),
+      .push_addr    ({fill_half, v_count[6:0]}),
+      .push_data    (cur_data[128*b +: 128]),
+      .read_planned (v_read_bank[b]),
+      .write_done   (v_write_done[b]),
+      .room         (v_room[b]),
+      .head_valid   (v_write_valid[b]),
+      .head_addr    (v_write_addr[b]),
+      .head_data    (v_write_data[b]),
+      .holds_half   (v_holds[b])
+    );
+  end
+
+  attn_kv_queue #(.WIDTH(32)) u_squeue (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .push         (scale_push),
+    .push_addr    (scale_addr),
+    .push_data    (scale_word),
+    .read_planned (scale_read),
+    .write_done   (scale_write_done),
+    .room         (scale_room),
+    .head_valid   (scale_write_valid),
+    .head_addr    (scale_write_addr),
+    .head_data    (scale_write_data),
+    .holds_half   (s_holds)
+  );
+
+  // FULL FLAGS
+  // A closed half is marked full only once every queued write of it has
+  // reached its SRAM.
+  logic [1:0] queued;
+
+  for (genvar h = 0; h < 2; h++) begin : g_full
+    assign queued[h] = k_holds[0][h] || k_holds[1][h] || k_holds[2][h] || k_holds[3][h]
+                    || v_holds[0][h] || v_holds[1][h] || v_holds[2][h] || v_holds[3][h]
+                    || s_holds[h];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        k_full[h] <= 1'b0;
+        v_full[h] <= 1'b0;
+        close_pending[h] <= 1'b0;
+      end else begin
+        if (close_pending[h] && !queued[h]) begin
+          k_full[h] <= 1'b1;
+          v_full[h] <= 1'b1;
+          close_pending[h] <= 1'b0;
+        end
+        if (k_release[h]) begin
+          k_full[h] <= 1'b0;
+        end
+        if (v_release[h]) begin
+          v_full[h] <= 1'b0;
+        end
+        if (v_go && close && fill_half == h[0]) begin
+          close_pending[h] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // STATUS PULSES
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_kv_empty <= 1'b0;
+      st_kv_misplaced_last <= 1'b0;
+      st_kv_framing <= 1'b0;
+      st_kv_short_half <= 1'b0;
+      st_kv_nonfinite <= 1'b0;
+    end else begin
+      st_kv_empty <= cur_retire && err_empty;
+      st_kv_misplaced_last <= cur_retire && err_last;
+      st_kv_framing <= cur_retire && err_framing;
+      st_kv_short_half <= v_go && close && !cur_end && !k_count[7];
+      st_kv_nonfinite <= (k_go || v_go) && cur_nonfinite;
+    end
+  end
+
+  // FILL CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(k_go && k_full[fill_half]) && !(v_go && v_full[fill_half]))
+        else $error("fill write queued for a half that compute has not released");
+      for (int b = 0; b < 4; b++) begin
+        assert (!(k_write_done[b] && k_full[k_write_addr[b][7]]) && !(v_write_done[b] && v_full[v_write_addr[b][7]]))
+          else $error("bank %0d written in a half that compute has not released", b);
+      end
+      assert (!(scale_write_done && (scale_write_addr[6] ? v_full[scale_write_addr[7]] : k_full[scale_write_addr[7]])))
+        else $error("scale word written in a half that compute has not released");
+      assert (!((k_release & ~k_full) != 2'b00 || (v_release & ~v_full) != 2'b00))
+        else $error("release of a half that is not full");
+    end
+  end
+
+endmodule
