@@ -1,0 +1,75 @@
+// Queue of token weights between the score pipeline and the value stage.
+module tile_queue (
+  input  logic               clk,
+  input  logic               rst_q,
+  input  logic               advance,
+  input  logic               push,
+  input  logic signed [27:0] push_w,
+  input  logic [5:0]         push_shift,
+  input  logic               push_first,
+  input  logic               push_last,
+  input  logic               v_start,      // V beat 0 of a token is accumulated this cycle
+  input  logic               token_done,   // the token's last V beat is accumulated this cycle
+  output logic               cur_valid,
+  output logic signed [27:0] cur_w,
+  output logic [5:0]         cur_shift,
+  output logic               cur_first,
+  output logic               cur_last
+);
+
+  localparam int DEPTH = 4;
+  localparam int ENTRY_W = 36;
+
+  logic [ENTRY_W-1:0] entry [DEPTH];
+  logic [1:0]         write_ptr;
+  logic [1:0]         read_ptr;
+  logic [2:0]         count;
+  logic               load;
+
+  // The current token's weight sits in its own register, loaded one cycle
+  // ahead, so the accumulators never wait on the queue's read mux.
+  assign load = (!cur_valid || token_done) && count != 3'd0;
+
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      count     <= '0;
+      cur_valid <= 1'b0;
+    end else if (advance) begin
+      if (push) begin
+        write_ptr <= write_ptr + 1'b1;
+      end
+      if (load) begin
+        read_ptr <= read_ptr + 1'b1;
+      end
+      count     <= count + 3'(push) - 3'(load);
+      cur_valid <= load || (cur_valid && !token_done);
+    end
+  end
+
+  // STORAGE
+  always_ff @(posedge clk) begin
+    if (advance && push) begin
+      entry[write_ptr] <= {push_w, push_shift, push_first, push_last};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && load) begin
+      {cur_w, cur_shift, cur_first, cur_last} <= entry[read_ptr];
+    end
+  end
+
+  // QUEUE CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_q && advance) begin
+      assert (!(push && count == 3'(DEPTH)))
+        else $error("tile_queue: weight queue overflow");
+      assert (!(v_start && !cur_valid))
+        else $error("tile_queue: V beat 0 arrived before its weight");
+    end
+  end
+
+endmodule

@@ -1,0 +1,274 @@
+// Token score from the dot product and its split into integer and fraction.
+module tile_score (
+  input  logic               clk,
+  input  logic               rst_q,
+  input  logic               advance,
+  input  logic               scan_en,
+  input  logic [31:0]        qf,
+  input  logic               tok_valid,
+  input  logic signed [17:0] tok_d,
+  input  logic [15:0]        tok_kscale,
+  input  logic [15:0]        tok_vscale,
+  input  logic               tok_first,
+  input  logic               tok_last,
+  output logic               sc_valid,
+  output logic signed [14:0] sc_n,
+  output logic [15:0]        sc_f16,
+  output logic [10:0]        sc_mv,
+  output logic signed [5:0]  sc_ev,
+  output logic               sc_sv,
+  output logic               sc_first,
+  output logic               sc_last
+);
+
+  // FP16 split into sign, 11-bit significand and exponent, subnormals normalized
+  function automatic logic [17:0] fp16_split(input logic [15:0] h);
+    logic [4:0]        lead;
+    logic [10:0]       man;
+    logic signed [5:0] exp;
+    lead = 5'd0;
+    for (int b = 0; b < 10; b++) begin
+      if (h[b]) lead = 5'(b);
+    end
+    if (h[14:10] != 5'd0) begin
+      man = {1'b1, h[9:0]};
+      exp = 6'($signed({1'b0, h[14:10]})) - 6'sd15;
+    end else if (h[9:0] != 10'd0) begin
+      man = 11'(h[9:0]) << (5'd10 - lead);
+      exp = 6'($signed({1'b0, lead})) - 6'sd24;
+    end else begin
+      man = 11'd0;
+      exp = -6'sd24;
+    end
+    return {h[15], man, exp};
+  endfunction
+
+  // STAGE VALIDS
+  logic s1_valid;
+  logic s2_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+    end else if (advance) begin
+      s1_valid <= tok_valid;
+      s2_valid <= s1_valid;
+    end
+  end
+
+  // S1 MAGNITUDE AND SCALE SPLIT
+  logic              s1_clk;
+  logic              s1_sign;
+  logic [16:0]       s1_mag;
+  logic [17:0]       s1_kscale;
+  logic [17:0]       s1_vscale;
+  logic              s1_first;
+  logic              s1_last;
+
+  attn_icg u_icg_s1 (
+    .clk         (clk),
+    .enable      (advance && tok_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_sign   <= tok_d[17];
+    s1_mag    <= 17'(tok_d[17] ? -tok_d : tok_d);
+    s1_kscale <= fp16_split(tok_kscale);
+    s1_vscale <= fp16_split(tok_vscale);
+    s1_first  <= tok_first;
+    s1_last   <= tok_last;
+  end
+
+  // S2 INTEGER TO FLOAT
+  logic [4:0]  d_lead;
+  logic        s2_clk;
+  logic        s2_sign;
+  logic        s2_zero;
+  logic [16:0] s2_man;
+  logic [4:0]  s2_lead;
+  logic [17:0] s2_kscale;
+  logic [17:0] s2_vscale;
+  logic        s2_first;
+  logic        s2_last;
+
+  always_comb begin
+    d_lead = 5'd0;
+    for (int b = 0; b < 17; b++) begin
+      if (s1_mag[b]) d_lead = 5'(b);
+    end
+  end
+
+  attn_icg u_icg_s2 (
+    .clk         (clk),
+    .enable      (advance && s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_sign   <= s1_sign;
+    s2_zero   <= (s1_mag == 17'd0);
+    s2_man    <= s1_mag << (5'd16 - d_lead);
+    s2_lead   <= d_lead;
+    s2_kscale <= s1_kscale;
+    s2_vscale <= s1_vscale;
+    s2_first  <= s1_first;
+    s2_last   <= s1_last;
+  end
+
+  // FIRST MULTIPLY BY THE QUERY FACTOR
+  logic               f1_valid;
+  logic [31:0]        f1_word;
+  logic [17:0]        f1_kscale;
+  logic [17:0]        f1_vscale;
+  logic               f1_first;
+  logic               f1_last;
+
+  tile_fmul #(
+    .A_W    (17),
+    .B_W    (24),
+    .B_LO   (12),
+    .SIDE_W (38)
+  ) u_fmul_qf (
+    .clk       (clk),
+    .rst_q     (rst_q),
+    .advance   (advance),
+    .scan_en   (scan_en),
+    .in_valid  (s2_valid),
+    .in_sign   (s2_sign ^ qf[31]),
+    .in_zero   (s2_zero || qf[30:23] == 8'd0),
+    .in_exp    (10'($signed({1'b0, s2_lead})) + 10'($signed({2'b00, qf[30:23]}))),
+    .in_a      (s2_man),
+    .in_b      ({1'b1, qf[22:0]}),
+    .in_side   ({s2_kscale, s2_vscale, s2_first, s2_last}),
+    .out_valid (f1_valid),
+    .out_word  (f1_word),
+    .out_side  ({f1_kscale, f1_vscale, f1_first, f1_last})
+  );
+
+  // SECOND MULTIPLY BY THE K SCALE
+  logic               f2_valid;
+  logic [31:0]        f2_word;
+  logic [17:0]        f2_vscale;
+  logic               f2_first;
+  logic               f2_last;
+
+  tile_fmul #(
+    .A_W    (24),
+    .B_W    (11),
+    .B_LO   (6),
+    .SIDE_W (20)
+  ) u_fmul_ks (
+    .clk       (clk),
+    .rst_q     (rst_q),
+    .advance   (advance),
+    .scan_en   (scan_en),
+    .in_valid  (f1_valid),
+    .in_sign   (f1_word[31] ^ f1_kscale[17]),
+    .in_zero   (f1_word[30:23] == 8'd0 || f1_kscale[16:6] == 11'd0),
+    .in_exp    (10'($signed({2'b00, f1_word[30:23]})) + 10'($signed(f1_kscale[5:0]))),
+    .in_a      ({1'b1, f1_word[22:0]}),
+    .in_b      (f1_kscale[16:6]),
+    .in_side   ({f1_vscale, f1_first, f1_last}),
+    .out_valid (f2_valid),
+    .out_word  (f2_word),
+    .out_side  ({f2_vscale, f2_first, f2_last})
+  );
+
+  // FLOOR TO 16 FRACTION BITS
+  // The score times 2^16 is the significand shifted right by 140 - exponent,
+  // and a score of 2^14 or more in magnitude is clamped.
+  logic              s9_valid;
+  logic              s10_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      s9_valid  <= 1'b0;
+      s10_valid <= 1'b0;
+    end else if (advance) begin
+      s9_valid  <= f2_valid;
+      s10_valid <= s9_valid;
+    end
+  end
+
+  logic [7:0]  s_exp;
+  logic [29:0] s_wide;
+  logic [7:0]  s_dist;
+  logic [4:0]  s_shift;
+  logic [4:0]  s_trail;
+  logic [29:0] s_mag;
+  logic        s_sticky;
+
+  assign s_exp  = f2_word[30:23];
+  assign s_wide = {1'b1, f2_word[22:0], 6'd0};
+  assign s_dist = 8'd140 - s_exp;
+
+  always_comb begin
+    s_trail = 5'd29;
+    for (int b = 29; b >= 6; b--) begin
+      if (s_wide[b]) s_trail = 5'(b);
+    end
+    s_shift  = (s_dist > 8'd30) ? 5'd30 : s_dist[4:0];
+    s_mag    = s_wide >> s_shift;
+    s_sticky = (s_dist > 8'(s_trail));
+  end
+
+  logic        s9_clk;
+  logic        s9_sign;
+  logic        s9_clamp;
+  logic [29:0] s9_mag;
+  logic        s9_sticky;
+  logic [17:0] s9_vscale;
+  logic        s9_first;
+  logic        s9_last;
+
+  attn_icg u_icg_s9 (
+    .clk         (clk),
+    .enable      (advance && f2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s9_clk)
+  );
+
+  always_ff @(posedge s9_clk) begin
+    s9_sign   <= f2_word[31];
+    s9_clamp  <= (s_exp >= 8'd141);
+    s9_mag    <= (s_exp == 8'd0 || s_exp >= 8'd141) ? 30'd0 : s_mag;
+    s9_sticky <= (s_exp != 8'd0) && (s_exp <= 8'd140) && s_sticky;
+    s9_vscale <= f2_vscale;
+    s9_first  <= f2_first;
+    s9_last   <= f2_last;
+  end
+
+  // INTEGER AND FRACTION
+  logic signed [30:0] floor_fixed;
+
+  assign floor_fixed = s9_sign ? 31'(~{1'b0, s9_mag}) + 31'(!s9_sticky) : 31'({1'b0, s9_mag});
+
+  logic s10_clk;
+
+  attn_icg u_icg_s10 (
+    .clk         (clk),
+    .enable      (advance && s9_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s10_clk)
+  );
+
+  always_ff @(posedge s10_clk) begin
+    if (s9_clamp) begin
+      sc_n   <= s9_sign ? -15'sd16384 : 15'sd16383;
+      sc_f16 <= 16'd0;
+    end else begin
+      sc_n   <= floor_fixed[30:16];
+      sc_f16 <= floor_fixed[15:0];
+    end
+    {sc_sv, sc_mv, sc_ev} <= s9_vscale;
+    sc_first <= s9_first;
+    sc_last  <= s9_last;
+  end
+
+  assign sc_valid = s10_valid;
+
+endmodule
