@@ -235,7 +235,8 @@ Normalizer
 For head h and each accumulator value a:
 
 1. S = sm x 2^(se - 23) with sm in [2^23, 2^24). sq = floor(sm / 2^8) and
-   r = floor(2^32 / sq), a 17-bit value.
+   r = floor(2^32 / sq), in (2^16, 2^17]. r needs 18 bits, because it
+   reaches 2^17 whenever S is a power of two (S = 1, for example).
 2. a = am x 2^(ae - 23) with am in [2^23, 2^24), or a = 0. aq = RNE(am / 2^8);
    if aq = 2^16 then aq = 2^15 and ae = ae + 1.
 3. x = aq x r, and the output is the BF16 value of
@@ -251,8 +252,18 @@ Accuracy
 Against a softmax computed in double precision from the same quantized
 inputs, the reference model's error on each output element is below 2^-6 of
 the largest |vscale x v| of the step, for steps of up to 65,536 tokens. The
-model checks this bound on every case that it writes, including a step of
-65,536 tokens with one dominant token.
+bound holds under two conditions, which the block's own quantizer meets:
+
+* every score lies inside the clamp, |s| < 16384;
+* every token's V codes reach the full INT4 range (some |v_i| = 7) or its V
+  scale is zero.
+
+A token with a large V scale and only zero or tiny codes still raises M, so
+the other tokens' weights are rounded at its scale. The model's accuracy
+check shows both limits with a failing example each. It checks the bound on
+every case that it writes, including a step of 65,536 tokens with one
+dominant token, and checks the V-scale hazard against the largest weighted
+term instead.
 
 Schedule
 --------
