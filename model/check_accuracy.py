@@ -45,15 +45,23 @@ class Report:
     def __init__(self):
         self.failures = 0
         self.lines = 0
+        self.limits = 0
 
-    def line(self, label, error, largest, limit_of=None, note=""):
+    def line(self, label, error, largest, limit_of=None, note="", outside=False):
         fraction = error / largest if largest > 0 else (0.0 if error == 0 else math.inf)
         reference_size = largest if limit_of is None else limit_of
         failed = error > 0 and error >= BOUND * reference_size
-        self.failures += failed
-        self.lines += 1
-        print("%-4s %-34s error %.3e = 2^%6.2f of max |vscale x v| %s"
-              % ("FAIL" if failed else "ok", label, error, math.log2(fraction) if fraction > 0
+
+        # Inputs outside the bound's stated conditions are printed as limits, not judged.
+        if outside:
+            self.limits += 1
+            verdict = "LIMIT"
+        else:
+            self.failures += failed
+            self.lines += 1
+            verdict = "FAIL" if failed else "ok"
+        print("%-5s %-34s error %.3e = 2^%6.2f of max |vscale x v| %s"
+              % (verdict, label, error, math.log2(fraction) if fraction > 0
                  else -math.inf, note))
 
 
@@ -118,7 +126,7 @@ def clamped_tokens(head, kv):
 # PROBES
 
 def probe(report, label, q_codes, qf, k_codes, k_scales, v_codes, v_scales, acc_bits,
-          weighted_bound=False):
+          weighted_bound=False, outside=False):
     results = am.tile_results(q_codes, qf, k_codes, k_scales, v_codes, v_scales, acc_bits)
     model = am.normalize(results)
     output, largest, weighted = reference(q_codes, am.fp32_value(qf), k_codes, k_scales,
@@ -127,7 +135,7 @@ def probe(report, label, q_codes, qf, k_codes, k_scales, v_codes, v_scales, acc_
     note = "L = %d" % len(k_scales)
     if weighted_bound:
         note += ", 2^%.2f of the largest weighted term" % math.log2(max(error, 1e-300) / weighted)
-    report.line(label, error, largest, weighted if weighted_bound else None, note)
+    report.line(label, error, largest, weighted if weighted_bound else None, note, outside)
 
 
 def long_steps(report, acc_bits):
@@ -185,7 +193,8 @@ def scale_hazard(report, acc_bits):
     values[1] = rng.integers(-7, 8, am.DIM)
     values[1, 0] = 7
     probe(report, "zero codes under V scale 65504", q_codes, qf, keys,
-          [fp16_bits(13.0), fp16_bits(16.0)], values, [am.FP16_MAX, 0x0400], acc_bits)
+          [fp16_bits(13.0), fp16_bits(16.0)], values, [am.FP16_MAX, 0x0400], acc_bits,
+          outside=True)
 
 
 def score_clamp(report, acc_bits):
@@ -197,7 +206,8 @@ def score_clamp(report, acc_bits):
     keys[:, 0] = 1
     values = np.stack([np.full(am.DIM, -7), np.full(am.DIM, 7)])
     probe(report, "two scores above 16383", q_codes, qf, keys,
-          [fp16_bits(20000.0), fp16_bits(30000.0)], values, [0x3C00, 0x3C00], acc_bits)
+          [fp16_bits(20000.0), fp16_bits(30000.0)], values, [0x3C00, 0x3C00], acc_bits,
+          outside=True)
 
 
 def fp16_bits(value):
@@ -229,8 +239,8 @@ def main():
         else:
             check_case(args.cases / name, args.acc_bits, report)
 
-    print("%d of %d checks passed (accumulators of %d bits)"
-          % (report.lines - report.failures, report.lines, args.acc_bits))
+    print("%d of %d checks passed (accumulators of %d bits); %d limit examples outside the bound's conditions"
+          % (report.lines - report.failures, report.lines, args.acc_bits, report.limits))
     return 1 if report.failures else 0
 
 
