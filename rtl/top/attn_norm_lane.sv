@@ -169,14 +169,18 @@ module attn_norm_lane (
   end
 
   // STAGE 2: PARTIAL PRODUCTS
+  localparam int CHUNK = 4;                     // reciprocal bits in one partial product
+  localparam int PARTS = (18 + CHUNK - 1) / CHUNK;
+
+  logic [CHUNK*PARTS-1:0] recip_padded;
   logic        s2_valid;
   logic        s2_last;
   logic        s2_zero;
   logic        s2_sign;
   logic [17:0] s2_exp;
-  logic [21:0] s2_part_low;
-  logic [21:0] s2_part_mid;
-  logic [21:0] s2_part_high;
+  logic [15+CHUNK:0] s2_part [PARTS];
+
+  assign recip_padded = {{(CHUNK*PARTS-18){1'b0}}, active_recip};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,9 +196,9 @@ module attn_norm_lane (
       s2_zero <= s1_zero;
       s2_sign <= s1_sign;
       s2_exp <= s1_exp;
-      s2_part_low <= s1_aq * active_recip[5:0];
-      s2_part_mid <= s1_aq * active_recip[11:6];
-      s2_part_high <= s1_aq * active_recip[17:12];
+      for (int k = 0; k < PARTS; k++) begin
+        s2_part[k] <= s1_aq * recip_padded[CHUNK*k +: CHUNK];
+      end
     end
   end
 
@@ -205,15 +209,23 @@ module attn_norm_lane (
   logic        s3_last;
   logic        s3_zero;
   logic        s3_sign;
-  logic [33:0] s3_product;
+  logic [32:0] s3_product;
   logic [7:0]  s3_exp;
   logic [2:0]  s3_over;
   logic [2:0]  s3_under;
   logic [17:0] exp_step [3];
+  logic [32:0] product;
 
   assign exp_step[0] = s2_exp;
   assign exp_step[1] = s2_exp + 18'd1;
   assign exp_step[2] = s2_exp + 18'd2;
+
+  always_comb begin
+    product = '0;
+    for (int k = 0; k < PARTS; k++) begin
+      product = product + (33'(s2_part[k]) << (CHUNK * k));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -229,7 +241,7 @@ module attn_norm_lane (
       s3_zero <= s2_zero;
       s3_sign <= s2_sign;
       s3_exp <= s2_exp[7:0];
-      s3_product <= {12'd0, s2_part_low} + {6'd0, s2_part_mid, 6'd0} + {s2_part_high, 12'd0};
+      s3_product <= product;
       for (int k = 0; k < 3; k++) begin
         s3_over[k] <= !exp_step[k][17] && exp_step[k][16:0] >= 17'd255;
         s3_under[k] <= exp_step[k][17] || exp_step[k][16:0] == 17'd0;

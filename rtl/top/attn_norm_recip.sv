@@ -20,7 +20,7 @@ module attn_norm_recip (
       count <= '0;
     end else if (!stall) begin
       if (start) begin
-        count <= 5'd18;
+        count <= 5'd17;
       end else if (busy) begin
         count <= count - 5'd1;
       end
@@ -30,15 +30,19 @@ module attn_norm_recip (
   assign busy = count != 5'd0;
 
   // RESTORING DIVISION
-  // The first 15 dividend bits give a partial remainder of 2^14, below any divisor, and
-  // the 18 remaining zero bits give the 18 quotient bits, one an iteration.
+  // The top quotient bit is set only for sq = 2^15 and is found at the start, so that the
+  // other 17 bits take one iteration each.
+  logic divisor_min;
+
+  assign divisor_min = divisor[14:0] == 15'd0;
   assign trial = {1'b0, remainder, 1'b0} - {2'b00, divisor_q};
 
   always_ff @(posedge clk) begin
     if (!stall) begin
       if (start) begin
         divisor_q <= divisor;
-        remainder <= 16'h4000;
+        remainder <= {!divisor_min, 15'd0};
+        quotient <= {17'd0, divisor_min};
       end else if (busy) begin
         remainder <= trial[17] ? {remainder[14:0], 1'b0} : trial[15:0];
         quotient <= {quotient[16:0], ~trial[17]};
