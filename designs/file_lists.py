@@ -1,0 +1,63 @@
+import json
+import shlex
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+TOP_JSON = ROOT / "design.json"
+TILE_JSON = ROOT / "designs" / "attn_tile.json"
+BENCH_LIST = ROOT / "tb" / "bench.f"
+DEFAULT_BENCH = ["tb/colmar_attn_tb.sv"]
+
+
+def folder(name):
+    # Packages go first, because the simulator must see a package before its import.
+    files = sorted((ROOT / name).glob("*.sv"), key=lambda path: (not path.stem.endswith("_pkg"), path.name))
+    return [str(path.relative_to(ROOT)) for path in files]
+
+
+def bench_list():
+    if not BENCH_LIST.exists():
+        return DEFAULT_BENCH, []
+    files, include = [], []
+    for line in BENCH_LIST.read_text().splitlines():
+        line = line.split("//")[0].split("#")[0]
+        for word in shlex.split(line):
+            if word.startswith("+incdir+"):
+                include += [part for part in word[len("+incdir+"):].split("+") if part]
+            elif not word.startswith(("-", "+")):
+                files.append(word)
+    return files, include
+
+
+def main(check):
+    package = ["rtl/attn_pkg.sv"]
+    library = folder("rtl/lib")
+    memories = [name for name in library if Path(name).name.startswith("attn_sram_")]
+    tile = folder("rtl/tile")
+    top = folder("rtl/top")
+    bench_files, bench_include = bench_list()
+
+    wanted = {
+        TOP_JSON: {"files": package + library + tile + top,
+                   "bench": {"files": bench_files, "inc": bench_include}},
+        TILE_JSON: {"files": package + [name for name in library if name not in memories] + tile,
+                    "bench": {"files": memories + top + bench_files, "inc": bench_include}},
+    }
+
+    stale = []
+    for path, lists in wanted.items():
+        design = json.loads(path.read_text())
+        design["files"] = lists["files"]
+        design["bench"].update(lists["bench"])
+        text = json.dumps(design, indent=2) + "\n"
+        if text != path.read_text():
+            stale.append(str(path.relative_to(ROOT)))
+            if not check:
+                path.write_text(text)
+    if check and stale:
+        sys.exit("file lists are out of date in %s: run make lists" % ", ".join(stale))
+
+
+if __name__ == "__main__":
+    main("--check" in sys.argv[1:])
