@@ -1,0 +1,36 @@
+# CLOCK
+set shift_period 10000.0
+create_clock -name clk -period $shift_period [get_ports clk]
+set_clock_uncertainty -setup 22 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# TEST PINS
+# Shift mode holds the scan enable and the test mode pin high.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# DRIVERS AND LOADS
+# Timing views are written without drivers, because the abstract would count the clock driver into every arc.
+if {![info exists ::env(TIMING_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# PORT REFERENCE
+source /opt/signoff/sdc.tcl
+set clk_edge [at_mean_arrival clk]
+set port_budget [expr {0.4 * $shift_period}]
+
+# ALL PORTS
+set inputs [get_ports {bc_* stall rst_n scan_in*}]
+set outputs [get_ports {res_valid res_data* res_last scan_out*}]
+set_input_delay {*}$clk_edge -max $port_budget $inputs
+set_input_delay {*}$clk_edge -min 0 $inputs
+set_output_delay {*}$clk_edge -max $port_budget $outputs
+set_output_delay {*}$clk_edge -min 0 $outputs
