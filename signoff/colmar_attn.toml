@@ -1,0 +1,87 @@
+include = "signoff/colmar_attn.limits.toml"
+design = "design.json"
+patience = 2
+
+[files]
+synth = "build/colmar_attn/synth.v"
+def = "build/colmar_attn/route.def"
+gds = "build/colmar_attn/colmar_attn.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/colmar_attn.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/colmar_attn.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "attn_tile"
+lef = "build/attn_tile/views/attn_tile.lef"
+gds = "build/attn_tile/attn_tile.gds"
+lib = { slow = "build/attn_tile/views/attn_tile_SS.lib", typical = "build/attn_tile/views/attn_tile_TT.lib", fast = "build/attn_tile/views/attn_tile_FF.lib" }
+model = ["rtl/tile/*.sv"]
+report = "build/signoff/attn_tile/report.json"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# REGISTER PORT CROSSING
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_cfg.cross_req"]
+reason = "four-phase request, taken into clk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_clk.cross_ack"]
+reason = "four-phase acknowledge, taken into cfg_clk by a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_cfg.cross_we", "*u_cfg.cross_index", "*u_cfg.cross_wdata", "*u_clk.cross_rdata"]
+reason = "request fields and read data are held from before the request or acknowledge until the handshake returns to idle"
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken into its own domain by a three-flop synchronizer, and rst_n also into cfg_clk for clk_in_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so in test each pin drives its reset distribution directly and is held steady while the chains shift"
+
+# POWER
+# Each rail is fed from its own bumps on a 50 um checkerboard over the M9 straps.
+# The tiles count with the power of their own sign-off run.
+[power]
+sources.VDD = [
+  ["M9", 25.0, 25.0], ["M9", 125.0, 25.0], ["M9", 225.0, 25.0], ["M9", 325.0, 25.0], ["M9", 425.0, 25.0],
+  ["M9", 75.0, 75.0], ["M9", 175.0, 75.0], ["M9", 275.0, 75.0], ["M9", 375.0, 75.0],
+  ["M9", 25.0, 125.0], ["M9", 125.0, 125.0], ["M9", 225.0, 125.0], ["M9", 325.0, 125.0], ["M9", 425.0, 125.0],
+  ["M9", 75.0, 175.0], ["M9", 175.0, 175.0], ["M9", 275.0, 175.0], ["M9", 375.0, 175.0],
+  ["M9", 25.0, 225.0], ["M9", 125.0, 225.0], ["M9", 225.0, 225.0], ["M9", 325.0, 225.0], ["M9", 425.0, 225.0],
+]
+sources.VSS = [
+  ["M9", 75.0, 25.0], ["M9", 175.0, 25.0], ["M9", 275.0, 25.0], ["M9", 375.0, 25.0],
+  ["M9", 25.0, 75.0], ["M9", 125.0, 75.0], ["M9", 225.0, 75.0], ["M9", 325.0, 75.0], ["M9", 425.0, 75.0],
+  ["M9", 75.0, 125.0], ["M9", 175.0, 125.0], ["M9", 275.0, 125.0], ["M9", 375.0, 125.0],
+  ["M9", 25.0, 175.0], ["M9", 125.0, 175.0], ["M9", 225.0, 175.0], ["M9", 325.0, 175.0], ["M9", 425.0, 175.0],
+  ["M9", 75.0, 225.0], ["M9", 175.0, 225.0], ["M9", 275.0, 225.0], ["M9", 375.0, 225.0],
+]
