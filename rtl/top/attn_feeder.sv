@@ -183,7 +183,12 @@ module attn_feeder
   // V reads need no check: a half is first read only when both of its parts
   // are full, and its V part stays full until its last V read.
   assign kv_wait = k_read && (!half_ready[k_half] || (pair_read && k_tok_last && !half_ready[!k_half]));
-  assign next_wait = state == STEP_WAIT && !(q_ready && half_ready[k_half]);
+
+  // The next-step cause is raised only once the gap has run out. Earlier, the
+  // previous step's last V beats are still in the feed and broadcast registers
+  // and its header may not have reached the output unit, so a freeze there
+  // would hold them back for good.
+  assign next_wait = state == STEP_WAIT && gap >= GAP_W'(NEXT_K_GAP) && !(q_ready && half_ready[k_half]);
 
   // SEQUENCING
   always_ff @(posedge clk) begin
