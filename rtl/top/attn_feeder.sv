@@ -83,17 +83,10 @@ module attn_feeder
     end
   end
 
-  // HALF LIMITS
-  logic [1:0]      half_ready;
-  logic [1:0][6:0] half_last;      // index of the last token
+  // HALF STATE
+  logic [1:0] half_ready;
 
   assign half_ready = k_full & v_full;
-
-  always_ff @(posedge clk) begin
-    for (int h = 0; h < 2; h++) begin
-      half_last[h] <= half_n[h][6:0] - 7'd1;
-    end
-  end
 
   // STEP STATE
   typedef enum logic [1:0] {
@@ -104,32 +97,47 @@ module attn_feeder
   } step_state_t;
 
   step_state_t         state;
+  step_state_t         state_n;
   logic [QCOUNT_W-1:0] q_count;
+  logic [QCOUNT_W-1:0] q_count_n;
   logic [GAP_W-1:0]    gap;          // advances since the last V read, saturating
+  logic [GAP_W-1:0]    gap_n;
   logic                lead_fetched;
+  logic                lead_fetched_n;
   logic [BEAT_W-1:0]   lead_count;
+  logic [BEAT_W-1:0]   lead_count_n;
 
   logic                k_active;
+  logic                k_active_n;
   logic                k_half;
+  logic                k_half_n;
   logic [6:0]          k_tok;
+  logic [6:0]          k_tok_n;
   logic [BEAT_W-1:0]   k_beat;
+  logic [BEAT_W-1:0]   k_beat_n;
   logic                k_first;
+  logic                k_first_n;
+  logic                k_tok_last;   // k_tok is the last token of its half
 
   logic                v_active;
+  logic                v_active_n;
   logic                v_half;
+  logic                v_half_n;
   logic [6:0]          v_tok;
+  logic [6:0]          v_tok_n;
   logic [BEAT_W-1:0]   v_beat;
+  logic [BEAT_W-1:0]   v_beat_n;
   logic [LAG_W-1:0]    lag;
+  logic [LAG_W-1:0]    lag_n;
+  logic                v_tok_last;
 
   // READ PLAN
   logic       run;
   logic       k_read;
   logic       v_read;
-  logic       k_tok_last;
   logic       k_end;
   logic       k_beat_first;
   logic       k_beat_last;
-  logic       v_tok_last;
   logic       v_end;
   logic       v_beat_last;
   logic       k_scale_read;
@@ -142,11 +150,9 @@ module attn_feeder
   assign k_read = run && k_active;
   assign v_read = run && v_active;
 
-  assign k_tok_last = k_tok == half_last[k_half];
   assign k_end = half_end[k_half];
   assign k_beat_first = k_beat == '0;
   assign k_beat_last = k_beat == BEAT_LAST;
-  assign v_tok_last = v_tok == half_last[v_half];
   assign v_end = half_end[v_half];
   assign v_beat_last = v_beat == BEAT_LAST;
 
@@ -170,9 +176,7 @@ module attn_feeder
   assign scale_read = k_scale_read || v_scale_read;
   assign scale_read_addr = k_scale_read ? {k_half, 1'b0, k_tok[6:1]} : v_scale_addr;
 
-  assign k_read_bank = k_read ? 4'd1 << (k_beat / BEAT_W'(SLICES)) : 4'd0;
   assign k_read_addr = {k_half, k_tok};
-  assign v_read_bank = v_read ? 4'd1 << (v_beat / BEAT_W'(SLICES)) : 4'd0;
   assign v_read_addr = {v_half, v_tok};
 
   assign qrd_req = state == STEP_QLOAD && advance;
@@ -180,17 +184,111 @@ module attn_feeder
   assign qrd_beat = q_count[QBEAT_W-1:0];
 
   // STALL CAUSES
-  // V reads need no check: a half is first read only when both of its parts
-  // are full, and its V part stays full until its last V read.
-  assign kv_wait = k_read && (!half_ready[k_half] || (pair_read && k_tok_last && !half_ready[!k_half]));
 
   // The next-step cause is raised only once the gap has run out. Earlier, the
   // previous step's last V beats are still in the feed and broadcast registers
   // and its header may not have reached the output unit, so a freeze there
   // would hold them back for good.
-  assign next_wait = state == STEP_WAIT && gap >= GAP_W'(NEXT_K_GAP) && !(q_ready && half_ready[k_half]);
+  logic gap_out;                   // in STEP_WAIT with the gap run out
+
+  assign next_wait = gap_out && !(q_ready && half_ready[k_half]);
+
+  // NEXT STATE
+  logic enter_run;
+
+  assign enter_run = state == STEP_LEAD && lead_fetched && lead_count == BEAT_W'(1);
+
+  always_comb begin
+    state_n = state;
+    q_count_n = q_count;
+    gap_n = gap;
+    lead_fetched_n = lead_fetched;
+    lead_count_n = lead_count;
+    k_active_n = k_active;
+    k_half_n = k_half;
+    k_tok_n = k_tok;
+    k_beat_n = k_beat;
+    k_first_n = k_first;
+    v_active_n = v_active;
+    v_half_n = v_half;
+    v_tok_n = v_tok;
+    v_beat_n = v_beat;
+    lag_n = lag;
+
+    if (!run && gap != GAP_MAX) begin
+      gap_n = gap + 1'b1;
+    end
+
+    case (state)
+      STEP_WAIT: begin
+        if (q_ready && half_ready[k_half]) begin
+          state_n = STEP_QLOAD;
+          q_count_n = '0;
+        end
+      end
+
+      STEP_QLOAD: begin
+        q_count_n = q_count + 1'b1;
+        if (q_count == QLOAD_LAST) begin
+          state_n = STEP_LEAD;
+        end
+      end
+
+      STEP_LEAD: begin
+        if (lead_read) begin
+          lead_fetched_n = 1'b1;
+          lead_count_n = BEAT_LAST;
+        end else if (lead_fetched) begin
+          lead_count_n = lead_count - 1'b1;
+        end
+        // Both positions already point at token 0 of the step's first half.
+        if (enter_run) begin
+          state_n = STEP_RUN;
+          lead_fetched_n = 1'b0;
+          k_active_n = 1'b1;
+          k_first_n = 1'b1;
+          v_half_n = k_half;
+          lag_n = '0;
+        end
+      end
+
+      default: begin
+        if (k_active) begin
+          k_first_n = 1'b0;
+          k_beat_n = k_beat_last ? '0 : k_beat + 1'b1;
+          if (k_beat_last && k_tok_last) begin
+            k_half_n = !k_half;
+            k_tok_n = '0;
+            k_active_n = !k_end;
+          end else if (k_beat_last) begin
+            k_tok_n = k_tok + 7'd1;
+          end
+        end
+
+        if (!v_active) begin
+          lag_n = lag + 1'b1;
+          v_active_n = lag == LAG_LAST;
+        end else begin
+          v_beat_n = v_beat_last ? '0 : v_beat + 1'b1;
+          if (v_beat_last && v_tok_last) begin
+            v_half_n = !v_half;
+            v_tok_n = '0;
+            if (v_end) begin
+              v_active_n = 1'b0;
+              state_n = STEP_WAIT;
+              gap_n = GAP_W'(1);
+            end
+          end else if (v_beat_last) begin
+            v_tok_n = v_tok + 7'd1;
+          end
+        end
+      end
+    endcase
+  end
 
   // SEQUENCING
+  // The bank plans and the gap flag are registers of their own, because they
+  // reach the fill and the stall flops from far along the spine.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STEP_WAIT;
@@ -208,87 +306,86 @@ module attn_feeder
       v_tok <= '0;
       v_beat <= '0;
       lag <= '0;
+      k_read_bank <= '0;
+      v_read_bank <= '0;
+      gap_out <= 1'b1;
     end else if (advance) begin
-      if (!run && gap != GAP_MAX) begin
-        gap <= gap + 1'b1;
-      end
+      state <= state_n;
+      q_count <= q_count_n;
+      gap <= gap_n;
+      lead_fetched <= lead_fetched_n;
+      lead_count <= lead_count_n;
+      k_active <= k_active_n;
+      k_half <= k_half_n;
+      k_tok <= k_tok_n;
+      k_beat <= k_beat_n;
+      k_first <= k_first_n;
+      v_active <= v_active_n;
+      v_half <= v_half_n;
+      v_tok <= v_tok_n;
+      v_beat <= v_beat_n;
+      lag <= lag_n;
+      k_read_bank <= (state_n == STEP_RUN && k_active_n) ? 4'd1 << (k_beat_n / BEAT_W'(SLICES)) : 4'd0;
+      v_read_bank <= (state_n == STEP_RUN && v_active_n) ? 4'd1 << (v_beat_n / BEAT_W'(SLICES)) : 4'd0;
+      gap_out <= state_n == STEP_WAIT && gap_n >= GAP_W'(NEXT_K_GAP);
+    end
+  end
 
-      case (state)
-        STEP_WAIT: begin
-          if (q_ready && half_ready[k_half]) begin
-            state <= STEP_QLOAD;
-            q_count <= '0;
-          end
-        end
+  // LAST TOKEN FLAGS
+  // Compared every cycle, so that a flag is right once the half's count
+  // arrives from the fill, which is two cycles before the half is full.
+  logic k_tok_last_d;
 
-        STEP_QLOAD: begin
-          q_count <= q_count + 1'b1;
-          if (q_count == QLOAD_LAST) begin
-            state <= STEP_LEAD;
-          end
-        end
+  always_comb begin
+    if (advance) begin
+      k_tok_last_d = {1'b0, k_tok_n} + 8'd1 == half_n[k_half_n];
+    end else begin
+      k_tok_last_d = {1'b0, k_tok} + 8'd1 == half_n[k_half];
+    end
+  end
 
-        STEP_LEAD: begin
-          if (lead_read) begin
-            lead_fetched <= 1'b1;
-            lead_count <= BEAT_LAST;
-          end else if (lead_fetched) begin
-            lead_count <= lead_count - 1'b1;
-            if (lead_count == BEAT_W'(1)) begin
-              state <= STEP_RUN;
-              lead_fetched <= 1'b0;
-              k_active <= 1'b1;
-              k_tok <= '0;
-              k_beat <= '0;
-              k_first <= 1'b1;
-              v_half <= k_half;
-              lag <= '0;
-            end
-          end
-        end
+  always_ff @(posedge clk) begin
+    k_tok_last <= k_tok_last_d;
+    if (advance) begin
+      v_tok_last <= {1'b0, v_tok_n} + 8'd1 == half_n[v_half_n];
+    end else begin
+      v_tok_last <= {1'b0, v_tok} + 8'd1 == half_n[v_half];
+    end
+  end
 
-        STEP_RUN: begin
-          if (k_active) begin
-            k_first <= 1'b0;
-            k_beat <= k_beat_last ? '0 : k_beat + 1'b1;
-            if (k_beat_last && k_tok_last) begin
-              k_half <= !k_half;
-              k_tok <= '0;
-              if (k_end) begin
-                k_active <= 1'b0;
-              end
-            end else if (k_beat_last) begin
-              k_tok <= k_tok + 7'd1;
-            end
-          end
+  // HALF WAIT
+  // kv_wait leaves a flop, as it heads the stall_next cone. It is formed from
+  // the next read position and this cycle's full flags. A flag that rises
+  // costs one stall cycle more, and the flags of the halves it looks at can
+  // only rise. V reads need no check: a half is first read only when both of
+  // its parts are full, and its V part stays full until its last V read.
+  logic wait_read;
+  logic wait_half;
+  logic wait_first;
+  logic wait_odd;
+  logic wait_d;
 
-          if (!v_active) begin
-            lag <= lag + 1'b1;
-            if (lag == LAG_LAST) begin
-              v_active <= 1'b1;
-              v_tok <= '0;
-              v_beat <= '0;
-            end
-          end else begin
-            v_beat <= v_beat_last ? '0 : v_beat + 1'b1;
-            if (v_beat_last && v_tok_last) begin
-              v_half <= !v_half;
-              v_tok <= '0;
-              if (v_end) begin
-                v_active <= 1'b0;
-                state <= STEP_WAIT;
-                gap <= GAP_W'(1);
-              end
-            end else if (v_beat_last) begin
-              v_tok <= v_tok + 7'd1;
-            end
-          end
-        end
+  always_comb begin
+    if (advance) begin
+      wait_read = state_n == STEP_RUN && k_active_n;
+      wait_half = k_half_n;
+      wait_first = k_beat_n == '0;
+      wait_odd = k_tok_n[0];
+    end else begin
+      wait_read = k_read;
+      wait_half = k_half;
+      wait_first = k_beat_first;
+      wait_odd = k_tok[0];
+    end
+    wait_d = wait_read && (!half_ready[wait_half]
+                           || (wait_first && wait_odd && k_tok_last_d && !half_end[wait_half] && !half_ready[!wait_half]));
+  end
 
-        default: begin
-          state <= STEP_WAIT;
-        end
-      endcase
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kv_wait <= 1'b0;
+    end else begin
+      kv_wait <= wait_d;
     end
   end
 
@@ -483,6 +580,14 @@ module attn_feeder
         else $error("K read issued in a half that is not filled");
       assert (!(advance && v_read && !v_full[v_half]))
         else $error("V read issued in a half that is not filled");
+      assert (k_read_bank == (k_read ? 4'd1 << (k_beat / BEAT_W'(SLICES)) : 4'd0)
+              && v_read_bank == (v_read ? 4'd1 << (v_beat / BEAT_W'(SLICES)) : 4'd0)
+              && gap_out == (state == STEP_WAIT && gap >= GAP_W'(NEXT_K_GAP)))
+        else $error("registered plan out of step with the read position");
+      assert (!(enter_run && (k_tok != '0 || k_beat != '0 || v_tok != '0 || v_beat != '0)))
+        else $error("step started away from token 0");
+      assert (kv_wait || !(k_read && (!half_ready[k_half] || (pair_read && k_tok_last && !half_ready[!k_half]))))
+        else $error("kv_wait low with the next read in a half that is not filled");
     end
   end
 

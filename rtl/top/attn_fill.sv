@@ -28,7 +28,6 @@ module attn_fill (
   // PLANNED READS
   input  logic [3:0]         k_read_bank,
   input  logic [3:0]         v_read_bank,
-  input  logic               scale_read,
 
   // WRITE QUEUE HEADS
   output logic [3:0]         k_write_valid,
@@ -323,13 +322,15 @@ module attn_fill (
     );
   end
 
+  // A scale word is pushed at most every second beat, so the scale queue
+  // needs no look at the read plan to keep up.
   attn_kv_queue #(.WIDTH(32)) u_squeue (
     .clk          (clk),
     .rst_n        (rst_n),
     .push         (scale_push),
     .push_addr    (scale_addr),
     .push_data    (scale_word),
-    .read_planned (scale_read),
+    .read_planned (1'b1),
     .write_done   (scale_write_done),
     .room         (scale_room),
     .head_valid   (scale_write_valid),
