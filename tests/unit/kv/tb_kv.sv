@@ -122,7 +122,6 @@ module tb_kv;
     .v_release            (v_release),
     .k_read_bank          (k_read_bank),
     .v_read_bank          (v_read_bank),
-    .scale_read           (scale_read),
     .k_write_valid        (k_write_valid),
     .k_write_addr         (k_write_addr),
     .k_write_data         (k_write_data),
@@ -629,10 +628,11 @@ module tb_kv;
                 fail($sformatf("step %0d first K beat %0d cycles after the last V beat", k_step, unstalled - last_v_time));
               end
               // A step whose successor could load its queries in time takes
-              // exactly 4L + 143 cycles. A later load makes it longer.
+              // exactly TL + 143 cycles at T beats a token. A later load
+              // makes it longer.
               if (k_step > 0 && load_gap <= NEXT_K_GAP - TOKEN_BEATS - QLOAD_N) begin
                 exact_steps++;
-                if (unstalled - step_start != 4 * step_len[k_step - 1] + 143) begin
+                if (unstalled - step_start != TOKEN_BEATS * step_len[k_step - 1] + 143) begin
                   fail($sformatf("step %0d of %0d tokens took %0d cycles", k_step - 1, step_len[k_step - 1], unstalled - step_start));
                 end
               end
@@ -749,7 +749,7 @@ module tb_kv;
 
     $display("seed %0d: %0d unstalled of %0d cycles, %0d with kv_wait, %0d with the next-step cause",
              seed, unstalled, unstalled + stall_cycles, kv_wait_cycles, next_wait_cycles);
-    $display("seed %0d: %0d steps checked for the exact period of 4L + 143 cycles", seed, exact_steps);
+    $display("seed %0d: %0d steps checked for the exact period of TL + 143 cycles", seed, exact_steps);
     $display("seed %0d: errors empty %0d misplaced %0d framing %0d short %0d nonfinite %0d",
              seed, exp_empty, exp_misplaced, exp_framing, exp_short, exp_nonfinite);
     if (errors == 0) begin
