@@ -111,25 +111,25 @@ module attn_feeder
   logic                k_active_n;
   logic                k_half;
   logic                k_half_n;
-  logic [6:0]          k_tok;
-  logic [6:0]          k_tok_n;
+  logic [6:0]          k_token;
+  logic [6:0]          k_token_n;
   logic [BEAT_W-1:0]   k_beat;
   logic [BEAT_W-1:0]   k_beat_n;
   logic                k_first;
   logic                k_first_n;
-  logic                k_tok_last;   // k_tok is the last token of its half
+  logic                k_token_last;  // k_token is the last token of its half
 
   logic                v_active;
   logic                v_active_n;
   logic                v_half;
   logic                v_half_n;
-  logic [6:0]          v_tok;
-  logic [6:0]          v_tok_n;
+  logic [6:0]          v_token;
+  logic [6:0]          v_token_n;
   logic [BEAT_W-1:0]   v_beat;
   logic [BEAT_W-1:0]   v_beat_n;
   logic [LAG_W-1:0]    lag;
   logic [LAG_W-1:0]    lag_n;
-  logic                v_tok_last;
+  logic                v_token_last;
 
   // READ PLAN
   logic       run;
@@ -158,26 +158,26 @@ module attn_feeder
 
   // The K word of a pair is read with its even token's beat 0 and the V word
   // of the next pair with the odd token's beat 0, so the two never meet.
-  assign k_scale_read = k_read && k_beat_first && !k_tok[0];
-  assign pair_read = k_read && k_beat_first && k_tok[0] && !(k_tok_last && k_end);
+  assign k_scale_read = k_read && k_beat_first && !k_token[0];
+  assign pair_read = k_read && k_beat_first && k_token[0] && !(k_token_last && k_end);
   assign lead_read = state == STEP_LEAD && !lead_fetched && gap >= GAP_W'(LEAD_GAP);
   assign v_scale_read = pair_read || lead_read;
 
   always_comb begin
     if (lead_read) begin
       v_scale_addr = {k_half, 1'b1, 6'd0};
-    end else if (k_tok_last) begin
+    end else if (k_token_last) begin
       v_scale_addr = {!k_half, 1'b1, 6'd0};
     end else begin
-      v_scale_addr = {k_half, 1'b1, k_tok[6:1] + 6'd1};
+      v_scale_addr = {k_half, 1'b1, k_token[6:1] + 6'd1};
     end
   end
 
   assign scale_read = k_scale_read || v_scale_read;
-  assign scale_read_addr = k_scale_read ? {k_half, 1'b0, k_tok[6:1]} : v_scale_addr;
+  assign scale_read_addr = k_scale_read ? {k_half, 1'b0, k_token[6:1]} : v_scale_addr;
 
-  assign k_read_addr = {k_half, k_tok};
-  assign v_read_addr = {v_half, v_tok};
+  assign k_read_addr = {k_half, k_token};
+  assign v_read_addr = {v_half, v_token};
 
   assign qrd_req = state == STEP_QLOAD && advance;
   assign qrd_head = q_count[QCOUNT_W-1:QBEAT_W];
@@ -206,12 +206,12 @@ module attn_feeder
     lead_count_n = lead_count;
     k_active_n = k_active;
     k_half_n = k_half;
-    k_tok_n = k_tok;
+    k_token_n = k_token;
     k_beat_n = k_beat;
     k_first_n = k_first;
     v_active_n = v_active;
     v_half_n = v_half;
-    v_tok_n = v_tok;
+    v_token_n = v_token;
     v_beat_n = v_beat;
     lag_n = lag;
 
@@ -256,12 +256,12 @@ module attn_feeder
         if (k_active) begin
           k_first_n = 1'b0;
           k_beat_n = k_beat_last ? '0 : k_beat + 1'b1;
-          if (k_beat_last && k_tok_last) begin
+          if (k_beat_last && k_token_last) begin
             k_half_n = !k_half;
-            k_tok_n = '0;
+            k_token_n = '0;
             k_active_n = !k_end;
           end else if (k_beat_last) begin
-            k_tok_n = k_tok + 7'd1;
+            k_token_n = k_token + 7'd1;
           end
         end
 
@@ -270,16 +270,16 @@ module attn_feeder
           v_active_n = lag == LAG_LAST;
         end else begin
           v_beat_n = v_beat_last ? '0 : v_beat + 1'b1;
-          if (v_beat_last && v_tok_last) begin
+          if (v_beat_last && v_token_last) begin
             v_half_n = !v_half;
-            v_tok_n = '0;
+            v_token_n = '0;
             if (v_end) begin
               v_active_n = 1'b0;
               state_n = STEP_WAIT;
               gap_n = GAP_W'(1);
             end
           end else if (v_beat_last) begin
-            v_tok_n = v_tok + 7'd1;
+            v_token_n = v_token + 7'd1;
           end
         end
       end
@@ -298,12 +298,12 @@ module attn_feeder
       lead_count <= '0;
       k_active <= 1'b0;
       k_half <= 1'b0;
-      k_tok <= '0;
+      k_token <= '0;
       k_beat <= '0;
       k_first <= 1'b0;
       v_active <= 1'b0;
       v_half <= 1'b0;
-      v_tok <= '0;
+      v_token <= '0;
       v_beat <= '0;
       lag <= '0;
       k_read_bank <= '0;
@@ -317,12 +317,12 @@ module attn_feeder
       lead_count <= lead_count_n;
       k_active <= k_active_n;
       k_half <= k_half_n;
-      k_tok <= k_tok_n;
+      k_token <= k_token_n;
       k_beat <= k_beat_n;
       k_first <= k_first_n;
       v_active <= v_active_n;
       v_half <= v_half_n;
-      v_tok <= v_tok_n;
+      v_token <= v_token_n;
       v_beat <= v_beat_n;
       lag <= lag_n;
       k_read_bank <= (state_n == STEP_RUN && k_active_n) ? 4'd1 << (k_beat_n / BEAT_W'(SLICES)) : 4'd0;
@@ -334,22 +334,22 @@ module attn_feeder
   // LAST TOKEN FLAGS
   // Compared every cycle, so that a flag is right once the half's count
   // arrives from the fill, which is two cycles before the half is full.
-  logic k_tok_last_d;
+  logic k_token_last_d;
 
   always_comb begin
     if (advance) begin
-      k_tok_last_d = {1'b0, k_tok_n} + 8'd1 == half_n[k_half_n];
+      k_token_last_d = {1'b0, k_token_n} + 8'd1 == half_n[k_half_n];
     end else begin
-      k_tok_last_d = {1'b0, k_tok} + 8'd1 == half_n[k_half];
+      k_token_last_d = {1'b0, k_token} + 8'd1 == half_n[k_half];
     end
   end
 
   always_ff @(posedge clk) begin
-    k_tok_last <= k_tok_last_d;
+    k_token_last <= k_token_last_d;
     if (advance) begin
-      v_tok_last <= {1'b0, v_tok_n} + 8'd1 == half_n[v_half_n];
+      v_token_last <= {1'b0, v_token_n} + 8'd1 == half_n[v_half_n];
     end else begin
-      v_tok_last <= {1'b0, v_tok} + 8'd1 == half_n[v_half];
+      v_token_last <= {1'b0, v_token} + 8'd1 == half_n[v_half];
     end
   end
 
@@ -370,15 +370,15 @@ module attn_feeder
       wait_read = state_n == STEP_RUN && k_active_n;
       wait_half = k_half_n;
       wait_first = k_beat_n == '0;
-      wait_odd = k_tok_n[0];
+      wait_odd = k_token_n[0];
     end else begin
       wait_read = k_read;
       wait_half = k_half;
       wait_first = k_beat_first;
-      wait_odd = k_tok[0];
+      wait_odd = k_token[0];
     end
     wait_d = wait_read && (!half_ready[wait_half]
-                           || (wait_first && wait_odd && k_tok_last_d && !half_end[wait_half] && !half_ready[!wait_half]));
+                           || (wait_first && wait_odd && k_token_last_d && !half_end[wait_half] && !half_ready[!wait_half]));
   end
 
   always_ff @(posedge clk) begin
@@ -397,10 +397,10 @@ module attn_feeder
       ev_token <= 1'b0;
       step_fed <= 1'b0;
     end else begin
-      k_release <= (advance && k_read && k_beat_last && k_tok_last) ? (k_half ? 2'b10 : 2'b01) : 2'b00;
-      v_release <= (advance && v_read && v_beat_last && v_tok_last) ? (v_half ? 2'b10 : 2'b01) : 2'b00;
+      k_release <= (advance && k_read && k_beat_last && k_token_last) ? (k_half ? 2'b10 : 2'b01) : 2'b00;
+      v_release <= (advance && v_read && v_beat_last && v_token_last) ? (v_half ? 2'b10 : 2'b01) : 2'b00;
       ev_token <= advance && v_read && v_beat_last;
-      step_fed <= advance && k_read && k_beat_last && k_tok_last && k_end;
+      step_fed <= advance && k_read && k_beat_last && k_token_last && k_end;
     end
   end
 
@@ -408,89 +408,89 @@ module attn_feeder
   // The first tag stage moves with the read issue, when stall_next is 0, and
   // lines up with the macro output. The second moves with the stall flop and
   // lines up with the capture flops.
-  logic                       t1_kvalid;
-  logic [BEAT_W-1:0]          t1_kbeat;
-  logic                       t1_kfirst;
-  logic                       t1_klast;
-  logic                       t1_keven;
-  logic                       t1_vword;
-  logic                       t1_vvalid;
-  logic [BEAT_W-1:0]          t1_vbeat;
-  logic                       t1_vlast;
-  logic                       t1_qvalid;
-  logic [$clog2(HEADS)-1:0]   t1_qhead;
-  logic                       t1_qlast;
+  logic                       tag1_kvalid;
+  logic [BEAT_W-1:0]          tag1_kbeat;
+  logic                       tag1_kfirst;
+  logic                       tag1_klast;
+  logic                       tag1_keven;
+  logic                       tag1_vword;
+  logic                       tag1_vvalid;
+  logic [BEAT_W-1:0]          tag1_vbeat;
+  logic                       tag1_vlast;
+  logic                       tag1_qvalid;
+  logic [$clog2(HEADS)-1:0]   tag1_qhead;
+  logic                       tag1_qlast;
 
-  logic                       t2_kvalid;
-  logic [BEAT_W-1:0]          t2_kbeat;
-  logic                       t2_kfirst;
-  logic                       t2_klast;
-  logic                       t2_keven;
-  logic                       t2_vword;
-  logic                       t2_vvalid;
-  logic [BEAT_W-1:0]          t2_vbeat;
-  logic                       t2_vlast;
-  logic                       t2_qvalid;
-  logic [$clog2(HEADS)-1:0]   t2_qhead;
-  logic                       t2_qlast;
+  logic                       tag2_kvalid;
+  logic [BEAT_W-1:0]          tag2_kbeat;
+  logic                       tag2_kfirst;
+  logic                       tag2_klast;
+  logic                       tag2_keven;
+  logic                       tag2_vword;
+  logic                       tag2_vvalid;
+  logic [BEAT_W-1:0]          tag2_vbeat;
+  logic                       tag2_vlast;
+  logic                       tag2_qvalid;
+  logic [$clog2(HEADS)-1:0]   tag2_qhead;
+  logic                       tag2_qlast;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      t1_kvalid <= 1'b0;
-      t1_vword <= 1'b0;
-      t1_vvalid <= 1'b0;
-      t1_qvalid <= 1'b0;
+      tag1_kvalid <= 1'b0;
+      tag1_vword <= 1'b0;
+      tag1_vvalid <= 1'b0;
+      tag1_qvalid <= 1'b0;
     end else if (advance) begin
-      t1_kvalid <= k_read;
-      t1_vword <= v_scale_read;
-      t1_vvalid <= v_read;
-      t1_qvalid <= state == STEP_QLOAD;
+      tag1_kvalid <= k_read;
+      tag1_vword <= v_scale_read;
+      tag1_vvalid <= v_read;
+      tag1_qvalid <= state == STEP_QLOAD;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      t1_kbeat <= k_beat;
-      t1_kfirst <= k_first;
-      t1_klast <= k_tok_last && k_end;
-      t1_keven <= !k_tok[0];
-      t1_vbeat <= v_beat;
-      t1_vlast <= v_tok_last && v_end;
-      t1_qhead <= qrd_head;
-      t1_qlast <= q_count == QLOAD_LAST;
+      tag1_kbeat <= k_beat;
+      tag1_kfirst <= k_first;
+      tag1_klast <= k_token_last && k_end;
+      tag1_keven <= !k_token[0];
+      tag1_vbeat <= v_beat;
+      tag1_vlast <= v_token_last && v_end;
+      tag1_qhead <= qrd_head;
+      tag1_qlast <= q_count == QLOAD_LAST;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      t2_kvalid <= 1'b0;
-      t2_vword <= 1'b0;
-      t2_vvalid <= 1'b0;
-      t2_qvalid <= 1'b0;
+      tag2_kvalid <= 1'b0;
+      tag2_vword <= 1'b0;
+      tag2_vvalid <= 1'b0;
+      tag2_qvalid <= 1'b0;
     end else if (!stall) begin
-      t2_kvalid <= t1_kvalid;
-      t2_vword <= t1_vword;
-      t2_vvalid <= t1_vvalid;
-      t2_qvalid <= t1_qvalid;
+      tag2_kvalid <= tag1_kvalid;
+      tag2_vword <= tag1_vword;
+      tag2_vvalid <= tag1_vvalid;
+      tag2_qvalid <= tag1_qvalid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      t2_kbeat <= t1_kbeat;
-      t2_kfirst <= t1_kfirst;
-      t2_klast <= t1_klast;
-      t2_keven <= t1_keven;
-      t2_vbeat <= t1_vbeat;
-      t2_vlast <= t1_vlast;
-      t2_qhead <= t1_qhead;
-      t2_qlast <= t1_qlast;
+      tag2_kbeat <= tag1_kbeat;
+      tag2_kfirst <= tag1_kfirst;
+      tag2_klast <= tag1_klast;
+      tag2_keven <= tag1_keven;
+      tag2_vbeat <= tag1_vbeat;
+      tag2_vlast <= tag1_vlast;
+      tag2_qhead <= tag1_qhead;
+      tag2_qlast <= tag1_qlast;
     end
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_merge
-    assign k_merge_sel[b] = t2_kvalid && t2_kbeat / BEAT_W'(SLICES) == BEAT_W'(b);
-    assign v_merge_sel[b] = t2_vvalid && t2_vbeat / BEAT_W'(SLICES) == BEAT_W'(b);
+    assign k_merge_sel[b] = tag2_kvalid && tag2_kbeat / BEAT_W'(SLICES) == BEAT_W'(b);
+    assign v_merge_sel[b] = tag2_vvalid && tag2_vbeat / BEAT_W'(SLICES) == BEAT_W'(b);
   end
 
   // SCALE WORDS
@@ -498,16 +498,16 @@ module attn_feeder
   // kept for the odd one. The V word is read one token ahead and kept for both.
   logic [15:0] k_odd_scale;
   logic [31:0] v_word;
-  logic        t2_kbeat_first;
+  logic        tag2_kbeat_first;
 
-  assign t2_kbeat_first = t2_kbeat == '0;
+  assign tag2_kbeat_first = tag2_kbeat == '0;
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      if (t2_kvalid && t2_kbeat_first && t2_keven) begin
+      if (tag2_kvalid && tag2_kbeat_first && tag2_keven) begin
         k_odd_scale <= scale_read_data[31:16];
       end
-      if (t2_vword) begin
+      if (tag2_vword) begin
         v_word <= scale_read_data;
       end
     end
@@ -521,8 +521,8 @@ module attn_feeder
     assign k_slice = k_read_data;
     assign v_slice = v_read_data;
   end else begin : g_sliced
-    assign k_slice = k_read_data[int'(t2_kbeat % BEAT_W'(SLICES)) * BEAT_BITS +: BEAT_BITS];
-    assign v_slice = v_read_data[int'(t2_vbeat % BEAT_W'(SLICES)) * BEAT_BITS +: BEAT_BITS];
+    assign k_slice = k_read_data[int'(tag2_kbeat % BEAT_W'(SLICES)) * BEAT_BITS +: BEAT_BITS];
+    assign v_slice = v_read_data[int'(tag2_vbeat % BEAT_W'(SLICES)) * BEAT_BITS +: BEAT_BITS];
   end
 
   // FEED REGISTER
@@ -536,34 +536,34 @@ module attn_feeder
       feed_qload <= '0;
       q_release <= 1'b0;
     end else begin
-      q_release <= !stall && t2_qvalid && t2_qlast;
+      q_release <= !stall && tag2_qvalid && tag2_qlast;
       if (!stall) begin
-        feed_kvalid <= t2_kvalid;
-        feed_kfirst <= t2_kvalid && t2_kfirst;
-        feed_klast <= t2_kvalid && t2_klast;
-        feed_vvalid <= t2_vvalid;
-        feed_vlast <= t2_vvalid && t2_vlast;
-        feed_qload <= t2_qvalid ? HEADS'(1) << t2_qhead : '0;
+        feed_kvalid <= tag2_kvalid;
+        feed_kfirst <= tag2_kvalid && tag2_kfirst;
+        feed_klast <= tag2_kvalid && tag2_klast;
+        feed_vvalid <= tag2_vvalid;
+        feed_vlast <= tag2_vvalid && tag2_vlast;
+        feed_qload <= tag2_qvalid ? HEADS'(1) << tag2_qhead : '0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!stall) begin
-      if (t2_qvalid) begin
+      if (tag2_qvalid) begin
         feed_k <= qrd_data[BEAT_BITS-1:0];
         feed_v <= qrd_data[2*BEAT_BITS-1:BEAT_BITS];
         {feed_vscale, feed_kscale} <= qrd_qf;
       end else begin
-        if (t2_kvalid) begin
+        if (tag2_kvalid) begin
           feed_k <= k_slice;
         end
-        if (t2_vvalid) begin
+        if (tag2_vvalid) begin
           feed_v <= v_slice;
         end
-        if (t2_kvalid && t2_kbeat_first) begin
-          feed_kscale <= t2_keven ? scale_read_data[15:0] : k_odd_scale;
-          feed_vscale <= t2_keven ? v_word[15:0] : v_word[31:16];
+        if (tag2_kvalid && tag2_kbeat_first) begin
+          feed_kscale <= tag2_keven ? scale_read_data[15:0] : k_odd_scale;
+          feed_vscale <= tag2_keven ? v_word[15:0] : v_word[31:16];
         end
       end
     end
@@ -584,9 +584,9 @@ module attn_feeder
               && v_read_bank == (v_read ? 4'd1 << (v_beat / BEAT_W'(SLICES)) : 4'd0)
               && gap_out == (state == STEP_WAIT && gap >= GAP_W'(NEXT_K_GAP)))
         else $error("registered plan out of step with the read position");
-      assert (!(enter_run && (k_tok != '0 || k_beat != '0 || v_tok != '0 || v_beat != '0)))
+      assert (!(enter_run && (k_token != '0 || k_beat != '0 || v_token != '0 || v_beat != '0)))
         else $error("step started away from token 0");
-      assert (kv_wait || !(k_read && (!half_ready[k_half] || (pair_read && k_tok_last && !half_ready[!k_half]))))
+      assert (kv_wait || !(k_read && (!half_ready[k_half] || (pair_read && k_token_last && !half_ready[!k_half]))))
         else $error("kv_wait low with the next read in a half that is not filled");
     end
   end

@@ -96,37 +96,37 @@ module attn_fill (
   logic [17:0]  head_user;
   logic         head_last;
   logic         head_nonfinite;
-  logic         cur_valid;
-  logic [511:0] cur_data;
-  logic [15:0]  cur_scale;         // after the non-finite replacement
-  logic         cur_nonfinite;
-  logic         cur_is_v;
-  logic         cur_end;
-  logic         cur_last;
-  logic         cur_retire;
-  logic         cur_load;
+  logic         beat_valid;
+  logic [511:0] beat_data;
+  logic [15:0]  beat_scale;        // after the non-finite replacement
+  logic         beat_nonfinite;
+  logic         beat_is_v;
+  logic         beat_end;
+  logic         beat_last;
+  logic         beat_retire;
+  logic         beat_load;
 
   assign {head_last, head_user, head_data} = port_beat[port_rd];
   assign head_nonfinite = &head_user[14:10];
-  assign cur_load = port_valid[port_rd] && (!cur_valid || cur_retire);
-  assign port_pop = cur_load;
+  assign beat_load = port_valid[port_rd] && (!beat_valid || beat_retire);
+  assign port_pop = beat_load;
 
   always_ff @(posedge clk) begin
-    if (cur_load) begin
-      cur_data <= head_data;
-      cur_scale <= head_nonfinite ? {head_user[15], FP16_MAX} : head_user[15:0];
-      cur_nonfinite <= head_nonfinite;
-      cur_is_v <= head_user[16];
-      cur_end <= head_user[17];
-      cur_last <= head_last;
+    if (beat_load) begin
+      beat_data <= head_data;
+      beat_scale <= head_nonfinite ? {head_user[15], FP16_MAX} : head_user[15:0];
+      beat_nonfinite <= head_nonfinite;
+      beat_is_v <= head_user[16];
+      beat_end <= head_user[17];
+      beat_last <= head_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cur_valid <= 1'b0;
+      beat_valid <= 1'b0;
     end else begin
-      cur_valid <= cur_load || (cur_valid && !cur_retire);
+      beat_valid <= beat_load || (beat_valid && !beat_retire);
     end
   end
 
@@ -137,14 +137,14 @@ module attn_fill (
   logic [7:0]  v_left;             // V beats still due
   logic        in_v_part;
   logic        discarding;
-  logic        pend_valid;
-  logic [15:0] pend_scale;         // even token waiting for its pair
+  logic        pending_valid;
+  logic [15:0] pending_scale;      // even token waiting for its pair
   logic [1:0]  close_pending;
 
   // BEAT CLASSIFICATION
-  logic err_empty;
-  logic err_last;
-  logic err_framing;
+  logic error_empty;
+  logic error_last;
+  logic error_framing;
   logic error;
   logic take_k;
   logic take_v;
@@ -154,30 +154,30 @@ module attn_fill (
   assign v_at_last = v_left == 8'd1;
 
   always_comb begin
-    err_empty = 1'b0;
-    err_last = 1'b0;
-    err_framing = 1'b0;
+    error_empty = 1'b0;
+    error_last = 1'b0;
+    error_framing = 1'b0;
     take_k = 1'b0;
     take_v = 1'b0;
     close = 1'b0;
-    if (cur_valid && !discarding) begin
-      if (!cur_is_v) begin
-        err_framing = in_v_part || k_count[7];
-        err_last = cur_last;
-        take_k = !(in_v_part || k_count[7] || cur_last);
+    if (beat_valid && !discarding) begin
+      if (!beat_is_v) begin
+        error_framing = in_v_part || k_count[7];
+        error_last = beat_last;
+        take_k = !(in_v_part || k_count[7] || beat_last);
       end else if (!in_v_part && k_count == 8'd0) begin
-        err_empty = 1'b1;
-      end else if (cur_last != v_at_last) begin
-        err_last = cur_last;
-        err_framing = !cur_last;
+        error_empty = 1'b1;
+      end else if (beat_last != v_at_last) begin
+        error_last = beat_last;
+        error_framing = !beat_last;
       end else begin
         take_v = 1'b1;
-        close = cur_last;
+        close = beat_last;
       end
     end
   end
 
-  assign error = err_empty || err_last || err_framing;
+  assign error = error_empty || error_last || error_framing;
 
   // SCALE WORD ASSEMBLY
   // With an odd K count the last K scale still waits when the first V beat
@@ -187,20 +187,20 @@ module attn_fill (
   logic [31:0] scale_word;
   logic [7:0]  scale_addr;
 
-  assign flush = take_v && !in_v_part && pend_valid;
+  assign flush = take_v && !in_v_part && pending_valid;
 
   always_comb begin
     if (flush) begin
       scale_need = 1'b1;
-      scale_word = {16'd0, pend_scale};
+      scale_word = {16'd0, pending_scale};
       scale_addr = {fill_half, 1'b0, k_count[6:1]};
     end else if (take_k) begin
       scale_need = k_count[0];
-      scale_word = {cur_scale, pend_scale};
+      scale_word = {beat_scale, pending_scale};
       scale_addr = {fill_half, 1'b0, k_count[6:1]};
     end else begin
       scale_need = take_v && (v_count[0] || close);
-      scale_word = v_count[0] ? {cur_scale, pend_scale} : {16'd0, cur_scale};
+      scale_word = v_count[0] ? {beat_scale, pending_scale} : {16'd0, beat_scale};
       scale_addr = {fill_half, 1'b1, v_count[6:1]};
     end
   end
@@ -224,7 +224,7 @@ module attn_fill (
   assign flush_go = flush && scale_room;
   assign scale_push = scale_need && (k_go || v_go || flush_go);
 
-  assign cur_retire = cur_valid && (discarding || error || k_go || v_go);
+  assign beat_retire = beat_valid && (discarding || error || k_go || v_go);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -234,32 +234,32 @@ module attn_fill (
       v_left <= '0;
       in_v_part <= 1'b0;
       discarding <= 1'b0;
-      pend_valid <= 1'b0;
+      pending_valid <= 1'b0;
     end else begin
       if (flush_go) begin
-        pend_valid <= 1'b0;
+        pending_valid <= 1'b0;
       end
-      if (cur_retire && discarding) begin
-        discarding <= !cur_last;
+      if (beat_retire && discarding) begin
+        discarding <= !beat_last;
       end
-      if (cur_retire && error) begin
-        discarding <= !cur_last;
+      if (beat_retire && error) begin
+        discarding <= !beat_last;
         k_count <= '0;
         v_count <= '0;
         v_left <= '0;
         in_v_part <= 1'b0;
-        pend_valid <= 1'b0;
+        pending_valid <= 1'b0;
       end
       if (k_go) begin
         k_count <= k_count + 8'd1;
         v_left <= v_left + 8'd1;
-        pend_valid <= !k_count[0];
+        pending_valid <= !k_count[0];
       end
       if (v_go) begin
         in_v_part <= 1'b1;
         v_count <= v_count + 8'd1;
         v_left <= v_left - 8'd1;
-        pend_valid <= !v_count[0] && !close;
+        pending_valid <= !v_count[0] && !close;
       end
       if (v_go && close) begin
         fill_half <= !fill_half;
@@ -273,7 +273,7 @@ module attn_fill (
 
   always_ff @(posedge clk) begin
     if ((k_go && !k_count[0]) || (v_go && !v_count[0])) begin
-      pend_scale <= cur_scale;
+      pending_scale <= beat_scale;
     end
   end
 
@@ -281,14 +281,14 @@ module attn_fill (
   always_ff @(posedge clk) begin
     if (v_go && close) begin
       half_n[fill_half] <= k_count;
-      half_end[fill_half] <= cur_end || !k_count[7];
+      half_end[fill_half] <= beat_end || !k_count[7];
     end
   end
 
   // WRITE QUEUES
   logic [3:0][1:0] k_holds;
   logic [3:0][1:0] v_holds;
-  logic [1:0]      s_holds;
+  logic [1:0]      scale_holds;
 
   for (genvar b = 0; b < 4; b++) begin : g_queue
     attn_kv_queue #(.WIDTH(128)) u_kqueue (
@@ -296,7 +296,7 @@ module attn_fill (
       .rst_n        (rst_n),
       .push         (k_go),
       .push_addr    ({fill_half, k_count[6:0]}),
-      .push_data    (cur_data[128*b +: 128]),
+      .push_data    (beat_data[128*b +: 128]),
       .read_planned (k_read_bank[b]),
       .write_done   (k_write_done[b]),
       .room         (k_room[b]),
@@ -311,7 +311,7 @@ module attn_fill (
       .rst_n        (rst_n),
       .push         (v_go),
       .push_addr    ({fill_half, v_count[6:0]}),
-      .push_data    (cur_data[128*b +: 128]),
+      .push_data    (beat_data[128*b +: 128]),
       .read_planned (v_read_bank[b]),
       .write_done   (v_write_done[b]),
       .room         (v_room[b]),
@@ -336,7 +336,7 @@ module attn_fill (
     .head_valid   (scale_write_valid),
     .head_addr    (scale_write_addr),
     .head_data    (scale_write_data),
-    .holds_half   (s_holds)
+    .holds_half   (scale_holds)
   );
 
   // FULL FLAGS
@@ -347,7 +347,7 @@ module attn_fill (
   for (genvar h = 0; h < 2; h++) begin : g_full
     assign queued[h] = k_holds[0][h] || k_holds[1][h] || k_holds[2][h] || k_holds[3][h]
                     || v_holds[0][h] || v_holds[1][h] || v_holds[2][h] || v_holds[3][h]
-                    || s_holds[h];
+                    || scale_holds[h];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -382,11 +382,11 @@ module attn_fill (
       st_kv_short_half <= 1'b0;
       st_kv_nonfinite <= 1'b0;
     end else begin
-      st_kv_empty <= cur_retire && err_empty;
-      st_kv_misplaced_last <= cur_retire && err_last;
-      st_kv_framing <= cur_retire && err_framing;
-      st_kv_short_half <= v_go && close && !cur_end && !k_count[7];
-      st_kv_nonfinite <= (k_go || v_go) && cur_nonfinite;
+      st_kv_empty <= beat_retire && error_empty;
+      st_kv_misplaced_last <= beat_retire && error_last;
+      st_kv_framing <= beat_retire && error_framing;
+      st_kv_short_half <= v_go && close && !beat_end && !k_count[7];
+      st_kv_nonfinite <= (k_go || v_go) && beat_nonfinite;
     end
   end
 

@@ -39,24 +39,24 @@ module attn_kv_store (
   // read is in flight across a freeze. A write waits while its port reads.
   logic [3:0]           k_read;
   logic [3:0]           v_read;
-  logic                 s_read;
+  logic                 scale_issue;
   logic [3:0]           k_ce;
   logic [3:0]           v_ce;
   logic [3:0][7:0]      k_addr;
   logic [3:0][7:0]      v_addr;
   logic [3:0]           k_capture;
   logic [3:0]           v_capture;
-  logic                 s_capture;
+  logic                 scale_capture;
   logic [3:0][127:0]    k_word;
   logic [3:0][127:0]    v_word;
 
   assign k_read = k_read_bank & {4{!stall_next}};
   assign v_read = v_read_bank & {4{!stall_next}};
-  assign s_read = scale_read & !stall_next;
+  assign scale_issue = scale_read & !stall_next;
 
   assign k_write_done = k_write_valid & ~k_read;
   assign v_write_done = v_write_valid & ~v_read;
-  assign scale_write_done = scale_write_valid & !s_read;
+  assign scale_write_done = scale_write_valid & !scale_issue;
 
   assign k_ce = k_read | k_write_valid;
   assign v_ce = v_read | v_write_valid;
@@ -71,11 +71,11 @@ module attn_kv_store (
     if (!rst_n) begin
       k_capture <= '0;
       v_capture <= '0;
-      s_capture <= 1'b0;
+      scale_capture <= 1'b0;
     end else begin
       k_capture <= k_read;
       v_capture <= v_read;
-      s_capture <= s_read;
+      scale_capture <= scale_issue;
     end
   end
 
@@ -164,11 +164,11 @@ module attn_kv_store (
   // SCALE SRAM
   attn_sram_256x32 u_scale (
     .clk     (clk),
-    .ce      (s_read | scale_write_valid),
+    .ce      (scale_issue | scale_write_valid),
     .we      (scale_write_done),
-    .addr    (s_read ? scale_read_addr : scale_write_addr),
+    .addr    (scale_issue ? scale_read_addr : scale_write_addr),
     .wdata   (scale_write_data),
-    .capture (s_capture),
+    .capture (scale_capture),
     .rdata   (scale_read_data)
   );
 
@@ -191,11 +191,11 @@ module attn_kv_store (
   // PORT CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(stall_next && (|k_read || |v_read || s_read)))
+      assert (!(stall_next && (|k_read || |v_read || scale_issue)))
         else $error("SRAM read issued while stall_next is 1");
       assert ((k_read_bank & (k_read_bank - 4'd1)) == 4'd0 && (v_read_bank & (v_read_bank - 4'd1)) == 4'd0)
         else $error("two banks of one kind read in a cycle");
-      assert (!(s_read && scale_write_done))
+      assert (!(scale_issue && scale_write_done))
         else $error("scale SRAM read and write in one cycle");
     end
   end
