@@ -257,6 +257,7 @@ module attn_tile
   // ACCUMULATORS
   logic              step_done;
   logic              read_active;
+  logic              read_turn;
   logic [6:0]        read_index;
   logic [ACC_W-1:0]  read_word;
 
@@ -277,6 +278,7 @@ module attn_tile
     .token_done  (token_done),
     .step_done   (step_done),
     .read_active (read_active),
+    .read_turn   (read_turn),
     .read_index  (read_index),
     .read_word   (read_word)
   );
@@ -295,6 +297,7 @@ module attn_tile
     .max_x        (max_x),
     .step_done    (step_done),
     .read_active  (read_active),
+    .read_turn    (read_turn),
     .read_index   (read_index),
     .read_word    (read_word),
     .header_hold  (header_hold),

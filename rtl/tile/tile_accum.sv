@@ -1,4 +1,4 @@
-// Value accumulators, one group of lanes for each V beat of a token.
+// Value accumulators as a ring of beat groups that turns once per V beat.
 module tile_accum
   import attn_pkg::*;
 (
@@ -16,14 +16,16 @@ module tile_accum
   input  logic                   cur_last,
   output logic                   v_start,
   output logic                   token_done,
-  output logic                   step_done,     // the step's last V beat is accumulated at this edge
+  output logic                   step_done,     // the step's accumulators are complete at this edge
   input  logic                   read_active,
+  input  logic                   read_turn,     // move the next group to the read position
   input  logic [6:0]             read_index,
   output logic [ACC_W-1:0]       read_word
 );
 
   localparam int BEAT_IDX_W = $clog2(TOKEN_BEATS);
   localparam int LANE_IDX_W = $clog2(LANES);
+  localparam int LAST       = TOKEN_BEATS - 1;
 
   // V BEAT INDEX
   logic [BEAT_IDX_W-1:0] vbeat;
@@ -32,70 +34,161 @@ module tile_accum
     if (!rst_q) begin
       vbeat <= '0;
     end else if (advance && vvalid) begin
-      vbeat <= (vbeat == BEAT_IDX_W'(TOKEN_BEATS - 1)) ? '0 : vbeat + 1'b1;
+      vbeat <= (vbeat == BEAT_IDX_W'(LAST)) ? '0 : vbeat + 1'b1;
     end
   end
 
   assign v_start    = vvalid && vbeat == '0;
-  assign token_done = advance && vvalid && vbeat == BEAT_IDX_W'(TOKEN_BEATS - 1);
-  assign step_done  = token_done && vlast;
+  assign token_done = advance && vvalid && vbeat == BEAT_IDX_W'(LAST);
 
-  // READ SELECT
-  logic [BEAT_IDX_W-1:0] group_sel;
-  logic [LANE_IDX_W-1:0] lane_sel;
+  // RING CONTROL
+  // Position 0 holds the group of the V beat in the pin registers. A turn
+  // shifts it into the last position and adds the previous beat's terms to
+  // the group before it, so the shift and the sum fall in different cycles.
+  // After a step's last beat the ring turns TOKEN_BEATS more times, which
+  // completes the last sum and brings group 0 back to position 0.
+  logic [BEAT_IDX_W:0] flush_count;
+  logic                flushing;
+  logic                turn;
 
-  assign group_sel = read_active ? read_index[6:LANE_IDX_W] : vbeat;
-  assign lane_sel  = read_index[LANE_IDX_W-1:0];
+  assign flushing = (flush_count != '0);
+  assign turn     = advance && (vvalid || flushing || read_turn);
 
-  // UPDATE
-  logic [ACC_W-1:0] acc      [TOKEN_BEATS][LANES];
-  logic [ACC_W-1:0] acc_read [LANES];
-  logic [ACC_W-1:0] acc_next [LANES];
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      flush_count <= '0;
+    end else if (advance) begin
+      if (token_done && vlast) begin
+        flush_count <= (BEAT_IDX_W + 1)'(TOKEN_BEATS);
+      end else if (flushing) begin
+        flush_count <= flush_count - 1'b1;
+      end
+    end
+  end
+
+  assign step_done = advance && flush_count == (BEAT_IDX_W + 1)'(1);
+
+  // TERMS OF THE PREVIOUS BEAT
+  // The value codes are kept as radix-4 digits, d0 = v0 - 2 v1 and
+  // d1 = v1 + v2 - 2 v3, and the weight with its negation, so that each
+  // partial product row is a plain four-way choice.
+  logic                     term_clk;
+  logic                     term_valid;
+  logic signed [27:0]       term_w;
+  logic signed [27:0]       term_w_neg;
+  logic [LANES-1:0][1:0][3:0] term_digit;   // one-hot +1, -1, +2, -2
+
+  function automatic logic [3:0] digit_select(input logic low, input logic mid, input logic high);
+    logic [2:0] digit;
+    digit = 3'(low) + 3'(mid) - {1'b0, high, 1'b0};
+    case (digit)
+      3'b001:  return 4'b0001;
+      3'b111:  return 4'b0010;
+      3'b010:  return 4'b0100;
+      3'b110:  return 4'b1000;
+      default: return 4'b0000;
+    endcase
+  endfunction
+
+  attn_icg u_icg_term (
+    .clk         (clk),
+    .enable      (turn),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    term_valid <= vvalid;
+    term_w     <= cur_w;
+    term_w_neg <= -cur_w;
+    for (int l = 0; l < LANES; l++) begin
+      term_digit[l][0] <= digit_select(v_beat[4*l], 1'b0, v_beat[4*l+1]);
+      term_digit[l][1] <= digit_select(v_beat[4*l+1], v_beat[4*l+2], v_beat[4*l+3]);
+    end
+  end
+
+  // PARTIAL PRODUCT ROWS
+  logic signed [28:0] w_one;
+  logic signed [28:0] w_one_neg;
+  logic signed [28:0] w_two;
+  logic signed [28:0] w_two_neg;
+  logic signed [28:0] row [LANES][2];
+
+  assign w_one     = 29'(term_w);
+  assign w_one_neg = 29'(term_w_neg);
+  assign w_two     = {term_w, 1'b0};
+  assign w_two_neg = {term_w_neg, 1'b0};
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      acc_read[l] = acc[group_sel][l];
-      if (cur_first) begin
-        acc_next[l] = ACC_W'($signed(cur_w) * $signed(v_beat[4*l +: 4]));
-      end else begin
-        acc_next[l] = ACC_W'($signed(acc_read[l]) >>> cur_shift)
-                    + ACC_W'($signed(cur_w) * $signed(v_beat[4*l +: 4]));
+      for (int d = 0; d < 2; d++) begin
+        row[l][d] = ({29{term_digit[l][d][0]}} & w_one)
+                  | ({29{term_digit[l][d][1]}} & w_one_neg)
+                  | ({29{term_digit[l][d][2]}} & w_two)
+                  | ({29{term_digit[l][d][3]}} & w_two_neg);
       end
     end
   end
 
-  // ACCUMULATOR GROUPS
-  for (genvar g = 0; g < TOKEN_BEATS; g++) begin : g_group
-    logic group_clk;
+  // RING
+  logic [ACC_W-1:0] ring      [TOKEN_BEATS][LANES];
+  logic [ACC_W-1:0] shifted   [LANES];
+  logic [ACC_W-1:0] summed    [LANES];
+  logic [5:0]       shift_amount;
+  logic             shift_clear;
+
+  assign shift_amount = vvalid ? cur_shift : 6'd0;
+  assign shift_clear  = vvalid && cur_first;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      shifted[l] = shift_clear ? '0 : ACC_W'($signed(ring[0][l]) >>> shift_amount);
+      if (term_valid) begin
+        summed[l] = ring[LAST][l] + ACC_W'(row[l][0]) + ACC_W'($signed({row[l][1], 2'b00}));
+      end else begin
+        summed[l] = ring[LAST][l];
+      end
+    end
+  end
+
+  for (genvar p = 0; p < TOKEN_BEATS; p++) begin : g_position
+    logic             position_clk;
+    logic [ACC_W-1:0] position [LANES];
 
     attn_icg u_icg (
       .clk         (clk),
-      .enable      (advance && vvalid && vbeat == BEAT_IDX_W'(g)),
+      .enable      (turn),
       .test_enable (scan_en),
-      .gated_clk   (group_clk)
+      .gated_clk   (position_clk)
     );
 
-    logic [ACC_W-1:0] group_acc [LANES];
-
-    always_ff @(posedge group_clk) begin
+    always_ff @(posedge position_clk) begin
       for (int l = 0; l < LANES; l++) begin
-        group_acc[l] <= acc_next[l];
+        if (p == LAST) begin
+          position[l] <= shifted[l];
+        end else if (p == LAST - 1) begin
+          position[l] <= summed[l];
+        end else begin
+          position[l] <= ring[p + 1][l];
+        end
       end
     end
 
-    assign acc[g] = group_acc;
+    assign ring[p] = position;
   end
 
   // DRAIN READ
-  assign read_word = acc_read[lane_sel];
+  assign read_word = ring[0][read_index[LANE_IDX_W-1:0]];
 
   // VALUE STAGE CHECKS
   always_ff @(posedge clk) begin
-    if (rst_q && advance && vvalid) begin
-      assert (!read_active)
-        else $error("tile_accum: V beat arrived while the drain still reads the accumulators");
+    if (rst_q && advance) begin
+      assert (!(vvalid && (read_active || flushing)))
+        else $error("tile_accum: V beat arrived while the accumulators were flushed or drained");
       assert (!(v_start && cur_valid && vlast != cur_last))
         else $error("tile_accum: V and K disagree on the step's last token");
+      assert (!(read_turn && !read_active))
+        else $error("tile_accum: ring turned outside the drain");
     end
   end
 

@@ -12,6 +12,7 @@ module tile_result
   input  logic signed [15:0] max_x,
   input  logic               step_done,
   output logic               read_active,
+  output logic               read_turn,      // the last lane of a group is read this cycle
   output logic [6:0]         read_index,
   input  logic [ACC_W-1:0]   read_word,
   output logic               header_hold,    // the header still reads the softmax state
@@ -23,6 +24,7 @@ module tile_result
   // The drain read leaves res_* four cycles later.
   localparam int DRAIN_DEPTH = 4;
   localparam int LEAD_START  = HEADER_LEAD - DRAIN_DEPTH - 1;
+  localparam int LANE_IDX_W  = $clog2(LANES);
 
   typedef enum logic [1:0] {
     IDLE,
@@ -44,6 +46,7 @@ module tile_result
   logic [31:0] drain_word;
 
   assign header_hold = header_pending || phase == HEADER_MAX;
+  assign read_turn   = read_active && read_index[LANE_IDX_W-1:0] == '1 && read_index != 7'd127;
 
   // SEQUENCER
   always_ff @(posedge clk) begin
