@@ -189,7 +189,7 @@ module attn_quant_scale (
 
   always_ff @(posedge clk) begin
     if (state == S_PACK) begin
-      if (zero_q || key_q) begin
+      if (zero_q || key_q || scale == 16'h0000) begin
         factor <= 32'd0;
       end else begin
         factor <= {1'b0, field, mant_round[24] ? 23'd0 : mant_round[22:0]};

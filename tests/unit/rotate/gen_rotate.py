@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+"""Query streams and expected query loads, factors and writeback beats for the rotation bench."""
+
+import argparse
+import os
+import random
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import attn_model as model  # noqa: E402
+
+DIM = model.DIM
+
+
+# BF16 VECTORS
+
+def bf16(sign, exponent, fraction):
+    return (sign << 15) | (exponent << 7) | fraction
+
+
+def random_vector(rng, kind):
+    if kind == "zero":
+        return [rng.choice([0x0000, 0x8000, bf16(rng.randint(0, 1), 0, rng.randint(0, 127))])
+                for _ in range(DIM)]
+    if kind == "wide":
+        # exponents far below the largest, so that many elements round or vanish
+        top = rng.randint(40, 200)
+        return [bf16(rng.randint(0, 1), max(1, top - rng.randint(0, 24)), rng.randint(0, 127))
+                for _ in range(DIM)]
+    if kind == "sparse":
+        vec = [0] * DIM
+        for _ in range(rng.randint(1, 4)):
+            vec[rng.randrange(DIM)] = bf16(rng.randint(0, 1), rng.randint(100, 150), rng.randint(0, 127))
+        return vec
+    if kind == "big":
+        # scales beyond 65504 saturate
+        return [bf16(rng.randint(0, 1), rng.randint(235, 254), rng.randint(0, 127)) for _ in range(DIM)]
+    if kind == "tiny":
+        # scales below 2^-14 become FP16 subnormals or zero
+        top = rng.randint(1, 30)
+        return [bf16(rng.randint(0, 1), rng.randint(1, top), rng.randint(0, 127)) for _ in range(DIM)]
+    if kind == "nonfinite":
+        vec = random_vector(rng, "normal")
+        for _ in range(rng.randint(1, 3)):
+            vec[rng.randrange(DIM)] = bf16(rng.randint(0, 1), 255, rng.randint(0, 127))
+        return vec
+    if kind == "constant":
+        value = bf16(rng.randint(0, 1), rng.randint(100, 150), rng.randint(0, 127))
+        return [value] * DIM
+    centre = rng.randint(110, 140)
+    return [bf16(rng.randint(0, 1), centre + rng.randint(-6, 3), rng.randint(0, 127)) for _ in range(DIM)]
+
+
+KINDS = ["normal"] * 6 + ["wide", "wide", "sparse", "zero", "big", "tiny", "nonfinite", "constant"]
+
+
+def random_step(rng, plain):
+    vectors = []
+    for _ in range(model.HEADS + 1):
+        vectors.append(random_vector(rng, "normal" if plain else rng.choice(KINDS)))
+    return vectors
+
+
+def step_beats(vectors):
+    beats = []
+    for v in range(model.HEADS + 1):
+        for b in range(8):
+            word = 0
+            for i in range(16):
+                word |= vectors[v][16 * b + i] << (16 * i)
+            beats.append([0, word])
+    beats[-1][0] = 1
+    return beats
+
+
+def random_word(rng):
+    return rng.getrandbits(256)
+
+
+# STREAM
+
+def build_stream(rng, steps, errors, plain):
+    beats = []
+    for _ in range(steps):
+        if errors and rng.random() < 0.25:
+            if rng.random() < 0.5:
+                # q_tlast on an early beat drops the beats up to it
+                count = rng.randint(1, 71)
+                bad = step_beats(random_step(rng, plain))[:count]
+                bad[-1][0] = 1
+                beats.extend(bad)
+            else:
+                # beat 72 without q_tlast drops up to the next q_tlast
+                bad = step_beats(random_step(rng, plain))
+                bad[-1][0] = 0
+                beats.extend(bad)
+                extra = rng.randint(1, 9)
+                beats.extend([[int(i == extra - 1), random_word(rng)] for i in range(extra)])
+        beats.extend(step_beats(random_step(rng, plain)))
+    return [tuple(b) for b in beats]
+
+
+# FILES
+
+def write_hex(path, words, digits):
+    with open(path, "w") as f:
+        for word in words:
+            f.write("%0*x\n" % (digits, word))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("out")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--steps", type=int, default=6)
+    parser.add_argument("--errors", action="store_true")
+    parser.add_argument("--plain", action="store_true", help="normal vectors only")
+    args = parser.parse_args()
+
+    rng = random.Random(args.seed)
+    stream = build_stream(rng, args.steps, args.errors, args.plain)
+    steps, status = model.parse_queries(stream)
+
+    loads = []
+    factors = []
+    writeback = []
+    for vectors in steps:
+        heads, key, bits = model.quantize_step(vectors)
+        status |= bits
+        for head in heads:
+            codes = head["codes"]
+            for j in range(4):
+                word = 0
+                for i in range(32):
+                    word |= (codes[32 * j + i] & 0xFF) << (8 * i)
+                loads.append(word)
+            factors.append(head["qf"])
+        for last, data in model.writeback_beats(key):
+            writeback.append((last << 64) | data)
+
+    os.makedirs(args.out, exist_ok=True)
+    write_hex(os.path.join(args.out, "q.hex"), [(last << 256) | data for last, data in stream], 65)
+    write_hex(os.path.join(args.out, "load.hex"), loads, 64)
+    write_hex(os.path.join(args.out, "qf.hex"), factors, 8)
+    write_hex(os.path.join(args.out, "kwb.hex"), writeback, 17)
+    write_hex(os.path.join(args.out, "meta.hex"), [len(stream), len(steps), status], 8)
+    print("%s: %d beats, %d steps, status 0x%02x" % (args.out, len(stream), len(steps), status))
+
+
+if __name__ == "__main__":
+    main()
