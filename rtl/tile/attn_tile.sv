@@ -104,7 +104,7 @@ module attn_tile
     .v_beat     (v_q),
     .kscale     (kscale_q),
     .vscale     (vscale_q),
-    .kbeat      (kbeat),
+    .kvalid     (kvalid_q),
     .q_cur      (q_cur),
     .qf         (qf),
     .qload_idle (qload_idle)

@@ -131,23 +131,48 @@ module tile_accum
   end
 
   // RING
-  logic [ACC_W-1:0] ring      [TOKEN_BEATS][LANES];
-  logic [ACC_W-1:0] shifted   [LANES];
-  logic [ACC_W-1:0] summed    [LANES];
-  logic [5:0]       shift_amount;
-  logic             shift_clear;
+  // The sum is split over two turns: the low 31 bits, which the terms reach,
+  // are added first, and the upper bits take the carry, -1 to +1, one turn
+  // later. The group in between is never read.
+  localparam int LOW_W = 31;
+
+  logic [ACC_W-1:0]   ring      [TOKEN_BEATS][LANES];
+  logic [ACC_W-1:0]   shifted   [LANES];
+  logic [ACC_W-1:0]   low_added [LANES];
+  logic [ACC_W-1:0]   high_added [LANES];
+  logic signed [1:0]  carry     [LANES];
+  logic signed [1:0]  carry_q   [LANES];
+  logic [5:0]         shift_amount;
+  logic               shift_clear;
 
   assign shift_amount = vvalid ? cur_shift : 6'd0;
   assign shift_clear  = vvalid && cur_first;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
+      logic [LOW_W+1:0] low_sum;
+      logic [LOW_W-1:0] row_low [2];
+
       shifted[l] = shift_clear ? '0 : ACC_W'($signed(ring[0][l]) >>> shift_amount);
+
+      row_low[0] = LOW_W'(row[l][0]);
+      row_low[1] = LOW_W'($signed({row[l][1], 2'b00}));
+      low_sum    = (LOW_W+2)'(ring[LAST][l][LOW_W-1:0]) + (LOW_W+2)'(row_low[0]) + (LOW_W+2)'(row_low[1]);
       if (term_valid) begin
-        summed[l] = ring[LAST][l] + ACC_W'(row[l][0]) + ACC_W'($signed({row[l][1], 2'b00}));
+        low_added[l] = {ring[LAST][l][ACC_W-1:LOW_W], low_sum[LOW_W-1:0]};
+        carry[l]     = 2'(3'(low_sum[LOW_W+1:LOW_W]) - 3'(row[l][0][28]) - 3'(row[l][1][28]));
       end else begin
-        summed[l] = ring[LAST][l];
+        low_added[l] = ring[LAST][l];
+        carry[l]     = 2'sd0;
       end
+
+      high_added[l] = {ring[LAST-1][l][ACC_W-1:LOW_W] + (ACC_W-LOW_W)'(carry_q[l]), ring[LAST-1][l][LOW_W-1:0]};
+    end
+  end
+
+  always_ff @(posedge term_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      carry_q[l] <= carry[l];
     end
   end
 
@@ -167,7 +192,9 @@ module tile_accum
         if (p == LAST) begin
           position[l] <= shifted[l];
         end else if (p == LAST - 1) begin
-          position[l] <= summed[l];
+          position[l] <= low_added[l];
+        end else if (p == LAST - 2) begin
+          position[l] <= high_added[l];
         end else begin
           position[l] <= ring[p + 1][l];
         end

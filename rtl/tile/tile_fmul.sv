@@ -2,7 +2,8 @@
 module tile_fmul #(
   parameter int A_W    = 24,                // significand of a, leading one at the top
   parameter int B_W    = 24,                // significand of b, leading one at the top
-  parameter int B_LO   = 12,                // low bits of b multiplied apart in the first stage
+  parameter int B_MID  = 16,                // b is multiplied in three parts, split here
+  parameter int B_LO   = 8,                 // and here
   parameter int SIDE_W = 1
 ) (
   input  logic                    clk,
@@ -21,8 +22,10 @@ module tile_fmul #(
   output logic [SIDE_W-1:0]       out_side
 );
 
-  localparam int P_W  = A_W + B_W;
-  localparam int HI_W = A_W + B_W - B_LO;
+  localparam int P_W   = A_W + B_W;
+  localparam int HI_W  = A_W + B_W - B_MID;
+  localparam int MID_W = A_W + B_MID - B_LO;
+  localparam int LO_W  = A_W + B_LO;
 
   // STAGE VALIDS
   logic m1_valid;
@@ -44,7 +47,8 @@ module tile_fmul #(
   // PARTIAL PRODUCTS
   logic                    m1_clk;
   logic [HI_W-1:0]         m1_hi;
-  logic [A_W+B_LO-1:0]     m1_lo;
+  logic [MID_W-1:0]        m1_mid;
+  logic [LO_W-1:0]         m1_lo;
   logic                    m1_sign;
   logic                    m1_zero;
   logic signed [9:0]       m1_exp;
@@ -58,8 +62,9 @@ module tile_fmul #(
   );
 
   always_ff @(posedge m1_clk) begin
-    m1_hi   <= HI_W'(in_a) * HI_W'(in_b[B_W-1:B_LO]);
-    m1_lo   <= (A_W+B_LO)'(in_a) * (A_W+B_LO)'(in_b[B_LO-1:0]);
+    m1_hi   <= HI_W'(in_a) * HI_W'(in_b[B_W-1:B_MID]);
+    m1_mid  <= MID_W'(in_a) * MID_W'(in_b[B_MID-1:B_LO]);
+    m1_lo   <= LO_W'(in_a) * LO_W'(in_b[B_LO-1:0]);
     m1_sign <= in_sign;
     m1_zero <= in_zero;
     m1_exp  <= in_exp;
@@ -82,7 +87,7 @@ module tile_fmul #(
   );
 
   always_ff @(posedge m2_clk) begin
-    m2_prod <= {m1_hi, B_LO'(0)} + P_W'(m1_lo);
+    m2_prod <= {m1_hi, B_MID'(0)} + P_W'({m1_mid, B_LO'(0)}) + P_W'(m1_lo);
     m2_sign <= m1_sign;
     m2_zero <= m1_zero;
     m2_exp  <= m1_exp;

@@ -11,7 +11,7 @@ module tile_query
   input  logic [BEAT_BITS-1:0]           v_beat,
   input  logic [15:0]                    kscale,
   input  logic [15:0]                    vscale,
-  input  logic [$clog2(TOKEN_BEATS)-1:0] kbeat,
+  input  logic                           kvalid,
   output logic [8*LANES-1:0]             q_cur,        // query bytes of the K beat in the pin registers
   output logic [31:0]                    qf,
   output logic                           qload_idle    // no load is half done
@@ -34,33 +34,51 @@ module tile_query
   assign qload_idle = (qbeat == '0);
 
   // SLOTS
-  // Load beat j holds exactly the bytes that K beat j multiplies, so each
-  // slot is written by one load beat and read by one K beat.
+  // Load beat j carries exactly the bytes that K beat j multiplies. The slots
+  // turn once per load beat and once per K beat, so slot 0 always holds the
+  // bytes of the K beat in the pin registers and no read mux is needed.
+  logic turn;
+
+  assign turn = advance && (qload || kvalid);
+
   for (genvar j = 0; j < QLOAD_BEATS; j++) begin : g_slot
-    logic slot_clk;
+    logic               slot_clk;
+    logic [8*LANES-1:0] slot_bytes;
 
     attn_icg u_icg (
       .clk         (clk),
-      .enable      (advance && qload && qbeat == BEAT_IDX_W'(j)),
+      .enable      (turn),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
 
-    logic [8*LANES-1:0] slot_bytes;
-
-    always_ff @(posedge slot_clk) begin
-      slot_bytes <= {v_beat, k_beat};
+    if (j == QLOAD_BEATS - 1) begin : g_entry
+      always_ff @(posedge slot_clk) begin
+        slot_bytes <= qload ? {v_beat, k_beat} : slot[0];
+      end
+    end else begin : g_next
+      always_ff @(posedge slot_clk) begin
+        slot_bytes <= slot[j + 1];
+      end
     end
 
     assign slot[j] = slot_bytes;
-
-    if (j == 0) begin : g_qf
-      always_ff @(posedge slot_clk) begin
-        qf <= {vscale, kscale};
-      end
-    end
   end
 
-  assign q_cur = slot[kbeat];
+  assign q_cur = slot[0];
+
+  // SCORE FACTOR
+  logic factor_clk;
+
+  attn_icg u_icg_factor (
+    .clk         (clk),
+    .enable      (advance && qload && qload_idle),
+    .test_enable (scan_en),
+    .gated_clk   (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
+    qf <= {vscale, kscale};
+  end
 
 endmodule

@@ -130,7 +130,8 @@ module tile_score (
   tile_fmul #(
     .A_W    (17),
     .B_W    (24),
-    .B_LO   (12),
+    .B_MID  (16),
+    .B_LO   (8),
     .SIDE_W (38)
   ) u_fmul_qf (
     .clk       (clk),
@@ -159,7 +160,8 @@ module tile_score (
   tile_fmul #(
     .A_W    (24),
     .B_W    (11),
-    .B_LO   (6),
+    .B_MID  (7),
+    .B_LO   (3),
     .SIDE_W (20)
   ) u_fmul_ks (
     .clk       (clk),

@@ -109,16 +109,14 @@ module tile_softmax (
 
   // INTERPOLATION PRODUCT
   logic        x2_clk;
-  logic [10:0] x2_slope;
+  logic [15:0] x2_slope_hi;
+  logic [15:0] x2_slope_lo;
   logic [16:0] x2_table;
   logic [7:0]  x2_rise;
   logic [7:0]  x2_pexp;
   logic        x2_pzero;
   logic        x2_first;
   logic        x2_last;
-  logic [20:0] slope_product;
-
-  assign slope_product = 21'(x1_step) * 21'(x1_frac);
 
   attn_icg u_icg_x2 (
     .clk         (clk),
@@ -128,7 +126,8 @@ module tile_softmax (
   );
 
   always_ff @(posedge x2_clk) begin
-    x2_slope <= slope_product[20:10];
+    x2_slope_hi <= 16'(x1_step) * 16'(x1_frac[9:5]);
+    x2_slope_lo <= 16'(x1_step) * 16'(x1_frac[4:0]);
     x2_table <= x1_table;
     x2_rise  <= x1_rise;
     x2_pexp  <= x1_pexp;
@@ -138,6 +137,10 @@ module tile_softmax (
   end
 
   // EXPONENT VALUE
+  logic [20:0] slope_product;
+
+  assign slope_product = {x2_slope_hi, 5'd0} + 21'(x2_slope_lo);
+
   logic        x3_clk;
   logic [7:0]  x3_rise;
   logic [7:0]  x3_pexp;
@@ -153,7 +156,7 @@ module tile_softmax (
   );
 
   always_ff @(posedge x3_clk) begin
-    e_value  <= x2_table + 17'(x2_slope);
+    e_value  <= x2_table + 17'(slope_product[20:10]);
     x3_rise  <= x2_rise;
     x3_pexp  <= x2_pexp;
     x3_pzero <= x2_pzero;

@@ -146,8 +146,9 @@ module tile_weight (
 
   // SIGNIFICAND PRODUCT
   logic        w4_clk;
-  logic [21:0] w4_hi;
-  logic [22:0] w4_lo;
+  logic [20:0] w4_hi;
+  logic [20:0] w4_mid;
+  logic [19:0] w4_lo;
   logic [5:0]  w4_rise;
   logic [4:0]  w4_drop;
   logic        w4_sv;
@@ -162,8 +163,9 @@ module tile_weight (
   );
 
   always_ff @(posedge w4_clk) begin
-    w4_hi    <= 22'(e_value) * 22'(w3_mv[10:6]);
-    w4_lo    <= 23'(e_value) * 23'(w3_mv[5:0]);
+    w4_hi    <= 21'(e_value) * 21'(w3_mv[10:7]);
+    w4_mid   <= 21'(e_value) * 21'(w3_mv[6:3]);
+    w4_lo    <= 20'(e_value) * 20'(w3_mv[2:0]);
     w4_rise  <= w3_rise;
     w4_drop  <= w3_drop;
     w4_sv    <= w3_sv;
@@ -187,7 +189,7 @@ module tile_weight (
   );
 
   always_ff @(posedge w5_clk) begin
-    w5_pq    <= {w4_hi, 6'd0} + 28'(w4_lo);
+    w5_pq    <= {w4_hi, 7'd0} + 28'({w4_mid, 3'd0}) + 28'(w4_lo);
     w5_rise  <= w4_rise;
     w5_drop  <= w4_drop;
     w5_sv    <= w4_sv;
