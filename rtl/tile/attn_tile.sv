@@ -290,6 +290,7 @@ module attn_tile
     .clk          (clk),
     .rst_q        (rst_q),
     .advance      (advance),
+    .stall        (stall),
     .scan_en      (scan_en),
     .header_ready (header_ready),
     .sum_word     (sum_word),

@@ -5,6 +5,7 @@ module tile_result
   input  logic               clk,
   input  logic               rst_q,
   input  logic               advance,
+  input  logic               stall,          // the pin, for the output skid only
   input  logic               scan_en,
   input  logic               header_ready,
   input  logic [31:0]        sum_word,
@@ -21,9 +22,11 @@ module tile_result
   output logic               res_last
 );
 
-  // The drain read leaves res_* four cycles later.
+  // The drain read leaves res_* four cycles later. The lead counts one cycle
+  // more than HEADER_LEAD needs, because the output skid can hold a header
+  // word one cycle longer than the drain word behind it.
   localparam int DRAIN_DEPTH = 4;
-  localparam int LEAD_START  = HEADER_LEAD - DRAIN_DEPTH - 1;
+  localparam int LEAD_START  = HEADER_LEAD - DRAIN_DEPTH;
   localparam int LANE_IDX_W  = $clog2(LANES);
 
   typedef enum logic [1:0] {
@@ -44,6 +47,9 @@ module tile_result
   logic       r2_first, r2_last;
   logic       r3_first, r3_last;
   logic [31:0] drain_word;
+  logic        word_valid;
+  logic [31:0] word_data;
+  logic        word_last;
 
   assign header_hold = header_pending || phase == HEADER_MAX;
   assign read_turn   = read_active && read_index[LANE_IDX_W-1:0] == '1 && read_index != 7'd127;
@@ -57,8 +63,6 @@ module tile_result
       lead_count     <= '0;
       read_active    <= 1'b0;
       read_index     <= '0;
-      res_valid      <= 1'b0;
-      res_last       <= 1'b0;
     end else if (advance) begin
       if (header_ready) begin
         header_pending <= 1'b1;
@@ -70,19 +74,14 @@ module tile_result
         lead_count <= lead_count + 1'b1;
       end
 
-      res_valid <= 1'b0;
-      res_last  <= 1'b0;
-
       case (phase)
         IDLE: begin
           if (header_pending) begin
             header_pending <= 1'b0;
-            res_valid      <= 1'b1;
             phase          <= HEADER_MAX;
           end
         end
         HEADER_MAX: begin
-          res_valid  <= 1'b1;
           lead_count <= '0;
           phase      <= LEAD;
         end
@@ -101,8 +100,6 @@ module tile_result
               read_active <= 1'b0;
             end
           end
-          res_valid <= r3_valid;
-          res_last  <= r3_valid && r3_last;
           if (r3_valid && r3_last) begin
             phase <= IDLE;
           end
@@ -115,21 +112,66 @@ module tile_result
   end
 
   // RESULT WORD
-  logic out_clk;
-
-  attn_icg u_icg_out (
-    .clk         (clk),
-    .enable      (advance && (phase == HEADER_MAX || phase == DRAIN || (phase == IDLE && header_pending))),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
+  always_comb begin
     case (phase)
-      IDLE:       res_data <= sum_word;
-      HEADER_MAX: res_data <= {max_x, 16'(max_n)};
-      default:    res_data <= drain_word;
+      IDLE: begin
+        word_valid = header_pending;
+        word_data  = sum_word;
+      end
+      HEADER_MAX: begin
+        word_valid = 1'b1;
+        word_data  = {max_x, 16'(max_n)};
+      end
+      DRAIN: begin
+        word_valid = r3_valid;
+        word_data  = drain_word;
+      end
+      default: begin
+        word_valid = 1'b0;
+        word_data  = drain_word;
+      end
     endcase
+    word_last = (phase == DRAIN) && r3_last;
+  end
+
+  // OUTPUT SKID
+  // The pipeline freezes on the registered stall, one edge after the top,
+  // which takes res_* at every edge where the stall pin is low. A word made
+  // in the first cycle of a stall waits in the skid register, and leaves in
+  // the first cycle after it, so res_* hold through every stalled cycle.
+  logic        push;
+  logic        take;
+  logic        out_free;
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic        skid_last;
+
+  assign push     = advance && word_valid;
+  assign take     = !stall && res_valid;
+  assign out_free = !res_valid || take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      res_valid  <= 1'b0;
+      res_last   <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_free) begin
+      res_valid  <= skid_valid || push;
+      res_last   <= skid_valid ? skid_last : push && word_last;
+      skid_valid <= skid_valid && push;
+    end else if (push) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free && (skid_valid || push)) begin
+      res_data <= skid_valid ? skid_data : word_data;
+    end
+    if (push && (skid_valid || !out_free)) begin
+      skid_data <= word_data;
+      skid_last <= word_last;
+    end
   end
 
   // DRAIN PIPELINE VALIDS
@@ -246,6 +288,10 @@ module tile_result
         else $error("tile_result: first accumulator less than HEADER_LEAD cycles after the header");
       assert (!(r3_valid && phase != DRAIN))
         else $error("tile_result: drain word outside the drain");
+    end
+    if (rst_q) begin
+      assert (!(push && skid_valid && !out_free))
+        else $error("tile_result: output skid overflow");
     end
   end
 
