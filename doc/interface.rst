@@ -266,7 +266,7 @@ handshake with two-flop synchronizers each way and is answered within 12
      - ``ROT_CYCLES``
      - clk
      - R
-     - the last step's rotation time, from its first query beat accepted to its last quantized vector written
+     - the last step's rotation time, from its first query beat accepted (or the end of the previous step's rotation, if later) to its last quantized vector written
 
 Other addresses read 0 and ignore writes. Counters are 32 bits, wrap, and
 are read as a snapshot: the ``clk`` side copies the counter into the

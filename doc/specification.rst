@@ -375,9 +375,12 @@ Throughput
 
 * Each tile scores a token every 4 cycles, so 256 tokens take 1,024 cycles
   plus the step overhead.
-* A step's nine rotations, from the first query beat accepted to the last
-  quantized vector written, take at most 1,024 cycles with the query stream
-  at full rate; the register ``ROT_CYCLES`` holds the last step's figure.
+* A step's nine rotations take at most 1,024 cycles with the query stream
+  at full rate. The time counts from the later of the step's first query
+  beat accepted and the end of the previous step's rotation, to the last
+  quantized vector written, so that a step whose queries wait in the second
+  step buffer is not charged for the wait. The register ``ROT_CYCLES``
+  holds the last step's figure.
 
 Internal contracts
 ------------------
