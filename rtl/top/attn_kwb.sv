@@ -49,21 +49,35 @@ module attn_kwb (
   end
 
   // PORT
+  // The port is driven from flops: each handshake loads the next beat.
+  logic [63:0] next_data;
+
+  assign next_data = (beat == 4'd8) ? {48'd0, scale} : codes[beat[2:0]];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       kwb_valid <= 1'b0;
+      kwb_last  <= 1'b0;
       beat      <= '0;
     end else if (key_commit) begin
       kwb_valid <= 1'b1;
-      beat      <= '0;
+      kwb_last  <= 1'b0;
+      beat      <= 4'd1;
     end else if (kwb_valid && kwb_ready) begin
       kwb_valid <= !kwb_last;
+      kwb_last  <= beat == 4'd8;
       beat      <= beat + 4'd1;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (key_commit) begin
+      kwb_data <= codes[0];
+    end else if (kwb_valid && kwb_ready) begin
+      kwb_data <= next_data;
+    end
+  end
+
   assign kwb_free = !kwb_valid;
-  assign kwb_last = beat == 4'd8;
-  assign kwb_data = kwb_last ? {48'd0, scale} : codes[beat[2:0]];
 
 endmodule

@@ -36,7 +36,7 @@ module attn_quant (
   output logic              step_done
 );
 
-  localparam logic [6:0] WORK_BASE = 7'd72;
+  localparam logic [6:0] PASS2_BASE = 7'd96;
 
   // PEAK NORMALIZATION
   typedef enum logic [1:0] {
@@ -186,7 +186,7 @@ module attn_quant (
   logic [1:0]  slot;
   logic [17:0] vec_recip;
   logic [4:0]  vec_shift;
-  logic [3:0]  rd_unit;
+  logic [3:0]  rd_index;       // unit in [3:1], word pair of the unit in [0]
   logic        flight_valid [2];
   logic        in_flight;
 
@@ -194,33 +194,42 @@ module attn_quant (
   assign open       = !opened && vec < 4'd9 && recip_ready && (vec != 4'd8 || kwb_free) && !in_flight;
   assign recip_take = open;
 
-  // UNIT READS
-  // A unit is read only while no code word waits, so no stall can come before
-  // its landing, and only when the buffer empties by then.
+  // WORD PAIR READS
+  // Words 2o and 2o+1 of unit (p, h) lie in the bank pair (p >> 1) ^ o. A pair is
+  // read only while no code word waits, so no stall comes before it lands, and
+  // only when the buffer has room by then.
   logic [2:0] buf_count;
   logic       pending_valid;
   logic       rd_go;
+  logic       rd_room;
   logic       stall;
+  logic [1:0] rd_pair;
+  logic       rd_bank_pair;
+  logic [3:0] rd_banks;
 
-  assign rd_go = opened && rd_unit < 4'd8 && !in_flight && buf_count <= 3'd3
-              && !pending_valid && bank_free == 4'hF;
+  assign rd_pair      = rd_index[3:2];
+  assign rd_bank_pair = rd_pair[1] ^ rd_index[0];
+  assign rd_banks     = rd_bank_pair ? 4'b1100 : 4'b0011;
+  assign rd_room      = (!flight_valid[0] && !flight_valid[1])
+                     || (!flight_valid[0] && flight_valid[1] && buf_count == 3'd0);
+  assign rd_go        = opened && rd_room && !pending_valid && (rd_banks & ~bank_free) == 4'h0;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      opened  <= 1'b0;
-      vec     <= '0;
-      slot    <= '0;
-      rd_unit <= '0;
+      opened   <= 1'b0;
+      vec      <= '0;
+      slot     <= '0;
+      rd_index <= '0;
     end else if (open) begin
-      opened  <= 1'b1;
-      rd_unit <= '0;
-    end else if (rd_go && rd_unit == 4'd7) begin
-      opened  <= 1'b0;
-      vec     <= vec + 4'd1;
-      slot    <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
-      rd_unit <= 4'd8;
+      opened   <= 1'b1;
+      rd_index <= '0;
     end else if (rd_go) begin
-      rd_unit <= rd_unit + 4'd1;
+      rd_index <= rd_index + 4'd1;
+      if (rd_index == 4'd15) begin
+        opened <= 1'b0;
+        vec    <= vec + 4'd1;
+        slot   <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
+      end
     end
   end
 
@@ -240,14 +249,25 @@ module attn_quant (
     logic       half;
   } unit_t;
 
-  unit_t rd_meta;
-  unit_t flight_meta [2];
+  typedef struct packed {
+    logic       second;       // words 2 and 3 of the unit
+    unit_t      unit;
+  } read_t;
 
-  assign rd_meta.key  = vec == 4'd8;
-  assign rd_meta.last = rd_unit == 4'd7;
-  assign rd_meta.head = vec[2:0];
-  assign rd_meta.pair = rd_unit[2:1];
-  assign rd_meta.half = rd_unit[0];
+  typedef struct packed {
+    logic [1:0] group;
+    unit_t      unit;
+  } word_t;
+
+  read_t rd_meta;
+  read_t flight_meta [2];
+
+  assign rd_meta.second    = rd_index[0];
+  assign rd_meta.unit.key  = vec == 4'd8;
+  assign rd_meta.unit.last = rd_index[3:1] == 3'd7;
+  assign rd_meta.unit.head = vec[2:0];
+  assign rd_meta.unit.pair = rd_pair;
+  assign rd_meta.unit.half = rd_index[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -264,25 +284,30 @@ module attn_quant (
     flight_meta[1] <= flight_meta[0];
   end
 
-  // UNIT BUFFER
+  // PAIR BUFFER
+  // Pass 2 stored word (p, k) as -y where the parity of p & k is odd.
   logic             land;
   logic             consume;
-  logic [1:0]       group;
-  unit_t            buf_meta;
+  logic             buf_clk;
+  read_t            buf_meta;
   logic [17:0]      buf_recip;
   logic [4:0]       buf_shift;
-  logic [3:0][95:0] buf_words;
-  logic             buf_clk;
+  logic [1:0][95:0] buf_words;
+  logic [1:0]       group;
+  logic             group_negate;
+  logic [95:0]      group_word;
 
-  assign land    = flight_valid[1];
-  assign consume = buf_count != 3'd0 && !stall;
-  assign group   = 2'(3'd4 - buf_count);
+  assign land         = flight_valid[1];
+  assign consume      = buf_count != 3'd0 && !stall;
+  assign group        = {buf_meta.second, buf_count == 3'd1};
+  assign group_negate = ^(group & buf_meta.unit.pair);
+  assign group_word   = buf_words[buf_meta.unit.pair[0] ^ group[0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       buf_count <= '0;
     end else if (land) begin
-      buf_count <= 3'd4;
+      buf_count <= 3'd2;
     end else if (consume) begin
       buf_count <= buf_count - 3'd1;
     end
@@ -295,10 +320,15 @@ module attn_quant (
     .gated_clk   (buf_clk)
   );
 
-  for (genvar b = 0; b < 4; b++) begin : g_buf
+  logic [1:0][127:0] land_words;
+
+  assign land_words = (flight_meta[1].unit.pair[1] ^ flight_meta[1].second)
+                    ? {bank_rdata[3], bank_rdata[2]} : {bank_rdata[1], bank_rdata[0]};
+
+  for (genvar w = 0; w < 2; w++) begin : g_buf
     for (genvar e = 0; e < 4; e++) begin : g_slot
       always_ff @(posedge buf_clk) begin
-        buf_words[b][24*e +: 24] <= bank_rdata[b][32*e +: 24];
+        buf_words[w][24*e +: 24] <= land_words[w][32*e +: 24];
       end
     end
   end
@@ -310,19 +340,13 @@ module attn_quant (
   end
 
   // LANES
-  typedef struct packed {
-    logic [1:0] group;
-    unit_t      unit;
-  } lane_t;
-
-  logic        clk_q;
-  logic        s_valid [4];
-  lane_t       s_meta  [4];
-  logic [17:0] s1_recip;
-  logic [95:0] group_word;
+  logic            clk_q;
+  logic            s_valid [5];
+  word_t           s_meta  [5];
+  logic [4:0]      s1_shift;
+  logic [17:0]     s1_recip;
+  logic [17:0]     s2_recip;
   logic [3:0][7:0] codes;
-
-  assign group_word = buf_words[buf_meta.pair ^ group];
 
   attn_icg u_lane_icg (
     .clk         (clk),
@@ -333,23 +357,25 @@ module attn_quant (
 
   for (genvar e = 0; e < 4; e++) begin : g_lane
     attn_quant_lane u_lane (
-      .clk_q (clk_q),
-      .value (group_word[24*e +: 24]),
-      .shift (buf_shift),
-      .recip (s1_recip),
-      .key   (s_meta[1].unit.key),
-      .code  (codes[e])
+      .clk_q    (clk_q),
+      .value    (group_word[24*e +: 24]),
+      .negate   (group_negate),
+      .shift_s1 (s1_shift),
+      .recip_s2 (s2_recip),
+      .key_s3   (s_meta[2].unit.key),
+      .key_s4   (s_meta[3].unit.key),
+      .code     (codes[e])
     );
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 5; i++) begin
         s_valid[i] <= 1'b0;
       end
     end else if (!stall) begin
       s_valid[0] <= consume;
-      for (int i = 1; i < 4; i++) begin
+      for (int i = 1; i < 5; i++) begin
         s_valid[i] <= s_valid[i-1];
       end
     end
@@ -357,9 +383,11 @@ module attn_quant (
 
   always_ff @(posedge clk_q) begin
     s_meta[0].group <= group;
-    s_meta[0].unit  <= buf_meta;
+    s_meta[0].unit  <= buf_meta.unit;
+    s1_shift        <= buf_shift;
     s1_recip        <= buf_recip;
-    for (int i = 1; i < 4; i++) begin
+    s2_recip        <= s1_recip;
+    for (int i = 1; i < 5; i++) begin
       s_meta[i] <= s_meta[i-1];
     end
   end
@@ -370,15 +398,15 @@ module attn_quant (
   logic [127:0] pending_word;
   unit_t        pending_meta;
   logic         cw_go;
-  lane_t        out_meta;
+  word_t        out_meta;
 
-  assign out_meta = s_meta[3];
-  assign complete = s_valid[3] && out_meta.group == 2'd3;
+  assign out_meta = s_meta[4];
+  assign complete = s_valid[4] && out_meta.group == 2'd3;
   assign cw_go    = pending_valid && bank_free[{1'b0, pending_meta.half}];
   assign stall    = complete && !out_meta.unit.key && pending_valid && !cw_go;
 
   always_ff @(posedge clk) begin
-    if (s_valid[3] && !stall && out_meta.group != 2'd3) begin
+    if (s_valid[4] && !stall && out_meta.group != 2'd3) begin
       assembly[out_meta.group] <= codes;
     end
     if (complete && !stall && !out_meta.unit.key) begin
@@ -414,13 +442,13 @@ module attn_quant (
   always_comb begin
     bank_ce    = 4'h0;
     bank_we    = cw_go;
-    bank_addr  = WORK_BASE + {2'd0, slot, 3'd0} + {4'd0, rd_unit[2:1], rd_unit[0]};
+    bank_addr  = PASS2_BASE + {2'd0, slot, 3'd0} + {4'd0, rd_pair, rd_index[1]};
     bank_wdata = pending_word;
     if (cw_go) begin
       bank_ce   = pending_meta.half ? 4'b0010 : 4'b0001;
       bank_addr = {2'd0, pending_meta.head, pending_meta.pair};
     end else if (rd_go) begin
-      bank_ce = 4'hF;
+      bank_ce = rd_banks;
     end
   end
 
@@ -444,9 +472,8 @@ module attn_quant (
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n || clear)
                    land |-> buf_count == 3'd0 || (buf_count == 3'd1 && consume))
-    else $error("quantizer unit landed on a full buffer");
-  assert property (@(posedge clk) disable iff (!rst_n || clear)
-                   in_flight |-> !stall)
-    else $error("quantizer stalled with a unit in flight");
+    else $error("quantizer pair landed on a full buffer");
+  assert property (@(posedge clk) disable iff (!rst_n || clear) in_flight |-> !stall)
+    else $error("quantizer stalled with a pair in flight");
 
 endmodule

@@ -1,43 +1,32 @@
-// Two butterfly levels of the 16-point Walsh-Hadamard network.
-module attn_rot_bfly #(
-  parameter int FIRST = 0,                  // network stage of the first level
-  parameter int W_IN  = 21,
-  parameter int W_OUT = 22
-) (
-  input  logic                   bypass,    // pass the first level through
-  input  logic [15:0][W_IN-1:0]  x,
-  output logic [15:0][W_OUT-1:0] y
+// Butterfly levels 0 and 1 of one half beat, each output as one four-operand sum.
+module attn_rot_bfly (
+  input  logic            bypass,     // level 0 was done in pass 1
+  input  logic [7:0][20:0] x,
+  input  logic [7:0]      negate,     // the input counts with its sign inverted
+  output logic [7:0][21:0] y
 );
 
-  localparam int W_MID = W_OUT - 1;
-  localparam int SPAN0 = 1 << FIRST;
-  localparam int SPAN1 = 2 << FIRST;
+  // Output c of a group of four is the sum over inputs j of coef(c, j) x_j. With
+  // level 0 bypassed, only inputs of the same lane parity take part.
+  for (genvar g = 0; g < 2; g++) begin : g_group
+    for (genvar c = 0; c < 4; c++) begin : g_out
+      logic [3:0][21:0] term;
+      logic [3:0]       flip;
+      logic [3:0]       take;
 
-  logic [15:0][W_MID-1:0] mid;
+      for (genvar j = 0; j < 4; j++) begin : g_term
+        localparam bit MINUS_FULL   = ((c & j & 1) ^ ((c & j) >> 1)) != 0;
+        localparam bit MINUS_BYPASS = ((c & j) >> 1) != 0;
+        localparam bit SAME_PARITY  = (c & 1) == (j & 1);
 
-  // FIRST LEVEL
-  for (genvar n = 0; n < 16; n++) begin : g_first
-    if ((n & SPAN0) == 0) begin : g_pair
-      logic signed [W_MID-1:0] a;
-      logic signed [W_MID-1:0] b;
+        assign take[j] = !bypass || SAME_PARITY;
+        assign flip[j] = negate[4*g + j] ^ (bypass ? MINUS_BYPASS : MINUS_FULL);
+        assign term[j] = take[j] ? (22'($signed(x[4*g + j])) ^ {22{flip[j]}}) : 22'd0;
+      end
 
-      assign a = W_MID'($signed(x[n]));
-      assign b = W_MID'($signed(x[n + SPAN0]));
-      assign mid[n]         = bypass ? a : a + b;
-      assign mid[n + SPAN0] = bypass ? b : a - b;
-    end
-  end
-
-  // SECOND LEVEL
-  for (genvar n = 0; n < 16; n++) begin : g_second
-    if ((n & SPAN1) == 0) begin : g_pair
-      logic signed [W_OUT-1:0] a;
-      logic signed [W_OUT-1:0] b;
-
-      assign a = W_OUT'($signed(mid[n]));
-      assign b = W_OUT'($signed(mid[n + SPAN1]));
-      assign y[n]         = a + b;
-      assign y[n + SPAN1] = a - b;
+      assign y[4*g + c] = term[0] + term[1] + term[2] + term[3]
+                        + 22'(take[0] && flip[0]) + 22'(take[1] && flip[1])
+                        + 22'(take[2] && flip[2]) + 22'(take[3] && flip[3]);
     end
   end
 

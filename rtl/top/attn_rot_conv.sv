@@ -1,8 +1,8 @@
-// BF16 element to its fixed-point integer against the vector's largest exponent.
+// BF16 element to the magnitude of its fixed-point integer against the vector's largest exponent.
 module attn_rot_conv (
-  input  logic [15:0]        bf16,
-  input  logic [7:0]         emax,
-  output logic signed [16:0] fixed
+  input  logic [15:0] bf16,
+  input  logic [7:0]  emax,
+  output logic [15:0] magnitude       // |F|; the sign is bf16[15]
 );
 
   logic [7:0]  exponent;
@@ -12,7 +12,6 @@ module attn_rot_conv (
   logic [32:0] shifted;
   logic [15:0] whole;
   logic        round_up;
-  logic [16:0] magnitude;
 
   assign exponent = bf16[14:7];
   assign zero     = exponent == 8'h00 || exponent == 8'hFF;
@@ -25,10 +24,10 @@ module attn_rot_conv (
   assign shifted  = {1'b1, bf16[6:0], 25'd0} >> amount;
 
   // ROUNDING
+  // The largest rounded value is 128 (m / 2 rounded up), so the sum never carries
+  // out of the aligned integer.
   assign whole     = shifted[32:17];
   assign round_up  = shifted[16] && (|shifted[15:0] || whole[0]);
-  assign magnitude = {1'b0, whole} + {16'd0, round_up};
-
-  assign fixed = zero ? 17'sd0 : (bf16[15] ? -$signed(magnitude) : $signed(magnitude));
+  assign magnitude = zero ? 16'd0 : whole + {15'd0, round_up};
 
 endmodule

@@ -11,7 +11,7 @@ module attn_rot_input (
   input  logic                 q_tlast,
 
   // BUFFER STATE
-  input  logic [1:0]           held,           // complete steps not yet released
+  input  logic [1:0]           held_next,      // complete steps not released, next cycle
   input  logic                 fill_buf,
   input  logic                 free_valid,     // a buffer is released
   input  logic                 free_buf,
@@ -38,17 +38,14 @@ module attn_rot_input (
 );
 
   // INPUT REGISTER
-  logic         ready_en;
   logic         in_valid;
   logic         in_last;
   logic [255:0] in_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_en <= 1'b0;
       in_valid <= 1'b0;
     end else begin
-      ready_en <= 1'b1;
       in_valid <= q_tvalid && q_tready;
     end
   end
@@ -63,6 +60,9 @@ module attn_rot_input (
   logic [6:0] beat;
   logic       take;
   logic       beat_end;
+  logic       dropping_next;
+  logic [6:0] beat_next;
+  logic       done_next;
 
   assign take       = in_valid && !dropping;
   assign beat_end   = beat == 7'd71;
@@ -70,23 +70,41 @@ module attn_rot_input (
   assign fill_done  = take && beat_end && in_last;
   assign fill_abort = take && (beat_end != in_last);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      dropping <= 1'b0;
-      beat     <= '0;
-    end else if (in_valid) begin
+  always_comb begin
+    dropping_next = dropping;
+    beat_next     = beat;
+    if (in_valid) begin
       if (dropping) begin
-        dropping <= !in_last;
+        dropping_next = !in_last;
       end else begin
-        dropping <= beat_end && !in_last;
-        beat     <= (in_last || beat_end) ? 7'd0 : beat + 7'd1;
+        dropping_next = beat_end && !in_last;
+        beat_next     = (in_last || beat_end) ? 7'd0 : beat + 7'd1;
       end
     end
   end
 
-  // A completing step in the input register takes the last free buffer, so the
-  // beat offered in the same cycle must not be accepted.
-  assign q_tready = ready_en && (held == 2'd0 || (held == 2'd1 && !fill_done));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropping <= 1'b0;
+      beat     <= '0;
+    end else begin
+      dropping <= dropping_next;
+      beat     <= beat_next;
+    end
+  end
+
+  // READY
+  // A step that completes in the input register takes the last free buffer, so
+  // ready is computed a cycle ahead, from the beat accepted now.
+  assign done_next = q_tvalid && q_tready && q_tlast && !dropping_next && beat_next == 7'd71;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q_tready <= 1'b0;
+    end else begin
+      q_tready <= held_next == 2'd0 || (held_next == 2'd1 && !done_next);
+    end
+  end
 
   assign raw_we   = take;
   assign raw_addr = beat;

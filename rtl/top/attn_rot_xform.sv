@@ -14,10 +14,12 @@ module attn_rot_xform (
   // BANK ACCESS
   input  logic [3:0]            bank_free,
   output logic [3:0]            bank_ce,
-  output logic                  bank_we,
+  output logic [3:0]            bank_we,
   output logic [3:0][6:0]       bank_addr,
   output logic [3:0][127:0]     bank_wdata,
   input  logic [3:0][127:0]     bank_rdata,
+  output logic                  write_wait,     // a write is ready
+  output logic [3:0]            write_banks,
 
   // PEAK OF THE ROTATED VECTOR
   output logic                  peak_valid,
@@ -26,217 +28,216 @@ module attn_rot_xform (
   input  logic                  peak_take
 );
 
-  localparam logic [6:0] WORK_BASE = 7'd72;
+  localparam logic [6:0] PASS1_BASE = 7'd72;
+  localparam logic [6:0] PASS2_BASE = 7'd96;
 
-  typedef enum logic [1:0] {
-    ST_WAIT,
-    ST_P1,
-    ST_P1_DRAIN,
-    ST_P2
-  } state_t;
-
-  // An item is one raw beat in pass 1 or one unit of four words in pass 2.
+  // An item is one raw beat in pass 1 or one unit of four words in pass 2, and
+  // travels as two half beats.
   typedef struct packed {
     logic       pass2;
     logic [1:0] slot;
     logic [2:0] index;      // beat of the vector in pass 1, unit in pass 2
   } item_t;
 
-  // ISSUE STATE
-  state_t     state;
-  logic [3:0] vec;
-  logic [1:0] slot;
-  logic [3:0] rd_index;
-  logic [3:0] p1_ops;
+  // PHASE STATE
+  // Phases run in the order P1(0) P1(1) P2(0) P1(2) P2(1) .. P1(8) P2(7) P2(8), so
+  // the drain of a pass 1 hides behind the next vector's pass 1.
+  logic       active;
+  logic       phase2;
+  logic [1:0] phase_slot;
+  logic [3:0] rd_index;     // item in [3:1], half in [0]
+  logic [3:0] p1_vec;
+  logic [1:0] p1_slot;
+  logic [3:0] p2_vec;
+  logic [1:0] p2_slot;
+  logic [7:0] p1_ops;       // pass 1 write ops of the step
+  logic [3:0] p2_done;      // vectors whose pass 2 writes are all done
   logic [7:0] emax_q;
 
   // PIPELINE STATE
   logic       flight_valid [2];
   logic       flight_half  [2];
   item_t      flight_item  [2];
+  logic [7:0] flight_emax  [2];
   logic       n0_valid;
-  logic [1:0] n0_halves;
+  logic       n0_half;
   item_t      n0_item;
   logic       n1_valid;
+  logic       n1_half;
   item_t      n1_item;
+  logic       h_valid;
   logic       n2_valid;
   item_t      n2_item;
-  logic       n2_second;    // the pass 1 pair's second write is next
+  logic       n2_op;        // second half of a pass 1 pair is written
+  logic [1:0] n2_pairs;     // bank pairs written for the current op
   logic       pb_valid;
-  logic [1:0] items;
+  logic [2:0] halves;       // half beats issued and not yet out of N2
   logic       quad_valid;
   logic       unit_valid;
 
-  logic [15:0][20:0] n0_data;
-  logic [15:0][21:0] n1_data;
+  logic [7:0][20:0]  n0_data;
+  logic [7:0]        n0_neg;
+  logic [7:0][21:0]  n1_data;
+  logic [7:0][22:0]  h_data;
   logic [15:0][23:0] n2_data;
   logic [15:0][20:0] pb_data;
 
-  // VECTOR OPENING
-  logic open;
-  logic vec_room;
-  logic p2_start;
+  // PHASE CHOICE
+  logic p1_ready;
+  logic p2_ready;
+  logic go_p1;
+  logic go_p2;
 
-  assign vec_room = vec < quant_done + 4'd3;
-  assign open     = state == ST_WAIT && vec < 4'd9 && vec < raw_vectors && vec_room;
-  assign emax_vec = vec;
-
-  // Pass 2 waits for the last pass 1 write and for the peak search to be empty.
-  assign p2_start = state == ST_P1_DRAIN && p1_ops == 4'd8 && !peak_valid && !quad_valid && !unit_valid;
+  assign p1_ready = p1_vec < 4'd9 && p1_vec < raw_vectors && p1_vec < quant_done + 4'd3
+                 && p1_vec <= p2_vec + 4'd1;
+  assign p2_ready = p2_vec < p1_vec && p1_ops >= {p2_vec, 3'd0} + 8'd8 && p2_done == p2_vec
+                 && !peak_valid && !quad_valid && !unit_valid;
+  assign go_p1    = !active && p1_ready && (p1_vec <= p2_vec || p1_vec == p2_vec + 4'd1);
+  assign go_p2    = !active && !go_p1 && p2_ready;
+  assign emax_vec = go_p2 ? p2_vec : p1_vec;
 
   // READ REQUEST
-  logic       rd_pass2;
   logic       rd_half;
-  logic       rd_first;
-  logic       credit;
   logic       rd_req;
   logic [3:0] rd_banks;
   logic       leave_to_pb;
+  logic       n2_leave;
 
-  assign rd_pass2    = state == ST_P2;
   assign rd_half     = rd_index[0];
-  assign rd_first    = rd_pass2 || !rd_half;
   assign leave_to_pb = n2_valid && !n2_item.pass2 && !n2_item.index[0];
 
-  // Items in flight or in N0 to N2 never exceed three, so a landing always finds
-  // N0 free or about to advance.
-  assign credit   = items < 2'd3 || leave_to_pb;
-  assign rd_req   = (state == ST_P1 || state == ST_P2) && (!rd_first || credit);
-  assign rd_banks = rd_pass2 ? 4'hF : (rd_half ? 4'b1000 : 4'b0100);
+  // At most five half beats are in flight or in N0, N1, H and N2 (two), so a
+  // landing always finds N0 free or about to advance.
+  assign rd_req   = active && (halves < 3'd5 || leave_to_pb);
+  assign rd_banks = phase2 ? (rd_half ? 4'b1100 : 4'b0011) : (rd_half ? 4'b1000 : 4'b0100);
 
   // WRITE REQUEST
-  logic wr_req;
-  logic wr_go;
-  logic rd_go;
-  logic n2_leave;
+  // An op writes all four banks, or the free pair of them when a query read or
+  // the stream holds the other. A pass 1 pair takes two ops, a pass 2 unit one.
+  logic       wr_req;
+  logic [3:0] wr_mask;
+  logic       wr_go;
+  logic [1:0] wr_pairs;
+  logic       op_done;
+  logic       wr_last;
+  logic       rd_go;
 
-  assign wr_req   = n2_valid && (n2_item.pass2 || n2_item.index[0]);
-  assign wr_go    = wr_req && bank_free == 4'hF;
-  assign rd_go    = rd_req && !wr_go && (rd_banks & ~bank_free) == 4'h0;
-  assign n2_leave = leave_to_pb || (wr_go && (n2_item.pass2 || n2_second));
+  assign wr_req      = n2_valid && (n2_item.pass2 || n2_item.index[0]);
+  assign write_wait  = wr_req;
+  assign write_banks = wr_req ? {{2{!n2_pairs[1]}}, {2{!n2_pairs[0]}}} : 4'h0;
+  assign wr_pairs    = {write_banks[2] && &bank_free[3:2], write_banks[0] && &bank_free[1:0]};
+  assign wr_mask     = {{2{wr_pairs[1]}}, {2{wr_pairs[0]}}};
+  assign wr_go       = wr_pairs != 2'b00;
+  assign op_done     = wr_go && (n2_pairs | wr_pairs) == 2'b11;
+  assign wr_last     = op_done && (n2_item.pass2 || n2_op);
+  assign rd_go       = rd_req && (rd_banks & ~bank_free) == 4'h0 && (rd_banks & wr_mask) == 4'h0;
+  assign n2_leave    = leave_to_pb || wr_last;
 
   // ADDRESSES
+  // Word (p, k) holds lanes 2k, 2k+1 of beats 2p, 2p+1 in bank p ^ (k mod 4), in
+  // both passes.
   logic [3:0][6:0] rd_addr;
   logic [3:0][6:0] wr_addr;
   logic [6:0]      rd_work;
-  logic [6:0]      wr_work;
+  logic [6:0]      wr_pass1;
+  logic [6:0]      wr_pass2;
 
-  assign rd_work = WORK_BASE + {2'd0, slot, 3'd0};
-  assign wr_work = WORK_BASE + {2'd0, n2_item.slot, 3'd0};
+  assign rd_work  = PASS1_BASE + {2'd0, phase_slot, 3'd0};
+  assign wr_pass1 = PASS1_BASE + {2'd0, n2_item.slot, 3'd0} + {4'd0, n2_item.index[2:1], n2_op};
+  assign wr_pass2 = PASS2_BASE + {2'd0, n2_item.slot, 3'd0};
 
   for (genvar b = 0; b < 4; b++) begin : g_addr
-    assign rd_addr[b] = rd_pass2
-                      ? rd_work + {3'd0, 2'(b) ^ rd_index[1:0], rd_index[2]}
-                      : {vec, rd_index[3:1]};
-    assign wr_addr[b] = n2_item.pass2
-                      ? wr_work + {3'd0, 2'(b) ^ n2_item.index[1:0], n2_item.index[2]}
-                      : wr_work + {4'd0, n2_item.index[2:1], n2_second};
+    assign rd_addr[b] = phase2 ? rd_work + {3'd0, 2'(b) ^ rd_index[2:1], rd_index[3]}
+                               : {p1_vec - 4'd1, rd_index[3:1]};
+    assign wr_addr[b] = n2_item.pass2 ? wr_pass2 + {3'd0, 2'(b) ^ n2_item.index[1:0], n2_item.index[2]}
+                                      : wr_pass1;
   end
 
   // WRITE DATA
-  // Word (p, k) holds lanes 2k, 2k+1 of beats 2p, 2p+1 and lies in bank p ^ (k mod 4).
-  logic [3:0][127:0] word;
-  logic [1:0]        rotation;
-
-  assign rotation = n2_item.pass2 ? n2_item.index[1:0] : n2_item.index[2:1];
-
-  for (genvar r = 0; r < 4; r++) begin : g_word
+  // The pass 1 inputs are sign-flipped by pair, which permutes the outputs so that
+  // bank b always takes lanes 2b and 2b+1 of the half being written.
+  for (genvar b = 0; b < 4; b++) begin : g_wdata
     for (genvar e = 0; e < 4; e++) begin : g_slot
-      localparam int P1_LANE = 2 * r + (e & 1);
-      logic [23:0] p1_value;
+      localparam int LANE = 2 * b + (e % 2);
+      logic [23:0] pass1_value;
 
       if (e < 2) begin : g_beat_a
-        assign p1_value = 24'($signed(n2_second ? pb_data[P1_LANE + 8] : pb_data[P1_LANE]));
+        assign pass1_value = 24'($signed(n2_op ? pb_data[LANE + 8] : pb_data[LANE]));
       end else begin : g_beat_b
-        assign p1_value = n2_second ? n2_data[P1_LANE + 8] : n2_data[P1_LANE];
+        assign pass1_value = n2_op ? n2_data[LANE + 8] : n2_data[LANE];
       end
 
-      assign word[r][32*e +: 32] = 32'($signed(n2_item.pass2 ? n2_data[4*r + e] : p1_value));
+      assign bank_wdata[b][32*e +: 32] = 32'($signed(n2_item.pass2 ? n2_data[4*b + e] : pass1_value));
     end
-  end
-
-  for (genvar b = 0; b < 4; b++) begin : g_wdata
-    assign bank_wdata[b] = word[2'(b) ^ rotation];
   end
 
   // BANK PORT
-  always_comb begin
-    bank_ce   = 4'h0;
-    bank_we   = wr_go;
-    bank_addr = rd_addr;
-    if (wr_go) begin
-      bank_ce   = 4'hF;
-      bank_addr = wr_addr;
-    end else if (rd_go) begin
-      bank_ce   = rd_banks;
-    end
+  logic [3:0] rd_mask;
+
+  assign rd_mask = rd_go ? rd_banks : 4'h0;
+  assign bank_ce = wr_mask | rd_mask;
+  assign bank_we = wr_mask;
+
+  for (genvar b = 0; b < 4; b++) begin : g_port
+    assign bank_addr[b] = wr_mask[b] ? wr_addr[b] : rd_addr[b];
   end
 
-  // ISSUE SEQUENCE
+  // PHASE SEQUENCE
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      state    <= ST_WAIT;
-      vec      <= '0;
-      slot     <= '0;
+      active   <= 1'b0;
+      phase2   <= 1'b0;
       rd_index <= '0;
+      p1_vec   <= '0;
+      p1_slot  <= '0;
+      p2_vec   <= '0;
+      p2_slot  <= '0;
       p1_ops   <= '0;
+      p2_done  <= '0;
     end else begin
-      if (wr_go && !n2_item.pass2) begin
-        p1_ops <= p1_ops + 4'd1;
+      if (op_done && !n2_item.pass2) begin
+        p1_ops <= p1_ops + 8'd1;
+      end
+      if (wr_last && n2_item.pass2 && n2_item.index == 3'd7) begin
+        p2_done <= p2_done + 4'd1;
       end
 
-      case (state)
-        ST_WAIT: begin
-          if (open) begin
-            state    <= ST_P1;
-            rd_index <= '0;
-            p1_ops   <= '0;
-          end
+      if (go_p1) begin
+        active  <= 1'b1;
+        phase2  <= 1'b0;
+        p1_vec  <= p1_vec + 4'd1;
+        p1_slot <= (p1_slot == 2'd2) ? 2'd0 : p1_slot + 2'd1;
+      end else if (go_p2) begin
+        active  <= 1'b1;
+        phase2  <= 1'b1;
+        p2_vec  <= p2_vec + 4'd1;
+        p2_slot <= (p2_slot == 2'd2) ? 2'd0 : p2_slot + 2'd1;
+      end else if (rd_go) begin
+        rd_index <= rd_index + 4'd1;
+        if (rd_index == 4'd15) begin
+          active <= 1'b0;
         end
-        ST_P1: begin
-          if (rd_go) begin
-            rd_index <= rd_index + 4'd1;
-            if (rd_index == 4'd15) begin
-              state <= ST_P1_DRAIN;
-            end
-          end
-        end
-        ST_P1_DRAIN: begin
-          if (p2_start) begin
-            state    <= ST_P2;
-            rd_index <= '0;
-          end
-        end
-        ST_P2: begin
-          if (rd_go) begin
-            rd_index <= rd_index + 4'd1;
-            if (rd_index == 4'd7) begin
-              state <= ST_WAIT;
-              vec   <= vec + 4'd1;
-              slot  <= (slot == 2'd2) ? 2'd0 : slot + 2'd1;
-            end
-          end
-        end
-        default: state <= ST_WAIT;
-      endcase
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (open) begin
-      emax_q <= emax;
+    if (go_p1) begin
+      emax_q     <= emax;
+      phase_slot <= p1_slot;
     end
-    if (p2_start) begin
-      peak_emax <= emax_q;
+    if (go_p2) begin
+      peak_emax  <= emax;
+      phase_slot <= p2_slot;
     end
   end
 
   // READ FLIGHT
   item_t rd_item;
 
-  assign rd_item.pass2 = rd_pass2;
-  assign rd_item.slot  = slot;
-  assign rd_item.index = rd_pass2 ? rd_index[2:0] : rd_index[3:1];
+  assign rd_item.pass2 = phase2;
+  assign rd_item.slot  = phase_slot;
+  assign rd_item.index = rd_index[3:1];
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -251,73 +252,82 @@ module attn_rot_xform (
   always_ff @(posedge clk) begin
     flight_half[0] <= rd_half;
     flight_item[0] <= rd_item;
+    flight_emax[0] <= emax_q;
     flight_half[1] <= flight_half[0];
     flight_item[1] <= flight_item[0];
+    flight_emax[1] <= flight_emax[0];
   end
 
   // LANDING
-  logic              land;
-  logic              land_new;
-  logic [15:0][20:0] land_data;
-  logic [127:0]      raw_word;
+  // Pass 1 flips the sign of lane l of pair p by the parity of (l >> 1) & p.
+  logic             land;
+  logic [127:0]     raw_word;
+  logic [1:0]       land_pair;
+  logic [7:0][20:0] land_data;
+  logic [7:0]       land_neg;
 
-  assign land     = flight_valid[1];
-  assign land_new = land && (flight_item[1].pass2 || !flight_half[1]);
-  assign raw_word = flight_half[1] ? bank_rdata[3] : bank_rdata[2];
+  assign land      = flight_valid[1];
+  assign raw_word  = flight_half[1] ? bank_rdata[3] : bank_rdata[2];
+  assign land_pair = flight_item[1].index[2:1];
 
-  for (genvar i = 0; i < 8; i++) begin : g_conv
-    logic signed [16:0] fixed;
+  for (genvar i = 0; i < 8; i++) begin : g_land
+    logic [15:0]  magnitude;
+    logic [127:0] pass2_word;
+    logic         flip;
 
     attn_rot_conv u_conv (
-      .bf16  (raw_word[16*i +: 16]),
-      .emax  (emax_q),
-      .fixed (fixed)
+      .bf16      (raw_word[16*i +: 16]),
+      .emax      (flight_emax[1]),
+      .magnitude (magnitude)
     );
 
-    for (genvar h = 0; h < 2; h++) begin : g_half
-      localparam int N = 8 * h + i;
-      localparam int P = N / 4;
-      localparam int E = N % 4;
-      logic [127:0] pass2_word;
+    localparam bit LANE_BIT1 = ((i >> 1) & 1) != 0;
+    localparam bit LANE_BIT2 = ((i >> 2) & 1) != 0;
 
-      assign pass2_word   = bank_rdata[2'(P) ^ flight_item[1].index[1:0]];
-      assign land_data[N] = flight_item[1].pass2 ? pass2_word[32*E +: 21] : 21'($signed(fixed));
-    end
+    assign flip       = (LANE_BIT1 && land_pair[0]) ^ (LANE_BIT2 && land_pair[1]);
+    assign pass2_word = flight_half[1] ? bank_rdata[2 + i / 4] : bank_rdata[i / 4];
+
+    // Pass 2 flips word b of unit k by the parity of b & k, which moves output
+    // word p to bank p ^ k.
+    localparam bit BANK_BIT0 = ((i / 4) & 1) != 0;
+    logic unit_flip;
+
+    assign unit_flip = (BANK_BIT0 && flight_item[1].index[0]) ^ (flight_half[1] && flight_item[1].index[1]);
+
+    assign land_data[i] = flight_item[1].pass2 ? pass2_word[32*(i%4) +: 21] : {5'd0, magnitude};
+    assign land_neg[i]  = flight_item[1].pass2 ? unit_flip : raw_word[16*i + 15] ^ flip;
   end
 
   // PIPELINE CONTROL
   logic n2_free;
+  logic h_free;
   logic n1_advance;
   logic n1_free;
   logic n0_advance;
 
   assign n2_free    = !n2_valid || n2_leave;
-  assign n1_advance = n1_valid && n2_free;
+  assign h_free     = !h_valid;
+  assign n1_advance = n1_valid && (n1_half ? n2_free : h_free);
   assign n1_free    = !n1_valid || n1_advance;
-  assign n0_advance = n0_valid && n0_halves == 2'b11 && n1_free;
+  assign n0_advance = n0_valid && n1_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       n0_valid  <= 1'b0;
-      n0_halves <= '0;
       n1_valid  <= 1'b0;
+      h_valid   <= 1'b0;
       n2_valid  <= 1'b0;
-      n2_second <= 1'b0;
+      n2_op     <= 1'b0;
+      n2_pairs  <= '0;
       pb_valid  <= 1'b0;
-      items     <= '0;
+      halves    <= '0;
     end else begin
-      items <= items + 2'(rd_go && rd_first) - 2'(n2_leave);
+      halves <= halves + 3'(rd_go) - (n2_leave ? 3'd2 : 3'd0);
 
-      if (land_new) begin
-        n0_valid  <= 1'b1;
-        n0_halves <= flight_item[1].pass2 ? 2'b11 : 2'b01;
-      end else begin
-        if (n0_advance) begin
-          n0_valid <= 1'b0;
-        end
-        if (land) begin
-          n0_halves[1] <= 1'b1;
-        end
+      if (land) begin
+        n0_valid <= 1'b1;
+      end else if (n0_advance) begin
+        n0_valid <= 1'b0;
       end
 
       if (n0_advance) begin
@@ -326,64 +336,73 @@ module attn_rot_xform (
         n1_valid <= 1'b0;
       end
 
-      if (n1_advance) begin
+      if (n1_advance && !n1_half) begin
+        h_valid <= 1'b1;
+      end else if (n1_advance && n1_half) begin
+        h_valid <= 1'b0;
+      end
+
+      if (n1_advance && n1_half) begin
         n2_valid <= 1'b1;
       end else if (n2_leave) begin
         n2_valid <= 1'b0;
       end
 
-      if (wr_go && !n2_item.pass2) begin
-        n2_second <= !n2_second;
+      if (op_done) begin
+        n2_pairs <= '0;
+        n2_op    <= !wr_last;
+      end else if (wr_go) begin
+        n2_pairs <= n2_pairs | wr_pairs;
       end
 
       if (leave_to_pb) begin
         pb_valid <= 1'b1;
-      end else if (wr_go && !n2_item.pass2 && n2_second) begin
+      end else if (wr_last && !n2_item.pass2) begin
         pb_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (land_new) begin
+    if (land) begin
       n0_item <= flight_item[1];
+      n0_half <= flight_half[1];
     end
     if (n0_advance) begin
       n1_item <= n0_item;
+      n1_half <= n0_half;
     end
-    if (n1_advance) begin
+    if (n1_advance && n1_half) begin
       n2_item <= n1_item;
     end
   end
 
   // DATA REGISTERS
-  logic [15:0][21:0] stage_a;
+  logic [7:0][21:0]  stage_a;
+  logic [7:0][22:0]  level2;
   logic [15:0][23:0] stage_b;
-  logic              n0_clk [2];
+  logic              n0_clk;
   logic              n1_clk;
+  logic              h_clk;
   logic              n2_clk;
   logic              pb_clk;
 
-  for (genvar h = 0; h < 2; h++) begin : g_n0
-    attn_icg u_icg (
-      .clk         (clk),
-      .enable      (land && (flight_item[1].pass2 || flight_half[1] == h)),
-      .test_enable (scan_en),
-      .gated_clk   (n0_clk[h])
-    );
+  attn_icg u_n0_icg (
+    .clk         (clk),
+    .enable      (land),
+    .test_enable (scan_en),
+    .gated_clk   (n0_clk)
+  );
 
-    always_ff @(posedge n0_clk[h]) begin
-      n0_data[8*h +: 8] <= land_data[8*h +: 8];
-    end
+  always_ff @(posedge n0_clk) begin
+    n0_data <= land_data;
+    n0_neg  <= land_neg;
   end
 
-  attn_rot_bfly #(
-    .FIRST (0),
-    .W_IN  (21),
-    .W_OUT (22)
-  ) u_stage_a (
+  attn_rot_bfly u_bfly (
     .bypass (n0_item.pass2),
     .x      (n0_data),
+    .negate (n0_neg),
     .y      (stage_a)
   );
 
@@ -398,19 +417,27 @@ module attn_rot_xform (
     n1_data <= stage_a;
   end
 
-  attn_rot_bfly #(
-    .FIRST (2),
-    .W_IN  (22),
-    .W_OUT (24)
-  ) u_stage_b (
-    .bypass (1'b0),
+  attn_rot_cross u_cross (
     .x      (n1_data),
+    .first  (h_data),
+    .level2 (level2),
     .y      (stage_b)
   );
 
+  attn_icg u_h_icg (
+    .clk         (clk),
+    .enable      (n1_advance && !n1_half),
+    .test_enable (scan_en),
+    .gated_clk   (h_clk)
+  );
+
+  always_ff @(posedge h_clk) begin
+    h_data <= level2;
+  end
+
   attn_icg u_n2_icg (
     .clk         (clk),
-    .enable      (n1_advance),
+    .enable      (n1_advance && n1_half),
     .test_enable (scan_en),
     .gated_clk   (n2_clk)
   );
@@ -450,7 +477,7 @@ module attn_rot_xform (
   logic [23:0] running;
   logic [23:0] merged;
 
-  assign peak_in = wr_go && n2_item.pass2;
+  assign peak_in = wr_last && n2_item.pass2;
 
   for (genvar n = 0; n < 16; n++) begin : g_key
     assign key[n] = {n2_data[n][22:0] ^ {23{n2_data[n][23]}}, n2_data[n][23]};
@@ -510,7 +537,7 @@ module attn_rot_xform (
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n || clear)
-                   land_new |-> !n0_valid || n0_advance)
+                   land |-> !n0_valid || n0_advance)
     else $error("rotation landing found N0 occupied");
   assert property (@(posedge clk) disable iff (!rst_n || clear)
                    leave_to_pb |-> !pb_valid)

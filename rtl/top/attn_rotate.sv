@@ -41,6 +41,7 @@ module attn_rotate
   logic       head_buf;
   logic [1:0] held;          // steps received and not released
   logic [1:0] ready;         // steps quantized and not released
+  logic [1:0] held_next;
   logic       fill_buf;
   logic       rot_buf;
   logic       fill_start;
@@ -55,6 +56,7 @@ module attn_rotate
   assign rot_abort    = fill_abort && held == ready;
   assign engine_clear = step_done || rot_abort;
   assign q_ready      = ready != 2'd0;
+  assign held_next    = held + 2'(fill_done) - 2'(q_release);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -62,7 +64,7 @@ module attn_rotate
       held     <= '0;
       ready    <= '0;
     end else begin
-      held     <= held + 2'(fill_done) - 2'(q_release);
+      held     <= held_next;
       ready    <= ready + 2'(step_done) - 2'(q_release);
       head_buf <= head_buf ^ q_release;
     end
@@ -84,7 +86,7 @@ module attn_rotate
     .q_tready            (q_tready),
     .q_tdata             (q_tdata),
     .q_tlast             (q_tlast),
-    .held                (held),
+    .held_next           (held_next),
     .fill_buf            (fill_buf),
     .free_valid          (q_release),
     .free_buf            (head_buf),
@@ -107,9 +109,11 @@ module attn_rotate
   logic [3:0][127:0] bank_rdata;
   logic [3:0]        t_free;
   logic [3:0]        t_ce;
-  logic              t_we;
+  logic [3:0]        t_we;
   logic [3:0][6:0]   t_addr;
   logic [3:0][127:0] t_wdata;
+  logic              t_write_wait;
+  logic [3:0]        t_write_banks;
   logic              peak_valid;
   logic [23:0]       peak_key;
   logic [7:0]        peak_emax;
@@ -131,6 +135,8 @@ module attn_rotate
     .bank_addr   (t_addr),
     .bank_wdata  (t_wdata),
     .bank_rdata  (bank_rdata),
+    .write_wait  (t_write_wait),
+    .write_banks (t_write_banks),
     .peak_valid  (peak_valid),
     .peak_key    (peak_key),
     .peak_emax   (peak_emax),
@@ -203,10 +209,13 @@ module attn_rotate
 
   // BANK ARBITRATION
   // Query reads own banks 0 and 1 and the stream owns banks 2 and 3, so neither
-  // waits. The quantizer comes next and the transform takes what is left.
+  // waits. A transform write comes next, because the quantizer reads every cycle
+  // and would starve it, then the quantizer, then the transform reads.
   logic [1:0]        qrd_pair;
   logic [3:0]        qrd_use;
   logic [3:0]        raw_use;
+  logic [3:0]        base_free;
+  logic [3:0]        t_claim;
   logic [3:0]        ce;
   logic [3:0]        we;
   logic [3:0][7:0]   addr;
@@ -220,20 +229,22 @@ module attn_rotate
 
   assign qrd_use = {2'b00, qrd_req, qrd_req};
   assign raw_use = {raw_we, raw_we, 2'b00};
-  assign q_free  = ~(qrd_use | raw_use);
-  assign t_free  = q_free & ~q_ce;
+  assign base_free = ~(qrd_use | raw_use);
+  assign t_claim   = t_write_banks & base_free;
+  assign q_free    = base_free & ~t_claim;
+  assign t_free    = base_free & ~q_ce;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     assign ce[b] = qrd_use[b] || raw_use[b] || q_ce[b] || t_ce[b];
 
     if (b < 2) begin : g_code_bank
-      assign we[b]    = !qrd_use[b] && (q_ce[b] ? q_we : t_we);
+      assign we[b]    = !qrd_use[b] && (q_ce[b] ? q_we : t_we[b]);
       assign addr[b]  = qrd_use[b] ? {head_buf, 2'b00, qrd_head, qrd_pair}
                       : q_ce[b]    ? {rot_buf, q_addr}
                       :              {rot_buf, t_addr[b]};
       assign wdata[b] = q_ce[b] ? q_wdata : t_wdata[b];
     end else begin : g_raw_bank
-      assign we[b]    = raw_use[b] || (q_ce[b] ? q_we : t_we);
+      assign we[b]    = raw_use[b] || (q_ce[b] ? q_we : t_we[b]);
       assign addr[b]  = raw_use[b] ? {fill_buf, raw_addr}
                       : q_ce[b]    ? {rot_buf, q_addr}
                       :              {rot_buf, t_addr[b]};

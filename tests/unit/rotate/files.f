@@ -6,6 +6,7 @@ tests/unit/rotate/fakeram_256x128.v
 rtl/top/attn_rot_input.sv
 rtl/top/attn_rot_conv.sv
 rtl/top/attn_rot_bfly.sv
+rtl/top/attn_rot_cross.sv
 rtl/top/attn_rot_xform.sv
 rtl/top/attn_quant_lane.sv
 rtl/top/attn_quant_recip.sv
