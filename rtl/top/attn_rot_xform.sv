@@ -66,6 +66,8 @@ module attn_rot_xform (
   logic       n1_half;
   item_t      n1_item;
   logic       h_valid;
+  logic       r2_valid;
+  item_t      r2_item;
   logic       n2_valid;
   item_t      n2_item;
   logic       n2_op;        // second half of a pass 1 pair is written
@@ -79,6 +81,7 @@ module attn_rot_xform (
   logic [7:0]        n0_neg;
   logic [7:0][21:0]  n1_data;
   logic [7:0][22:0]  h_data;
+  logic [7:0][22:0]  r2_data;
   logic [15:0][23:0] n2_data;
   logic [15:0][20:0] pb_data;
 
@@ -106,9 +109,9 @@ module attn_rot_xform (
   assign rd_half     = rd_index[0];
   assign leave_to_pb = n2_valid && !n2_item.pass2 && !n2_item.index[0];
 
-  // At most five half beats are in flight or in N0, N1, H and N2 (two), so a
+  // At most six half beats are in flight or in N0, N1, H, R2 and N2 (two), so a
   // landing always finds N0 free or about to advance.
-  assign rd_req   = active && (halves < 3'd5 || leave_to_pb);
+  assign rd_req   = active && (halves < 3'd6 || leave_to_pb);
   assign rd_banks = phase2 ? (rd_half ? 4'b1100 : 4'b0011) : (rd_half ? 4'b1000 : 4'b0100);
 
   // WRITE REQUEST
@@ -299,15 +302,19 @@ module attn_rot_xform (
   end
 
   // PIPELINE CONTROL
+  // The first half waits in H and the second in R2 until both move into N2 as
+  // one item.
   logic n2_free;
-  logic h_free;
+  logic r2_advance;
+  logic r2_free;
   logic n1_advance;
   logic n1_free;
   logic n0_advance;
 
   assign n2_free    = !n2_valid || n2_leave;
-  assign h_free     = !h_valid;
-  assign n1_advance = n1_valid && (n1_half ? n2_free : h_free);
+  assign r2_advance = r2_valid && n2_free;
+  assign r2_free    = !r2_valid || r2_advance;
+  assign n1_advance = n1_valid && (n1_half ? r2_free : (!h_valid || r2_advance));
   assign n1_free    = !n1_valid || n1_advance;
   assign n0_advance = n0_valid && n1_free;
 
@@ -316,6 +323,7 @@ module attn_rot_xform (
       n0_valid  <= 1'b0;
       n1_valid  <= 1'b0;
       h_valid   <= 1'b0;
+      r2_valid  <= 1'b0;
       n2_valid  <= 1'b0;
       n2_op     <= 1'b0;
       n2_pairs  <= '0;
@@ -338,11 +346,17 @@ module attn_rot_xform (
 
       if (n1_advance && !n1_half) begin
         h_valid <= 1'b1;
-      end else if (n1_advance && n1_half) begin
+      end else if (r2_advance) begin
         h_valid <= 1'b0;
       end
 
       if (n1_advance && n1_half) begin
+        r2_valid <= 1'b1;
+      end else if (r2_advance) begin
+        r2_valid <= 1'b0;
+      end
+
+      if (r2_advance) begin
         n2_valid <= 1'b1;
       end else if (n2_leave) begin
         n2_valid <= 1'b0;
@@ -373,7 +387,10 @@ module attn_rot_xform (
       n1_half <= n0_half;
     end
     if (n1_advance && n1_half) begin
-      n2_item <= n1_item;
+      r2_item <= n1_item;
+    end
+    if (r2_advance) begin
+      n2_item <= r2_item;
     end
   end
 
@@ -384,6 +401,7 @@ module attn_rot_xform (
   logic              n0_clk;
   logic              n1_clk;
   logic              h_clk;
+  logic              r2_clk;
   logic              n2_clk;
   logic              pb_clk;
 
@@ -417,12 +435,15 @@ module attn_rot_xform (
     n1_data <= stage_a;
   end
 
-  attn_rot_cross u_cross (
-    .x      (n1_data),
-    .first  (h_data),
-    .level2 (level2),
-    .y      (stage_b)
-  );
+  for (genvar i = 0; i < 4; i++) begin : g_level2
+    logic signed [22:0] a;
+    logic signed [22:0] b;
+
+    assign a           = 23'($signed(n1_data[i]));
+    assign b           = 23'($signed(n1_data[i+4]));
+    assign level2[i]   = a + b;
+    assign level2[i+4] = a - b;
+  end
 
   attn_icg u_h_icg (
     .clk         (clk),
@@ -435,9 +456,26 @@ module attn_rot_xform (
     h_data <= level2;
   end
 
-  attn_icg u_n2_icg (
+  attn_icg u_r2_icg (
     .clk         (clk),
     .enable      (n1_advance && n1_half),
+    .test_enable (scan_en),
+    .gated_clk   (r2_clk)
+  );
+
+  always_ff @(posedge r2_clk) begin
+    r2_data <= level2;
+  end
+
+  attn_rot_cross u_cross (
+    .first  (h_data),
+    .second (r2_data),
+    .y      (stage_b)
+  );
+
+  attn_icg u_n2_icg (
+    .clk         (clk),
+    .enable      (r2_advance),
     .test_enable (scan_en),
     .gated_clk   (n2_clk)
   );
@@ -463,17 +501,17 @@ module attn_rot_xform (
   // |y| is compared as {y ^ sign, sign}, which orders exactly as |y| and needs no
   // negation; the consumer adds the sign bit back.
   logic        peak_in;
-  logic [23:0] key       [16];
-  logic [23:0] key_pair  [8];
-  logic [23:0] key_quad  [4];
-  logic [23:0] quad_q    [4];
-  logic        quad_first;
-  logic        quad_last;
-  logic [23:0] half_key  [2];
+  logic [23:0] key      [16];
+  logic [23:0] key_pair [8];
+  logic [23:0] pair_q   [8];
+  logic [23:0] key_quad [4];
+  logic [23:0] key_half [2];
+  logic [23:0] half_q   [2];
+  logic        pair_first;
+  logic        pair_last;
+  logic        half_first;
+  logic        half_last;
   logic [23:0] unit_key;
-  logic [23:0] unit_q;
-  logic        unit_first;
-  logic        unit_last;
   logic [23:0] running;
   logic [23:0] merged;
 
@@ -485,22 +523,30 @@ module attn_rot_xform (
 
   for (genvar i = 0; i < 8; i++) begin : g_key_pair
     assign key_pair[i] = (key[2*i] > key[2*i+1]) ? key[2*i] : key[2*i+1];
-  end
-
-  for (genvar i = 0; i < 4; i++) begin : g_key_quad
-    assign key_quad[i] = (key_pair[2*i] > key_pair[2*i+1]) ? key_pair[2*i] : key_pair[2*i+1];
 
     always_ff @(posedge clk) begin
       if (peak_in) begin
-        quad_q[i] <= key_quad[i];
+        pair_q[i] <= key_pair[i];
       end
     end
   end
 
-  assign half_key[0] = (quad_q[0] > quad_q[1]) ? quad_q[0] : quad_q[1];
-  assign half_key[1] = (quad_q[2] > quad_q[3]) ? quad_q[2] : quad_q[3];
-  assign unit_key    = (half_key[0] > half_key[1]) ? half_key[0] : half_key[1];
-  assign merged      = (unit_first || unit_q > running) ? unit_q : running;
+  for (genvar i = 0; i < 4; i++) begin : g_key_quad
+    assign key_quad[i] = (pair_q[2*i] > pair_q[2*i+1]) ? pair_q[2*i] : pair_q[2*i+1];
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_key_half
+    assign key_half[i] = (key_quad[2*i] > key_quad[2*i+1]) ? key_quad[2*i] : key_quad[2*i+1];
+
+    always_ff @(posedge clk) begin
+      if (quad_valid) begin
+        half_q[i] <= key_half[i];
+      end
+    end
+  end
+
+  assign unit_key = (half_q[0] > half_q[1]) ? half_q[0] : half_q[1];
+  assign merged   = (half_first || unit_key > running) ? unit_key : running;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -510,7 +556,7 @@ module attn_rot_xform (
     end else begin
       quad_valid <= peak_in;
       unit_valid <= quad_valid;
-      if (unit_valid && unit_last) begin
+      if (unit_valid && half_last) begin
         peak_valid <= 1'b1;
       end else if (peak_take) begin
         peak_valid <= 1'b0;
@@ -520,13 +566,12 @@ module attn_rot_xform (
 
   always_ff @(posedge clk) begin
     if (peak_in) begin
-      quad_first <= n2_item.index == 3'd0;
-      quad_last  <= n2_item.index == 3'd7;
+      pair_first <= n2_item.index == 3'd0;
+      pair_last  <= n2_item.index == 3'd7;
     end
     if (quad_valid) begin
-      unit_q     <= unit_key;
-      unit_first <= quad_first;
-      unit_last  <= quad_last;
+      half_first <= pair_first;
+      half_last  <= pair_last;
     end
     if (unit_valid) begin
       running <= merged;

@@ -306,6 +306,7 @@ module attn_rotate
   // gathers its bytes from both code banks.
   logic              qrd_d1;
   logic              qrd_d2;
+  logic [7:0]        qrd_fresh;
   logic [BEAT_W-1:0] beat_d1;
   logic [BEAT_W-1:0] beat_d2;
   logic [2:0]        head_d1;
@@ -316,11 +317,13 @@ module attn_rotate
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      qrd_d1 <= 1'b0;
-      qrd_d2 <= 1'b0;
+      qrd_d1    <= 1'b0;
+      qrd_d2    <= 1'b0;
+      qrd_fresh <= '0;
     end else begin
-      qrd_d1 <= qrd_req;
-      qrd_d2 <= qrd_d1;
+      qrd_d1    <= qrd_req;
+      qrd_d2    <= qrd_d1;
+      qrd_fresh <= {8{qrd_d1}};
     end
   end
 
@@ -356,7 +359,13 @@ module attn_rotate
     qrd_hold <= load_bytes;
   end
 
-  assign qrd_data = qrd_d2 ? load_bytes : qrd_hold;
+  // The select is kept in eight copies, each for 32 bits, because the data leave
+  // through one mux level and the feeder takes them in the same cycle.
+  for (genvar g = 0; g < 8; g++) begin : g_qrd_out
+    localparam int W = 2 * BEAT_BITS / 8;
+
+    assign qrd_data[W*g +: W] = qrd_fresh[g] ? load_bytes[W*g/8 +: W/8] : qrd_hold[W*g +: W];
+  end
 
   // SCORE FACTORS
   logic [31:0] factor_q [2][8];
@@ -391,20 +400,30 @@ module attn_rotate
   end
 
   // ROTATION TIME
-  // The start is stamped one cycle after the first beat is accepted and the end
-  // one cycle after the last write, so the difference is the figure itself.
+  // Starts are stamped one cycle after the first beat is accepted, ends one cycle
+  // after the last write. A step counts from its start or from the previous
+  // step's end, whichever is later, taken as the shorter of the two spans so
+  // that the stamps may wrap.
   logic [31:0] now;
   logic [31:0] start_q [2];
+  logic [31:0] end_q;
+  logic [31:0] since_start;
+  logic [31:0] since_end;
   logic        scale_sat_step;
+
+  assign since_start = now - start_q[rot_buf];
+  assign since_end   = now - end_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       now        <= '0;
+      end_q      <= '0;
       rot_cycles <= '0;
     end else begin
       now <= now + 32'd1;
       if (step_done) begin
-        rot_cycles <= now - start_q[rot_buf];
+        end_q      <= now;
+        rot_cycles <= (since_end < since_start) ? since_end : since_start;
       end
     end
   end

@@ -118,7 +118,7 @@ module tb_rotate;
         if (go && mode == "stress") begin
           go = chance(80);
         end
-        if (go && next % 72 == 0 && next != 0 && mode != "stress") begin
+        if (go && next % 72 == 0 && next != 0 && (mode == "isolated" || mode == "loaded")) begin
           go = (mode == "isolated") ? released == next / 72 : rotated == next / 72;
         end
         q_tvalid <= go;
@@ -252,9 +252,11 @@ module tb_rotate;
   end
 
   // ROTATION TIME
-  // The bench measures each accepted step from its first beat's handshake to the
-  // cycle before the step-done strobe and compares that with ROT_CYCLES.
+  // The bench measures each accepted step from its first beat's handshake, or
+  // from the end of the previous rotation if later, to the cycle before the
+  // step-done strobe, and compares that with ROT_CYCLES.
   int step_start [MAX_STEPS];
+  int prev_end;
   int step_first [MAX_STEPS];
   int rot_max;
   int rot_seen;
@@ -263,14 +265,17 @@ module tb_rotate;
   always @(posedge clk) begin
     if (!rst_n) begin
       rotated  <= 0;
+      prev_end <= -1;
       done_d1  <= 1'b0;
       rot_max  <= 0;
       rot_seen <= 0;
     end else begin
       done_d1 <= dut.step_done;
       if (dut.step_done) begin
-        step_start[rotated] <= accept_cycle[step_first[rotated]];
-        rotated <= rotated + 1;
+        step_start[rotated] <= (accept_cycle[step_first[rotated]] > prev_end)
+                             ? accept_cycle[step_first[rotated]] : prev_end;
+        prev_end <= cycle - 1;
+        rotated  <= rotated + 1;
       end
       if (done_d1) begin
         if (rot_cycles != 32'(cycle - 2 - step_start[rotated - 1])) begin
