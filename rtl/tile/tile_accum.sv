@@ -76,17 +76,17 @@ module tile_accum
   logic                     term_valid;
   logic signed [27:0]       term_w;
   logic signed [27:0]       term_w_neg;
-  logic [LANES-1:0][1:0][3:0] term_digit;   // one-hot +1, -1, +2, -2
+  logic [LANES-1:0][1:0][2:0] term_digit;   // negative, magnitude 2, magnitude 1
 
-  function automatic logic [3:0] digit_select(input logic low, input logic mid, input logic high);
+  function automatic logic [2:0] digit_code(input logic low, input logic mid, input logic high);
     logic [2:0] digit;
     digit = 3'(low) + 3'(mid) - {1'b0, high, 1'b0};
     case (digit)
-      3'b001:  return 4'b0001;
-      3'b111:  return 4'b0010;
-      3'b010:  return 4'b0100;
-      3'b110:  return 4'b1000;
-      default: return 4'b0000;
+      3'b001:  return 3'b001;
+      3'b111:  return 3'b101;
+      3'b010:  return 3'b010;
+      3'b110:  return 3'b110;
+      default: return 3'b000;
     endcase
   endfunction
 
@@ -102,8 +102,8 @@ module tile_accum
     term_w     <= cur_w;
     term_w_neg <= -cur_w;
     for (int l = 0; l < LANES; l++) begin
-      term_digit[l][0] <= digit_select(v_beat[4*l], 1'b0, v_beat[4*l+1]);
-      term_digit[l][1] <= digit_select(v_beat[4*l+1], v_beat[4*l+2], v_beat[4*l+3]);
+      term_digit[l][0] <= digit_code(v_beat[4*l], 1'b0, v_beat[4*l+1]);
+      term_digit[l][1] <= digit_code(v_beat[4*l+1], v_beat[4*l+2], v_beat[4*l+3]);
     end
   end
 
@@ -122,10 +122,14 @@ module tile_accum
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       for (int d = 0; d < 2; d++) begin
-        row[l][d] = ({29{term_digit[l][d][0]}} & w_one)
-                  | ({29{term_digit[l][d][1]}} & w_one_neg)
-                  | ({29{term_digit[l][d][2]}} & w_two)
-                  | ({29{term_digit[l][d][3]}} & w_two_neg);
+        logic negative;
+        logic one;
+        logic two;
+        {negative, two, one} = term_digit[l][d];
+        row[l][d] = ({29{one && !negative}} & w_one)
+                  | ({29{one && negative}} & w_one_neg)
+                  | ({29{two && !negative}} & w_two)
+                  | ({29{two && negative}} & w_two_neg);
       end
     end
   end

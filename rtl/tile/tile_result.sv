@@ -164,11 +164,23 @@ module tile_result
     end
   end
 
+  // The stall pin reaches one clock gate here, not the data inputs of the
+  // result flops, because it arrives late in the cycle.
+  logic out_clk;
+
+  attn_icg u_icg_out (
+    .clk         (clk),
+    .enable      (out_free && (skid_valid || push)),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    res_data <= skid_valid ? skid_data : word_data;
+  end
+
   always_ff @(posedge clk) begin
-    if (out_free && (skid_valid || push)) begin
-      res_data <= skid_valid ? skid_data : word_data;
-    end
-    if (push && (skid_valid || !out_free)) begin
+    if (push) begin
       skid_data <= word_data;
       skid_last <= word_last;
     end
@@ -229,13 +241,16 @@ module tile_result
   logic             r3_sign;
   logic             r3_zero;
   logic [5:0]       r3_exp;
-  logic [ACC_W-1:0] r3_norm;
+  logic [24:0]      r3_norm;          // 24 bits and the guard bit
+  logic             r3_sticky;
+  logic [ACC_W-1:0] mag_norm;
 
   always_comb begin
     mag_lead = 6'd0;
     for (int b = 0; b < ACC_W; b++) begin
       if (r2_mag[b]) mag_lead = 6'(b);
     end
+    mag_norm = r2_mag << (6'(ACC_W - 1) - mag_lead);
   end
 
   attn_icg u_icg_r3 (
@@ -249,7 +264,8 @@ module tile_result
     r3_sign  <= r2_sign;
     r3_zero  <= (r2_mag == '0);
     r3_exp   <= mag_lead;
-    r3_norm  <= r2_mag << (6'(ACC_W - 1) - mag_lead);
+    r3_norm   <= mag_norm[ACC_W-1 -: 25];
+    r3_sticky <= |mag_norm[ACC_W-26:0];
     r3_first <= r2_first;
     r3_last  <= r2_last;
   end
@@ -261,9 +277,9 @@ module tile_result
   logic [24:0] round_man;
   logic [7:0]  round_exp;
 
-  assign norm_man   = r3_norm[ACC_W-1 -: 24];
-  assign norm_guard = r3_norm[ACC_W-25];
-  assign norm_rest  = |r3_norm[ACC_W-26:0];
+  assign norm_man   = r3_norm[24:1];
+  assign norm_guard = r3_norm[0];
+  assign norm_rest  = r3_sticky;
   assign round_man  = {1'b0, norm_man} + 25'(norm_guard && (norm_rest || norm_man[0]));
   assign round_exp  = 8'd127 + 8'(r3_exp) + 8'(round_man[24]);
 

@@ -62,9 +62,6 @@ module tile_score (
   logic              s1_sign;
   logic [16:0]       s1_mag;
   logic [17:0]       s1_kscale;
-  logic [17:0]       s1_vscale;
-  logic              s1_first;
-  logic              s1_last;
 
   attn_icg u_icg_s1 (
     .clk         (clk),
@@ -77,9 +74,6 @@ module tile_score (
     s1_sign   <= tok_d[17];
     s1_mag    <= 17'(tok_d[17] ? -tok_d : tok_d);
     s1_kscale <= fp16_split(tok_kscale);
-    s1_vscale <= fp16_split(tok_vscale);
-    s1_first  <= tok_first;
-    s1_last   <= tok_last;
   end
 
   // S2 INTEGER TO FLOAT
@@ -90,9 +84,6 @@ module tile_score (
   logic [16:0] s2_man;
   logic [4:0]  s2_lead;
   logic [17:0] s2_kscale;
-  logic [17:0] s2_vscale;
-  logic        s2_first;
-  logic        s2_last;
 
   always_comb begin
     d_lead = 5'd0;
@@ -114,25 +105,19 @@ module tile_score (
     s2_man    <= s1_mag << (5'd16 - d_lead);
     s2_lead   <= d_lead;
     s2_kscale <= s1_kscale;
-    s2_vscale <= s1_vscale;
-    s2_first  <= s1_first;
-    s2_last   <= s1_last;
   end
 
   // FIRST MULTIPLY BY THE QUERY FACTOR
   logic               f1_valid;
   logic [31:0]        f1_word;
   logic [17:0]        f1_kscale;
-  logic [17:0]        f1_vscale;
-  logic               f1_first;
-  logic               f1_last;
 
   tile_fmul #(
     .A_W    (17),
     .B_W    (24),
     .B_MID  (16),
     .B_LO   (8),
-    .SIDE_W (38)
+    .SIDE_W (18)
   ) u_fmul_qf (
     .clk       (clk),
     .rst_q     (rst_q),
@@ -144,25 +129,23 @@ module tile_score (
     .in_exp    (10'($signed({1'b0, s2_lead})) + 10'($signed({2'b00, qf[30:23]}))),
     .in_a      (s2_man),
     .in_b      ({1'b1, qf[22:0]}),
-    .in_side   ({s2_kscale, s2_vscale, s2_first, s2_last}),
+    .in_side   (s2_kscale),
     .out_valid (f1_valid),
     .out_word  (f1_word),
-    .out_side  ({f1_kscale, f1_vscale, f1_first, f1_last})
+    .out_side  (f1_kscale)
   );
 
   // SECOND MULTIPLY BY THE K SCALE
   logic               f2_valid;
   logic [31:0]        f2_word;
-  logic [17:0]        f2_vscale;
-  logic               f2_first;
-  logic               f2_last;
+  logic               f2_side;
 
   tile_fmul #(
     .A_W    (24),
     .B_W    (11),
     .B_MID  (7),
     .B_LO   (3),
-    .SIDE_W (20)
+    .SIDE_W (1)
   ) u_fmul_ks (
     .clk       (clk),
     .rst_q     (rst_q),
@@ -174,10 +157,10 @@ module tile_score (
     .in_exp    (10'($signed({2'b00, f1_word[30:23]})) + 10'($signed(f1_kscale[5:0]))),
     .in_a      ({1'b1, f1_word[22:0]}),
     .in_b      (f1_kscale[16:6]),
-    .in_side   ({f1_vscale, f1_first, f1_last}),
+    .in_side   (1'b0),
     .out_valid (f2_valid),
     .out_word  (f2_word),
-    .out_side  ({f2_vscale, f2_first, f2_last})
+    .out_side  (f2_side)
   );
 
   // FLOOR TO 16 FRACTION BITS
@@ -223,9 +206,6 @@ module tile_score (
   logic        s9_clamp;
   logic [29:0] s9_mag;
   logic        s9_sticky;
-  logic [17:0] s9_vscale;
-  logic        s9_first;
-  logic        s9_last;
 
   attn_icg u_icg_s9 (
     .clk         (clk),
@@ -239,9 +219,56 @@ module tile_score (
     s9_clamp  <= (s_exp >= 8'd141);
     s9_mag    <= (s_exp == 8'd0 || s_exp >= 8'd141) ? 30'd0 : s_mag;
     s9_sticky <= (s_exp != 8'd0) && (s_exp <= 8'd140) && s_sticky;
-    s9_vscale <= f2_vscale;
-    s9_first  <= f2_first;
-    s9_last   <= f2_last;
+  end
+
+  // TOKEN SIDE BUFFER
+  // The V scale and the step flags are only needed at the end, and tokens
+  // are at least four cycles apart, so three entries hold every token in
+  // flight and nothing is carried through the ten stages.
+  localparam int SIDE_DEPTH = 3;
+
+  logic [17:0] side_entry [SIDE_DEPTH];
+  logic [1:0]  side_write;
+  logic [1:0]  side_read;
+  logic [1:0]  side_count;
+  logic [15:0] side_vscale;
+  logic        side_first;
+  logic        side_last;
+  logic        side_push;
+  logic        side_pop;
+
+  assign side_push = advance && tok_valid;
+  assign side_pop  = advance && s9_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      side_write <= '0;
+      side_read  <= '0;
+      side_count <= '0;
+    end else begin
+      if (side_push) begin
+        side_write <= (side_write == 2'(SIDE_DEPTH - 1)) ? '0 : side_write + 1'b1;
+      end
+      if (side_pop) begin
+        side_read <= (side_read == 2'(SIDE_DEPTH - 1)) ? '0 : side_read + 1'b1;
+      end
+      side_count <= side_count + 2'(side_push) - 2'(side_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (side_push) begin
+      side_entry[side_write] <= {tok_vscale, tok_first, tok_last};
+    end
+  end
+
+  assign {side_vscale, side_first, side_last} = side_entry[side_read];
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      assert (!(side_push && !side_pop && side_count == 2'(SIDE_DEPTH)))
+        else $error("tile_score: more tokens in flight than the side buffer holds");
+    end
   end
 
   // INTEGER AND FRACTION
@@ -266,9 +293,9 @@ module tile_score (
       sc_n   <= floor_fixed[30:16];
       sc_f16 <= floor_fixed[15:0];
     end
-    {sc_sv, sc_mv, sc_ev} <= s9_vscale;
-    sc_first <= s9_first;
-    sc_last  <= s9_last;
+    {sc_sv, sc_mv, sc_ev} <= fp16_split(side_vscale);
+    sc_first <= side_first;
+    sc_last  <= side_last;
   end
 
   assign sc_valid = s10_valid;
