@@ -21,14 +21,25 @@
     "rtl/top/attn_fill.sv",
     "rtl/top/attn_kv_queue.sv",
     "rtl/top/attn_kv_store.sv",
+    "rtl/top/attn_kwb.sv",
     "rtl/top/attn_norm.sv",
     "rtl/top/attn_norm_lane.sv",
     "rtl/top/attn_norm_recip.sv",
     "rtl/top/attn_out.sv",
+    "rtl/top/attn_quant.sv",
+    "rtl/top/attn_quant_lane.sv",
+    "rtl/top/attn_quant_recip.sv",
+    "rtl/top/attn_quant_scale.sv",
     "rtl/top/attn_regs.sv",
     "rtl/top/attn_regs_cfg.sv",
     "rtl/top/attn_regs_clk.sv",
     "rtl/top/attn_reset_sync.sv",
+    "rtl/top/attn_rot_bfly.sv",
+    "rtl/top/attn_rot_conv.sv",
+    "rtl/top/attn_rot_cross.sv",
+    "rtl/top/attn_rot_input.sv",
+    "rtl/top/attn_rot_xform.sv",
+    "rtl/top/attn_rotate.sv",
     "rtl/top/attn_stall.sv",
     "rtl/top/colmar_attn.sv"
   ],
@@ -60,6 +71,10 @@
   "bench": {
     "top": "colmar_attn_tb",
     "files": [
+      "tb/model_fakeram_256x128.sv",
+      "tb/model_fakeram7_256x32.sv",
+      "tb/model_icg.sv",
+      "tb/attn_stream_check.sv",
       "tb/colmar_attn_tb.sv"
     ],
     "inc": [],
@@ -70,11 +85,13 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=short",
-      "+test=errors",
+      "+test=sink_waits +seed=1",
       "+test=limits",
-      "+test=resets +seed=1",
-      "+test=registers +seed=1"
+      "+test=errors",
+      "+test=regs +seed=1",
+      "+test=reset_clk +seed=1",
+      "+test=reset_cfg +seed=1",
+      "+test=reset_cross +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
@@ -88,8 +105,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/colmar_attn.func.sdc",
-      "constraints/colmar_attn.shift.sdc"
+      "constraints/colmar_attn.func.sdc"
     ]
   },
   "goal": {

@@ -17,6 +17,7 @@ def folder(name):
 
 
 def bench_list():
+    # The bench's own list also names the RTL, which the design lists already.
     if not BENCH_LIST.exists():
         return DEFAULT_BENCH, []
     files, include = [], []
@@ -25,7 +26,7 @@ def bench_list():
         for word in shlex.split(line):
             if word.startswith("+incdir+"):
                 include += [part for part in word[len("+incdir+"):].split("+") if part]
-            elif not word.startswith(("-", "+")):
+            elif not word.startswith(("-", "+", "rtl/")):
                 files.append(word)
     return files, include
 
