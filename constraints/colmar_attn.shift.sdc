@@ -53,12 +53,9 @@ set_output_delay {*}$cfg_edge -min 0 $cfg_outputs
 # Chain 0 holds the cfg_clk flops and is timed against cfg_clk, the other chains against clk.
 set clk_scan_in {}
 set clk_scan_out {}
-foreach port [get_ports {scan_in[*] scan_out[*]}] {
-  switch -glob [get_full_name $port] {
-    scan_in\[0\] - scan_out\[0\] {}
-    scan_in* { lappend clk_scan_in $port }
-    default { lappend clk_scan_out $port }
-  }
+for {set chain 1} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  lappend clk_scan_in {*}[get_ports "scan_in\[$chain\]"]
+  lappend clk_scan_out {*}[get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$clk_edge -max $port_budget $clk_scan_in
 set_input_delay {*}$clk_edge -min 0 $clk_scan_in
