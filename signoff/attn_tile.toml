@@ -1,10 +1,16 @@
 include = "signoff/attn_tile.limits.toml"
 design = "designs/attn_tile.json"
 
+# Built files lie under $build, and the layout is that of the stage $stage.
+# A run may move either with -D, for example -D stage=place for a check before routing.
+[vars]
+build = "build"
+stage = "route"
+
 [files]
-synth = "build/attn_tile/synth.v"
-def = "build/attn_tile/route.def"
-gds = "build/attn_tile/attn_tile.gds"
+synth = "$build/attn_tile/synth.v"
+def = "$build/attn_tile/$stage.def"
+gds = "$build/attn_tile/attn_tile.gds"
 
 # MODES
 [[mode]]

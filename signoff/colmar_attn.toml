@@ -2,10 +2,16 @@ include = "signoff/colmar_attn.limits.toml"
 design = "design.json"
 patience = 2
 
+# Built files lie under $build, and the layout is that of the stage $stage.
+# A run may move either with -D, for example -D stage=place for a check before routing.
+[vars]
+build = "build"
+stage = "route"
+
 [files]
-synth = "build/colmar_attn/synth.v"
-def = "build/colmar_attn/route.def"
-gds = "build/colmar_attn/colmar_attn.gds"
+synth = "$build/colmar_attn/synth.v"
+def = "$build/colmar_attn/$stage.def"
+gds = "$build/colmar_attn/colmar_attn.gds"
 
 # MODES
 [[mode]]
@@ -25,11 +31,11 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "attn_tile"
-lef = "build/attn_tile/views/attn_tile.lef"
-gds = "build/attn_tile/attn_tile.gds"
-lib = { slow = "build/attn_tile/views/attn_tile_SS.lib", typical = "build/attn_tile/views/attn_tile_TT.lib", fast = "build/attn_tile/views/attn_tile_FF.lib" }
+lef = "$build/attn_tile/views/attn_tile.lef"
+gds = "$build/attn_tile/attn_tile.gds"
+lib = { slow = "$build/attn_tile/views/attn_tile_SS.lib", typical = "$build/attn_tile/views/attn_tile_TT.lib", fast = "$build/attn_tile/views/attn_tile_FF.lib" }
 model = ["rtl/tile/*.sv"]
-report = "build/signoff/attn_tile/report.json"
+report = "$build/signoff/attn_tile/report.json"
 
 # SCAN
 [[inserted]]
