@@ -1,0 +1,315 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+BUILD ?= build
+THREADS ?= 4
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_HOME PLATFORM_DIR THREADS
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+include tools/tools.mk
+
+.PHONY: all lists lists-check model bench mutants early synth equivalence check flow views gds sim signoff ci clean FORCE
+all: flow views gds equivalence
+.PHONY: synth-tile synth-top flow-tile flow-top bench-tile bench-top mutants-tile mutants-top early-tile early-top \
+  layout-tile layout-top check-tile check-top picture-tile picture-top signoff-tile signoff-top \
+  equivalence-tile equivalence-top
+
+# LEVELS
+TILE := attn_tile
+TOP := colmar_attn
+LEVELS := $(TILE) $(TOP)
+level_of = $(if $(filter tile,$(1)),$(TILE),$(TOP))
+
+JSON_$(TILE) := designs/$(TILE).json
+JSON_$(TOP) := design.json
+rtl_of = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+$(foreach level,$(LEVELS),$(eval RTL_$(level) := $(call rtl_of,$(JSON_$(level)))))
+$(foreach level,$(LEVELS),$(eval SDC_$(level) := constraints/$(level).func.sdc))
+
+CLOCKS_$(TILE) := clk
+CLOCKS_$(TOP) := clk cfg_clk
+
+# LIBRARIES
+# Synthesis mixes three thresholds, and every stage reads the same set.
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+GDS_DIR := $(PLATFORM_DIR)/gds
+THRESHOLDS := LVT SLVT RVT
+CORNERS := SS TT FF
+cell_libs = $(foreach vt,$(THRESHOLDS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+CELL_TAGS := L SL R
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(CELL_TAGS:%=$(LEF_DIR)/asap7sc7p5t_28_%_1x_220121a.lef)
+CELL_GDS := $(CELL_TAGS:%=$(GDS_DIR)/asap7sc7p5t_28_%_220121a.gds)
+RAMS := fakeram_256x128 fakeram7_256x32
+RAM_LIBS := $(RAMS:%=$(LIB_DIR)/%.lib)
+RAM_LEFS := $(RAMS:%=$(LEF_DIR)/%.lef)
+
+# TILE VIEWS
+TILE_VIEWS := $(BUILD)/$(TILE)/views
+TILE_LEF := $(TILE_VIEWS)/$(TILE).lef
+tile_lib = $(TILE_VIEWS)/$(TILE)_$(1).lib
+TILE_LIBS := $(foreach corner,$(CORNERS),$(call tile_lib,$(corner)))
+TILE_GDS := $(BUILD)/$(TILE)/$(TILE).gds
+
+SYNTH_LIBS_$(TILE) := $(call cell_libs,SS)
+SYNTH_LIBS_$(TOP) := $(call cell_libs,SS) $(RAM_LIBS)
+BLACKBOXES_$(TOP) := $(TILE)
+LEF_FILES_$(TILE) := $(CELL_LEFS)
+LEF_FILES_$(TOP) := $(CELL_LEFS) $(RAM_LEFS) $(TILE_LEF)
+LIB_FILES_$(TILE) := $(call cell_libs,SS)
+LIB_FILES_$(TOP) := $(call cell_libs,SS) $(RAM_LIBS) $(call tile_lib,SS)
+BUILT_VIEWS_$(TOP) := $(TILE_LEF) $(call tile_lib,SS)
+GDS_FILES_$(TILE) := $(CELL_GDS)
+GDS_FILES_$(TOP) := $(CELL_GDS) $(TILE_GDS)
+
+# CONTENT SUMS
+# A stage is redone when the sum of its inputs changes, whatever their dates.
+# Kit files count by name, project files and built files by content.
+# $(call fingerprint,FILES,WORDS)
+define fingerprint
+@mkdir -p $(@D)
+@{ sha256sum $(sort $(1)) /dev/null; echo '$(strip $(2))'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# FILE LISTS
+lists:
+	$(PYTHON) designs/file_lists.py
+
+lists-check:
+	$(PYTHON) designs/file_lists.py --check
+
+# MODEL
+# The reference model writes the cases in place, and the committed ones must match.
+model:
+	$(PYTHON) model/gen_cases.py
+	git diff --exit-code --stat -- tests/cases
+	test -z "$$(git ls-files --others --exclude-standard -- tests/cases)"
+
+# SYNTHESIS
+define synthesis_rules
+$(BUILD)/$(1)/synth.sum: FORCE
+	$$(call fingerprint,$(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl,$(SYNTH_LIBS_$(1)) $(BLACKBOXES_$(1)) $(SYNTHESIS_VERSION))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
+	@echo "synthesis of $(1)"
+	@rm -rf $(BUILD)/$(1)/synth
+	@$$(call run_synthesis,$(1),$(RTL_$(1)),$(SDC_$(1)),$(SYNTH_LIBS_$(1)),$(BLACKBOXES_$(1)),$(BUILD)/$(1)/synth,$$@)
+	@cat $(BUILD)/$(1)/synth/reports/units.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+synth-tile: $(BUILD)/$(TILE)/synth.v
+synth-top: $(BUILD)/$(TOP)/synth.v
+synth: synth-tile synth-top
+
+# LAYOUT STAGES
+# Each stage is an OpenROAD script under flow/, in the level's own folder or shared.
+# It reads the database of the stage before (the netlist for the first) and writes
+# its own database and DEF.
+STAGES := floorplan scan_swap global_place scan_stitch place cts global_route route
+NON_STAGE_SCRIPTS := abstract check_floorplan picture
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl flow/$(2).tcl))
+flow_stages = $(foreach stage,$(STAGES),$(if $(call stage_script,$(1),$(stage)),$(stage)))
+flow_helpers = $(filter-out $(foreach name,$(STAGES) $(NON_STAGE_SCRIPTS),flow/$(name).tcl flow/$(1)/$(name).tcl), \
+  $(wildcard flow/*.tcl flow/$(1)/*.tcl))
+last_stage = $(lastword $(call flow_stages,$(1)))
+short_name = $(if $(filter $(TILE),$(1)),tile,top)
+# $(call predecessor,STAGE,LIST) is empty for the first stage.
+predecessor = $(if $(filter $(1),$(word 2,$(2))),$(firstword $(2)),$(if $(word 3,$(2)),$(call predecessor,$(1),$(wordlist 2,99,$(2)))))
+
+# $(call layout_env,LEVEL) gives the variables that every flow script reads.
+layout_env = DESIGN=$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=$(SDC_$(1)) \
+  LEF_FILES="$(LEF_FILES_$(1))" LIB_FILES="$(LIB_FILES_$(1))" REPORT_DIR=$(BUILD)/$(1)/reports
+
+# $(call stage_rules,LEVEL,STAGE,INPUT)
+define stage_rules
+$(BUILD)/$(1)/$(2).sum: $(3) $(BUILT_VIEWS_$(1)) FORCE
+	$$(call fingerprint,$(3) $(BUILT_VIEWS_$(1)) $(call stage_script,$(1),$(2)) $(call flow_helpers,$(1)) $(SDC_$(1)), \
+	  $(LEF_FILES_$(1)) $(LIB_FILES_$(1)) $(ROUTER_VERSION) $(THREADS))
+
+$(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def &: $(BUILD)/$(1)/$(2).sum
+	@echo "$(2) of $(1)"
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@$(call layout_env,$(1)) $(if $(filter %.odb,$(3)),ODB_IN=$(3)) ODB_OUT=$(BUILD)/$(1)/$(2).odb \
+	  $$(call run_router,$(call stage_script,$(1),$(2)),$(BUILD)/$(1)/logs/$(2).log)
+
+$(2)-$(call short_name,$(1)): $(BUILD)/$(1)/$(2).odb
+endef
+
+stage_input = $(if $(call predecessor,$(2),$(call flow_stages,$(1))),$(BUILD)/$(1)/$(call predecessor,$(2),$(call flow_stages,$(1))).odb,$(BUILD)/$(1)/synth.v)
+$(foreach level,$(LEVELS),$(foreach stage,$(call flow_stages,$(level)), \
+  $(eval $(call stage_rules,$(level),$(stage),$(call stage_input,$(level),$(stage))))))
+
+# A stage whose script is not written yet fails with a plain message.
+$(foreach level,$(LEVELS),$(foreach stage,$(filter-out $(call flow_stages,$(level)),$(STAGES)), \
+  $(eval $(stage)-$(call short_name,$(level)): ; @echo "flow/$(stage).tcl is not written yet"; exit 1)))
+
+flow-tile: $(BUILD)/$(TILE)/$(call last_stage,$(TILE)).odb
+flow-top: $(BUILD)/$(TOP)/$(call last_stage,$(TOP)).odb
+flow: flow-tile flow-top
+
+# TILE VIEWS
+# One session a corner, because a session with several corners gives every view
+# the slow clock-to-output. The views are written from the constraints without drivers.
+TILE_VIEW_DB := $(BUILD)/$(TILE)/$(call last_stage,$(TILE)).odb
+
+$(BUILD)/$(TILE)/views.sum: $(TILE_VIEW_DB) FORCE
+	$(call fingerprint,$(TILE_VIEW_DB) flow/$(TILE)/abstract.tcl $(call flow_helpers,$(TILE)) $(SDC_$(TILE)), \
+	  $(foreach corner,$(CORNERS),$(call cell_libs,$(corner))) $(ROUTER_VERSION) $(THREADS))
+
+$(TILE_LEF) $(TILE_LIBS) &: $(BUILD)/$(TILE)/views.sum
+	@echo "timing views of $(TILE)"
+	@mkdir -p $(TILE_VIEWS) $(BUILD)/$(TILE)/logs
+	@$(foreach corner,$(CORNERS),$(call layout_env,$(TILE)) LIB_FILES="$(call cell_libs,$(corner))" TIMING_VIEWS=1 \
+	  ODB_IN=$(TILE_VIEW_DB) LEF_OUT=$(TILE_LEF) LIB_OUT=$(call tile_lib,$(corner)) \
+	  $(call run_router,flow/$(TILE)/abstract.tcl,$(BUILD)/$(TILE)/logs/abstract_$(corner).log) && ) true
+
+views: $(TILE_LEF) $(TILE_LIBS)
+
+# GDS
+# The routed DEF is streamed with the kit's cell layouts. The SRAM macros have no layout.
+define gds_rules
+$(BUILD)/$(1)/klayout.lyt: $(BUILD)/$(1)/route.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $$@ --lef-files $(TECH_LEF) $(LEF_FILES_$(1)) --reference-dir $(BUILD)/$(1)
+
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/klayout.lyt $(filter $(BUILD)/%,$(GDS_FILES_$(1)))
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/route.def \
+	  -rd in_files="$(GDS_FILES_$(1))" -rd seal_file= -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+gds: $(TILE_GDS) $(BUILD)/$(TOP)/$(TOP).gds
+
+# EQUIVALENCE
+# The synthesized netlist, and the routed one with scan held in functional mode.
+define equivalence_rules
+equivalence-synth-$(2): $(BUILD)/$(1)/synth.v
+	@echo "equivalence of $(1) after synthesis"
+	@$$(call run_equivalence,$(1),$(RTL_$(1)),$(BUILD)/$(1)/synth.v,$(SYNTH_LIBS_$(1)),$(BLACKBOXES_$(1)), \
+	  $(CLOCKS_$(1)),$(BUILD)/$(1)/synth/stages,$(BUILD)/$(1)/equivalence/synth,)
+
+equivalence-route-$(2): $(BUILD)/$(1)/route.odb
+	@echo "equivalence of $(1) after routing"
+	@$$(call run_equivalence,$(1),$(RTL_$(1)),$(BUILD)/$(1)/route.v,$(SYNTH_LIBS_$(1)),$(BLACKBOXES_$(1)), \
+	  $(CLOCKS_$(1)),$(BUILD)/$(1)/synth/stages,$(BUILD)/$(1)/equivalence/route,scan)
+
+equivalence-$(2): equivalence-$(if $(filter route,$(call last_stage,$(1))),route,synth)-$(2)
+endef
+$(eval $(call equivalence_rules,$(TILE),tile))
+$(eval $(call equivalence_rules,$(TOP),top))
+
+equivalence: equivalence-tile equivalence-top
+
+# SIGN-OFF
+# Each run writes to a folder of its own. The top finds the tile's whole run there.
+early_input = $(if $(filter place,$(call flow_stages,$(1))),$(BUILD)/$(1)/place.def,$(BUILD)/$(1)/synth.v)
+LAYOUT_CHECKS ?= sdc,constrained,exceptions,placement,macros,grid,routing,slack
+
+define signoff_rules
+bench-$(2):
+	signoff run signoff/$(1).toml -D build=$(BUILD) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/$(1).bench
+
+mutants-$(2):
+	signoff run signoff/$(1).toml -D build=$(BUILD) --only mutants -j $(THREADS) --out $(BUILD)/signoff/$(1).mutants
+
+early-$(2): $(call early_input,$(1))
+	signoff run signoff/$(1).toml -D build=$(BUILD) --early $(call early_input,$(1)) -j $(THREADS) --out $(BUILD)/signoff/$(1).early
+
+layout-$(2): $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/$(1).gds
+	signoff run signoff/$(1).toml -D build=$(BUILD) --only $(LAYOUT_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/$(1).layout
+
+signoff-$(2): $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/synth.v
+	signoff run signoff/$(1).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$(1)
+endef
+$(eval $(call signoff_rules,$(TILE),tile))
+$(eval $(call signoff_rules,$(TOP),top))
+
+bench: bench-tile bench-top
+mutants: mutants-tile mutants-top
+early: early-tile early-top
+
+# FLOORPLAN AND SCAN CHECK
+# Utilization is judged after the scan swap, the rest on the placed design.
+define check_rules
+check-$(2): $(BUILD)/$(1)/scan_swap.def $(BUILD)/$(1)/place.def
+	@mkdir -p $(BUILD)/$(1)/logs
+	@status=0; $(call layout_env,$(1)) FLOORPLAN_DEF=$(BUILD)/$(1)/scan_swap.def PLACED_DEF=$(BUILD)/$(1)/place.def \
+	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1 || status=$$$$?; \
+	  grep -E '^(PASS|FAIL|NOTE)|check_floorplan:|Error' $(BUILD)/$(1)/logs/check_floorplan.log || true; exit $$$$status
+
+picture-$(2): $(BUILD)/$(1)/$(1).png
+
+$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/$(call last_stage,$(1)).def
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES_$(1))" DEF_IN=$$< IMAGE_OUT=$$@ IMAGE_RESOLUTION=0.1 \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
+endef
+$(eval $(call check_rules,$(TILE),tile))
+$(eval $(call check_rules,$(TOP),top))
+
+check: check-tile check-top
+
+# SIMULATION
+# A quick run of one test in the simulator, outside sign-off.
+TEST ?= workload
+sim:
+	@mkdir -p $(BUILD)/sim
+	$(call run_simulation,$(RTL_$(TOP)) $(SIMULATION_MODELS) $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'), \
+	  colmar_attn_tb,+test=$(TEST),$(BUILD)/sim/$(TEST).log)
+
+# SIGN-OFF OF EVERY LEVEL
+# Outside CI. The tile is signed off first, since the top's levels check reads its report.
+signoff: all
+	$(MAKE) signoff-tile
+	$(MAKE) signoff-top
+
+# CI
+# Every step runs, whatever the others gave. A step that fails, or a sign-off run that
+# leaves items open, is a miss. A miss whose step or check stands in signoff/pending is
+# known, and any other fails the run.
+CI_STEPS ?= lists-check model bench-tile bench-top mutants-tile mutants-top synth-tile synth-top \
+  early-tile early-top flow-tile $(if $(filter route,$(call last_stage,$(TILE))),layout-tile) check-tile \
+  flow-top $(if $(filter route,$(call last_stage,$(TOP))),layout-top) check-top equivalence-tile equivalence-top
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; known=""; unlisted=""; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); log=$(BUILD)/ci/$$step.log; \
+	  if $(MAKE) --no-print-directory $$step > $$log 2>&1; then \
+	    if grep -qE '^SIGNOFF .*; open: ' $$log; then result=open; else result=pass; fi; \
+	  elif grep -qE "^$$step([[:space:]]|$$)" signoff/pending 2>/dev/null; then \
+	    result=known; \
+	  else \
+	    result=FAIL; unlisted="$$unlisted $$step"; tail -n 15 $$log | sed 's/^/    /'; \
+	  fi; \
+	  case $$result in pass) passed=$$((passed + 1));; open|known) failed=$$((failed + 1)); known="$$known $$step";; \
+	    *) failed=$$((failed + 1));; esac; \
+	  printf '%-16s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )); \
+	done; \
+	if [ -n "$$known" ]; then echo "misses listed in signoff/pending:$$known"; fi; \
+	if [ -n "$$unlisted" ]; then echo "failures not listed in signoff/pending:$$unlisted"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test -z "$$unlisted"
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff $(BUILD)/ci $(BUILD)/sim
