@@ -343,9 +343,6 @@ module attn_quant (
   logic            clk_q;
   logic            s_valid [5];
   word_t           s_meta  [5];
-  logic [4:0]      s1_shift;
-  logic [17:0]     s1_recip;
-  logic [17:0]     s2_recip;
   logic [3:0][7:0] codes;
 
   attn_icg u_lane_icg (
@@ -360,8 +357,8 @@ module attn_quant (
       .clk_q    (clk_q),
       .value    (group_word[24*e +: 24]),
       .negate   (group_negate),
-      .shift_s1 (s1_shift),
-      .recip_s2 (s2_recip),
+      .shift    (buf_shift[2:0]),
+      .recip    (buf_recip),
       .key_s3   (s_meta[2].unit.key),
       .key_s4   (s_meta[3].unit.key),
       .code     (codes[e])
@@ -384,9 +381,6 @@ module attn_quant (
   always_ff @(posedge clk_q) begin
     s_meta[0].group <= group;
     s_meta[0].unit  <= buf_meta.unit;
-    s1_shift        <= buf_shift;
-    s1_recip        <= buf_recip;
-    s2_recip        <= s1_recip;
     for (int i = 1; i < 5; i++) begin
       s_meta[i] <= s_meta[i-1];
     end
@@ -470,6 +464,8 @@ module attn_quant (
   assign step_done = vec_done == 4'd9 && scale_count == 4'd9;
 
   // CHECKS
+  assert property (@(posedge clk) disable iff (!rst_n || clear) open |-> recip_shift <= 5'd7)
+    else $error("quantizer shift above 7 for a non-zero peak");
   assert property (@(posedge clk) disable iff (!rst_n || clear)
                    land |-> buf_count == 3'd0 || (buf_count == 3'd1 && consume))
     else $error("quantizer pair landed on a full buffer");

@@ -1,32 +1,33 @@
-// Butterfly levels 0 and 1 of one half beat, each output as one four-operand sum.
-module attn_rot_bfly (
-  input  logic            bypass,     // level 0 was done in pass 1
-  input  logic [7:0][20:0] x,
-  input  logic [7:0]      negate,     // the input counts with its sign inverted
-  output logic [7:0][21:0] y
+// One butterfly level of a half beat, with optional sign inversion of its inputs.
+module attn_rot_bfly #(
+  parameter int SPAN  = 1,                  // partner distance, 1, 2 or 4
+  parameter int W_IN  = 21,
+  parameter int W_OUT = 22
+) (
+  input  logic                   bypass,    // pass the inputs through, signs applied
+  input  logic [7:0][W_IN-1:0]   x,
+  input  logic [7:0]             negate,
+  input  logic [7:0]             carry,     // input i counts as (x ^ negate) + carry
+  output logic [7:0][W_OUT-1:0]  y
 );
 
-  // Output c of a group of four is the sum over inputs j of coef(c, j) x_j. With
-  // level 0 bypassed, only inputs of the same lane parity take part.
-  for (genvar g = 0; g < 2; g++) begin : g_group
-    for (genvar c = 0; c < 4; c++) begin : g_out
-      logic [3:0][21:0] term;
-      logic [3:0]       flip;
-      logic [3:0]       take;
+  // An input and its negation are both a word XOR a mask plus one carry bit, so
+  // each output is one sum of two words and a small constant.
+  for (genvar i = 0; i < 8; i++) begin : g_pair
+    if ((i & SPAN) == 0) begin : g_low
+      logic [W_OUT-1:0] a;
+      logic [W_OUT-1:0] b;
+      logic [W_OUT-1:0] b_inv;
+      logic             take_b;
 
-      for (genvar j = 0; j < 4; j++) begin : g_term
-        localparam bit MINUS_FULL   = ((c & j & 1) ^ ((c & j) >> 1)) != 0;
-        localparam bit MINUS_BYPASS = ((c & j) >> 1) != 0;
-        localparam bit SAME_PARITY  = (c & 1) == (j & 1);
+      assign a      = W_OUT'($signed(x[i])) ^ {W_OUT{negate[i]}};
+      assign b      = W_OUT'($signed(x[i + SPAN])) ^ {W_OUT{negate[i + SPAN]}};
+      assign b_inv  = ~b;
+      assign take_b = !bypass;
 
-        assign take[j] = !bypass || SAME_PARITY;
-        assign flip[j] = negate[4*g + j] ^ (bypass ? MINUS_BYPASS : MINUS_FULL);
-        assign term[j] = take[j] ? (22'($signed(x[4*g + j])) ^ {22{flip[j]}}) : 22'd0;
-      end
-
-      assign y[4*g + c] = term[0] + term[1] + term[2] + term[3]
-                        + 22'(take[0] && flip[0]) + 22'(take[1] && flip[1])
-                        + 22'(take[2] && flip[2]) + 22'(take[3] && flip[3]);
+      assign y[i]        = a + (take_b ? b : '0) + W_OUT'(carry[i]) + W_OUT'(take_b && carry[i + SPAN]);
+      assign y[i + SPAN] = bypass ? b + W_OUT'(carry[i + SPAN])
+                                  : a + b_inv + W_OUT'(carry[i]) + W_OUT'(!carry[i + SPAN]);
     end
   end
 

@@ -2,7 +2,8 @@
 module attn_rot_conv (
   input  logic [15:0] bf16,
   input  logic [7:0]  emax,
-  output logic [15:0] magnitude       // |F|; the sign is bf16[15]
+  output logic [15:0] whole,          // |F| is whole + round_up; the sign is bf16[15]
+  output logic        round_up
 );
 
   logic [7:0]  exponent;
@@ -10,8 +11,6 @@ module attn_rot_conv (
   logic [7:0]  distance;
   logic [4:0]  amount;
   logic [32:0] shifted;
-  logic [15:0] whole;
-  logic        round_up;
 
   assign exponent = bf16[14:7];
   assign zero     = exponent == 8'h00 || exponent == 8'hFF;
@@ -24,10 +23,9 @@ module attn_rot_conv (
   assign shifted  = {1'b1, bf16[6:0], 25'd0} >> amount;
 
   // ROUNDING
-  // The largest rounded value is 128 (m / 2 rounded up), so the sum never carries
-  // out of the aligned integer.
-  assign whole     = shifted[32:17];
-  assign round_up  = shifted[16] && (|shifted[15:0] || whole[0]);
-  assign magnitude = zero ? 16'd0 : whole + {15'd0, round_up};
+  // The increment is left to the first butterfly level, which takes it as a
+  // carry into its sum.
+  assign whole    = zero ? 16'd0 : shifted[32:17];
+  assign round_up = !zero && shifted[16] && (|shifted[15:0] || shifted[17]);
 
 endmodule

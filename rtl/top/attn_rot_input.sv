@@ -128,8 +128,15 @@ module attn_rot_input (
     end
   end
 
-  assign st_q_misplaced_last = fill_abort;
-  assign st_q_nonfinite      = fill_done && (|elem_inf || step_nonfinite);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_q_misplaced_last <= 1'b0;
+      st_q_nonfinite      <= 1'b0;
+    end else begin
+      st_q_misplaced_last <= fill_abort;
+      st_q_nonfinite      <= fill_done && (|elem_inf || step_nonfinite);
+    end
+  end
 
   // EMAX, FIRST HALF OF THE TREE
   logic [7:0] exponent [16];

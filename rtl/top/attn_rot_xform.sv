@@ -62,6 +62,9 @@ module attn_rot_xform (
   logic       n0_valid;
   logic       n0_half;
   item_t      n0_item;
+  logic       r1_valid;
+  logic       r1_half;
+  item_t      r1_item;
   logic       n1_valid;
   logic       n1_half;
   item_t      n1_item;
@@ -79,6 +82,8 @@ module attn_rot_xform (
 
   logic [7:0][20:0]  n0_data;
   logic [7:0]        n0_neg;
+  logic [7:0]        n0_carry;
+  logic [7:0][20:0]  r1_data;
   logic [7:0][21:0]  n1_data;
   logic [7:0][22:0]  h_data;
   logic [7:0][22:0]  r2_data;
@@ -109,9 +114,9 @@ module attn_rot_xform (
   assign rd_half     = rd_index[0];
   assign leave_to_pb = n2_valid && !n2_item.pass2 && !n2_item.index[0];
 
-  // At most six half beats are in flight or in N0, N1, H, R2 and N2 (two), so a
-  // landing always finds N0 free or about to advance.
-  assign rd_req   = active && (halves < 3'd6 || leave_to_pb);
+  // At most seven half beats are in flight or in N0, R1, N1, H, R2 and N2 (two),
+  // so a landing always finds N0 free or about to advance.
+  assign rd_req   = active && (halves < 3'd7 || leave_to_pb);
   assign rd_banks = phase2 ? (rd_half ? 4'b1100 : 4'b0011) : (rd_half ? 4'b1000 : 4'b0100);
 
   // WRITE REQUEST
@@ -257,38 +262,46 @@ module attn_rot_xform (
     flight_item[0] <= rd_item;
     flight_emax[0] <= emax_q;
     flight_half[1] <= flight_half[0];
+    land_half      <= {8{flight_half[0]}};
     flight_item[1] <= flight_item[0];
     flight_emax[1] <= flight_emax[0];
   end
 
   // LANDING
   // Pass 1 flips the sign of lane l of pair p by the parity of (l >> 1) & p.
+  // The half select is kept in one copy for each element, because it steers
+  // every landing bit ahead of the conversion.
   logic             land;
-  logic [127:0]     raw_word;
   logic [1:0]       land_pair;
   logic [7:0][20:0] land_data;
   logic [7:0]       land_neg;
+  logic [7:0]       land_carry;
+  logic [7:0]       land_half;
 
   assign land      = flight_valid[1];
-  assign raw_word  = flight_half[1] ? bank_rdata[3] : bank_rdata[2];
   assign land_pair = flight_item[1].index[2:1];
 
   for (genvar i = 0; i < 8; i++) begin : g_land
-    logic [15:0]  magnitude;
+    logic [15:0]  raw_element;
+    logic [15:0]  whole;
+    logic         round_up;
     logic [127:0] pass2_word;
     logic         flip;
 
+    assign raw_element = land_half[i] ? bank_rdata[3][16*i +: 16] : bank_rdata[2][16*i +: 16];
+
     attn_rot_conv u_conv (
-      .bf16      (raw_word[16*i +: 16]),
-      .emax      (flight_emax[1]),
-      .magnitude (magnitude)
+      .bf16     (raw_element),
+      .emax     (flight_emax[1]),
+      .whole    (whole),
+      .round_up (round_up)
     );
 
     localparam bit LANE_BIT1 = ((i >> 1) & 1) != 0;
     localparam bit LANE_BIT2 = ((i >> 2) & 1) != 0;
 
     assign flip       = (LANE_BIT1 && land_pair[0]) ^ (LANE_BIT2 && land_pair[1]);
-    assign pass2_word = flight_half[1] ? bank_rdata[2 + i / 4] : bank_rdata[i / 4];
+    assign pass2_word = land_half[i] ? bank_rdata[2 + i / 4] : bank_rdata[i / 4];
 
     // Pass 2 flips word b of unit k by the parity of b & k, which moves output
     // word p to bank p ^ k.
@@ -297,8 +310,9 @@ module attn_rot_xform (
 
     assign unit_flip = (BANK_BIT0 && flight_item[1].index[0]) ^ (flight_half[1] && flight_item[1].index[1]);
 
-    assign land_data[i] = flight_item[1].pass2 ? pass2_word[32*(i%4) +: 21] : {5'd0, magnitude};
-    assign land_neg[i]  = flight_item[1].pass2 ? unit_flip : raw_word[16*i + 15] ^ flip;
+    assign land_data[i]  = flight_item[1].pass2 ? pass2_word[32*(i%4) +: 21] : {5'd0, whole};
+    assign land_neg[i]   = flight_item[1].pass2 ? unit_flip : raw_element[15] ^ flip;
+    assign land_carry[i] = flight_item[1].pass2 ? unit_flip : round_up ^ land_neg[i];
   end
 
   // PIPELINE CONTROL
@@ -309,6 +323,8 @@ module attn_rot_xform (
   logic r2_free;
   logic n1_advance;
   logic n1_free;
+  logic r1_advance;
+  logic r1_free;
   logic n0_advance;
 
   assign n2_free    = !n2_valid || n2_leave;
@@ -316,11 +332,14 @@ module attn_rot_xform (
   assign r2_free    = !r2_valid || r2_advance;
   assign n1_advance = n1_valid && (n1_half ? r2_free : (!h_valid || r2_advance));
   assign n1_free    = !n1_valid || n1_advance;
-  assign n0_advance = n0_valid && n1_free;
+  assign r1_advance = r1_valid && n1_free;
+  assign r1_free    = !r1_valid || r1_advance;
+  assign n0_advance = n0_valid && r1_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       n0_valid  <= 1'b0;
+      r1_valid  <= 1'b0;
       n1_valid  <= 1'b0;
       h_valid   <= 1'b0;
       r2_valid  <= 1'b0;
@@ -339,6 +358,12 @@ module attn_rot_xform (
       end
 
       if (n0_advance) begin
+        r1_valid <= 1'b1;
+      end else if (r1_advance) begin
+        r1_valid <= 1'b0;
+      end
+
+      if (r1_advance) begin
         n1_valid <= 1'b1;
       end else if (n1_advance) begin
         n1_valid <= 1'b0;
@@ -383,8 +408,12 @@ module attn_rot_xform (
       n0_half <= flight_half[1];
     end
     if (n0_advance) begin
-      n1_item <= n0_item;
-      n1_half <= n0_half;
+      r1_item <= n0_item;
+      r1_half <= n0_half;
+    end
+    if (r1_advance) begin
+      n1_item <= r1_item;
+      n1_half <= r1_half;
     end
     if (n1_advance && n1_half) begin
       r2_item <= n1_item;
@@ -395,7 +424,6 @@ module attn_rot_xform (
   end
 
   // DATA REGISTERS
-  logic [7:0][21:0]  stage_a;
   logic [7:0][22:0]  level2;
   logic [15:0][23:0] stage_b;
   logic              n0_clk;
@@ -413,26 +441,59 @@ module attn_rot_xform (
   );
 
   always_ff @(posedge n0_clk) begin
-    n0_data <= land_data;
-    n0_neg  <= land_neg;
+    n0_data  <= land_data;
+    n0_neg   <= land_neg;
+    n0_carry <= land_carry;
   end
 
-  attn_rot_bfly u_bfly (
+  logic [7:0][20:0] level0;
+  logic [7:0][21:0] level1;
+  logic             r1_clk;
+
+  attn_rot_bfly #(
+    .SPAN  (1),
+    .W_IN  (21),
+    .W_OUT (21)
+  ) u_level0 (
     .bypass (n0_item.pass2),
     .x      (n0_data),
     .negate (n0_neg),
-    .y      (stage_a)
+    .carry  (n0_carry),
+    .y      (level0)
+  );
+
+  attn_icg u_r1_icg (
+    .clk         (clk),
+    .enable      (n0_advance),
+    .test_enable (scan_en),
+    .gated_clk   (r1_clk)
+  );
+
+  always_ff @(posedge r1_clk) begin
+    r1_data <= level0;
+  end
+
+  attn_rot_bfly #(
+    .SPAN  (2),
+    .W_IN  (21),
+    .W_OUT (22)
+  ) u_level1 (
+    .bypass (1'b0),
+    .x      (r1_data),
+    .negate (8'h00),
+    .carry  (8'h00),
+    .y      (level1)
   );
 
   attn_icg u_n1_icg (
     .clk         (clk),
-    .enable      (n0_advance),
+    .enable      (r1_advance),
     .test_enable (scan_en),
     .gated_clk   (n1_clk)
   );
 
   always_ff @(posedge n1_clk) begin
-    n1_data <= stage_a;
+    n1_data <= level1;
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_level2

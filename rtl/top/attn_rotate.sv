@@ -400,37 +400,30 @@ module attn_rotate
   end
 
   // ROTATION TIME
-  // Starts are stamped one cycle after the first beat is accepted, ends one cycle
-  // after the last write. A step counts from its start or from the previous
-  // step's end, whichever is later, taken as the shorter of the two spans so
-  // that the stamps may wrap.
-  logic [31:0] now;
-  logic [31:0] start_q [2];
-  logic [31:0] end_q;
-  logic [31:0] since_start;
+  // Each buffer counts the cycles since its step's first beat, and one counter
+  // those since the last rotation ended. A step is charged the shorter of the two.
+  logic [31:0] since_start [2];
   logic [31:0] since_end;
+  logic [31:0] rotated_for;
   logic        scale_sat_step;
 
-  assign since_start = now - start_q[rot_buf];
-  assign since_end   = now - end_q;
+  assign rotated_for = (since_end < since_start[rot_buf]) ? since_end : since_start[rot_buf];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      now        <= '0;
-      end_q      <= '0;
+      since_end  <= '0;
       rot_cycles <= '0;
     end else begin
-      now <= now + 32'd1;
+      since_end <= step_done ? 32'd1 : since_end + 32'd1;
       if (step_done) begin
-        end_q      <= now;
-        rot_cycles <= (since_end < since_start) ? since_end : since_start;
+        rot_cycles <= rotated_for;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_start) begin
-      start_q[fill_buf] <= now;
+  for (genvar b = 0; b < 2; b++) begin : g_since
+    always_ff @(posedge clk) begin
+      since_start[b] <= (fill_start && fill_buf == b) ? 32'd1 : since_start[b] + 32'd1;
     end
   end
 
@@ -445,7 +438,13 @@ module attn_rotate
     end
   end
 
-  assign st_scale_sat = step_done && scale_sat_step;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_scale_sat <= 1'b0;
+    end else begin
+      st_scale_sat <= step_done && scale_sat_step;
+    end
+  end
 
   // CHECKS
   assert property (@(posedge clk) disable iff (!rst_n) q_release |-> q_ready)

@@ -6,6 +6,8 @@ module tb_rotate;
   localparam int MAX_STEPS = 64;
   localparam int TIMEOUT   = 400000;
   localparam int ROT_LIMIT = 1024;
+  localparam int LOAD_BITS = 2 * BEAT_BITS;
+  localparam int LOADS     = QLOAD_BEATS;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -137,16 +139,20 @@ module tb_rotate;
   logic        loading;
   logic [1:0]  req_valid;
   logic [2:0]  req_head [2];
-  logic [1:0]  req_beat [2];
-  logic [255:0] held_data;
+  logic [$clog2(LOADS)-1:0] req_beat [2];
+  logic [LOAD_BITS-1:0] held_data;
   logic [31:0] held_qf;
   logic        held_valid;
   int          held_step;
 
-  function automatic logic [255:0] expected_load(int step, int head, int beat);
-    logic [255:0] word;
-    word = load_mem[32 * step + 4 * head + beat];
-    if (corrupt != 0 && step == 0 && head == 3 && beat == 2) begin
+  // Load beat j of a head carries bytes LOAD_BITS / 8 x j on; the case files hold
+  // 32 bytes a line.
+  function automatic logic [LOAD_BITS-1:0] expected_load(int step, int head, int beat);
+    logic [255:0]         line;
+    logic [LOAD_BITS-1:0] word;
+    line = load_mem[32 * step + 4 * head + beat * LOAD_BITS / 256];
+    word = line[(beat * LOAD_BITS) % 256 +: LOAD_BITS];
+    if (corrupt != 0 && step == 0 && head == 3 && beat == 1) begin
       word[77] = !word[77];
     end
     return word;
@@ -168,7 +174,7 @@ module tb_rotate;
       q_release <= 1'b0;
       req_valid <= {req_valid[0], qrd_req};
       req_head[0] <= qrd_head;
-      req_beat[0] <= 2'(qrd_beat);
+      req_beat[0] <= qrd_beat;
       req_head[1] <= req_head[0];
       req_beat[1] <= req_beat[0];
 
@@ -204,11 +210,11 @@ module tb_rotate;
         end
       end else if (load_wait > 0) begin
         load_wait <= load_wait - 1;
-      end else if (load_count < 32) begin
+      end else if (load_count < 8 * LOADS) begin
         if (mode == "isolated" || chance(60)) begin
           qrd_req    <= 1'b1;
-          qrd_head   <= 3'(load_count / 4);
-          qrd_beat   <= $bits(qrd_beat)'(load_count % 4);
+          qrd_head   <= 3'(load_count / LOADS);
+          qrd_beat   <= $bits(qrd_beat)'(load_count % LOADS);
           load_count <= load_count + 1;
         end
       end else if (!qrd_req && req_valid == 2'b00) begin
