@@ -79,18 +79,18 @@ module attn_tile
   end
 
   // K BEAT INDEX
-  logic [BEAT_IDX_W-1:0] kbeat;
+  logic [BEAT_IDX_W-1:0] k_index;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      kbeat <= '0;
+      k_index <= '0;
     end else if (advance && kvalid_q) begin
-      kbeat <= (kbeat == BEAT_IDX_W'(TOKEN_BEATS - 1)) ? '0 : kbeat + 1'b1;
+      k_index <= (k_index == BEAT_IDX_W'(TOKEN_BEATS - 1)) ? '0 : k_index + 1'b1;
     end
   end
 
   // QUERY
-  logic [8*LANES-1:0] q_cur;
+  logic [8*LANES-1:0] q_bytes;
   logic [31:0]        qf;
   logic               qload_idle;
 
@@ -105,18 +105,18 @@ module attn_tile
     .kscale     (kscale_q),
     .vscale     (vscale_q),
     .kvalid     (kvalid_q),
-    .q_cur      (q_cur),
+    .q_bytes    (q_bytes),
     .qf         (qf),
     .qload_idle (qload_idle)
   );
 
   // DOT PRODUCT
-  logic        tok_valid;
-  logic [17:0] tok_d;
-  logic [15:0] tok_kscale;
-  logic [15:0] tok_vscale;
-  logic        tok_first;
-  logic        tok_last;
+  logic               dot_valid;
+  logic signed [17:0] dot_value;
+  logic [15:0]        dot_kscale;
+  logic [15:0]        dot_vscale;
+  logic               dot_first;
+  logic               dot_last;
 
   tile_dot u_dot (
     .clk        (clk),
@@ -126,49 +126,49 @@ module attn_tile
     .kvalid     (kvalid_q),
     .kfirst     (kfirst_q),
     .klast      (klast_q),
-    .kbeat      (kbeat),
+    .k_index    (k_index),
     .k_beat     (k_q),
     .kscale     (kscale_q),
     .vscale     (vscale_q),
-    .q_cur      (q_cur),
-    .tok_valid  (tok_valid),
-    .tok_d      (tok_d),
-    .tok_kscale (tok_kscale),
-    .tok_vscale (tok_vscale),
-    .tok_first  (tok_first),
-    .tok_last   (tok_last)
+    .q_bytes    (q_bytes),
+    .dot_valid  (dot_valid),
+    .dot_value  (dot_value),
+    .dot_kscale (dot_kscale),
+    .dot_vscale (dot_vscale),
+    .dot_first  (dot_first),
+    .dot_last   (dot_last)
   );
 
   // SCORE
-  logic               sc_valid;
-  logic signed [14:0] sc_n;
-  logic [15:0]        sc_f16;
-  logic [10:0]        sc_mv;
-  logic signed [5:0]  sc_ev;
-  logic               sc_sv;
-  logic               sc_first;
-  logic               sc_last;
+  logic               score_valid;
+  logic signed [14:0] score_n;
+  logic [15:0]        score_f16;
+  logic [10:0]        score_mv;
+  logic signed [5:0]  score_ev;
+  logic               score_sv;
+  logic               score_first;
+  logic               score_last;
 
   tile_score u_score (
-    .clk        (clk),
-    .rst_q      (rst_q),
-    .advance    (advance),
-    .scan_en    (scan_en),
-    .qf         (qf),
-    .tok_valid  (tok_valid),
-    .tok_d      (tok_d),
-    .tok_kscale (tok_kscale),
-    .tok_vscale (tok_vscale),
-    .tok_first  (tok_first),
-    .tok_last   (tok_last),
-    .sc_valid   (sc_valid),
-    .sc_n       (sc_n),
-    .sc_f16     (sc_f16),
-    .sc_mv      (sc_mv),
-    .sc_ev      (sc_ev),
-    .sc_sv      (sc_sv),
-    .sc_first   (sc_first),
-    .sc_last    (sc_last)
+    .clk         (clk),
+    .rst_q       (rst_q),
+    .advance     (advance),
+    .scan_en     (scan_en),
+    .qf          (qf),
+    .dot_valid   (dot_valid),
+    .dot_value   (dot_value),
+    .dot_kscale  (dot_kscale),
+    .dot_vscale  (dot_vscale),
+    .dot_first   (dot_first),
+    .dot_last    (dot_last),
+    .score_valid (score_valid),
+    .score_n     (score_n),
+    .score_f16   (score_f16),
+    .score_mv    (score_mv),
+    .score_ev    (score_ev),
+    .score_sv    (score_sv),
+    .score_first (score_first),
+    .score_last  (score_last)
   );
 
   // ONLINE SOFTMAX
@@ -180,21 +180,21 @@ module attn_tile
   logic               softmax_restart;
 
   tile_softmax u_softmax (
-    .clk             (clk),
-    .rst_q           (rst_q),
-    .advance         (advance),
-    .scan_en         (scan_en),
-    .sc_valid        (sc_valid),
-    .sc_n            (sc_n),
-    .sc_f16          (sc_f16),
-    .sc_first        (sc_first),
-    .sc_last         (sc_last),
-    .e_valid         (e_valid),
-    .e_value         (e_value),
-    .sum_word        (sum_word),
-    .max_n           (max_n),
-    .header_ready    (header_ready),
-    .restart         (softmax_restart)
+    .clk          (clk),
+    .rst_q        (rst_q),
+    .advance      (advance),
+    .scan_en      (scan_en),
+    .score_valid  (score_valid),
+    .score_n      (score_n),
+    .score_f16    (score_f16),
+    .score_first  (score_first),
+    .score_last   (score_last),
+    .e_valid      (e_valid),
+    .e_value      (e_value),
+    .sum_word     (sum_word),
+    .max_n        (max_n),
+    .header_ready (header_ready),
+    .restart      (softmax_restart)
   );
 
   // WEIGHT
@@ -206,52 +206,52 @@ module attn_tile
   logic signed [15:0] max_x;
 
   tile_weight u_weight (
-    .clk      (clk),
-    .rst_q    (rst_q),
-    .advance  (advance),
-    .scan_en  (scan_en),
-    .sc_valid (sc_valid),
-    .sc_n     (sc_n),
-    .sc_mv    (sc_mv),
-    .sc_ev    (sc_ev),
-    .sc_sv    (sc_sv),
-    .sc_first (sc_first),
-    .sc_last  (sc_last),
-    .e_valid  (e_valid),
-    .e_value  (e_value),
-    .w_valid  (w_valid),
-    .w_value  (w_value),
-    .w_shift  (w_shift),
-    .w_first  (w_first),
-    .w_last   (w_last),
-    .max_x    (max_x)
+    .clk         (clk),
+    .rst_q       (rst_q),
+    .advance     (advance),
+    .scan_en     (scan_en),
+    .score_valid (score_valid),
+    .score_n     (score_n),
+    .score_mv    (score_mv),
+    .score_ev    (score_ev),
+    .score_sv    (score_sv),
+    .score_first (score_first),
+    .score_last  (score_last),
+    .e_valid     (e_valid),
+    .e_value     (e_value),
+    .w_valid     (w_valid),
+    .w_value     (w_value),
+    .w_shift     (w_shift),
+    .w_first     (w_first),
+    .w_last      (w_last),
+    .max_x       (max_x)
   );
 
   // WEIGHT QUEUE
-  logic               cur_valid;
-  logic signed [27:0] cur_w;
-  logic [5:0]         cur_shift;
-  logic               cur_first;
-  logic               cur_last;
+  logic               token_valid;
+  logic signed [27:0] token_w;
+  logic [5:0]         token_shift;
+  logic               token_first;
+  logic               token_last;
   logic               token_done;
   logic               v_start;
 
   tile_queue u_queue (
-    .clk        (clk),
-    .rst_q      (rst_q),
-    .advance    (advance),
-    .push       (w_valid),
-    .push_w     (w_value),
-    .push_shift (w_shift),
-    .push_first (w_first),
-    .push_last  (w_last),
-    .v_start    (v_start),
-    .token_done (token_done),
-    .cur_valid  (cur_valid),
-    .cur_w      (cur_w),
-    .cur_shift  (cur_shift),
-    .cur_first  (cur_first),
-    .cur_last   (cur_last)
+    .clk         (clk),
+    .rst_q       (rst_q),
+    .advance     (advance),
+    .push        (w_valid),
+    .push_w      (w_value),
+    .push_shift  (w_shift),
+    .push_first  (w_first),
+    .push_last   (w_last),
+    .v_start     (v_start),
+    .token_done  (token_done),
+    .token_valid (token_valid),
+    .token_w     (token_w),
+    .token_shift (token_shift),
+    .token_first (token_first),
+    .token_last  (token_last)
   );
 
   // ACCUMULATORS
@@ -269,11 +269,11 @@ module attn_tile
     .vvalid      (vvalid_q),
     .vlast       (vlast_q),
     .v_beat      (v_q),
-    .cur_valid   (cur_valid),
-    .cur_w       (cur_w),
-    .cur_shift   (cur_shift),
-    .cur_first   (cur_first),
-    .cur_last    (cur_last),
+    .token_valid (token_valid),
+    .token_w     (token_w),
+    .token_shift (token_shift),
+    .token_first (token_first),
+    .token_last  (token_last),
     .v_start     (v_start),
     .token_done  (token_done),
     .step_done   (step_done),
@@ -316,7 +316,7 @@ module attn_tile
     if (rst_q && advance) begin
       assert (!(kvalid_q && qload_q))
         else $error("attn_tile: K beat and query load in one cycle");
-      assert (!(kvalid_q && kfirst_q && kbeat != '0))
+      assert (!(kvalid_q && kfirst_q && k_index != '0))
         else $error("attn_tile: first token does not start at K beat 0");
       assert (!(kvalid_q && !qload_idle))
         else $error("attn_tile: K beat before the query load is complete");

@@ -9,11 +9,11 @@ module tile_accum
   input  logic                   vvalid,
   input  logic                   vlast,
   input  logic [BEAT_BITS-1:0]   v_beat,
-  input  logic                   cur_valid,
-  input  logic signed [27:0]     cur_w,
-  input  logic [5:0]             cur_shift,
-  input  logic                   cur_first,
-  input  logic                   cur_last,
+  input  logic                   token_valid,
+  input  logic signed [27:0]     token_w,
+  input  logic [5:0]             token_shift,
+  input  logic                   token_first,
+  input  logic                   token_last,
   output logic                   v_start,
   output logic                   token_done,
   output logic                   step_done,     // the step's accumulators are complete at this edge
@@ -28,18 +28,18 @@ module tile_accum
   localparam int LAST       = TOKEN_BEATS - 1;
 
   // V BEAT INDEX
-  logic [BEAT_IDX_W-1:0] vbeat;
+  logic [BEAT_IDX_W-1:0] v_index;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      vbeat <= '0;
+      v_index <= '0;
     end else if (advance && vvalid) begin
-      vbeat <= (vbeat == BEAT_IDX_W'(LAST)) ? '0 : vbeat + 1'b1;
+      v_index <= (v_index == BEAT_IDX_W'(LAST)) ? '0 : v_index + 1'b1;
     end
   end
 
-  assign v_start    = vvalid && vbeat == '0;
-  assign token_done = advance && vvalid && vbeat == BEAT_IDX_W'(LAST);
+  assign v_start    = vvalid && v_index == '0;
+  assign token_done = advance && vvalid && v_index == BEAT_IDX_W'(LAST);
 
   // RING CONTROL
   // Position 0 holds the group of the V beat in the pin registers. A turn
@@ -72,10 +72,10 @@ module tile_accum
   // The value codes are kept as radix-4 digits, d0 = v0 - 2 v1 and
   // d1 = v1 + v2 - 2 v3, and the weight with its negation, so that each
   // partial product row is a plain four-way choice.
-  logic                     term_clk;
-  logic                     term_valid;
-  logic signed [27:0]       term_w;
-  logic signed [27:0]       term_w_neg;
+  logic                       term_clk;
+  logic                       term_valid;
+  logic signed [27:0]         term_w;
+  logic signed [27:0]         term_w_neg;
   logic [LANES-1:0][1:0][2:0] term_digit;   // negative, magnitude 2, magnitude 1
 
   function automatic logic [2:0] digit_code(input logic low, input logic mid, input logic high);
@@ -99,8 +99,8 @@ module tile_accum
 
   always_ff @(posedge term_clk) begin
     term_valid <= vvalid;
-    term_w     <= cur_w;
-    term_w_neg <= -cur_w;
+    term_w     <= token_w;
+    term_w_neg <= -token_w;
     for (int l = 0; l < LANES; l++) begin
       term_digit[l][0] <= digit_code(v_beat[4*l], 1'b0, v_beat[4*l+1]);
       term_digit[l][1] <= digit_code(v_beat[4*l+1], v_beat[4*l+2], v_beat[4*l+3]);
@@ -140,17 +140,17 @@ module tile_accum
   // later. The group in between is never read.
   localparam int LOW_W = 31;
 
-  logic [ACC_W-1:0]   ring      [TOKEN_BEATS][LANES];
-  logic [ACC_W-1:0]   shifted   [LANES];
-  logic [ACC_W-1:0]   low_added [LANES];
+  logic [ACC_W-1:0]   ring       [TOKEN_BEATS][LANES];
+  logic [ACC_W-1:0]   shifted    [LANES];
+  logic [ACC_W-1:0]   low_added  [LANES];
   logic [ACC_W-1:0]   high_added [LANES];
-  logic signed [1:0]  carry     [LANES];
-  logic signed [1:0]  carry_q   [LANES];
+  logic signed [1:0]  carry      [LANES];
+  logic signed [1:0]  carry_q    [LANES];
   logic [5:0]         shift_amount;
   logic               shift_clear;
 
-  assign shift_amount = vvalid ? cur_shift : 6'd0;
-  assign shift_clear  = vvalid && cur_first;
+  assign shift_amount = vvalid ? token_shift : 6'd0;
+  assign shift_clear  = vvalid && token_first;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -216,7 +216,7 @@ module tile_accum
     if (rst_q && advance) begin
       assert (!(vvalid && (read_active || flushing)))
         else $error("tile_accum: V beat arrived while the accumulators were flushed or drained");
-      assert (!(v_start && cur_valid && vlast != cur_last))
+      assert (!(v_start && token_valid && vlast != token_last))
         else $error("tile_accum: V and K disagree on the step's last token");
       assert (!(read_turn && !read_active))
         else $error("tile_accum: ring turned outside the drain");

@@ -9,17 +9,17 @@ module tile_dot
   input  logic                           kvalid,
   input  logic                           kfirst,
   input  logic                           klast,
-  input  logic [$clog2(TOKEN_BEATS)-1:0] kbeat,
+  input  logic [$clog2(TOKEN_BEATS)-1:0] k_index,
   input  logic [BEAT_BITS-1:0]           k_beat,
   input  logic [15:0]                    kscale,
   input  logic [15:0]                    vscale,
-  input  logic [8*LANES-1:0]             q_cur,
-  output logic                           tok_valid,
-  output logic signed [17:0]             tok_d,
-  output logic [15:0]                    tok_kscale,
-  output logic [15:0]                    tok_vscale,
-  output logic                           tok_first,
-  output logic                           tok_last
+  input  logic [8*LANES-1:0]             q_bytes,
+  output logic                           dot_valid,
+  output logic signed [17:0]             dot_value,
+  output logic [15:0]                    dot_kscale,
+  output logic [15:0]                    dot_vscale,
+  output logic                           dot_first,
+  output logic                           dot_last
 );
 
   localparam int BEAT_IDX_W = $clog2(TOKEN_BEATS);
@@ -29,8 +29,8 @@ module tile_dot
   logic beat_first;
   logic beat_final;
 
-  assign beat_first = (kbeat == '0);
-  assign beat_final = (kbeat == BEAT_IDX_W'(TOKEN_BEATS - 1));
+  assign beat_first = (k_index == '0);
+  assign beat_final = (k_index == BEAT_IDX_W'(TOKEN_BEATS - 1));
 
   // STAGE VALIDS
   logic p1_valid, p1_first, p1_final;
@@ -62,8 +62,8 @@ module tile_dot
 
   always_ff @(posedge p1_clk) begin
     for (int i = 0; i < PAIRS; i++) begin
-      pair[i] <= 13'($signed(q_cur[16*i +: 8]) * $signed(k_beat[8*i +: 4]))
-               + 13'($signed(q_cur[16*i+8 +: 8]) * $signed(k_beat[8*i+4 +: 4]));
+      pair[i] <= 13'($signed(q_bytes[16*i +: 8]) * $signed(k_beat[8*i +: 4]))
+               + 13'($signed(q_bytes[16*i+8 +: 8]) * $signed(k_beat[8*i+4 +: 4]));
     end
     p1_first <= beat_first;
     p1_final <= beat_final;
@@ -142,13 +142,13 @@ module tile_dot
   end
 
   always_ff @(posedge final_clk) begin
-    tok_kscale <= beat0_kscale;
-    tok_vscale <= beat0_vscale;
-    tok_first  <= beat0_first;
-    tok_last   <= klast;
+    dot_kscale <= beat0_kscale;
+    dot_vscale <= beat0_vscale;
+    dot_first  <= beat0_first;
+    dot_last   <= klast;
   end
 
-  assign tok_valid = p3_valid && p3_final;
-  assign tok_d     = dot;
+  assign dot_valid = p3_valid && p3_final;
+  assign dot_value     = dot;
 
 endmodule

@@ -12,26 +12,26 @@ module tile_query
   input  logic [15:0]                    kscale,
   input  logic [15:0]                    vscale,
   input  logic                           kvalid,
-  output logic [8*LANES-1:0]             q_cur,        // query bytes of the K beat in the pin registers
+  output logic [8*LANES-1:0]             q_bytes,        // query bytes of the K beat in the pin registers
   output logic [31:0]                    qf,
   output logic                           qload_idle    // no load is half done
 );
 
   localparam int BEAT_IDX_W = $clog2(QLOAD_BEATS);
 
-  logic [BEAT_IDX_W-1:0] qbeat;
+  logic [BEAT_IDX_W-1:0] load_index;
   logic [8*LANES-1:0]    slot [QLOAD_BEATS];
 
   // LOAD BEAT COUNT
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      qbeat <= '0;
+      load_index <= '0;
     end else if (advance && qload) begin
-      qbeat <= (qbeat == BEAT_IDX_W'(QLOAD_BEATS - 1)) ? '0 : qbeat + 1'b1;
+      load_index <= (load_index == BEAT_IDX_W'(QLOAD_BEATS - 1)) ? '0 : load_index + 1'b1;
     end
   end
 
-  assign qload_idle = (qbeat == '0);
+  assign qload_idle = (load_index == '0);
 
   // SLOTS
   // Load beat j carries exactly the bytes that K beat j multiplies. The slots
@@ -65,7 +65,7 @@ module tile_query
     assign slot[j] = slot_bytes;
   end
 
-  assign q_cur = slot[0];
+  assign q_bytes = slot[0];
 
   // SCORE FACTOR
   logic factor_clk;

@@ -10,14 +10,14 @@ module tile_queue (
   input  logic               push_last,
   input  logic               v_start,      // V beat 0 of a token is accumulated this cycle
   input  logic               token_done,   // the token's last V beat is accumulated this cycle
-  output logic               cur_valid,
-  output logic signed [27:0] cur_w,
-  output logic [5:0]         cur_shift,
-  output logic               cur_first,
-  output logic               cur_last
+  output logic               token_valid,
+  output logic signed [27:0] token_w,
+  output logic [5:0]         token_shift,
+  output logic               token_first,
+  output logic               token_last
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH   = 4;
   localparam int ENTRY_W = 36;
 
   logic [ENTRY_W-1:0] entry [DEPTH];
@@ -26,17 +26,18 @@ module tile_queue (
   logic [2:0]         count;
   logic               load;
 
-  // The current token's weight sits in its own register, loaded one cycle
-  // ahead, so the accumulators never wait on the queue's read mux.
-  assign load = (!cur_valid || token_done) && count != 3'd0;
+  // The weight of the token in the value stage sits in its own register,
+  // loaded before the token's first V beat, so the accumulators never wait
+  // on the queue's read mux.
+  assign load = (!token_valid || token_done) && count != 3'd0;
 
   // CONTROL
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      write_ptr <= '0;
-      read_ptr  <= '0;
-      count     <= '0;
-      cur_valid <= 1'b0;
+      write_ptr   <= '0;
+      read_ptr    <= '0;
+      count       <= '0;
+      token_valid <= 1'b0;
     end else if (advance) begin
       if (push) begin
         write_ptr <= write_ptr + 1'b1;
@@ -44,8 +45,8 @@ module tile_queue (
       if (load) begin
         read_ptr <= read_ptr + 1'b1;
       end
-      count     <= count + 3'(push) - 3'(load);
-      cur_valid <= load || (cur_valid && !token_done);
+      count       <= count + 3'(push) - 3'(load);
+      token_valid <= load || (token_valid && !token_done);
     end
   end
 
@@ -58,7 +59,7 @@ module tile_queue (
 
   always_ff @(posedge clk) begin
     if (advance && load) begin
-      {cur_w, cur_shift, cur_first, cur_last} <= entry[read_ptr];
+      {token_w, token_shift, token_first, token_last} <= entry[read_ptr];
     end
   end
 
@@ -67,7 +68,7 @@ module tile_queue (
     if (rst_q && advance) begin
       assert (!(push && count == 3'(DEPTH)))
         else $error("tile_queue: weight queue overflow");
-      assert (!(v_start && !cur_valid))
+      assert (!(v_start && !token_valid))
         else $error("tile_queue: V beat 0 arrived before its weight");
     end
   end

@@ -36,16 +36,16 @@ module tile_result
     DRAIN
   } phase_t;
 
-  phase_t     phase;
-  logic       header_pending;
-  logic       acc_ready;
-  logic [4:0] lead_count;
-  logic       r1_valid;
-  logic       r2_valid;
-  logic       r3_valid;
-  logic       r1_first, r1_last;
-  logic       r2_first, r2_last;
-  logic       r3_first, r3_last;
+  phase_t      phase;
+  logic        header_pending;
+  logic        acc_ready;
+  logic [4:0]  lead_count;
+  logic        r1_valid;
+  logic        r2_valid;
+  logic        r3_valid;
+  logic        r1_first, r1_last;
+  logic        r2_first, r2_last;
+  logic        r3_first, r3_last;
   logic [31:0] drain_word;
   logic        word_valid;
   logic [31:0] word_data;
@@ -108,81 +108,6 @@ module tile_result
           phase <= IDLE;
         end
       endcase
-    end
-  end
-
-  // RESULT WORD
-  always_comb begin
-    case (phase)
-      IDLE: begin
-        word_valid = header_pending;
-        word_data  = sum_word;
-      end
-      HEADER_MAX: begin
-        word_valid = 1'b1;
-        word_data  = {max_x, 16'(max_n)};
-      end
-      DRAIN: begin
-        word_valid = r3_valid;
-        word_data  = drain_word;
-      end
-      default: begin
-        word_valid = 1'b0;
-        word_data  = drain_word;
-      end
-    endcase
-    word_last = (phase == DRAIN) && r3_last;
-  end
-
-  // OUTPUT SKID
-  // The pipeline freezes on the registered stall, one edge after the top,
-  // which takes res_* at every edge where the stall pin is low. A word made
-  // in the first cycle of a stall waits in the skid register, and leaves in
-  // the first cycle after it, so res_* hold through every stalled cycle.
-  logic        push;
-  logic        take;
-  logic        out_free;
-  logic        skid_valid;
-  logic [31:0] skid_data;
-  logic        skid_last;
-
-  assign push     = advance && word_valid;
-  assign take     = !stall && res_valid;
-  assign out_free = !res_valid || take;
-
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      res_valid  <= 1'b0;
-      res_last   <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (out_free) begin
-      res_valid  <= skid_valid || push;
-      res_last   <= skid_valid ? skid_last : push && word_last;
-      skid_valid <= skid_valid && push;
-    end else if (push) begin
-      skid_valid <= 1'b1;
-    end
-  end
-
-  // The stall pin reaches one clock gate here, not the data inputs of the
-  // result flops, because it arrives late in the cycle.
-  logic out_clk;
-
-  attn_icg u_icg_out (
-    .clk         (clk),
-    .enable      (out_free && (skid_valid || push)),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    res_data <= skid_valid ? skid_data : word_data;
-  end
-
-  always_ff @(posedge clk) begin
-    if (push) begin
-      skid_data <= word_data;
-      skid_last <= word_last;
     end
   end
 
@@ -261,13 +186,13 @@ module tile_result
   );
 
   always_ff @(posedge r3_clk) begin
-    r3_sign  <= r2_sign;
-    r3_zero  <= (r2_mag == '0);
-    r3_exp   <= mag_lead;
+    r3_sign   <= r2_sign;
+    r3_zero   <= (r2_mag == '0);
+    r3_exp    <= mag_lead;
     r3_norm   <= mag_norm[ACC_W-1 -: 25];
     r3_sticky <= |mag_norm[ACC_W-26:0];
-    r3_first <= r2_first;
-    r3_last  <= r2_last;
+    r3_first  <= r2_first;
+    r3_last   <= r2_last;
   end
 
   // ROUND TO FP32
@@ -290,6 +215,81 @@ module tile_result
       drain_word = {r3_sign, round_exp, 23'h00_0000};
     end else begin
       drain_word = {r3_sign, round_exp, round_man[22:0]};
+    end
+  end
+
+  // RESULT WORD
+  always_comb begin
+    case (phase)
+      IDLE: begin
+        word_valid = header_pending;
+        word_data  = sum_word;
+      end
+      HEADER_MAX: begin
+        word_valid = 1'b1;
+        word_data  = {max_x, 16'(max_n)};
+      end
+      DRAIN: begin
+        word_valid = r3_valid;
+        word_data  = drain_word;
+      end
+      default: begin
+        word_valid = 1'b0;
+        word_data  = drain_word;
+      end
+    endcase
+    word_last = (phase == DRAIN) && r3_last;
+  end
+
+  // OUTPUT SKID
+  // The pipeline freezes on the registered stall, one edge after the top,
+  // which takes res_* at every edge where the stall pin is low. A word made
+  // in the first cycle of a stall waits in the skid register, and leaves in
+  // the first cycle after it, so res_* hold through every stalled cycle.
+  logic        push;
+  logic        take;
+  logic        out_free;
+  logic        skid_valid;
+  logic [31:0] skid_data;
+  logic        skid_last;
+
+  assign push     = advance && word_valid;
+  assign take     = !stall && res_valid;
+  assign out_free = !res_valid || take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      res_valid  <= 1'b0;
+      res_last   <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_free) begin
+      res_valid  <= skid_valid || push;
+      res_last   <= skid_valid ? skid_last : push && word_last;
+      skid_valid <= skid_valid && push;
+    end else if (push) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  // The stall pin reaches one clock gate here, not the data inputs of the
+  // result flops, because it arrives late in the cycle.
+  logic out_clk;
+
+  attn_icg u_icg_out (
+    .clk         (clk),
+    .enable      (out_free && (skid_valid || push)),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    res_data <= skid_valid ? skid_data : word_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      skid_data <= word_data;
+      skid_last <= word_last;
     end
   end
 

@@ -5,20 +5,20 @@ module tile_score (
   input  logic               advance,
   input  logic               scan_en,
   input  logic [31:0]        qf,
-  input  logic               tok_valid,
-  input  logic signed [17:0] tok_d,
-  input  logic [15:0]        tok_kscale,
-  input  logic [15:0]        tok_vscale,
-  input  logic               tok_first,
-  input  logic               tok_last,
-  output logic               sc_valid,
-  output logic signed [14:0] sc_n,
-  output logic [15:0]        sc_f16,
-  output logic [10:0]        sc_mv,
-  output logic signed [5:0]  sc_ev,
-  output logic               sc_sv,
-  output logic               sc_first,
-  output logic               sc_last
+  input  logic               dot_valid,
+  input  logic signed [17:0] dot_value,
+  input  logic [15:0]        dot_kscale,
+  input  logic [15:0]        dot_vscale,
+  input  logic               dot_first,
+  input  logic               dot_last,
+  output logic               score_valid,
+  output logic signed [14:0] score_n,
+  output logic [15:0]        score_f16,
+  output logic [10:0]        score_mv,
+  output logic signed [5:0]  score_ev,
+  output logic               score_sv,
+  output logic               score_first,
+  output logic               score_last
 );
 
   // FP16 split into sign, 11-bit significand and exponent, subnormals normalized
@@ -52,7 +52,7 @@ module tile_score (
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
     end else if (advance) begin
-      s1_valid <= tok_valid;
+      s1_valid <= dot_valid;
       s2_valid <= s1_valid;
     end
   end
@@ -65,15 +65,15 @@ module tile_score (
 
   attn_icg u_icg_s1 (
     .clk         (clk),
-    .enable      (advance && tok_valid),
+    .enable      (advance && dot_valid),
     .test_enable (scan_en),
     .gated_clk   (s1_clk)
   );
 
   always_ff @(posedge s1_clk) begin
-    s1_sign   <= tok_d[17];
-    s1_mag    <= 17'(tok_d[17] ? -tok_d : tok_d);
-    s1_kscale <= fp16_split(tok_kscale);
+    s1_sign   <= dot_value[17];
+    s1_mag    <= 17'(dot_value[17] ? -dot_value : dot_value);
+    s1_kscale <= fp16_split(dot_kscale);
   end
 
   // S2 INTEGER TO FLOAT
@@ -223,21 +223,21 @@ module tile_score (
 
   // TOKEN SIDE BUFFER
   // The V scale and the step flags are only needed at the end, and tokens
-  // are at least four cycles apart, so three entries hold every token in
-  // flight and nothing is carried through the ten stages.
-  localparam int SIDE_DEPTH = 3;
+  // are at least four cycles apart, so at most three are in flight and
+  // nothing is carried through the ten stages.
+  localparam int SIDE_DEPTH = 4;
 
   logic [17:0] side_entry [SIDE_DEPTH];
   logic [1:0]  side_write;
   logic [1:0]  side_read;
-  logic [1:0]  side_count;
+  logic [2:0]  side_count;
   logic [15:0] side_vscale;
   logic        side_first;
   logic        side_last;
   logic        side_push;
   logic        side_pop;
 
-  assign side_push = advance && tok_valid;
+  assign side_push = advance && dot_valid;
   assign side_pop  = advance && s9_valid;
 
   always_ff @(posedge clk) begin
@@ -247,18 +247,18 @@ module tile_score (
       side_count <= '0;
     end else begin
       if (side_push) begin
-        side_write <= (side_write == 2'(SIDE_DEPTH - 1)) ? '0 : side_write + 1'b1;
+        side_write <= side_write + 1'b1;
       end
       if (side_pop) begin
-        side_read <= (side_read == 2'(SIDE_DEPTH - 1)) ? '0 : side_read + 1'b1;
+        side_read <= side_read + 1'b1;
       end
-      side_count <= side_count + 2'(side_push) - 2'(side_pop);
+      side_count <= side_count + 3'(side_push) - 3'(side_pop);
     end
   end
 
   always_ff @(posedge clk) begin
     if (side_push) begin
-      side_entry[side_write] <= {tok_vscale, tok_first, tok_last};
+      side_entry[side_write] <= {dot_vscale, dot_first, dot_last};
     end
   end
 
@@ -266,7 +266,7 @@ module tile_score (
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      assert (!(side_push && !side_pop && side_count == 2'(SIDE_DEPTH)))
+      assert (!(side_push && !side_pop && side_count == 3'(SIDE_DEPTH)))
         else $error("tile_score: more tokens in flight than the side buffer holds");
     end
   end
@@ -287,17 +287,17 @@ module tile_score (
 
   always_ff @(posedge s10_clk) begin
     if (s9_clamp) begin
-      sc_n   <= s9_sign ? -15'sd16384 : 15'sd16383;
-      sc_f16 <= 16'd0;
+      score_n   <= s9_sign ? -15'sd16384 : 15'sd16383;
+      score_f16 <= 16'd0;
     end else begin
-      sc_n   <= floor_fixed[30:16];
-      sc_f16 <= floor_fixed[15:0];
+      score_n   <= floor_fixed[30:16];
+      score_f16 <= floor_fixed[15:0];
     end
-    {sc_sv, sc_mv, sc_ev} <= fp16_split(side_vscale);
-    sc_first <= side_first;
-    sc_last  <= side_last;
+    {score_sv, score_mv, score_ev} <= fp16_split(side_vscale);
+    score_first <= side_first;
+    score_last  <= side_last;
   end
 
-  assign sc_valid = s10_valid;
+  assign score_valid = s10_valid;
 
 endmodule

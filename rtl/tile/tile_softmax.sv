@@ -4,11 +4,11 @@ module tile_softmax (
   input  logic               rst_q,
   input  logic               advance,
   input  logic               scan_en,
-  input  logic               sc_valid,
-  input  logic signed [14:0] sc_n,
-  input  logic [15:0]        sc_f16,
-  input  logic               sc_first,
-  input  logic               sc_last,
+  input  logic               score_valid,
+  input  logic signed [14:0] score_n,
+  input  logic [15:0]        score_f16,
+  input  logic               score_first,
+  input  logic               score_last,
   output logic               e_valid,
   output logic [16:0]        e_value,
   output logic [31:0]        sum_word,
@@ -45,7 +45,7 @@ module tile_softmax (
       x4_valid <= 1'b0;
       x5_valid <= 1'b0;
     end else if (advance) begin
-      x1_valid <= sc_valid;
+      x1_valid <= score_valid;
       x2_valid <= x1_valid;
       x3_valid <= x2_valid;
       x4_valid <= x3_valid;
@@ -53,20 +53,20 @@ module tile_softmax (
     end
   end
 
-  assign restart = sc_valid && sc_first;
+  assign restart = score_valid && score_first;
 
   // RUNNING MAXIMUM AND TABLE LOOKUP
   logic signed [15:0] n_diff;
   logic               n_rise;
   logic [5:0]         k_index;
 
-  assign n_diff  = 16'(sc_n) - 16'(max_n);
-  assign n_rise  = sc_first || n_diff > 16'sd0;
-  assign k_index = sc_f16[15:10];
+  assign n_diff  = 16'(score_n) - 16'(max_n);
+  assign n_rise  = score_first || n_diff > 16'sd0;
+  assign k_index = score_f16[15:10];
 
   always_ff @(posedge clk) begin
-    if (advance && sc_valid && n_rise) begin
-      max_n <= sc_n;
+    if (advance && score_valid && n_rise) begin
+      max_n <= score_n;
     end
   end
 
@@ -82,13 +82,13 @@ module tile_softmax (
 
   attn_icg u_icg_x1 (
     .clk         (clk),
-    .enable      (advance && sc_valid),
+    .enable      (advance && score_valid),
     .test_enable (scan_en),
     .gated_clk   (x1_clk)
   );
 
   always_ff @(posedge x1_clk) begin
-    if (sc_first || n_diff <= 16'sd0) begin
+    if (score_first || n_diff <= 16'sd0) begin
       x1_rise <= 8'd0;
     end else begin
       x1_rise <= (n_diff > 16'sd255) ? 8'd255 : n_diff[7:0];
@@ -102,9 +102,9 @@ module tile_softmax (
     end
     x1_table <= 17'(EXP_TABLE[7'(k_index)]);
     x1_step  <= 11'(EXP_TABLE[7'(k_index) + 7'd1] - EXP_TABLE[7'(k_index)]);
-    x1_frac  <= sc_f16[9:0];
-    x1_first <= sc_first;
-    x1_last  <= sc_last;
+    x1_frac  <= score_f16[9:0];
+    x1_first <= score_first;
+    x1_last  <= score_last;
   end
 
   // INTERPOLATION PRODUCT

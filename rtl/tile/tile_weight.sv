@@ -4,13 +4,13 @@ module tile_weight (
   input  logic               rst_q,
   input  logic               advance,
   input  logic               scan_en,
-  input  logic               sc_valid,
-  input  logic signed [14:0] sc_n,
-  input  logic [10:0]        sc_mv,
-  input  logic signed [5:0]  sc_ev,
-  input  logic               sc_sv,
-  input  logic               sc_first,
-  input  logic               sc_last,
+  input  logic               score_valid,
+  input  logic signed [14:0] score_n,
+  input  logic [10:0]        score_mv,
+  input  logic signed [5:0]  score_ev,
+  input  logic               score_sv,
+  input  logic               score_first,
+  input  logic               score_last,
   input  logic               e_valid,
   input  logic [16:0]        e_value,
   output logic               w_valid,
@@ -40,7 +40,7 @@ module tile_weight (
       w6_valid <= 1'b0;
       w7_valid <= 1'b0;
     end else if (advance) begin
-      w1_valid <= sc_valid;
+      w1_valid <= score_valid;
       w2_valid <= w1_valid;
       w3_valid <= w2_valid;
       w4_valid <= w3_valid;
@@ -60,17 +60,17 @@ module tile_weight (
 
   attn_icg u_icg_w1 (
     .clk         (clk),
-    .enable      (advance && sc_valid),
+    .enable      (advance && score_valid),
     .test_enable (scan_en),
     .gated_clk   (w1_clk)
   );
 
   always_ff @(posedge w1_clk) begin
-    w1_x     <= 16'(sc_n) + 16'(sc_ev);
-    w1_mv    <= sc_mv;
-    w1_sv    <= sc_sv;
-    w1_first <= sc_first;
-    w1_last  <= sc_last;
+    w1_x     <= 16'(score_n) + 16'(score_ev);
+    w1_mv    <= score_mv;
+    w1_sv    <= score_sv;
+    w1_first <= score_first;
+    w1_last  <= score_last;
   end
 
   // RUNNING MAXIMUM OF THE EXPONENT
