@@ -77,8 +77,8 @@ module attn_rot_xform (
   logic [1:0] n2_pairs;     // bank pairs written for the current op
   logic       pb_valid;
   logic [2:0] halves;       // half beats issued and not yet out of N2
-  logic       quad_valid;
-  logic       unit_valid;
+  logic       pair_valid;
+  logic       half_valid;
 
   logic [7:0][20:0]  n0_data;
   logic [7:0]        n0_neg;
@@ -99,8 +99,8 @@ module attn_rot_xform (
   assign p1_ready = p1_vec < 4'd9 && p1_vec < raw_vectors && p1_vec < quant_done + 4'd3
                  && p1_vec <= p2_vec + 4'd1;
   assign p2_ready = p2_vec < p1_vec && p1_ops >= {p2_vec, 3'd0} + 8'd8 && p2_done == p2_vec
-                 && !peak_valid && !quad_valid && !unit_valid;
-  assign go_p1    = !active && p1_ready && (p1_vec <= p2_vec || p1_vec == p2_vec + 4'd1);
+                 && !peak_valid && !pair_valid && !half_valid;
+  assign go_p1    = !active && p1_ready;
   assign go_p2    = !active && !go_p1 && p2_ready;
   assign emax_vec = go_p2 ? p2_vec : p1_vec;
 
@@ -600,7 +600,7 @@ module attn_rot_xform (
     assign key_half[i] = (key_quad[2*i] > key_quad[2*i+1]) ? key_quad[2*i] : key_quad[2*i+1];
 
     always_ff @(posedge clk) begin
-      if (quad_valid) begin
+      if (pair_valid) begin
         half_q[i] <= key_half[i];
       end
     end
@@ -611,13 +611,13 @@ module attn_rot_xform (
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      quad_valid <= 1'b0;
-      unit_valid <= 1'b0;
+      pair_valid <= 1'b0;
+      half_valid <= 1'b0;
       peak_valid <= 1'b0;
     end else begin
-      quad_valid <= peak_in;
-      unit_valid <= quad_valid;
-      if (unit_valid && half_last) begin
+      pair_valid <= peak_in;
+      half_valid <= pair_valid;
+      if (half_valid && half_last) begin
         peak_valid <= 1'b1;
       end else if (peak_take) begin
         peak_valid <= 1'b0;
@@ -630,11 +630,11 @@ module attn_rot_xform (
       pair_first <= n2_item.index == 3'd0;
       pair_last  <= n2_item.index == 3'd7;
     end
-    if (quad_valid) begin
+    if (pair_valid) begin
       half_first <= pair_first;
       half_last  <= pair_last;
     end
-    if (unit_valid) begin
+    if (half_valid) begin
       running <= merged;
     end
   end
