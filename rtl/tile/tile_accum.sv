@@ -71,11 +71,14 @@ module tile_accum
   // TERMS OF THE PREVIOUS BEAT
   // The value codes are kept as radix-4 digits, d0 = v0 - 2 v1 and
   // d1 = v1 + v2 - 2 v3, and the weight with its negation, so that each
-  // partial product row is a plain four-way choice.
+  // partial product row is a plain four-way choice. The weight is held once
+  // for every eight lanes, because its fan-out sets the sum's critical path.
+  localparam int COPIES = LANES / 8;
+
   logic                       term_clk;
   logic                       term_valid;
-  logic signed [27:0]         term_w;
-  logic signed [27:0]         term_w_neg;
+  logic signed [27:0]         term_w     [COPIES];
+  logic signed [27:0]         term_w_neg [COPIES];
   logic [LANES-1:0][1:0][2:0] term_digit;   // negative, magnitude 2, magnitude 1
 
   function automatic logic [2:0] digit_code(input logic low, input logic mid, input logic high);
@@ -99,8 +102,10 @@ module tile_accum
 
   always_ff @(posedge term_clk) begin
     term_valid <= vvalid;
-    term_w     <= token_w;
-    term_w_neg <= -token_w;
+    for (int c = 0; c < COPIES; c++) begin
+      term_w[c]     <= token_w;
+      term_w_neg[c] <= -token_w;
+    end
     for (int l = 0; l < LANES; l++) begin
       term_digit[l][0] <= digit_code(v_beat[4*l], 1'b0, v_beat[4*l+1]);
       term_digit[l][1] <= digit_code(v_beat[4*l+1], v_beat[4*l+2], v_beat[4*l+3]);
@@ -108,23 +113,22 @@ module tile_accum
   end
 
   // PARTIAL PRODUCT ROWS
-  logic signed [28:0] w_one;
-  logic signed [28:0] w_one_neg;
-  logic signed [28:0] w_two;
-  logic signed [28:0] w_two_neg;
   logic signed [28:0] row [LANES][2];
-
-  assign w_one     = 29'(term_w);
-  assign w_one_neg = 29'(term_w_neg);
-  assign w_two     = {term_w, 1'b0};
-  assign w_two_neg = {term_w_neg, 1'b0};
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       for (int d = 0; d < 2; d++) begin
-        logic negative;
-        logic one;
-        logic two;
+        logic               negative;
+        logic               one;
+        logic               two;
+        logic signed [28:0] w_one;
+        logic signed [28:0] w_one_neg;
+        logic signed [28:0] w_two;
+        logic signed [28:0] w_two_neg;
+        w_one     = 29'(term_w[l / 8]);
+        w_one_neg = 29'(term_w_neg[l / 8]);
+        w_two     = {term_w[l / 8], 1'b0};
+        w_two_neg = {term_w_neg[l / 8], 1'b0};
         {negative, two, one} = term_digit[l][d];
         row[l][d] = ({29{one && !negative}} & w_one)
                   | ({29{one && negative}} & w_one_neg)
