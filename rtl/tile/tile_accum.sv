@@ -150,18 +150,13 @@ module tile_accum
   logic [ACC_W-1:0]   high_added [LANES];
   logic signed [1:0]  carry      [LANES];
   logic signed [1:0]  carry_q    [LANES];
-  logic [5:0]         shift_amount;
-  logic               shift_clear;
-
-  assign shift_amount = vvalid ? token_shift : 6'd0;
-  assign shift_clear  = vvalid && token_first;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [LOW_W+1:0] low_sum;
       logic [LOW_W-1:0] row_low [2];
 
-      shifted[l] = shift_clear ? '0 : ACC_W'($signed(ring[0][l]) >>> shift_amount);
+      shifted[l] = token_first ? '0 : ACC_W'($signed(ring[0][l]) >>> token_shift);
 
       row_low[0] = LOW_W'(row[l][0]);
       row_low[1] = LOW_W'($signed({row[l][1], 2'b00}));
@@ -224,6 +219,8 @@ module tile_accum
         else $error("tile_accum: V and K disagree on the step's last token");
       assert (!(read_turn && !read_active))
         else $error("tile_accum: ring turned outside the drain");
+      assert (!(turn && !vvalid && (token_shift != '0 || token_first)))
+        else $error("tile_accum: ring turned with a token's shift outside its V beats");
     end
   end
 

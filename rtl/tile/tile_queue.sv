@@ -57,9 +57,25 @@ module tile_queue (
     end
   end
 
+  // The shift and the clear flag drive the whole accumulator ring, so they
+  // are zero whenever no token is loaded, and the ring needs no gating of
+  // its own for the turns that only move the groups.
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      token_shift <= '0;
+      token_first <= 1'b0;
+    end else if (advance && load) begin
+      {token_shift, token_first} <= entry[read_ptr][7:1];
+    end else if (advance && token_done) begin
+      token_shift <= '0;
+      token_first <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance && load) begin
-      {token_w, token_shift, token_first, token_last} <= entry[read_ptr];
+      token_w    <= entry[read_ptr][35:8];
+      token_last <= entry[read_ptr][0];
     end
   end
 
