@@ -142,7 +142,7 @@ module attn_norm_lane (
   logic        s1_last;
   logic        s1_zero;
   logic        s1_sign;
-  logic [15:0] s1_aq;
+  logic [14:0] s1_aq;                 // aq below its leading one
   logic [17:0] s1_exp;
 
   assign acc_sign = in_data[31];
@@ -163,24 +163,23 @@ module attn_norm_lane (
       s1_last <= in_last;
       s1_zero <= acc_exp == 8'd0;
       s1_sign <= acc_sign;
-      s1_aq <= acc_rounded[16] ? 16'h8000 : acc_rounded[15:0];
+      s1_aq <= acc_rounded[16] ? 15'd0 : acc_rounded[14:0];
       s1_exp <= {10'd0, acc_exp} + active_offset + {17'd0, acc_rounded[16]};
     end
   end
 
   // STAGE 2: PARTIAL PRODUCTS
-  localparam int CHUNK = 4;                     // reciprocal bits in one partial product
-  localparam int PARTS = (18 + CHUNK - 1) / CHUNK;
-
-  logic [CHUNK*PARTS-1:0] recip_padded;
+  // r[17:16] is 01, or 10 for r = 2^17, so the top partial product is aq or 2 * aq.
+  logic [15:0] aq;
   logic        s2_valid;
   logic        s2_last;
   logic        s2_zero;
   logic        s2_sign;
   logic [17:0] s2_exp;
-  logic [15+CHUNK:0] s2_part [PARTS];
+  logic [19:0] s2_part [4];
+  logic [16:0] s2_top;
 
-  assign recip_padded = {{(CHUNK*PARTS-18){1'b0}}, active_recip};
+  assign aq = {1'b1, s1_aq};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -196,9 +195,10 @@ module attn_norm_lane (
       s2_zero <= s1_zero;
       s2_sign <= s1_sign;
       s2_exp <= s1_exp;
-      for (int k = 0; k < PARTS; k++) begin
-        s2_part[k] <= s1_aq * recip_padded[CHUNK*k +: CHUNK];
+      for (int k = 0; k < 4; k++) begin
+        s2_part[k] <= aq * active_recip[4*k +: 4];
       end
+      s2_top <= active_recip[17] ? {aq, 1'b0} : {1'b0, aq};
     end
   end
 
@@ -221,9 +221,9 @@ module attn_norm_lane (
   assign exp_step[2] = s2_exp + 18'd2;
 
   always_comb begin
-    product = '0;
-    for (int k = 0; k < PARTS; k++) begin
-      product = product + (33'(s2_part[k]) << (CHUNK * k));
+    product = 33'(s2_top) << 16;
+    for (int k = 0; k < 4; k++) begin
+      product = product + (33'(s2_part[k]) << (4 * k));
     end
   end
 

@@ -10,7 +10,7 @@ module attn_norm_recip (
 );
 
   logic [4:0]  count;
-  logic [15:0] divisor_q;
+  logic [14:0] divisor_q;            // sq below its leading one
   logic [15:0] remainder;
   logic [17:0] trial;
 
@@ -35,12 +35,12 @@ module attn_norm_recip (
   logic divisor_min;
 
   assign divisor_min = divisor[14:0] == 15'd0;
-  assign trial = {1'b0, remainder, 1'b0} - {2'b00, divisor_q};
+  assign trial = {1'b0, remainder, 1'b0} - {2'b01, divisor_q};
 
   always_ff @(posedge clk) begin
     if (!stall) begin
       if (start) begin
-        divisor_q <= divisor;
+        divisor_q <= divisor[14:0];
         remainder <= {!divisor_min, 15'd0};
         quotient <= {17'd0, divisor_min};
       end else if (busy) begin
