@@ -126,6 +126,8 @@ module tb_outctl_regs;
   int   errors = 0;
   int   bad_expect;
   logic expecting = 1'b0;       // a request is outstanding
+  int   last_latency = 0;
+  int   max_clk_latency = 0;      // of clk-register reads that were not aborted
 
   always @(posedge cfg_clk) begin
     if (cfg_ack && !expecting && cfg_rst_sync_n) begin
@@ -144,6 +146,10 @@ module tb_outctl_regs;
   endtask
 
   // REQUESTS
+  function automatic logic is_cfg_addr(input logic [15:0] addr);
+    return addr[15:2] <= 14'h0002;
+  endfunction
+
   // Every task starts and ends at a falling edge of cfg_clk and drives the request for the
   // cycle that follows, so the next call is in the cycle after the acknowledge.
   task automatic request(input logic we, input logic [15:0] addr, input logic [31:0] wdata);
@@ -189,11 +195,11 @@ module tb_outctl_regs;
     if (!answered) begin
       fail($sformatf("no answer to %s of 0x%04h", we ? "write" : "read", addr));
     end
+    last_latency = latency;
+    if (!is_cfg_addr(addr) && rdata !== '0 && latency > max_clk_latency) begin
+      max_clk_latency = latency;
+    end
   endtask
-
-  function automatic logic is_cfg_addr(input logic [15:0] addr);
-    return addr[15:2] <= 14'h0002;
-  endfunction
 
   task automatic read_check(input logic [15:0] addr, input logic [31:0] expected);
     logic [31:0] rdata;
@@ -407,6 +413,37 @@ module tb_outctl_regs;
     read_check(ADDR_STATUS, '0);
   endtask
 
+  // A clk access while rst_n is held is aborted in cycle 2, and cfg_clk registers are served.
+  task automatic test_clk_in_reset();
+    @(negedge cfg_clk);
+    rst_n_pin = 1'b0;
+    repeat (4) @(negedge cfg_clk);
+    read_check(ADDR_CFG_STATUS, 32'h0000_0100);
+    begin
+      logic [31:0] rdata;
+
+      read_value(ADDR_ROT_CYCLES, rdata);
+      if (rdata !== '0 || last_latency != 2) begin
+        fail($sformatf("clk read in reset gave 0x%08h in cycle %0d", rdata, last_latency));
+      end
+      access(1'b1, ADDR_SCRATCH, 32'h5EED_0001, rdata, last_latency);
+      if (rdata !== '0 || last_latency != 2) begin
+        fail($sformatf("clk write in reset answered 0x%08h in cycle %0d", rdata, last_latency));
+      end
+    end
+    read_check(ADDR_CFG_STATUS, 32'h0000_0101);
+    write_check(ADDR_CFG_SCRATCH, 32'h0000_0042);
+    read_check(ADDR_CFG_SCRATCH, 32'h0000_0042);
+    #(RST_MIN);
+    rst_n_pin = 1'b1;
+    @(negedge cfg_clk);
+    wait_clk_ready();
+    read_check(ADDR_CFG_STATUS, 32'h0000_0001);
+    write_check(ADDR_CFG_STATUS, 32'h0000_0001);
+    read_check(ADDR_SCRATCH, '0);
+    read_check(ADDR_CFG_SCRATCH, 32'h0000_0042);
+  endtask
+
   // Counters are preset near the top to see them wrap.
   task automatic test_wrap();
     @(negedge clk);
@@ -423,6 +460,7 @@ module tb_outctl_regs;
   logic [31:0] trial_scratch;
   logic [31:0] trial_steps;
   int          outcome_count [string];
+  logic        pulse_done;
 
   task automatic trial_prepare();
     logic [31:0] rdata;
@@ -464,34 +502,33 @@ module tb_outctl_regs;
 
     trial_prepare();
     trial_start(kind, request_cycle, wdata);
+    pulse_done = 1'b0;
     fork
       begin
         #(delay * CLK_PERIOD + $urandom_range(99) * 1.0);
         rst_n_pin = 1'b0;
         #(RST_MIN);
         rst_n_pin = 1'b1;
+        pulse_done = 1'b1;
       end
     join_none
     wait_answer(request_cycle, CLK_ANSWER_MAX, answered, rdata, latency);
-    wait (rst_n_pin == 1'b1);
+    wait (pulse_done);
     @(negedge cfg_clk);
 
-    // The first request after the internal reset ends is aborted or sees reset values.
+    // The first request after the internal reset ends is aborted in cycle 2 or served.
     wait (rst_sync_n == 1'b1);
     @(negedge cfg_clk);
     begin
-      int          first_cycle;
-      logic        first_answered;
       logic [31:0] first_rdata;
       int          first_latency;
 
-      first_cycle = cyc;
-      expecting = 1'b1;
-      request(1'b0, ADDR_STATUS, '0);
-      wait_answer(first_cycle, 40, first_answered, first_rdata, first_latency);
-      if (!first_answered || first_rdata !== '0
-          || !(first_latency == 2 || first_latency <= CLK_ANSWER_MAX)) begin
-        fail("first access after rst_n not answered with 0");
+      read_value(ADDR_ROT_CYCLES, first_rdata);
+      first_latency = last_latency;
+      if (!(first_rdata === '0 && first_latency == 2
+            || first_rdata === rot_cycles && first_latency <= CLK_ANSWER_MAX)) begin
+        fail($sformatf("rst_n at %0d: first access after the reset read 0x%08h in cycle %0d",
+                       delay, first_rdata, first_latency));
       end
     end
 
@@ -681,7 +718,8 @@ module tb_outctl_regs;
     test_other_addresses();
     $display("tb_outctl_regs: test_other_addresses done at %0t", $realtime);
     test_wrap();
-    $display("tb_outctl_regs: test_wrap done at %0t", $realtime);
+    test_clk_in_reset();
+    $display("tb_outctl_regs: test_clk_in_reset done at %0t", $realtime);
 
     for (int delay = 0; delay <= SWEEP_CYCLES; delay++) begin
       for (int kind = 0; kind < 3; kind++) begin
@@ -696,6 +734,7 @@ module tb_outctl_regs;
     foreach (outcome_count[name]) begin
       $display("tb_outctl_regs: %0d x %s", outcome_count[name], name);
     end
+    $display("tb_outctl_regs: clk registers answered in at most %0d cycles", max_clk_latency);
     $display("tb_outctl_regs: %0d errors", errors);
     if (errors != 0) begin
       $fatal(1, "tb_outctl_regs failed");
