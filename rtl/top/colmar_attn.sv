@@ -317,34 +317,195 @@ module colmar_attn
   );
 
   // TILES
+  // The instances are written out because the layout and the tile's own sign-off
+  // find them by these names.
   logic [HEADS-1:0]      res_valid;
   logic [32*HEADS-1:0]   res_data;
   logic [HEADS-1:0]      res_last;
 
-  for (genvar head = 0; head < HEADS; head++) begin : g_tile
-    attn_tile u_tile (
-      .clk       (clk),
-      .rst_n     (tile_rst_n[head]),
-      .stall     (tile_stall[head]),
-      .bc_k      (tile_bc_k[head]),
-      .bc_v      (tile_bc_v[head]),
-      .bc_kscale (tile_bc_kscale[head]),
-      .bc_vscale (tile_bc_vscale[head]),
-      .bc_kvalid (tile_bc_kvalid[head]),
-      .bc_kfirst (tile_bc_kfirst[head]),
-      .bc_klast  (tile_bc_klast[head]),
-      .bc_vvalid (tile_bc_vvalid[head]),
-      .bc_vlast  (tile_bc_vlast[head]),
-      .bc_qload  (tile_bc_qload[head]),
-      .res_valid (res_valid[head]),
-      .res_data  (res_data[32*head +: 32]),
-      .res_last  (res_last[head]),
-      .scan_en   (scan_en),
-      .scan_mode (scan_mode),
-      .scan_in   (scan_in[TOP_CHAINS + TILE_CHAINS*head +: TILE_CHAINS]),
-      .scan_out  (scan_out[TOP_CHAINS + TILE_CHAINS*head +: TILE_CHAINS])
-    );
-  end
+  attn_tile u_tile_0 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n[0]),
+    .stall     (tile_stall[0]),
+    .bc_k      (tile_bc_k[0]),
+    .bc_v      (tile_bc_v[0]),
+    .bc_kscale (tile_bc_kscale[0]),
+    .bc_vscale (tile_bc_vscale[0]),
+    .bc_kvalid (tile_bc_kvalid[0]),
+    .bc_kfirst (tile_bc_kfirst[0]),
+    .bc_klast  (tile_bc_klast[0]),
+    .bc_vvalid (tile_bc_vvalid[0]),
+    .bc_vlast  (tile_bc_vlast[0]),
+    .bc_qload  (tile_bc_qload[0]),
+    .res_valid (res_valid[0]),
+    .res_data  (res_data[32*0 +: 32]),
+    .res_last  (res_last[0]),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
+    .scan_in   (scan_in[TOP_CHAINS + 0*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out  (scan_out[TOP_CHAINS + 0*TILE_CHAINS +: TILE_CHAINS])
+  );
+
+  attn_tile u_tile_1 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n[1]),
+    .stall     (tile_stall[1]),
+    .bc_k      (tile_bc_k[1]),
+    .bc_v      (tile_bc_v[1]),
+    .bc_kscale (tile_bc_kscale[1]),
+    .bc_vscale (tile_bc_vscale[1]),
+    .bc_kvalid (tile_bc_kvalid[1]),
+    .bc_kfirst (tile_bc_kfirst[1]),
+    .bc_klast  (tile_bc_klast[1]),
+    .bc_vvalid (tile_bc_vvalid[1]),
+    .bc_vlast  (tile_bc_vlast[1]),
+    .bc_qload  (tile_bc_qload[1]),
+    .res_valid (res_valid[1]),
+    .res_data  (res_data[32*1 +: 32]),
+    .res_last  (res_last[1]),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
+    .scan_in   (scan_in[TOP_CHAINS + 1*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out  (scan_out[TOP_CHAINS + 1*TILE_CHAINS +: TILE_CHAINS])
+  );
+
+  attn_tile u_tile_2 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n[2]),
+    .stall     (tile_stall[2]),
+    .bc_k      (tile_bc_k[2]),
+    .bc_v      (tile_bc_v[2]),
+    .bc_kscale (tile_bc_kscale[2]),
+    .bc_vscale (tile_bc_vscale[2]),
+    .bc_kvalid (tile_bc_kvalid[2]),
+    .bc_kfirst (tile_bc_kfirst[2]),
+    .bc_klast  (tile_bc_klast[2]),
+    .bc_vvalid (tile_bc_vvalid[2]),
+    .bc_vlast  (tile_bc_vlast[2]),
+    .bc_qload  (tile_bc_qload[2]),
+    .res_valid (res_valid[2]),
+    .res_data  (res_data[32*2 +: 32]),
+    .res_last  (res_last[2]),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
+    .scan_in   (scan_in[TOP_CHAINS + 2*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out  (scan_out[TOP_CHAINS + 2*TILE_CHAINS +: TILE_CHAINS])
+  );
+
+  attn_tile u_tile_3 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n[3]),
+    .stall     (tile_stall[3]),
+    .bc_k      (tile_bc_k[3]),
+    .bc_v      (tile_bc_v[3]),
+    .bc_kscale (tile_bc_kscale[3]),
+    .bc_vscale (tile_bc_vscale[3]),
+    .bc_kvalid (tile_bc_kvalid[3]),
+    .bc_kfirst (tile_bc_kfirst[3]),
+    .bc_klast  (tile_bc_klast[3]),
+    .bc_vvalid (tile_bc_vvalid[3]),
+    .bc_vlast  (tile_bc_vlast[3]),
+    .bc_qload  (tile_bc_qload[3]),
+    .res_valid (res_valid[3]),
+    .res_data  (res_data[32*3 +: 32]),
+    .res_last  (res_last[3]),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
+    .scan_in   (scan_in[TOP_CHAINS + 3*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out  (scan_out[TOP_CHAINS + 3*TILE_CHAINS +: TILE_CHAINS])
+  );
+
+  attn_tile u_tile_4 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n[4]),
+    .stall     (tile_stall[4]),
+    .bc_k      (tile_bc_k[4]),
+    .bc_v      (tile_bc_v[4]),
+    .bc_kscale (tile_bc_kscale[4]),
+    .bc_vscale (tile_bc_vscale[4]),
+    .bc_kvalid (tile_bc_kvalid[4]),
+    .bc_kfirst (tile_bc_kfirst[4]),
+    .bc_klast  (tile_bc_klast[4]),
+    .bc_vvalid (tile_bc_vvalid[4]),
+    .bc_vlast  (tile_bc_vlast[4]),
+    .bc_qload  (tile_bc_qload[4]),
+    .res_valid (res_valid[4]),
+    .res_data  (res_data[32*4 +: 32]),
+    .res_last  (res_last[4]),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
+    .scan_in   (scan_in[TOP_CHAINS + 4*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out  (scan_out[TOP_CHAINS + 4*TILE_CHAINS +: TILE_CHAINS])
+  );
+
+  attn_tile u_tile_5 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n[5]),
+    .stall     (tile_stall[5]),
+    .bc_k      (tile_bc_k[5]),
+    .bc_v      (tile_bc_v[5]),
+    .bc_kscale (tile_bc_kscale[5]),
+    .bc_vscale (tile_bc_vscale[5]),
+    .bc_kvalid (tile_bc_kvalid[5]),
+    .bc_kfirst (tile_bc_kfirst[5]),
+    .bc_klast  (tile_bc_klast[5]),
+    .bc_vvalid (tile_bc_vvalid[5]),
+    .bc_vlast  (tile_bc_vlast[5]),
+    .bc_qload  (tile_bc_qload[5]),
+    .res_valid (res_valid[5]),
+    .res_data  (res_data[32*5 +: 32]),
+    .res_last  (res_last[5]),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
+    .scan_in   (scan_in[TOP_CHAINS + 5*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out  (scan_out[TOP_CHAINS + 5*TILE_CHAINS +: TILE_CHAINS])
+  );
+
+  attn_tile u_tile_6 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n[6]),
+    .stall     (tile_stall[6]),
+    .bc_k      (tile_bc_k[6]),
+    .bc_v      (tile_bc_v[6]),
+    .bc_kscale (tile_bc_kscale[6]),
+    .bc_vscale (tile_bc_vscale[6]),
+    .bc_kvalid (tile_bc_kvalid[6]),
+    .bc_kfirst (tile_bc_kfirst[6]),
+    .bc_klast  (tile_bc_klast[6]),
+    .bc_vvalid (tile_bc_vvalid[6]),
+    .bc_vlast  (tile_bc_vlast[6]),
+    .bc_qload  (tile_bc_qload[6]),
+    .res_valid (res_valid[6]),
+    .res_data  (res_data[32*6 +: 32]),
+    .res_last  (res_last[6]),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
+    .scan_in   (scan_in[TOP_CHAINS + 6*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out  (scan_out[TOP_CHAINS + 6*TILE_CHAINS +: TILE_CHAINS])
+  );
+
+  attn_tile u_tile_7 (
+    .clk       (clk),
+    .rst_n     (tile_rst_n[7]),
+    .stall     (tile_stall[7]),
+    .bc_k      (tile_bc_k[7]),
+    .bc_v      (tile_bc_v[7]),
+    .bc_kscale (tile_bc_kscale[7]),
+    .bc_vscale (tile_bc_vscale[7]),
+    .bc_kvalid (tile_bc_kvalid[7]),
+    .bc_kfirst (tile_bc_kfirst[7]),
+    .bc_klast  (tile_bc_klast[7]),
+    .bc_vvalid (tile_bc_vvalid[7]),
+    .bc_vlast  (tile_bc_vlast[7]),
+    .bc_qload  (tile_bc_qload[7]),
+    .res_valid (res_valid[7]),
+    .res_data  (res_data[32*7 +: 32]),
+    .res_last  (res_last[7]),
+    .scan_en   (scan_en),
+    .scan_mode (scan_mode),
+    .scan_in   (scan_in[TOP_CHAINS + 7*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out  (scan_out[TOP_CHAINS + 7*TILE_CHAINS +: TILE_CHAINS])
+  );
 
   // NORMALIZER AND OUTPUT
   logic                norm_valid;
