@@ -286,11 +286,15 @@ A step of L tokens (1 <= L <= 65,536) runs as follows.
    softmax, at least ``HEADER_LEAD`` = 20 cycles before its first
    accumulator, and drains its accumulators one a cycle once the last V beat
    is accumulated.
-5. The next step's first K beat leaves at least ``NEXT_K_GAP`` = 112 cycles
+5. The next step's first K beat leaves at least ``NEXT_K_GAP`` = 120 cycles
    after this step's last V beat, so its first V beat comes after the drain.
 
-A step then takes 4L + 143 cycles (32 + 4L + 111 between first K beats, with
-the query load inside the gap). Tokens cost 4 cycles each.
+A step then takes 4L + 151 cycles (32 + 4L + 119 between first K beats, with
+the query load inside the gap). Tokens cost 4 cycles each. The gap is set by
+the shortest step: a tile's result port carries 2 header beats, at least 20
+idle cycles and 128 accumulators, 150 cycles in all, so a step of one token
+needs 4 + 31 + 119 = 154 cycles at the least. With a gap of 112 back-to-back
+steps of one token overran the drain.
 
 Stall
 -----

@@ -14,7 +14,7 @@ package attn_pkg;
 
   // BROADCAST SCHEDULE
   localparam int V_LAG        = 32;                 // unstalled cycles from a token's K beat 0 to its V beat 0
-  localparam int NEXT_K_GAP   = 112;                // least unstalled cycles from a step's last V beat to the next first K beat
+  localparam int NEXT_K_GAP   = 120;                // least unstalled cycles from a step's last V beat to the next first K beat
   localparam int QLOAD_BEATS  = 1024 / (2 * BEAT_BITS);  // query load beats per tile
   localparam int HEADER_LEAD  = 20;                 // least cycles from result beat 1 to the first accumulator beat
 
