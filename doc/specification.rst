@@ -41,9 +41,11 @@ Levels, clocks and modes
   asynchronous to ``clk``.
 * Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz
   and ``scan_en`` and ``scan_mode`` are 1.
-* ``LANES`` in ``attn_pkg`` is 32. A tile takes ``4 * LANES`` bits of K and of
-  V per cycle, so a token takes ``128 / LANES`` = 4 beats. Every sizing rule
-  below is written for ``LANES`` and holds for 16 too.
+* ``LANES`` in ``attn_pkg`` is 16. A tile takes ``4 * LANES`` bits of K and of
+  V per cycle, so a token takes ``TOKEN_BEATS`` = ``128 / LANES`` = 8 beats.
+  Every rule below is written for ``LANES`` and holds for 32 too. We chose 16
+  because the first synthesis gave 48,400 cells a tile at 32 lanes and 35,300
+  at 16, against the planned 38,000 (runs table, first synthesis).
 * Head h is served by ``u_tile_h``. Tiles 0 to 3 form the north row, west to
   east, and tiles 4 to 7 the south row.
 
@@ -274,11 +276,11 @@ schedule and leaves it as it was.
 A step of L tokens (1 <= L <= 65,536) runs as follows.
 
 1. Query load. The feeder sends the step's eight quantized queries to the
-   tiles over the K and V lines together, ``QLOAD_BEATS`` = 4 beats a tile,
-   tile 0 first, with ``bc_qload`` of that tile high. The load starts after
+   tiles over the K and V lines together, ``QLOAD_BEATS`` = 8 beats a tile
+   (4 at 32 lanes), tile 0 first, with ``bc_qload`` of that tile high. The load starts after
    the previous step's last V beat.
-2. K beats. Token t's K beat b (b = 0 .. 3) carries dimensions
-   32b .. 32b + 31. Tokens follow each other with no gap.
+2. K beats. Token t's K beat b (b = 0 .. TOKEN_BEATS - 1) carries dimensions
+   LANES x b .. LANES x b + LANES - 1. Tokens follow each other with no gap.
 3. V beats. Token t's V beat 0 leaves exactly ``V_LAG`` = 32 cycles after its
    K beat 0, so the tile's score and softmax pipeline has the token's weight
    ready when its values arrive.
@@ -289,12 +291,13 @@ A step of L tokens (1 <= L <= 65,536) runs as follows.
 5. The next step's first K beat leaves at least ``NEXT_K_GAP`` = 120 cycles
    after this step's last V beat, so its first V beat comes after the drain.
 
-A step then takes 4L + 151 cycles (32 + 4L + 119 between first K beats, with
-the query load inside the gap). Tokens cost 4 cycles each. The gap is set by
-the shortest step: a tile's result port carries 2 header beats, at least 20
-idle cycles and 128 accumulators, 150 cycles in all, so a step of one token
-needs 4 + 31 + 119 = 154 cycles at the least. With a gap of 112 back-to-back
-steps of one token overran the drain.
+A step then takes TOKEN_BEATS x L + V_LAG - 1 + NEXT_K_GAP cycles between
+first K beats, 8L + 151 at 16 lanes and 4L + 151 at 32, with the query load
+inside the gap. Tokens cost TOKEN_BEATS cycles each. The gap is set by the
+shortest step: a tile's result port carries 2 header beats, at least 20 idle
+cycles and 128 accumulators, 150 cycles in all, and a step of one token gives
+it TOKEN_BEATS + 31 + 119 cycles. With a gap of 112, back-to-back steps of
+one token at 32 lanes overran the drain.
 
 Stall
 -----
@@ -377,8 +380,9 @@ The macros have no write mask: every write is a whole word.
 Throughput
 ----------
 
-* Each tile scores a token every 4 cycles, so 256 tokens take 1,024 cycles
-  plus the step overhead.
+* Each tile scores a token every TOKEN_BEATS cycles: 8 at 16 lanes, so 256
+  tokens take 2,048 cycles plus the step overhead (4 and 1,024 at 32 lanes).
+  The locked goal holds the product of cycles a token and lanes to 128.
 * A step's nine rotations take at most 1,024 cycles with the query stream
   at full rate. The time counts from the later of the step's first query
   beat accepted and the end of the previous step's rotation, to the last
@@ -421,7 +425,7 @@ Tile ports (``attn_tile``):
      - V beat valid; last token of the step (all its beats)
    * - ``bc_qload``
      - in
-     - this tile's query load beat; beat j carries query bytes 32j .. 32j+15 on ``bc_k`` and 32j+16 .. 32j+31 on ``bc_v``, byte i at bits [8i+7:8i]
+     - this tile's query load beat; beat j carries the bytes of K beat j: bytes LANES x j + i on ``bc_k`` and LANES x j + LANES/2 + i on ``bc_v``, i = 0 .. LANES/2 - 1, byte i at bits [8i+7:8i]
    * - ``res_valid``, ``res_data[31:0]``, ``res_last``
      - out
      - 130 result beats a step: S, {M, m}, then 128 accumulators; ``res_last`` on the last
@@ -429,8 +433,8 @@ Tile ports (``attn_tile``):
      - in/out
      - scan; ``scan_out`` is tied low in the RTL and stitched in the layout
 
-For ``LANES`` = 16, K beat b carries dimensions 16b .. 16b + 15 and a query
-load beat carries 16 bytes on each line.
+At ``LANES`` = 16 a query load beat carries 8 bytes on each line, and at
+32 it carries 16.
 
 Top units:
 
@@ -475,8 +479,9 @@ Top units:
      - reset synchronizers with scan bypass
 
 Feeder and rotation (query read port). ``qrd_req`` with ``qrd_head[2:0]``
-and ``qrd_beat[1:0]`` in cycle c returns the 256 bits of that load beat on
-``qrd_data`` (bytes 32j .. 32j+31, byte i at [8i+7:8i]) and the head's
+and ``qrd_beat`` in cycle c returns the ``2 * BEAT_BITS`` bits of that load
+beat on ``qrd_data`` (bytes LANES x j .. LANES x j + LANES - 1, byte i at
+[8i+7:8i]) and the head's
 ``qrd_qf[31:0]`` from cycle c + 2, held until the next request. A request
 is made only when ``stall_next`` is 0 and takes priority over the rotation's
 own accesses. ``q_ready`` is 1 while the oldest step buffer holds a complete
