@@ -1,0 +1,54 @@
+Runs
+====
+
+One row a run that decided something. Slacks are at the SS corner with 5%
+OCV and the specification's uncertainty; a dash is a figure that the run
+does not give. Each row names its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - synth-tile-32
+     - af0cb4c
+     - tile, ``LANES`` = 32
+     - synthesis
+     - +10 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 48,392
+     - first_synthesis.rst
+   * - synth-tile-16
+     - af0cb4c
+     - tile, ``LANES`` = 16
+     - synthesis
+     - +9 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 35,290
+     - first_synthesis.rst
+   * - synth-top-16
+     - 21d9bb9
+     - top, ``LANES`` = 16
+     - synthesis
+     - -7 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 71,270
+     - first_synthesis.rst
