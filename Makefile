@@ -162,8 +162,9 @@ $(foreach level,$(LEVELS),$(foreach stage,$(call flow_stages,$(level)), \
 $(foreach level,$(LEVELS),$(foreach stage,$(filter-out $(call flow_stages,$(level)),$(STAGES)), \
   $(eval $(stage)-$(call short_name,$(level)): ; @echo "flow/$(stage).tcl is not written yet"; exit 1)))
 
-flow-tile: $(BUILD)/$(TILE)/$(call last_stage,$(TILE)).odb
-flow-top: $(BUILD)/$(TOP)/$(call last_stage,$(TOP)).odb
+# A level without any stage script fails with a plain message.
+$(foreach level,$(LEVELS),$(eval flow-$(call short_name,$(level)): \
+  $(if $(call last_stage,$(level)),$(BUILD)/$(level)/$(call last_stage,$(level)).odb,; @echo "no layout stage of $(level) is written yet under flow/"; exit 1)))
 flow: flow-tile flow-top
 
 # TILE VIEWS
@@ -222,7 +223,6 @@ equivalence: equivalence-tile equivalence-top
 
 # SIGN-OFF
 # Each run writes to a folder of its own. The top finds the tile's whole run there.
-early_input = $(if $(filter place,$(call flow_stages,$(1))),$(BUILD)/$(1)/place.def,$(BUILD)/$(1)/synth.v)
 LAYOUT_CHECKS ?= sdc,constrained,exceptions,placement,macros,grid,routing,slack
 
 define signoff_rules
@@ -232,8 +232,12 @@ bench-$(2):
 mutants-$(2):
 	signoff run signoff/$(1).toml -D build=$(BUILD) --only mutants -j $(THREADS) --out $(BUILD)/signoff/$(1).mutants
 
-early-$(2): $(call early_input,$(1))
-	signoff run signoff/$(1).toml -D build=$(BUILD) --early $(call early_input,$(1)) -j $(THREADS) --out $(BUILD)/signoff/$(1).early
+# The early run judges the placed design, or the netlist where the level does not place yet.
+early-$(2): $(BUILD)/$(1)/synth.v
+	@if $$(MAKE) --no-print-directory place-$(2) > /dev/null 2>&1; then input=$(BUILD)/$(1)/place.def; \
+	  else input=$(BUILD)/$(1)/synth.v; fi; \
+	  echo "early run on $$$$input"; \
+	  signoff run signoff/$(1).toml -D build=$(BUILD) --early $$$$input -j $(THREADS) --out $(BUILD)/signoff/$(1).early
 
 layout-$(2): $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/$(1).gds
 	signoff run signoff/$(1).toml -D build=$(BUILD) --only $(LAYOUT_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/$(1).layout
@@ -251,11 +255,16 @@ early: early-tile early-top
 # FLOORPLAN AND SCAN CHECK
 # Utilization is judged after the scan swap, the rest on the placed design.
 define check_rules
+ifneq ($(filter scan_swap place,$(call flow_stages,$(1))),scan_swap place)
+check-$(2):
+	@echo "the check of $(1) needs the scan_swap and place stages under flow/"; exit 1
+else
 check-$(2): $(BUILD)/$(1)/scan_swap.def $(BUILD)/$(1)/place.def
 	@mkdir -p $(BUILD)/$(1)/logs
 	@status=0; $(call layout_env,$(1)) FLOORPLAN_DEF=$(BUILD)/$(1)/scan_swap.def PLACED_DEF=$(BUILD)/$(1)/place.def \
 	  openroad -no_init -no_splash -exit flow/check_floorplan.tcl > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1 || status=$$$$?; \
 	  grep -E '^(PASS|FAIL|NOTE)|check_floorplan:|Error' $(BUILD)/$(1)/logs/check_floorplan.log || true; exit $$$$status
+endif
 
 picture-$(2): $(BUILD)/$(1)/$(1).png
 
@@ -287,8 +296,9 @@ signoff: all
 # leaves items open, is a miss. A miss whose step or check stands in signoff/pending is
 # known, and any other fails the run.
 CI_STEPS ?= lists-check model bench-tile bench-top mutants-tile mutants-top synth-tile synth-top \
-  early-tile early-top flow-tile $(if $(filter route,$(call last_stage,$(TILE))),layout-tile) check-tile \
-  flow-top $(if $(filter route,$(call last_stage,$(TOP))),layout-top) check-top equivalence-tile equivalence-top
+  flow-tile check-tile early-tile $(if $(filter route,$(call last_stage,$(TILE))),layout-tile) \
+  flow-top check-top early-top $(if $(filter route,$(call last_stage,$(TOP))),layout-top) \
+  equivalence-tile equivalence-top
 
 ci:
 	@mkdir -p $(BUILD)/ci

@@ -74,20 +74,26 @@ modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, so in test each pin drives its reset distribution directly and is held steady while the chains shift"
 
 # POWER
-# Each rail is fed from its own bumps on a 50 um checkerboard over the M9 straps.
+# Each rail is fed from its own bumps, on a 50 um checkerboard over the die. A feed
+# point lies on the M9 strap of its rail nearest to the bump's centre (straps of
+# each rail every 20 um, VSS at 5.08 um and VDD at 7.08 um from the die's edge).
 # The tiles count with the power of their own sign-off run.
 [power]
 sources.VDD = [
-  ["M9", 25.0, 25.0], ["M9", 125.0, 25.0], ["M9", 225.0, 25.0], ["M9", 325.0, 25.0], ["M9", 425.0, 25.0],
-  ["M9", 75.0, 75.0], ["M9", 175.0, 75.0], ["M9", 275.0, 75.0], ["M9", 375.0, 75.0],
-  ["M9", 25.0, 125.0], ["M9", 125.0, 125.0], ["M9", 225.0, 125.0], ["M9", 325.0, 125.0], ["M9", 425.0, 125.0],
-  ["M9", 75.0, 175.0], ["M9", 175.0, 175.0], ["M9", 275.0, 175.0], ["M9", 375.0, 175.0],
-  ["M9", 25.0, 225.0], ["M9", 125.0, 225.0], ["M9", 225.0, 225.0], ["M9", 325.0, 225.0], ["M9", 425.0, 225.0],
+  ["M9", 27.08, 25.0], ["M9", 127.08, 25.0], ["M9", 227.08, 25.0], ["M9", 327.08, 25.0], ["M9", 427.08, 25.0], ["M9", 527.08, 25.0],
+  ["M9", 67.08, 75.0], ["M9", 167.08, 75.0], ["M9", 267.08, 75.0], ["M9", 367.08, 75.0], ["M9", 467.08, 75.0],
+  ["M9", 27.08, 125.0], ["M9", 127.08, 125.0], ["M9", 227.08, 125.0], ["M9", 327.08, 125.0], ["M9", 427.08, 125.0], ["M9", 527.08, 125.0],
+  ["M9", 67.08, 175.0], ["M9", 167.08, 175.0], ["M9", 267.08, 175.0], ["M9", 367.08, 175.0], ["M9", 467.08, 175.0],
+  ["M9", 27.08, 225.0], ["M9", 127.08, 225.0], ["M9", 227.08, 225.0], ["M9", 327.08, 225.0], ["M9", 427.08, 225.0], ["M9", 527.08, 225.0],
+  ["M9", 67.08, 275.0], ["M9", 167.08, 275.0], ["M9", 267.08, 275.0], ["M9", 367.08, 275.0], ["M9", 467.08, 275.0],
+  ["M9", 27.08, 325.0], ["M9", 127.08, 325.0], ["M9", 227.08, 325.0], ["M9", 327.08, 325.0], ["M9", 427.08, 325.0], ["M9", 527.08, 325.0],
 ]
 sources.VSS = [
-  ["M9", 75.0, 25.0], ["M9", 175.0, 25.0], ["M9", 275.0, 25.0], ["M9", 375.0, 25.0],
-  ["M9", 25.0, 75.0], ["M9", 125.0, 75.0], ["M9", 225.0, 75.0], ["M9", 325.0, 75.0], ["M9", 425.0, 75.0],
-  ["M9", 75.0, 125.0], ["M9", 175.0, 125.0], ["M9", 275.0, 125.0], ["M9", 375.0, 125.0],
-  ["M9", 25.0, 175.0], ["M9", 125.0, 175.0], ["M9", 225.0, 175.0], ["M9", 325.0, 175.0], ["M9", 425.0, 175.0],
-  ["M9", 75.0, 225.0], ["M9", 175.0, 225.0], ["M9", 275.0, 225.0], ["M9", 375.0, 225.0],
+  ["M9", 65.08, 25.0], ["M9", 165.08, 25.0], ["M9", 265.08, 25.0], ["M9", 365.08, 25.0], ["M9", 465.08, 25.0],
+  ["M9", 25.08, 75.0], ["M9", 125.08, 75.0], ["M9", 225.08, 75.0], ["M9", 325.08, 75.0], ["M9", 425.08, 75.0], ["M9", 525.08, 75.0],
+  ["M9", 65.08, 125.0], ["M9", 165.08, 125.0], ["M9", 265.08, 125.0], ["M9", 365.08, 125.0], ["M9", 465.08, 125.0],
+  ["M9", 25.08, 175.0], ["M9", 125.08, 175.0], ["M9", 225.08, 175.0], ["M9", 325.08, 175.0], ["M9", 425.08, 175.0], ["M9", 525.08, 175.0],
+  ["M9", 65.08, 225.0], ["M9", 165.08, 225.0], ["M9", 265.08, 225.0], ["M9", 365.08, 225.0], ["M9", 465.08, 225.0],
+  ["M9", 25.08, 275.0], ["M9", 125.08, 275.0], ["M9", 225.08, 275.0], ["M9", 325.08, 275.0], ["M9", 425.08, 275.0], ["M9", 525.08, 275.0],
+  ["M9", 65.08, 325.0], ["M9", 165.08, 325.0], ["M9", 265.08, 325.0], ["M9", 365.08, 325.0], ["M9", 465.08, 325.0],
 ]
