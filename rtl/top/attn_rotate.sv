@@ -50,9 +50,14 @@ module attn_rotate
   logic       step_done;
   logic       rot_abort;
   logic       engine_clear;
+  logic [3:0] rot_vectors;
 
+  // With both buffers quantized, rot_buf points back at the oldest step, whose
+  // raw beats are still counted. The engine is shown no vectors then, or it
+  // would rotate that step a second time and send its key again.
   assign fill_buf     = head_buf ^ held[0];
   assign rot_buf      = head_buf ^ ready[0];
+  assign rot_vectors  = ready[1] ? 4'd0 : vec_count[rot_buf];
   assign rot_abort    = fill_abort && held == ready;
   assign engine_clear = step_done || rot_abort;
   assign q_ready      = ready != 2'd0;
@@ -125,7 +130,7 @@ module attn_rotate
     .rst_n       (rst_n),
     .clear       (engine_clear),
     .scan_en     (scan_en),
-    .raw_vectors (vec_count[rot_buf]),
+    .raw_vectors (rot_vectors),
     .quant_done  (vec_done),
     .emax_vec    (emax_vec),
     .emax        (emax),
@@ -451,5 +456,9 @@ module attn_rotate
     else $error("q_release without a quantized step");
   assert property (@(posedge clk) disable iff (!rst_n) qrd_req |-> q_ready)
     else $error("query read without a quantized step");
+  assert property (@(posedge clk) disable iff (!rst_n) ready <= held)
+    else $error("more quantized steps than steps received");
+  assert property (@(posedge clk) disable iff (!rst_n) step_done |-> !ready[1])
+    else $error("step done with both step buffers quantized");
 
 endmodule

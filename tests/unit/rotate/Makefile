@@ -11,7 +11,7 @@ include $(ROOT)/tools/tools.mk
 
 BENCH := tests/unit/rotate
 FILES := -f $(BENCH)/files.f
-MODES := isolated loaded stream stress
+MODES := isolated loaded stream stress held
 
 case_of = $(if $(filter stress,$(1)),mixed,$(if $(filter stream,$(1)),long,plain))
 

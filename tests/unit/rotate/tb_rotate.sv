@@ -8,6 +8,8 @@ module tb_rotate;
   localparam int ROT_LIMIT = 1024;
   localparam int LOAD_BITS = 2 * BEAT_BITS;
   localparam int LOADS     = QLOAD_BEATS;
+  localparam int HELD_WAIT = 1500;    // longer than a rotation, so a spurious one shows
+  localparam int QUIET     = 2000;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -94,6 +96,7 @@ module tb_rotate;
   int rotated;
   int released;
   int stream_step;     // accepted steps whose first beat has been sent (clean modes)
+  int stream_done;     // accepted steps whose last beat has been taken
   int accept_cycle [MAX_BEATS];
   int beat_index;
 
@@ -203,10 +206,11 @@ module tb_rotate;
         if (load_wait > 0) begin
           load_wait <= load_wait - 1;
         end else if (q_ready && load_step < n_steps && (mode != "loaded" || load_step + 1 >= n_steps
-                                               || stream_step > load_step + 1)) begin
+                                               || stream_step > load_step + 1)
+                     && (mode != "held" || rotated >= load_step + 2 || rotated == n_steps)) begin
           loading    <= 1'b1;
           load_count <= 0;
-          load_wait  <= (mode == "isolated") ? 0 : int'(next_rand() % 200);
+          load_wait  <= (mode == "isolated") ? 0 : (mode == "held") ? HELD_WAIT : int'(next_rand() % 200);
         end
       end else if (load_wait > 0) begin
         load_wait <= load_wait - 1;
@@ -246,14 +250,21 @@ module tb_rotate;
       kwb_stuck <= kwb_valid && !kwb_ready;
       kwb_prev  <= {kwb_last, kwb_data};
       if (kwb_valid && kwb_ready) begin
-        if ({kwb_last, kwb_data} !== kwb_mem[kwb_index]) begin
+        if (kwb_index >= 9 * n_steps) begin
+          $display("MISMATCH writeback beat %0d beyond the %0d expected", kwb_index, 9 * n_steps);
+          errors <= errors + 1;
+        end else if ({kwb_last, kwb_data} !== kwb_mem[kwb_index]) begin
           $display("MISMATCH writeback beat %0d: %h, expected %h", kwb_index, {kwb_last, kwb_data},
                  kwb_mem[kwb_index]);
           errors <= errors + 1;
         end
         kwb_index <= kwb_index + 1;
       end
-      kwb_ready <= (mode == "stress") ? ((cycle / 500) % 3 == 2 ? 1'b0 : chance(50)) : 1'b1;
+      if (mode == "held") begin
+        kwb_ready <= kwb_valid && !kwb_ready && chance(50);
+      end else begin
+        kwb_ready <= (mode == "stress") ? ((cycle / 500) % 3 == 2 ? 1'b0 : chance(50)) : 1'b1;
+      end
     end
   end
 
@@ -277,6 +288,10 @@ module tb_rotate;
       rot_seen <= 0;
     end else begin
       done_d1 <= dut.step_done;
+      if (dut.step_done && rotated >= stream_done) begin
+        $display("MISMATCH step-done strobe %0d with %0d steps received", rotated, stream_done);
+        errors <= errors + 1;
+      end
       if (dut.step_done) begin
         step_start[rotated] <= (accept_cycle[step_first[rotated]] > prev_end)
                              ? accept_cycle[step_first[rotated]] : prev_end;
@@ -332,9 +347,13 @@ module tb_rotate;
 
   always @(posedge clk) begin
     stream_step <= 0;
+    stream_done <= 0;
     for (int s = 0; s < MAX_STEPS; s++) begin
       if (s < n_steps && beat_index > step_first[s]) begin
         stream_step <= s + 1;
+      end
+      if (s < n_steps && beat_index > step_first[s] + 71) begin
+        stream_done <= s + 1;
       end
     end
   end
@@ -397,8 +416,14 @@ module tb_rotate;
                                 && beat_index == n_beats)) begin
       @(posedge clk);
     end
-    repeat (4) @(posedge clk);
+    // A step buffer that is rotated twice shows up after the last load, so the
+    // bench waits longer than a rotation before the final counts.
+    repeat (QUIET) @(posedge clk);
 
+    if (q_ready || kwb_valid) begin
+      $display("MISMATCH q_ready %0b and kwb_valid %0b after the last step", q_ready, kwb_valid);
+      errors = errors + 1;
+    end
     if (load_step != n_steps || kwb_index != 9 * n_steps || beat_index != n_beats) begin
       $error("FAIL timeout: %0d of %0d beats sent, %0d of %0d steps loaded, %0d of %0d writeback beats",
              beat_index, n_beats, load_step, n_steps, kwb_index, 9 * n_steps);
