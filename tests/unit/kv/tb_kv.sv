@@ -5,6 +5,7 @@ module tb_kv;
   localparam int TILE     = 5;                // tile whose pins are checked against the tokens
   localparam int HALF     = 128;
   localparam int QLOAD_N  = HEADS * QLOAD_BEATS;
+  localparam int STEP_ADD = V_LAG - 1 + NEXT_K_GAP;   // a step's cycles beyond its K beats
   localparam int BEAT_W   = 531;
 
   typedef logic [BEAT_W-1:0] beat_t;           // {tlast, tuser, tdata}
@@ -628,12 +629,14 @@ module tb_kv;
                 fail($sformatf("step %0d first K beat %0d cycles after the last V beat", k_step, unstalled - last_v_time));
               end
               // A step whose successor could load its queries in time takes
-              // exactly TL + 143 cycles at T beats a token. A later load
+              // exactly TL + STEP_ADD cycles at T beats a token. A later load
               // makes it longer.
               if (k_step > 0 && load_gap <= NEXT_K_GAP - TOKEN_BEATS - QLOAD_N) begin
                 exact_steps++;
-                if (unstalled - step_start != TOKEN_BEATS * step_len[k_step - 1] + 143) begin
-                  fail($sformatf("step %0d of %0d tokens took %0d cycles", k_step - 1, step_len[k_step - 1], unstalled - step_start));
+                if (unstalled - step_start != TOKEN_BEATS * step_len[k_step - 1] + STEP_ADD) begin
+                  fail($sformatf("step %0d of %0d tokens took %0d cycles, expected %0d", k_step - 1,
+                                 step_len[k_step - 1], unstalled - step_start,
+                                 TOKEN_BEATS * step_len[k_step - 1] + STEP_ADD));
                 end
               end
               step_start = unstalled;
@@ -749,7 +752,7 @@ module tb_kv;
 
     $display("seed %0d: %0d unstalled of %0d cycles, %0d with kv_wait, %0d with the next-step cause",
              seed, unstalled, unstalled + stall_cycles, kv_wait_cycles, next_wait_cycles);
-    $display("seed %0d: %0d steps checked for the exact period of TL + 143 cycles", seed, exact_steps);
+    $display("seed %0d: %0d steps checked for the exact period of TL + %0d cycles", seed, exact_steps, STEP_ADD);
     $display("seed %0d: errors empty %0d misplaced %0d framing %0d short %0d nonfinite %0d",
              seed, exp_empty, exp_misplaced, exp_framing, exp_short, exp_nonfinite);
     if (errors == 0) begin
