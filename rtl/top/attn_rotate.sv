@@ -456,9 +456,11 @@ module attn_rotate
     else $error("q_release without a quantized step");
   assert property (@(posedge clk) disable iff (!rst_n) qrd_req |-> q_ready)
     else $error("query read without a quantized step");
-  assert property (@(posedge clk) disable iff (!rst_n) ready <= held)
+  // The synchronized reset is unknown for the first edges after power-up, so
+  // these two are held off until it is a clean 1.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ready <= held)
     else $error("more quantized steps than steps received");
-  assert property (@(posedge clk) disable iff (!rst_n) step_done |-> !ready[1])
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) step_done |-> !ready[1])
     else $error("step done with both step buffers quantized");
 
 endmodule
