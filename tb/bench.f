@@ -33,6 +33,7 @@ rtl/top/attn_regs_clk.sv
 rtl/top/attn_reset_sync.sv
 rtl/top/attn_rot_bfly.sv
 rtl/top/attn_rot_conv.sv
+rtl/top/attn_rot_cross.sv
 rtl/top/attn_rot_input.sv
 rtl/top/attn_rot_xform.sv
 rtl/top/attn_rotate.sv
