@@ -21,8 +21,9 @@ module colmar_attn_tb;
   localparam int KV_END_BIT     = 529;
 
   // SCHEDULE
-  localparam int STEP_OVERHEAD  = 143;
+  localparam int STEP_OVERHEAD  = V_LAG - 1 + NEXT_K_GAP;   // cycles between first K beats beyond the tokens
   localparam int ROT_LIMIT      = 1024;
+  localparam int ROT_WINDOW     = 16;     // ROT_CYCLES against the rotation seen at the ports
   localparam int DRAIN_MARGIN   = 128;
   localparam int SNAPSHOT_BEATS = 40;     // leading output beats of a step that are never refused
 
@@ -501,6 +502,8 @@ module colmar_attn_tb;
       q_epoch = epoch;
       q_index = 0;
       q_valid_next = 1'b0;
+      for (int s = 0; s < MAX_STEPS; s++)
+        q_first_cycle[s] = -1;
       q_gap = q_next_gap();
     end else if (q_tvalid === 1'b1 && q_tready === 1'b1) begin
       if (q_index % Q_STEP_BEATS == 0 && q_index / Q_STEP_BEATS < MAX_STEPS)
@@ -557,7 +560,7 @@ module colmar_attn_tb;
     int           beat;
 
     if (index >= out_total) begin
-      fail($sformatf("case %s: output beat %0d beyond the %0d expected", case_name, index, out_total));
+      fail($sformatf("case %s: output beat %0d beyond the %0d expected, got %h", case_name, index, out_total, got));
       return;
     end
     want = out_mem[index];
@@ -587,6 +590,8 @@ module colmar_attn_tb;
     if (out_epoch != epoch) begin
       out_epoch = epoch;
       out_count = 0;
+      for (int s = 0; s < MAX_STEPS; s++)
+        out_first_cycle[s] = -1;
       out_low_run = 0;
       out_wait = sink_wait_cycles(0, OUT_STEP_BEATS);
       out_ready_next = 1'b0;
@@ -644,7 +649,7 @@ module colmar_attn_tb;
     int          beat;
 
     if (index >= kwb_total) begin
-      fail($sformatf("case %s: writeback beat %0d beyond the %0d expected", case_name, index, kwb_total));
+      fail($sformatf("case %s: writeback beat %0d beyond the %0d expected, got %h", case_name, index, kwb_total, got));
       return;
     end
     want = kwb_mem[index];
@@ -682,6 +687,8 @@ module colmar_attn_tb;
     if (kwb_epoch != epoch) begin
       kwb_epoch = epoch;
       kwb_count = 0;
+      for (int s = 0; s < MAX_STEPS; s++)
+        kwb_first_cycle[s] = -1;
       kwb_low_run = 0;
       kwb_wait = sink_wait_cycles(0, KWB_STEP_BEATS);
       kwb_ready_next = 1'b0;
@@ -736,6 +743,7 @@ module colmar_attn_tb;
   int          cfg_acks = 0;
   int          cfg_ack_cycle = 0;
   logic [31:0] cfg_ack_data = '0;
+  bit          cfg_busy = 1'b0;        // an access is in progress
 
   always @(posedge cfg_clk) begin : cfg_monitor
     if (cfg_quiet && cfg_ack !== 1'b0)
@@ -757,6 +765,7 @@ module colmar_attn_tb;
   // REGISTER ACCESSES
   // Every task below returns at a cfg_clk falling edge. With now set, the request goes
   // out at once, which must be the cycle after the previous acknowledge or later.
+  // Threads that read registers side by side take turns through cfg_busy.
   task automatic cfg_access(input bit write, input logic [15:0] addr, input logic [31:0] data,
                             input bit now, input int timeout,
                             output bit acked, output logic [31:0] rdata, output int cycles);
@@ -765,6 +774,9 @@ module colmar_attn_tb;
 
     if (!now)
       @(negedge cfg_clk);
+    while (cfg_busy)
+      @(negedge cfg_clk);
+    cfg_busy = 1'b1;
     acks_before = cfg_acks;
     request_cycle = cfg_cycle;
     cfg_req = 1'b1;
@@ -798,6 +810,7 @@ module colmar_attn_tb;
     cfg_we = 1'b0;
     cfg_addr = '0;
     cfg_wdata = '0;
+    cfg_busy = 1'b0;
   endtask
 
   // The bound of 12 cycles holds at the nominal clocks. A slower clk adds four of
@@ -951,12 +964,14 @@ module colmar_attn_tb;
 
   // A step runs on its schedule when its inputs came without gaps and early enough
   // for its rotation and its first half to be ready at the end of the previous step.
+  // The first writeback beat marks the end of the rotation, because the rotation of
+  // a step may wait for that of the previous one.
   function automatic bit step_on_time(input int s);
     if (s < 2)
       return 1'b0;
     if (stall_mix && !step_clean[s])
       return 1'b0;
-    if (q_first_cycle[s] + ROT_LIMIT + DRAIN_MARGIN > out_first_cycle[s - 1])
+    if (kwb_first_cycle[s] < 0 || kwb_first_cycle[s] + DRAIN_MARGIN > out_first_cycle[s - 1])
       return 1'b0;
     return kv_half_cycle[s] >= 0 && kv_half_cycle[s] <= out_first_cycle[s - 1];
   endfunction
@@ -1020,12 +1035,52 @@ module colmar_attn_tb;
       fail($sformatf("a token costs %0.3f cycles, expected %0d", token_cycles, TOKEN_BEATS));
   endtask
 
+  // ROTATION TIMES
+  int rotation_reading [0:MAX_STEPS - 1];
+  bit readings_done = 1'b0;
+
+  // ROT_CYCLES is read once the step's writeback has left and long before the next
+  // rotation can end, so every reading belongs to its own step.
+  task automatic take_rotation_readings();
+    logic [31:0] value;
+    readings_done = 1'b0;
+    for (int s = 0; s < step_total; s++) begin
+      wait (kwb_count >= KWB_STEP_BEATS * (s + 1));
+      reg_read(REG_ROT_CYCLES, value);
+      rotation_reading[s] = value;
+    end
+    readings_done = 1'b1;
+  endtask
+
+  // The first writeback beat is taken as the end of its step's rotation. A rotation
+  // starts with its first query beat, or with the end of the previous rotation if later.
+  task automatic check_rotation_times(output int longest);
+    int start;
+    int interval;
+
+    longest = 0;
+    for (int s = 0; s < step_total; s++) begin
+      start = q_first_cycle[s];
+      if (s > 0 && kwb_first_cycle[s - 1] > start)
+        start = kwb_first_cycle[s - 1];
+      interval = kwb_first_cycle[s] - start;
+      $display("step %0d: query beats in cycles %0d to %0d, first writeback beat %0d, first output beat %0d, rotation from cycle %0d, %0d cycles, ROT_CYCLES %0d",
+               s, q_first_cycle[s], q_last_cycle[s], kwb_first_cycle[s], out_first_cycle[s],
+               start, interval, rotation_reading[s]);
+      if (rotation_reading[s] == 0 || rotation_reading[s] > ROT_LIMIT)
+        fail($sformatf("step %0d: ROT_CYCLES is %0d, the limit is %0d", s, rotation_reading[s], ROT_LIMIT));
+      if (interval > rotation_reading[s] + ROT_WINDOW || interval + ROT_WINDOW < rotation_reading[s])
+        fail($sformatf("step %0d: ROT_CYCLES is %0d but the first writeback beat came %0d cycles after cycle %0d",
+                       s, rotation_reading[s], interval, start));
+      if (rotation_reading[s] > longest)
+        longest = rotation_reading[s];
+    end
+  endtask
+
   // TEST: WORKLOAD
   task automatic test_workload();
     logic [31:0] lanes;
-    logic [31:0] rotation;
-    int          last;
-    int          interval;
+    int          longest;
     int          start_cycle;
 
     load_case("workload");
@@ -1037,9 +1092,10 @@ module colmar_attn_tb;
     start_traffic();
     fork
       take_stall_snapshots();
+      take_rotation_readings();
     join_none
     wait_traffic_done("workload");
-    wait (snapshots_done);
+    wait (snapshots_done && readings_done);
 
     check_case_registers("workload");
     check_step_periods(1'b1);
@@ -1049,22 +1105,9 @@ module colmar_attn_tb;
     if (lanes !== LANES)
       fail($sformatf("LANES reads %0d, the build has %0d", lanes, LANES));
 
-    for (int s = 0; s < step_total; s++)
-      $display("step %0d: query beats in cycles %0d to %0d, first writeback beat %0d, first output beat %0d",
-               s, q_first_cycle[s], q_last_cycle[s], kwb_first_cycle[s], out_first_cycle[s]);
-
-    // The first writeback beat leaves within one vector pass of the last quantized vector.
-    last = step_total - 1;
-    interval = kwb_first_cycle[last] - q_first_cycle[last];
-    reg_read(REG_ROT_CYCLES, rotation);
-    $display("FIGURE rotation_cycles %0d", rotation);
-    $display("last step: first query beat in cycle %0d, first writeback beat %0d cycles later",
-             q_first_cycle[last], interval);
-    if (rotation == 0 || rotation > ROT_LIMIT)
-      fail($sformatf("ROT_CYCLES is %0d, the limit is %0d", rotation, ROT_LIMIT));
-    if (interval > int'(rotation) + 32 || interval + 128 < int'(rotation))
-      fail($sformatf("ROT_CYCLES is %0d but the first writeback beat came %0d cycles after the first query beat",
-                     rotation, interval));
+    check_rotation_times(longest);
+    $display("FIGURE rotation_cycles %0d", longest);
+    reg_expect(REG_ROT_CYCLES, rotation_reading[step_total - 1], "ROT_CYCLES after the last step");
 
     $display("FIGURE cycles %0d", out_last_cycle - start_cycle);
   endtask
