@@ -1,0 +1,2 @@
+write_db $::env(ODB_OUT)
+write_def [file rootname $::env(ODB_OUT)].def
