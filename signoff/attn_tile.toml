@@ -60,6 +60,11 @@ name = "fakeram_256x128"
 name = "fakeram7_256x32"
 
 # SCAN
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the tile keeps the specified scan port set, but has no reset synchronizer for scan_mode to bypass"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

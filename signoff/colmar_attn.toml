@@ -44,6 +44,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
 
+# PORTS
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "cfg_addr is a byte address of word registers, and the register port ignores its bits 1 and 0"
+
 # REGISTER PORT CROSSING
 [[crossing]]
 scheme = "synchroniser"
@@ -57,21 +63,17 @@ reason = "four-phase acknowledge, taken into cfg_clk by a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["*u_cfg.cross_we", "*u_cfg.cross_index", "*u_cfg.cross_wdata", "*u_clk.cross_rdata"]
-reason = "request fields and read data are held from before the request or acknowledge until the handshake returns to idle"
+from = ["*u_cfg.cross_we", "*u_cfg.addr_q", "*u_cfg.cross_wdata", "*u_clk.cross_rdata"]
+reason = "request fields (the register index is addr_q) and read data are held from before the request or acknowledge until the handshake returns to idle"
 
 # RESETS
+# Shift mode needs no entry of its own, because scan flops shift without muxes in
+# the data path and sign-off searches no crossings in a mode that only shifts.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each taken into its own domain by a three-flop synchronizer, and rst_n also into cfg_clk for clk_in_reset"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so in test each pin drives its reset distribution directly and is held steady while the chains shift"
 
 # POWER
 # Each rail is fed from its own bumps, on a 50 um checkerboard over the die. A feed
