@@ -45,7 +45,7 @@ run_equivalence = rm -rf $(8) && mkdir -p $(8)/in && real=$$(realpath $(8)) && \
     echo "report_json: 'report.json'"; \
     echo "threads: $(THREADS)"; \
     echo "budget_wall_s: $(EQUIVALENCE_WALL_S)"; } > $$real/job.yaml && \
-  cd $$real && eqcheck --config job.yaml > eqcheck.log 2>&1 || \
+  cd $$real && eqcheck --config job.yaml > eqcheck.log 2>&1 && grep -ho 'Verdict: [A-Z-]* (exit 0)' eqcheck.log || \
   { grep -h Verdict $$real/eqcheck.log || tail -n 20 $$real/ref.log; exit 1; }
 
 EQUIVALENCE_WALL_S ?= 3600
