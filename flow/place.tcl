@@ -1,4 +1,5 @@
 source [file dirname [file normalize [info script]]]/load.tcl
+set_effort $repair_effort
 
 estimate_parasitics -placement
 repair_design
@@ -16,7 +17,7 @@ set report_file $::env(REPORT_DIR)/place.rpt
 report_design_area > $report_file
 report_worst_slack -max -digits 1 >> $report_file
 report_tns -digits 1 >> $report_file
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded >> $report_file
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded >> $report_file
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
 
 source $flow_dir/save.tcl

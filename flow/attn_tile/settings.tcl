@@ -43,6 +43,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 
 # TIMING
 set setup_margin 0
+set repair_effort normal
 
 # GLOBAL ROUTE
+set report_spine_cuts 0
 set route_adjustments {M2 0.3 M3 0.3 M4 0.2 M5 0.2}
