@@ -1,0 +1,83 @@
+# FLOORPLAN
+set site asap7sc7p5t
+set die_aspect 1.6                        ;# width over height
+set core_margin 1.08
+set interface_column 40.0
+set tile_master attn_tile
+set tile_channel 10.0
+set spine_min_height 96.0
+set pair_channel 10.0
+set macro_halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# SPINE
+# West to east. A gap holds the logic of the units named, and its width
+# follows their cell area. A pair is two SRAMs facing each other across a
+# pin channel.
+set spine_order {
+  {gap u_norm* u_out*}
+  {pair *u_stage_0* *u_stage_1*}
+  {gap u_rotate*}
+  {pair *u_stage_2* *u_stage_3*}
+  {pair *u_kbank_0* *u_vbank_0*}
+  {pair *u_kbank_1* *u_vbank_1*}
+  {gap u_feeder* u_stall* u_bcast*}
+  {pair *u_kbank_2* *u_vbank_2*}
+  {pair *u_kbank_3* *u_vbank_3*}
+  {single *u_scale*}
+}
+set spine_min_gap 14.0
+
+# INTERFACE COLUMN
+# The registers next to these ports, the gates between them and the ports,
+# and one gate behind or ahead of each are kept in the interface column,
+# because the port budgets leave no time to cross the spine.
+set interface_ports {
+  kv_tvalid kv_tready kv_tdata* kv_tuser* kv_tlast
+  q_tvalid q_tready q_tdata* q_tlast
+  out_tvalid out_tready out_tdata* out_tlast kwb_valid kwb_ready kwb_data* kwb_last
+  cfg_req cfg_we cfg_addr* cfg_wdata* cfg_ack cfg_rdata*
+}
+
+# PINS
+# The west edge is split at the spine's edges into a north, a spine and a
+# south stretch. The scan ports of the tile chains are not listed: each is
+# placed on the die edge over the tile that it feeds, so that its wire runs
+# over the tile on M7 and not along the spine.
+set pin_groups {
+  west_north {kv_tvalid kv_tready kv_tdata[*] kv_tuser[*] kv_tlast}
+  west_spine {clk rst_n q_tvalid q_tready q_tdata[*] q_tlast}
+  west_south {out_tvalid out_tready out_tdata[*] out_tlast kwb_valid kwb_ready kwb_data[*] kwb_last}
+  south_column {cfg_clk cfg_rst_n cfg_req cfg_we cfg_addr[*] cfg_wdata[*] cfg_ack cfg_rdata[*] scan_en scan_mode}
+}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set clock_rc_layer M5                    ;# the platform's clock estimate is for a far thinner layer
+set max_signal_layer M7
+
+# SCAN
+set scan_chains 12
+set scan_chain_limit 1000
+set scan_domain_order {cfg_clk clk}
+set scan_port_edge west                  ;# chains start and end at the interface column
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_not_last {*sync*stage\[0\]*}
+
+# PLACEMENT
+set place_density 0.6
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+# TIMING
+set setup_margin 0
+set repair_effort high
+
+# GLOBAL ROUTE
+set report_spine_cuts 1
+set route_adjustments {M2 0.3 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
