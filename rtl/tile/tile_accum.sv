@@ -211,8 +211,27 @@ module tile_accum
   assign read_word = ring[0][read_index[LANE_IDX_W-1:0]];
 
   // VALUE STAGE CHECKS
+  // A random start can leave the reset flops giving a false release for a few
+  // edges, so the checks wait for RESET_FLOPS asserted edges in a row. The guard
+  // is a bit, which starts at 0 without giving synthesis a start value.
+  localparam int RESET_FLOPS = 5;    // flops without reset from the pin to rst_q
+  bit [2:0] reset_edges;
+  bit       checks_armed;
+
   always_ff @(posedge clk) begin
-    if (rst_q && advance) begin
+    if (!rst_q) begin
+      if (reset_edges == 3'(RESET_FLOPS - 1)) begin
+        checks_armed <= 1'b1;
+      end else begin
+        reset_edges <= reset_edges + 3'd1;
+      end
+    end else begin
+      reset_edges <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_q && advance) begin
       assert (!(vvalid && (read_active || flushing)))
         else $error("tile_accum: V beat arrived while the accumulators were flushed or drained");
       assert (!(v_start && token_valid && vlast != token_last))

@@ -294,8 +294,27 @@ module tile_result
   end
 
   // RESULT TIMING CHECKS
+  // A random start can leave the reset flops giving a false release for a few
+  // edges, so the checks wait for RESET_FLOPS asserted edges in a row. The guard
+  // is a bit, which starts at 0 without giving synthesis a start value.
+  localparam int RESET_FLOPS = 5;    // flops without reset from the pin to rst_q
+  bit [2:0] reset_edges;
+  bit       checks_armed;
+
   always_ff @(posedge clk) begin
-    if (rst_q && advance) begin
+    if (!rst_q) begin
+      if (reset_edges == 3'(RESET_FLOPS - 1)) begin
+        checks_armed <= 1'b1;
+      end else begin
+        reset_edges <= reset_edges + 3'd1;
+      end
+    end else begin
+      reset_edges <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_q && advance) begin
       assert (!(header_ready && header_pending))
         else $error("tile_result: a header arrived before the previous one was sent");
       assert (!(step_done && acc_ready))
@@ -305,7 +324,7 @@ module tile_result
       assert (!(r3_valid && phase != DRAIN))
         else $error("tile_result: drain word outside the drain");
     end
-    if (rst_q) begin
+    if (checks_armed && rst_q) begin
       assert (!(push && skid_valid && !out_free))
         else $error("tile_result: output skid overflow");
     end

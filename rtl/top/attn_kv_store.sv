@@ -189,8 +189,27 @@ module attn_kv_store (
   assign v_read_data = v_west | v_east;
 
   // PORT CHECKS
+  // A random start can leave the reset flops giving a false release for a few
+  // edges, so the checks wait for RESET_FLOPS asserted edges in a row. The guard
+  // is a bit, which starts at 0 without giving synthesis a start value.
+  localparam int RESET_FLOPS = 3;    // flops without reset from the pin to rst_n
+  bit [2:0] reset_edges;
+  bit       checks_armed;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      if (reset_edges == 3'(RESET_FLOPS - 1)) begin
+        checks_armed <= 1'b1;
+      end else begin
+        reset_edges <= reset_edges + 3'd1;
+      end
+    end else begin
+      reset_edges <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert (!(stall_next && (|k_read || |v_read || scale_issue)))
         else $error("SRAM read issued while stall_next is 1");
       assert ((k_read_bank & (k_read_bank - 4'd1)) == 4'd0 && (v_read_bank & (v_read_bank - 4'd1)) == 4'd0)

@@ -464,12 +464,34 @@ module attn_quant (
   assign step_done = vec_done == 4'd9 && scale_count == 4'd9;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n || clear) open |-> recip_shift <= 5'd7)
+  // A random start can leave the reset flops giving a false release for a few
+  // edges, so the checks wait for RESET_FLOPS asserted edges in a row. The guard
+  // is a bit, which starts at 0 without giving synthesis a start value.
+  // It is sampled because disable iff reads current values.
+  localparam int RESET_FLOPS = 3;    // flops without reset from the pin to rst_n
+  bit [2:0] reset_edges;
+  bit       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_edges == 3'(RESET_FLOPS - 1)) begin
+        checks_armed <= 1'b1;
+      end else begin
+        reset_edges <= reset_edges + 3'd1;
+      end
+    end else begin
+      reset_edges <= '0;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!$sampled(checks_armed) || !rst_n || clear)
+                   open |-> recip_shift <= 5'd7)
     else $error("quantizer shift above 7 for a non-zero peak");
-  assert property (@(posedge clk) disable iff (!rst_n || clear)
+  assert property (@(posedge clk) disable iff (!$sampled(checks_armed) || !rst_n || clear)
                    land |-> buf_count == 3'd0 || (buf_count == 3'd1 && consume))
     else $error("quantizer pair landed on a full buffer");
-  assert property (@(posedge clk) disable iff (!rst_n || clear) in_flight |-> !stall)
+  assert property (@(posedge clk) disable iff (!$sampled(checks_armed) || !rst_n || clear)
+                   in_flight |-> !stall)
     else $error("quantizer stalled with a pair in flight");
 
 endmodule

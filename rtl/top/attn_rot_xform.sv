@@ -642,10 +642,30 @@ module attn_rot_xform (
   assign peak_key = running;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n || clear)
+  // A random start can leave the reset flops giving a false release for a few
+  // edges, so the checks wait for RESET_FLOPS asserted edges in a row. The guard
+  // is a bit, which starts at 0 without giving synthesis a start value.
+  // It is sampled because disable iff reads current values.
+  localparam int RESET_FLOPS = 3;    // flops without reset from the pin to rst_n
+  bit [2:0] reset_edges;
+  bit       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_edges == 3'(RESET_FLOPS - 1)) begin
+        checks_armed <= 1'b1;
+      end else begin
+        reset_edges <= reset_edges + 3'd1;
+      end
+    end else begin
+      reset_edges <= '0;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!$sampled(checks_armed) || !rst_n || clear)
                    land |-> !n0_valid || n0_advance)
     else $error("rotation landing found N0 occupied");
-  assert property (@(posedge clk) disable iff (!rst_n || clear)
+  assert property (@(posedge clk) disable iff (!$sampled(checks_armed) || !rst_n || clear)
                    leave_to_pb |-> !pb_valid)
     else $error("pair buffer overwritten");
 

@@ -452,15 +452,37 @@ module attn_rotate
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) q_release |-> q_ready)
+  // A random start can leave the reset flops giving a false release for a few
+  // edges, so the checks wait for RESET_FLOPS asserted edges in a row. The guard
+  // is a bit, which starts at 0 without giving synthesis a start value.
+  // It is sampled because disable iff reads current values.
+  localparam int RESET_FLOPS = 3;    // flops without reset from the pin to rst_n
+  bit [2:0] reset_edges;
+  bit       checks_armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_edges == 3'(RESET_FLOPS - 1)) begin
+        checks_armed <= 1'b1;
+      end else begin
+        reset_edges <= reset_edges + 3'd1;
+      end
+    end else begin
+      reset_edges <= '0;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!$sampled(checks_armed) || !rst_n)
+                   q_release |-> q_ready)
     else $error("q_release without a quantized step");
-  assert property (@(posedge clk) disable iff (!rst_n) qrd_req |-> q_ready)
+  assert property (@(posedge clk) disable iff (!$sampled(checks_armed) || !rst_n)
+                   qrd_req |-> q_ready)
     else $error("query read without a quantized step");
-  // The synchronized reset is unknown for the first edges after power-up, so
-  // these two are held off until it is a clean 1.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) ready <= held)
+  assert property (@(posedge clk) disable iff (!$sampled(checks_armed) || !rst_n)
+                   ready <= held)
     else $error("more quantized steps than steps received");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) step_done |-> !ready[1])
+  assert property (@(posedge clk) disable iff (!$sampled(checks_armed) || !rst_n)
+                   step_done |-> !ready[1])
     else $error("step done with both step buffers quantized");
 
 endmodule
