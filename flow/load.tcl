@@ -40,4 +40,11 @@ if {[info exists ::env(ODB_IN)]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
+# TOOL HOOK
+# Settings that only the present router understands come from the tools
+# folder through this hook, so that the stages keep to common commands.
+if {[info exists ::env(ROUTER_HOOK)] && $::env(ROUTER_HOOK) ne ""} {
+  source $::env(ROUTER_HOOK)
+}
+
 file mkdir $::env(REPORT_DIR)

@@ -1,5 +1,4 @@
 source [file dirname [file normalize [info script]]]/load.tcl
-set_effort $repair_effort
 
 estimate_parasitics -placement
 repair_design

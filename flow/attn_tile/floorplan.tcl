@@ -30,9 +30,12 @@ set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set rows [expr {int(ceil(sqrt($core_area * $core_aspect) / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
-initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
-align_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set die [$block getDieArea]
@@ -41,7 +44,7 @@ set die_height [expr {double([$die dy]) / $dbu}]
 set outline [open $::env(REPORT_DIR)/outline.rpt w]
 puts $outline [format "cell_area_um2 %.1f" $cell_area]
 puts $outline [format "scan_growth_um2 %.1f" $scan_growth]
-puts $outline [format "core_area_um2 %.1f" [expr {$rows * $row_height * $sites * $site_width}]]
+puts $outline [format "core_area_um2 %.1f" [expr {$core_width * $core_height}]]
 puts $outline [format "die_um %.3f %.3f" $die_width $die_height]
 close $outline
 

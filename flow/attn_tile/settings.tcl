@@ -43,7 +43,6 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 
 # TIMING
 set setup_margin 0
-set repair_effort normal
 
 # GLOBAL ROUTE
 set report_spine_cuts 0

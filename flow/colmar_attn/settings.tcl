@@ -76,7 +76,6 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 
 # TIMING
 set setup_margin 0
-set repair_effort high
 
 # GLOBAL ROUTE
 set report_spine_cuts 1
