@@ -92,8 +92,15 @@ if {[dict exists $target utilization]} {
 read_def $::env(PLACED_DEF)
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set placed_utilization [expr {[core_cell_area $block] / [box_area [$block getCoreArea]]}]
-puts [format "NOTE placed standard cells fill %.3f of the core" $placed_utilization]
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set placed_utilization [expr {[core_cell_area $block] / ([box_area [$block getCoreArea]] - $macro_area)}]
+puts [format "NOTE placed standard cells fill %.3f of the core outside the macros" $placed_utilization]
 
 # ROUTING LAYERS
 set top_layer [dict get $target top_layer]
