@@ -1,0 +1,346 @@
+Colmar-ATTN floorplan
+=====================
+
+The tile ``attn_tile`` is hardened once and placed eight times at the top.
+Its pins all lie on one edge, so that both tile rows can face the SRAM spine
+that runs east to west between them. The top ``colmar_attn`` adds the spine,
+a 40 um interface column on the west edge and the power grid up to M9. All
+sizes below follow from the synthesized netlists and are worked out again by
+the floorplan scripts at every run. The figures are those of the netlists
+synthesized from the present RTL.
+
+.. image:: img/top_placement.png
+
+Tile
+----
+
+Outline
+~~~~~~~
+
+The outline is sized for 68% utilization of the synthesized cells and their
+scan twins. Every ``DFFHQNx1`` (1.080 x 0.270 um) becomes an ``SDFHx1``
+(1.350 x 0.270 um), so each flop grows by 0.073 um2. We keep the starting
+aspect of 98 by 90 um and round the core to whole rows and sites.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - synthesized cells, flops
+     - 48,350, 9,565
+   * - synthesized cell area
+     - 6,846.4 um2
+   * - scan growth, 9,565 x 0.073
+     - 697.3 um2
+   * - core for 68%
+     - 11,093.7 um2, rounded to 374 rows of 2,035 sites (109.89 x 100.98 um)
+   * - core margin
+     - 1.08 um (four rows) on every side
+   * - die
+     - 112.05 x 103.14 um
+
+The tile routes on M2 to M5 and leaves M1 to the cell pins. The clock is
+estimated on M5, because the platform's clock wire figure is for a far
+thinner layer than the tree will use.
+
+Pins
+~~~~
+
+All 353 signal pins lie on the south edge on M5, in bit order within each
+group. The clock pin sits at the centre of the edge. The result group is at
+the west end, because the normalizer stands at the west end of the spine and
+the result bus then runs west without crossing the broadcast field. The K
+field lies west of the clock and the V field east of it. Both tile rows see
+the same x order, since the south row is mirrored about the x axis only, so
+the broadcast stage of a tile column drives the north and the south tile
+straight across the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stretch, west to east
+     - Pins
+   * - 2.0 to 54.0 um, pitch 0.25 um
+     - ``res_data``, ``res_valid``, ``res_last``, ``stall``, ``rst_n``, scan ports, K framing and ``bc_qload``, ``bc_kscale``, ``bc_k``
+   * - 56.0 um
+     - ``clk``
+   * - 58.0 to 110.0 um, pitch 0.36 um
+     - ``bc_v``, ``bc_vscale``, ``bc_vvalid``, ``bc_vlast``
+
+Power and taps
+~~~~~~~~~~~~~~
+
+* M1 and M2 rails of 0.018 um on every row boundary.
+* M5 straps of 0.12 um and M6 straps of 0.288 um, a pair every 5.4 um.
+* The M6 straps are the tile's supply pins, which the top reaches from M7.
+* Tap cells every 25 um in each row, and a tap cell as the end cap of each
+  row piece, so that no cell is farther than 30 um from a tap.
+
+Scan
+~~~~
+
+The scan swap follows the floorplan, and the chains are stitched by
+location after the first global placement. All flops of the tile are in
+``clk`` on the rising edge, so the ten chains are one group cut into ten
+vertical strips. Each chain runs north up the west half of its strip and
+back down the east half, so that both of its ends lie near the scan ports.
+The chains hold 956 or 957 flops. ASAP7's ``SDFH`` has only ``QN``, so every
+chain inverts at each flop. With 9,565 flops the tile is 4% short of the
+10,000 that ten chains can hold.
+
+Top
+---
+
+Die
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core width: column, four tiles, three channels
+     - 40 + 4 x 112.05 + 3 x 10 = 518.2 um
+   * - die width
+     - 520.40 um
+   * - die height at 1.6:1
+     - 325.35 um (1,197 rows)
+   * - spine height: core height less two tiles
+     - 116.91 um, above the least of 96 um that the SRAMs and strips need
+   * - SRAM row
+     - 84 um tall, centred, with a strip of 16.46 um above and below
+
+The north row is placed R0 at the core's north edge and the south row MX at
+its south edge, so every tile's pins face the spine. The channels between
+tiles are 10 um (9.97 to 10.01 um after the site grid), under the limit of
+12 um. A 2 um keep-out around every macro leaves 6 um of rows in each
+channel for the broadcast stage and buffers.
+
+Spine
+~~~~~
+
+West to east the spine holds the normalizer and output path, the staging
+pair ``u_stage_0`` and ``u_stage_1``, the rotation unit, the staging pair
+``u_stage_2`` and ``u_stage_3``, the pairs of ``u_kbank_b`` and
+``u_vbank_b`` for b = 0 and 1, the feeder, the pairs for b = 2 and 3, and
+``u_scale``. In each pair the west SRAM is mirrored (MY), so that both pin
+fields face a 10 um channel that also holds the capture flops. The SRAMs of
+neighbouring pairs stand back to back, where they have no pins.
+
+The spine is 478.2 um long. The SRAMs take 209.0 um and the seven pin
+channels 70 um. Each of the three logic gaps gets 14 um, and the 156.5 um
+left over is shared by the cell area of the units in each gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Cell area
+     - Width
+   * - ``u_norm``, ``u_out``
+     - 3,130 um2
+     - 76.4 um
+   * - ``u_rotate`` without its SRAMs
+     - 3,905 um2
+     - 91.8 um
+   * - ``u_feeder``, ``u_stall``, ``u_bcast``
+     - 823 um2
+     - 30.4 um
+
+Interface column and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets leave 320 to 420 ps to the first register, which is not
+enough to cross the spine. We therefore hold the registers next to the
+stream and register ports in the interface column, together with the gates
+between them and the ports and one gate behind or ahead of each (8,340
+cells). Without the gates each register crossed the column's edge twice, and
+6,010 nets crossed it instead of 2,482.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge and stretch
+     - Layers
+   * - ``kv_*``
+     - west, beside the north tile row (223 to 322 um)
+     - M4, M6
+   * - ``clk``, ``rst_n``, ``q_*``
+     - west, beside the spine (106 to 219 um)
+     - M4, M6
+   * - ``out_*``, ``kwb_*``
+     - west, beside the south tile row (3 to 102 um)
+     - M4, M6
+   * - ``cfg_*``, ``scan_en``, ``scan_mode``, scan ports of chains 0 to 11
+     - south, inside the interface column
+     - M5
+   * - scan ports of the chains of tile h
+     - north edge over tiles 0 to 3, south edge over tiles 4 to 7
+     - M5
+
+The tile chains' ports stand over their own tile, so that their wires cross
+the tile on M7. From the interface column they ran 480 um along the spine,
+and the functional scan output budget failed by 295 ps.
+
+Power
+~~~~~
+
+* M1 and M2 rails, and M5 and M6 straps as in the tile, over the spine,
+  the column and the channels.
+* M7 straps of 0.288 um every 10.8 um. M6 and M8 both run east to west, so
+  M7 carries the grid between them.
+* M8 and M9 straps of 1.6 um every 20 um over the whole die, 1.0 um apart as
+  their length needs. The top's supply pins are on M9.
+* A macro grid joins each tile's M6 pins to the M7 straps above it, and one
+  joins each SRAM's M4 supply pins to the M5 straps across it.
+* The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um and those from
+  M8 to M9 one of 0.114 um, which the rule deck needs.
+
+Scan
+~~~~
+
+The top's own chains are cut into horizontal bands that start and end at
+the interface column, because their ports are there. Chain 0 holds the 125
+``cfg_clk`` flops, as the constraints expect, and chains 1 to 11 the
+``clk`` flops. No chain ends on the first stage of a synchronizer.
+
+Spine cuts
+~~~~~~~~~~
+
+Over an SRAM, M6 is the only east-west layer: 1,312 tracks across its 84 um,
+and 1,638 free tracks across the whole spine after the M6 straps. The strips
+add 1,445 tracks on M2 and M4. The table counts the nets with pins on both
+sides of each cut after placement, against those free tracks. The limit is
+60%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut (x)
+     - Nets
+     - Free tracks
+     - Used
+   * - east edge of the interface column (41.1 um)
+     - 2,482
+     - 6,685
+     - 37%
+   * - ``u_stage_0`` (125.8 um)
+     - 1,704
+     - 3,083
+     - 55%
+   * - ``u_stage_1`` (152.5 um)
+     - 2,199
+     - 3,083
+     - 71%
+   * - ``u_stage_2`` (261.1 um)
+     - 2,052
+     - 3,083
+     - 67%
+   * - ``u_stage_3`` (287.8 um)
+     - 1,588
+     - 3,083
+     - 52%
+   * - ``u_kbank_0`` (304.6 um)
+     - 1,472
+     - 3,083
+     - 48%
+   * - ``u_vbank_0`` (331.3 um)
+     - 1,730
+     - 3,083
+     - 56%
+   * - ``u_kbank_1`` (348.0 um)
+     - 1,646
+     - 3,083
+     - 53%
+   * - ``u_vbank_1`` (374.8 um)
+     - 1,971
+     - 3,083
+     - 64%
+   * - ``u_kbank_2`` (421.9 um)
+     - 1,307
+     - 3,083
+     - 42%
+   * - ``u_vbank_2`` (448.6 um)
+     - 751
+     - 3,083
+     - 24%
+   * - ``u_kbank_3`` (465.4 um)
+     - 678
+     - 3,083
+     - 22%
+   * - ``u_vbank_3`` (492.1 um)
+     - 148
+     - 3,083
+     - 5%
+
+Three cuts are over the limit, and global route leaves 1,243 tracks of
+overflow in the spine, in the pin channels of the staging pairs and west of
+the feeder.
+
+.. image:: img/top_congestion.png
+
+Results
+-------
+
+Both levels ran from floorplan to global route at the SS corner with 5% OCV
+and the constraints' uncertainty, on 4 threads. The tile's timing view for
+the top came from its global-routed placement, and the SRAMs have a typical
+view only, so the top's figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile
+     - Top
+   * - die
+     - 112.05 x 103.14 um
+     - 520.40 x 325.35 um
+   * - standard cells over the free core, after the scan swap
+     - 68.0%
+     - 20.6%
+   * - the same, placed
+     - 69.6%
+     - 23.3%
+   * - WNS, TNS after placement (limit -37 ps)
+     - +11.0 ps, 0
+     - -24.7 ps, -182 ps
+   * - WNS, TNS after global route
+     - -12.7 ps, -42.5 ps
+     - -83.7 ps, -3,738 ps
+   * - global route overflow
+     - 5 tracks
+     - 1,256 tracks, 1,243 in the spine
+   * - longest scan chain (limit 1,000)
+     - 957
+     - 1,561
+   * - run time, floorplan to global route
+     - 30 s
+     - 3.5 min
+   * - peak memory of a stage
+     - 0.76 GB
+     - 1.2 GB
+
+The floorplan check passes on the tile. On the top it fails on the chain
+length, which we keep as a miss: the top has 17,286 flops of its own, and
+12 chains of 1,000 hold 12,000.
+
+Open items
+----------
+
+* The top's chains hold 1,560 flops. It needs 18 chains of its own, or
+  fewer flops.
+* The top reaches -24.7 ps after placement only with a raised repair effort,
+  which the router takes through the tool hook. Without it the placement
+  misses by 44 ps on normalizer paths of 18 gate levels.
+* The spine cuts at ``u_stage_1``, ``u_stage_2`` and ``u_vbank_1`` are over
+  60%, and global route misses timing by 84 ps on SRAM read data detoured
+  around the staging channels.
+* The tiles are named ``g_tile[h].u_tile`` in the netlist. The scripts find
+  them by their cell and the number in the name.
+* Clock tree, detailed routing and ECO stages are not written yet. Neither
+  the power grid's drop nor the rule deck has been run on these layouts.
+
+.. image:: img/tile_placement.png
