@@ -180,6 +180,27 @@ def scale_hazard(rng):
     return vectors, tokens
 
 
+def far_negative_scores(rng):
+    # Every score lies far below zero, and the largest ones sit just either side
+    # of -4096, so the softmax depends on the high integer bits of negative scores.
+    vectors, pattern, unit = similar_heads(rng)
+    targets = (-3900, -4100, -4300, -3950, -5000, -6000, -8000, -9000,
+               -10000, -12500, -13000, -14000, -4050, -4500, -7000, -3990)
+    tokens = []
+    for target in targets:
+        token = random_token(rng)
+        token.update(k=-7 * pattern, ks=fp16_of(-target / unit))
+        tokens.append(token)
+
+    codes, _, qf = am.quantize(vectors[0], am.Q_QUERY)
+    _, trace = am.tile_trace(codes, qf, [t["k"] for t in tokens], [t["ks"] for t in tokens],
+                             [t["v"] for t in tokens], [t["vs"] for t in tokens])
+    scores = [entry["n"] for entry in trace]
+    if max(scores) >= -3800 or max(scores) < -4000 or min(scores) <= -15000:
+        raise SystemExit("far negative scores of head 0 are %s" % scores)
+    return vectors, tokens
+
+
 def saturating_queries(rng):
     vectors = [random_query(rng) for _ in range(am.HEADS + 1)]
     vectors[0][17] = 0x7F7F
@@ -240,6 +261,7 @@ def limits():
     streams.step(*saturating_queries(rng))
     streams.step(*nonfinite_kv(rng))
     streams.step(*normalizer_carry(rng))
+    streams.step(*far_negative_scores(rng))
     streams.status = am.KV_NONFINITE | am.Q_NONFINITE | am.SCALE_SAT
     return streams
 
