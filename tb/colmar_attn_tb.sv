@@ -1283,8 +1283,11 @@ module colmar_attn_tb;
     logic [31:0] previous_tokens;
     logic [31:0] stall_cycles;
     logic [31:0] rotation;
+    logic [31:0] value;
     bit          acked;
     int          cycles;
+    int          nominal_ps;
+    int          slowest;
 
     load_case("short");
     power_on();
@@ -1417,6 +1420,50 @@ module colmar_attn_tb;
     reg_expect(REG_STATUS, 32'h0, "STATUS after clearing q_misplaced_last");
     reg_expect(REG_STEPS, step_total, "STEPS after a dropped query beat");
     reg_expect(REG_TOKENS, token_total, "TOKENS after a dropped query beat");
+
+    // DROP AFTER A BEAT 72 WITHOUT Q_TLAST
+    // The q_tlast that ends the drop belongs to the dropped step and sets nothing,
+    // so STATUS is cleared while the drop is still open and must stay clear.
+    for (int b = 0; b < Q_STEP_BEATS; b++)
+      q_mem[q_total + b] = {1'b0, q_mem[b][255:0]};
+    q_total += Q_STEP_BEATS;
+    wait (q_index >= q_total);
+    repeat (200) @(negedge clk);
+    reg_expect(REG_STATUS, 32'h1 << Q_MISPLACED_BIT, "STATUS after a beat 72 without q_tlast");
+    reg_write(REG_STATUS, 32'h1 << Q_MISPLACED_BIT);
+    reg_expect(REG_STATUS, 32'h0, "STATUS cleared during a drop");
+    for (int b = 0; b < 3; b++)
+      q_mem[q_total + b] = {b == 2, q_mem[b][255:0]};
+    q_total += 3;
+    wait (q_index >= q_total);
+    repeat (200) @(negedge clk);
+    reg_expect(REG_STATUS, 32'h0, "STATUS after the q_tlast that ends a drop");
+    reg_expect(REG_STEPS, step_total, "STEPS after a dropped step");
+    reg_expect(REG_TOKENS, token_total, "TOKENS after a dropped step");
+
+    // CROSSING WITH A SLOW CLK
+    // The four-phase handshake holds at any clock ratio. With clk four times slower
+    // than cfg_clk, a request or acknowledge shorter than the other side's period
+    // would be missed, and the access would never be answered.
+    nominal_ps = clk_period_ps;
+    clk_period_ps = 4 * cfg_period_ps;
+    repeat (4) @(negedge clk);
+    slowest = 0;
+    for (int i = 0; i < 8; i++) begin
+      value = 32'h5100_0000 | (i << 16) | draw(65536);
+      cfg_access(1'b1, REG_SCRATCH, value, 1'b0, CFG_TIMEOUT, acked, data, cycles);
+      if (!acked || data !== '0)
+        fail($sformatf("SCRATCH write %0d with a slow clk: acked %b, data %h", i, acked, data));
+      slowest = (cycles > slowest) ? cycles : slowest;
+      cfg_access(1'b0, REG_SCRATCH, '0, 1'b1, CFG_TIMEOUT, acked, data, cycles);
+      if (!acked || data !== value)
+        fail($sformatf("SCRATCH read %0d with a slow clk: acked %b, data %h, expected %h", i, acked, data, value));
+      slowest = (cycles > slowest) ? cycles : slowest;
+    end
+    $display("with clk at %0d ps: clk registers answered in %0d cfg_clk cycles at most", clk_period_ps, slowest);
+    clk_period_ps = nominal_ps;
+    repeat (4) @(negedge clk);
+    reg_expect(REG_SCRATCH, value, "SCRATCH back at the nominal clk");
   endtask
 
   // TEST: RESET OF THE CLK DOMAIN
