@@ -1,6 +1,6 @@
 # FLOORPLAN
 set site asap7sc7p5t
-set die_aspect 1.6                        ;# width over height
+set die_aspect 1.5                        ;# width over height, below 1.6 to give the spine its tracks
 set core_margin 1.08
 set interface_column 40.0
 set tile_master attn_tile
