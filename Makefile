@@ -29,7 +29,6 @@ all: flow views gds equivalence
 TILE := attn_tile
 TOP := colmar_attn
 LEVELS := $(TILE) $(TOP)
-level_of = $(if $(filter tile,$(1)),$(TILE),$(TOP))
 
 JSON_$(TILE) := designs/$(TILE).json
 JSON_$(TOP) := design.json
