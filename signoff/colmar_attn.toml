@@ -78,24 +78,22 @@ reason = "asynchronous reset pins, each taken into its own domain by a three-flo
 # POWER
 # Each rail is fed from its own bumps, on a 50 um checkerboard over the die. A feed
 # point lies on the M9 strap of its rail nearest to the bump's centre (straps of
-# each rail every 20 um, VSS at 5.08 um and VDD at 7.08 um from the die's edge).
+# each rail every 20 um, VSS at 5.08 um and VDD at 7.68 um from the die's west edge).
 # The tiles count with the power of their own sign-off run.
 [power]
 sources.VDD = [
-  ["M9", 27.08, 25.0], ["M9", 127.08, 25.0], ["M9", 227.08, 25.0], ["M9", 327.08, 25.0], ["M9", 427.08, 25.0], ["M9", 527.08, 25.0],
-  ["M9", 67.08, 75.0], ["M9", 167.08, 75.0], ["M9", 267.08, 75.0], ["M9", 367.08, 75.0], ["M9", 467.08, 75.0],
-  ["M9", 27.08, 125.0], ["M9", 127.08, 125.0], ["M9", 227.08, 125.0], ["M9", 327.08, 125.0], ["M9", 427.08, 125.0], ["M9", 527.08, 125.0],
-  ["M9", 67.08, 175.0], ["M9", 167.08, 175.0], ["M9", 267.08, 175.0], ["M9", 367.08, 175.0], ["M9", 467.08, 175.0],
-  ["M9", 27.08, 225.0], ["M9", 127.08, 225.0], ["M9", 227.08, 225.0], ["M9", 327.08, 225.0], ["M9", 427.08, 225.0], ["M9", 527.08, 225.0],
-  ["M9", 67.08, 275.0], ["M9", 167.08, 275.0], ["M9", 267.08, 275.0], ["M9", 367.08, 275.0], ["M9", 467.08, 275.0],
-  ["M9", 27.08, 325.0], ["M9", 127.08, 325.0], ["M9", 227.08, 325.0], ["M9", 327.08, 325.0], ["M9", 427.08, 325.0], ["M9", 527.08, 325.0],
+  ["M9", 27.68, 25.0], ["M9", 127.68, 25.0], ["M9", 227.68, 25.0], ["M9", 327.68, 25.0], ["M9", 427.68, 25.0],
+  ["M9", 67.68, 75.0], ["M9", 167.68, 75.0], ["M9", 267.68, 75.0], ["M9", 367.68, 75.0],
+  ["M9", 27.68, 125.0], ["M9", 127.68, 125.0], ["M9", 227.68, 125.0], ["M9", 327.68, 125.0], ["M9", 427.68, 125.0],
+  ["M9", 67.68, 175.0], ["M9", 167.68, 175.0], ["M9", 267.68, 175.0], ["M9", 367.68, 175.0],
+  ["M9", 27.68, 225.0], ["M9", 127.68, 225.0], ["M9", 227.68, 225.0], ["M9", 327.68, 225.0], ["M9", 427.68, 225.0],
+  ["M9", 67.68, 275.0], ["M9", 167.68, 275.0], ["M9", 267.68, 275.0], ["M9", 367.68, 275.0],
 ]
 sources.VSS = [
-  ["M9", 65.08, 25.0], ["M9", 165.08, 25.0], ["M9", 265.08, 25.0], ["M9", 365.08, 25.0], ["M9", 465.08, 25.0],
-  ["M9", 25.08, 75.0], ["M9", 125.08, 75.0], ["M9", 225.08, 75.0], ["M9", 325.08, 75.0], ["M9", 425.08, 75.0], ["M9", 525.08, 75.0],
-  ["M9", 65.08, 125.0], ["M9", 165.08, 125.0], ["M9", 265.08, 125.0], ["M9", 365.08, 125.0], ["M9", 465.08, 125.0],
-  ["M9", 25.08, 175.0], ["M9", 125.08, 175.0], ["M9", 225.08, 175.0], ["M9", 325.08, 175.0], ["M9", 425.08, 175.0], ["M9", 525.08, 175.0],
-  ["M9", 65.08, 225.0], ["M9", 165.08, 225.0], ["M9", 265.08, 225.0], ["M9", 365.08, 225.0], ["M9", 465.08, 225.0],
-  ["M9", 25.08, 275.0], ["M9", 125.08, 275.0], ["M9", 225.08, 275.0], ["M9", 325.08, 275.0], ["M9", 425.08, 275.0], ["M9", 525.08, 275.0],
-  ["M9", 65.08, 325.0], ["M9", 165.08, 325.0], ["M9", 265.08, 325.0], ["M9", 365.08, 325.0], ["M9", 465.08, 325.0],
+  ["M9", 65.08, 25.0], ["M9", 165.08, 25.0], ["M9", 265.08, 25.0], ["M9", 365.08, 25.0],
+  ["M9", 25.08, 75.0], ["M9", 125.08, 75.0], ["M9", 225.08, 75.0], ["M9", 325.08, 75.0], ["M9", 425.08, 75.0],
+  ["M9", 65.08, 125.0], ["M9", 165.08, 125.0], ["M9", 265.08, 125.0], ["M9", 365.08, 125.0],
+  ["M9", 25.08, 175.0], ["M9", 125.08, 175.0], ["M9", 225.08, 175.0], ["M9", 325.08, 175.0], ["M9", 425.08, 175.0],
+  ["M9", 65.08, 225.0], ["M9", 165.08, 225.0], ["M9", 265.08, 225.0], ["M9", 365.08, 225.0],
+  ["M9", 25.08, 275.0], ["M9", 125.08, 275.0], ["M9", 225.08, 275.0], ["M9", 325.08, 275.0], ["M9", 425.08, 275.0],
 ]
