@@ -6,8 +6,8 @@ Its pins all lie on one edge, so that both tile rows can face the SRAM spine
 that runs east to west between them. The top ``colmar_attn`` adds the spine,
 a 40 um interface column on the west edge and the power grid up to M9. All
 sizes below follow from the synthesized netlists and are worked out again by
-the floorplan scripts at every run. The figures are those of the netlists
-synthesized from the present RTL.
+the floorplan scripts at every run. The figures are those of one run, whose
+netlists are given under Results.
 
 .. image:: img/top_placement.png
 
@@ -28,17 +28,17 @@ aspect of 98 by 90 um and round the core to whole rows and sites.
    * - Item
      - Value
    * - synthesized cells, flops
-     - 48,350, 9,565
+     - 35,290, 9,235
    * - synthesized cell area
-     - 6,846.4 um2
-   * - scan growth, 9,565 x 0.073
-     - 697.3 um2
+     - 5,232.6 um2
+   * - scan growth, 9,235 x 0.073
+     - 673.2 um2
    * - core for 68%
-     - 11,093.7 um2, rounded to 374 rows of 2,035 sites (109.89 x 100.98 um)
+     - 8,685.0 um2, rounded to 331 rows of 1,800 sites (97.20 x 89.37 um)
    * - core margin
      - 1.08 um (four rows) on every side
    * - die
-     - 112.05 x 103.14 um
+     - 99.36 x 91.53 um
 
 The tile routes on M2 to M5 and leaves M1 to the cell pins. The clock is
 estimated on M5, because the platform's clock wire figure is for a far
@@ -61,11 +61,11 @@ straight across the spine.
 
    * - Stretch, west to east
      - Pins
-   * - 2.0 to 54.0 um, pitch 0.25 um
+   * - 2.0 to 47.7 um, pitch 0.22 um
      - ``res_data``, ``res_valid``, ``res_last``, ``stall``, ``rst_n``, scan ports, K framing and ``bc_qload``, ``bc_kscale``, ``bc_k``
-   * - 56.0 um
+   * - 49.7 um
      - ``clk``
-   * - 58.0 to 110.0 um, pitch 0.36 um
+   * - 51.7 to 97.4 um, pitch 0.32 um
      - ``bc_v``, ``bc_vscale``, ``bc_vvalid``, ``bc_vlast``
 
 Power and taps
@@ -85,8 +85,8 @@ location after the first global placement. All flops of the tile are in
 ``clk`` on the rising edge, so the ten chains are one group cut into ten
 vertical strips. Each chain runs north up the west half of its strip and
 back down the east half, so that both of its ends lie near the scan ports.
-The chains hold 956 or 957 flops. ASAP7's ``SDFH`` has only ``QN``, so every
-chain inverts at each flop. With 9,565 flops the tile is 4% short of the
+The chains hold 923 or 924 flops. ASAP7's ``SDFH`` has only ``QN``, so every
+chain inverts at each flop. With 9,235 flops the tile is 8% short of the
 10,000 that ten chains can hold.
 
 Top
@@ -101,19 +101,24 @@ Die
    * - Item
      - Value
    * - core width: column, four tiles, three channels
-     - 40 + 4 x 112.05 + 3 x 10 = 518.2 um
+     - 40 + 4 x 99.36 + 3 x 10 = 467.44 um
    * - die width
-     - 520.40 um
-   * - die height at 1.6:1
-     - 325.35 um (1,197 rows)
+     - 469.64 um
+   * - die height at 1.5:1
+     - 313.20 um (1,152 rows)
    * - spine height: core height less two tiles
-     - 116.91 um, above the least of 96 um that the SRAMs and strips need
+     - 127.98 um, above the least of 96 um that the SRAMs and strips need
    * - SRAM row
-     - 84 um tall, centred, with a strip of 16.46 um above and below
+     - 84 um tall, centred, with a strip of 21.99 um above and below
+
+We take the die to 1.5:1 and not to the 1.6:1 of the requirements, because
+the spine sets the height. At 1.6:1 the spine is 108.5 um tall, the cuts at
+``u_stage_1``, ``u_stage_2`` and ``u_vbank_1`` reach 75%, 73% and 67%, and
+global route leaves 6,728 tracks of overflow in the spine.
 
 The north row is placed R0 at the core's north edge and the south row MX at
 its south edge, so every tile's pins face the spine. The channels between
-tiles are 10 um (9.97 to 10.01 um after the site grid), under the limit of
+tiles are 10 um (9.98 to 10.03 um after the site grid), under the limit of
 12 um. A 2 um keep-out around every macro leaves 6 um of rows in each
 channel for the broadcast stage and buffers.
 
@@ -128,8 +133,8 @@ pair ``u_stage_0`` and ``u_stage_1``, the rotation unit, the staging pair
 fields face a 10 um channel that also holds the capture flops. The SRAMs of
 neighbouring pairs stand back to back, where they have no pins.
 
-The spine is 478.2 um long. The SRAMs take 209.0 um and the seven pin
-channels 70 um. Each of the three logic gaps gets 14 um, and the 156.5 um
+The spine is 427.5 um long. The SRAMs take 209.0 um and the seven pin
+channels 70 um. Each of the three logic gaps gets 14 um, and the 105.8 um
 left over is shared by the cell area of the units in each gap.
 
 .. list-table::
@@ -139,14 +144,14 @@ left over is shared by the cell area of the units in each gap.
      - Cell area
      - Width
    * - ``u_norm``, ``u_out``
-     - 3,130 um2
-     - 76.4 um
+     - 3,068 um2
+     - 57.3 um
    * - ``u_rotate`` without its SRAMs
-     - 3,905 um2
-     - 91.8 um
+     - 3,861 um2
+     - 68.5 um
    * - ``u_feeder``, ``u_stall``, ``u_bcast``
-     - 823 um2
-     - 30.4 um
+     - 566 um2
+     - 22.0 um
 
 Interface column and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -154,9 +159,9 @@ Interface column and pins
 The port budgets leave 320 to 420 ps to the first register, which is not
 enough to cross the spine. We therefore hold the registers next to the
 stream and register ports in the interface column, together with the gates
-between them and the ports and one gate behind or ahead of each (8,340
-cells). Without the gates each register crossed the column's edge twice, and
-6,010 nets crossed it instead of 2,482.
+between them and the ports and one gate behind or ahead of each (8,532
+cells). In a run with the registers alone, each of them crossed the column's
+edge twice, and 6,010 nets crossed it where 2,482 did with the gates.
 
 .. list-table::
    :header-rows: 1
@@ -165,13 +170,13 @@ cells). Without the gates each register crossed the column's edge twice, and
      - Edge and stretch
      - Layers
    * - ``kv_*``
-     - west, beside the north tile row (223 to 322 um)
+     - west, beside the north tile row (223 to 310 um)
      - M4, M6
    * - ``clk``, ``rst_n``, ``q_*``
-     - west, beside the spine (106 to 219 um)
+     - west, beside the spine (95 to 219 um)
      - M4, M6
    * - ``out_*``, ``kwb_*``
-     - west, beside the south tile row (3 to 102 um)
+     - west, beside the south tile row (3 to 91 um)
      - M4, M6
    * - ``cfg_*``, ``scan_en``, ``scan_mode``, scan ports of chains 0 to 11
      - south, inside the interface column
@@ -181,8 +186,8 @@ cells). Without the gates each register crossed the column's edge twice, and
      - M5
 
 The tile chains' ports stand over their own tile, so that their wires cross
-the tile on M7. From the interface column they ran 480 um along the spine,
-and the functional scan output budget failed by 295 ps.
+the tile on M7. From the interface column they ran up to 480 um along the
+spine, and the functional scan output budget failed by 295 ps.
 
 Power
 ~~~~~
@@ -203,15 +208,15 @@ Scan
 
 The top's own chains are cut into horizontal bands that start and end at
 the interface column, because their ports are there. Chain 0 holds the 125
-``cfg_clk`` flops, as the constraints expect, and chains 1 to 11 the
+``cfg_clk`` flops, as the constraints expect, and chains 1 to 11 the 16,379
 ``clk`` flops. No chain ends on the first stage of a synchronizer.
 
 Spine cuts
 ~~~~~~~~~~
 
 Over an SRAM, M6 is the only east-west layer: 1,312 tracks across its 84 um,
-and 1,638 free tracks across the whole spine after the M6 straps. The strips
-add 1,445 tracks on M2 and M4. The table counts the nets with pins on both
+and 1,794 free tracks across the whole spine after the M6 straps. The strips
+add 1,922 tracks on M2 and M4. The table counts the nets with pins on both
 sides of each cut after placement, against those free tracks. The limit is
 60%.
 
@@ -223,61 +228,60 @@ sides of each cut after placement, against those free tracks. The limit is
      - Free tracks
      - Used
    * - east edge of the interface column (41.1 um)
-     - 2,482
-     - 6,685
+     - 2,631
+     - 7,318
+     - 36%
+   * - ``u_stage_0`` (106.7 um)
+     - 1,382
+     - 3,716
      - 37%
-   * - ``u_stage_0`` (125.8 um)
-     - 1,704
-     - 3,083
-     - 55%
-   * - ``u_stage_1`` (152.5 um)
-     - 2,199
-     - 3,083
-     - 71%
-   * - ``u_stage_2`` (261.1 um)
-     - 2,052
-     - 3,083
-     - 67%
-   * - ``u_stage_3`` (287.8 um)
-     - 1,588
-     - 3,083
-     - 52%
-   * - ``u_kbank_0`` (304.6 um)
-     - 1,472
-     - 3,083
-     - 48%
-   * - ``u_vbank_0`` (331.3 um)
-     - 1,730
-     - 3,083
-     - 56%
-   * - ``u_kbank_1`` (348.0 um)
-     - 1,646
-     - 3,083
-     - 53%
-   * - ``u_vbank_1`` (374.8 um)
-     - 1,971
-     - 3,083
-     - 64%
-   * - ``u_kbank_2`` (421.9 um)
-     - 1,307
-     - 3,083
-     - 42%
-   * - ``u_vbank_2`` (448.6 um)
-     - 751
-     - 3,083
-     - 24%
-   * - ``u_kbank_3`` (465.4 um)
-     - 678
-     - 3,083
-     - 22%
-   * - ``u_vbank_3`` (492.1 um)
-     - 148
-     - 3,083
-     - 5%
+   * - ``u_stage_1`` (133.5 um)
+     - 2,111
+     - 3,716
+     - 57%
+   * - ``u_stage_2`` (218.7 um)
+     - 1,598
+     - 3,716
+     - 43%
+   * - ``u_stage_3`` (245.5 um)
+     - 1,068
+     - 3,716
+     - 29%
+   * - ``u_kbank_0`` (262.2 um)
+     - 1,146
+     - 3,716
+     - 31%
+   * - ``u_vbank_0`` (288.9 um)
+     - 1,249
+     - 3,716
+     - 34%
+   * - ``u_kbank_1`` (305.7 um)
+     - 1,196
+     - 3,716
+     - 32%
+   * - ``u_vbank_1`` (332.4 um)
+     - 1,210
+     - 3,716
+     - 33%
+   * - ``u_kbank_2`` (371.1 um)
+     - 1,252
+     - 3,716
+     - 34%
+   * - ``u_vbank_2`` (397.9 um)
+     - 681
+     - 3,716
+     - 18%
+   * - ``u_kbank_3`` (414.6 um)
+     - 616
+     - 3,716
+     - 17%
+   * - ``u_vbank_3`` (441.3 um)
+     - 117
+     - 3,716
+     - 3%
 
-Three cuts are over the limit, and global route leaves 1,243 tracks of
-overflow in the spine, in the pin channels of the staging pairs and west of
-the feeder.
+The busiest cut, at ``u_stage_1``, is at 57%. Global route leaves 14 tracks
+of overflow in the spine and 20 elsewhere.
 
 .. image:: img/top_congestion.png
 
@@ -296,51 +300,46 @@ view only, so the top's figures are estimates.
      - Tile
      - Top
    * - die
-     - 112.05 x 103.14 um
-     - 520.40 x 325.35 um
+     - 99.36 x 91.53 um
+     - 469.64 x 313.20 um
    * - standard cells over the free core, after the scan swap
      - 68.0%
-     - 20.6%
+     - 20.7%
    * - the same, placed
      - 69.6%
-     - 23.3%
+     - 23.4%
    * - WNS, TNS after placement (limit -37 ps)
-     - +11.0 ps, 0
-     - -24.7 ps, -182 ps
+     - +20.4 ps, 0
+     - +28.0 ps, 0
    * - WNS, TNS after global route
-     - -12.7 ps, -42.5 ps
-     - -83.7 ps, -3,738 ps
+     - +15.7 ps, 0
+     - +7.8 ps, 0
    * - global route overflow
-     - 5 tracks
-     - 1,256 tracks, 1,243 in the spine
+     - 2 tracks
+     - 34 tracks, 14 in the spine
    * - longest scan chain (limit 1,000)
-     - 957
-     - 1,561
+     - 924
+     - 1,489
    * - run time, floorplan to global route
-     - 30 s
-     - 3.5 min
+     - 35 s
+     - 2.0 min
    * - peak memory of a stage
-     - 0.76 GB
-     - 1.2 GB
+     - 0.66 GB
+     - 1.13 GB
 
+The synthesized netlists had 35,290 cells at the tile and 71,809 at the top.
 The floorplan check passes on the tile. On the top it fails on the chain
-length, which we keep as a miss: the top has 17,286 flops of its own, and
+length, which we keep as a miss: the top has 16,504 flops of its own, and
 12 chains of 1,000 hold 12,000.
 
 Open items
 ----------
 
-* The top's chains hold 1,560 flops. It needs 18 chains of its own, or
-  fewer flops.
-* The top reaches -24.7 ps after placement only with a raised repair effort,
-  which the router takes through the tool hook. Without it the placement
-  misses by 44 ps on normalizer paths of 18 gate levels.
-* The spine cuts at ``u_stage_1``, ``u_stage_2`` and ``u_vbank_1`` are over
-  60%, and global route misses timing by 84 ps on SRAM read data detoured
-  around the staging channels.
-* The tiles are named ``g_tile[h].u_tile`` in the netlist. The scripts find
-  them by their cell and the number in the name.
+* The top's chains hold up to 1,489 flops. It needs 18 chains of its own,
+  or fewer flops.
+* The die is 1.5:1 where the requirements ask for about 1.6:1.
 * Clock tree, detailed routing and ECO stages are not written yet. Neither
-  the power grid's drop nor the rule deck has been run on these layouts.
+  the power grid's drop, the tap rule of sign-off nor the rule deck has been
+  run on these layouts.
 
 .. image:: img/tile_placement.png
