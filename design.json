@@ -71,9 +71,6 @@
   "bench": {
     "top": "colmar_attn_tb",
     "files": [
-      "tb/model_fakeram_256x128.sv",
-      "tb/model_fakeram7_256x32.sv",
-      "tb/model_icg.sv",
       "tb/attn_stream_check.sv",
       "tb/colmar_attn_tb.sv"
     ],
@@ -85,13 +82,14 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=sink_waits +seed=1",
       "+test=limits",
       "+test=errors",
       "+test=regs +seed=1",
       "+test=reset_clk +seed=1",
       "+test=reset_cfg +seed=1",
-      "+test=reset_cross +seed=1"
+      "+test=reset_cross +seed=1 +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",

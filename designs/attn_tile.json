@@ -60,9 +60,6 @@
       "rtl/top/attn_rotate.sv",
       "rtl/top/attn_stall.sv",
       "rtl/top/colmar_attn.sv",
-      "tb/model_fakeram_256x128.sv",
-      "tb/model_fakeram7_256x32.sv",
-      "tb/model_icg.sv",
       "tb/attn_stream_check.sv",
       "tb/colmar_attn_tb.sv"
     ],
@@ -74,13 +71,14 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=sink_waits +seed=1",
       "+test=limits",
       "+test=errors",
       "+test=regs +seed=1",
       "+test=reset_clk +seed=1",
       "+test=reset_cfg +seed=1",
-      "+test=reset_cross +seed=1"
+      "+test=reset_cross +seed=1 +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/specification.rst",

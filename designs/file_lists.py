@@ -17,7 +17,8 @@ def folder(name):
 
 
 def bench_list():
-    # The bench's own list also names the RTL, which the design lists already.
+    # The bench's own list also names the RTL, which the design lists already, and
+    # the simulator's macro and cell models, which sign-off brings itself.
     if not BENCH_LIST.exists():
         return DEFAULT_BENCH, []
     files, include = [], []
@@ -26,7 +27,7 @@ def bench_list():
         for word in shlex.split(line):
             if word.startswith("+incdir+"):
                 include += [part for part in word[len("+incdir+"):].split("+") if part]
-            elif not word.startswith(("-", "+", "rtl/")):
+            elif not word.startswith(("-", "+", "rtl/", "tb/model_")):
                 files.append(word)
     return files, include
 
