@@ -123,9 +123,9 @@ Ports
      - shift enable; test mode (reset synchronizers bypassed)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 92, 92
+     - 100, 100
      - both
-     - scan chains; chains 0 to 11 are ``clk`` and ``cfg_clk`` chains of the top, 12 + 10h .. 21 + 10h those of tile h
+     - scan chains; chain 0 is the top's ``cfg_clk`` chain, chains 1 to 19 its ``clk`` chains, and chains 20 + 10h .. 29 + 10h those of tile h
 
 Every stream follows AXI4-Stream: a beat moves at a ``clk`` edge where valid
 and ready are both 1, and a valid beat stays unchanged until it moves. No

@@ -507,9 +507,12 @@ Scan and test
 -------------
 
 Full scan, with chains of at most 1,000 flops, each in one clock domain and
-on one edge. A tile has ``TILE_CHAINS`` = 10 chains and the top 12 of its
-own, so ``SCAN_CHAINS`` = 92 at the top: chains 0 to 11 are the top's, and
-chains 12 + 10h to 21 + 10h run through ``u_tile_h``. Clock gates are
+on one edge. A tile has ``TILE_CHAINS`` = 10 chains for its 9,235 flops. The
+top has ``TOP_CHAINS`` = 20 of its own for its 16,504 flops (one for the few
+hundred in ``cfg_clk``, 19 of about 850 in ``clk``), so ``SCAN_CHAINS`` = 100
+at the top: chains 0 to 19 are the top's, and chains 20 + 10h to 29 + 10h run
+through ``u_tile_h``. The plan's 12 chains were counted for 10,000 top flops;
+the first synthesis gave 16,504. Clock gates are
 ICGs with ``scan_en`` on their test pin. No chain ends on a synchronizer's
 first stage, and the reset synchronizers are bypassed when ``scan_mode``
 is 1.

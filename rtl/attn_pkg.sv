@@ -20,7 +20,7 @@ package attn_pkg;
 
   // SCAN
   localparam int TILE_CHAINS  = 10;
-  localparam int TOP_CHAINS   = 12;
+  localparam int TOP_CHAINS   = 20;
   localparam int SCAN_CHAINS  = TOP_CHAINS + HEADS * TILE_CHAINS;
 
 endpackage

@@ -61,7 +61,7 @@ set clock_rc_layer M5                    ;# the platform's clock estimate is for
 set max_signal_layer M7
 
 # SCAN
-set scan_chains 12
+set scan_chains 20
 set scan_chain_limit 1000
 set scan_domain_order {cfg_clk clk}
 set scan_port_edge west                  ;# chains start and end at the interface column
