@@ -226,7 +226,7 @@ LAYOUT_CHECKS ?= sdc,constrained,exceptions,placement,macros,grid,routing,slack
 
 define signoff_rules
 bench-$(2):
-	signoff run signoff/$(1).toml -D build=$(BUILD) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/$(1).bench
+	signoff run signoff/$(1).toml -D build=$(BUILD) --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/$(1).bench
 
 mutants-$(2):
 	signoff run signoff/$(1).toml -D build=$(BUILD) --only mutants -j $(THREADS) --out $(BUILD)/signoff/$(1).mutants
@@ -281,8 +281,7 @@ check: check-tile check-top
 TEST ?= workload
 sim:
 	@mkdir -p $(BUILD)/sim
-	$(call run_simulation,$(RTL_$(TOP)) $(SIMULATION_MODELS) $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'), \
-	  colmar_attn_tb,+test=$(TEST),$(BUILD)/sim/$(TEST).log)
+	$(call run_simulation,-f tb/bench.f,colmar_attn_tb,+test=$(TEST),$(BUILD)/sim/$(TEST).log)
 
 # SIGN-OFF OF EVERY LEVEL
 # Outside CI. The tile is signed off first, since the top's levels check reads its report.
