@@ -58,8 +58,6 @@ WITHOUT_SCAN_OUT = -e '/^module /,/;/s/, *scan_out\b//' -e 's/^\( *\)output\(.*\
 run_simulation = poppy sim $(1) --top $(2) --seed 1 --threads $(THREADS) $(3) > $(4) 2>&1 || \
   { tail -n 20 $(4); exit 1; }
 
-SIMULATION_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-  $(PLATFORM_DIR)/verilog/fakeram_256x128.v $(PLATFORM_DIR)/verilog/fakeram7_256x32.v
 
 # TARGET NAMES
 .PHONY: eqcheck eqcheck-tile eqcheck-top
