@@ -19,7 +19,7 @@ set targets {
     top_layer M5 pin_layer M5 supply_pin_layer M6
   }
   colmar_attn {
-    chains 12 chain_limit 1000 top_layer M7 channel 12.0 tile_chains 10
+    chains 20 chain_limit 1000 top_layer M7 channel 12.0 tile_chains 10
   }
 }
 set target [dict get $targets $design]
