@@ -144,11 +144,11 @@ left over is shared by the cell area of the units in each gap.
      - Cell area
      - Width
    * - ``u_norm``, ``u_out``
-     - 3,068 um2
-     - 57.3 um
+     - 3,066 um2
+     - 57.2 um
    * - ``u_rotate`` without its SRAMs
-     - 3,861 um2
-     - 68.5 um
+     - 3,871 um2
+     - 68.6 um
    * - ``u_feeder``, ``u_stall``, ``u_bcast``
      - 566 um2
      - 22.0 um
@@ -159,7 +159,7 @@ Interface column and pins
 The port budgets leave 320 to 420 ps to the first register, which is not
 enough to cross the spine. We therefore hold the registers next to the
 stream and register ports in the interface column, together with the gates
-between them and the ports and one gate behind or ahead of each (8,532
+between them and the ports and one gate behind or ahead of each (8,333
 cells). In a run with the registers alone, each of them crossed the column's
 edge twice, and 6,010 nets crossed it where 2,482 did with the gates.
 
@@ -178,7 +178,7 @@ edge twice, and 6,010 nets crossed it where 2,482 did with the gates.
    * - ``out_*``, ``kwb_*``
      - west, beside the south tile row (3 to 91 um)
      - M4, M6
-   * - ``cfg_*``, ``scan_en``, ``scan_mode``, scan ports of chains 0 to 11
+   * - ``cfg_*``, ``scan_en``, ``scan_mode``, scan ports of chains 0 to 19
      - south, inside the interface column
      - M5
    * - scan ports of the chains of tile h
@@ -208,8 +208,9 @@ Scan
 
 The top's own chains are cut into horizontal bands that start and end at
 the interface column, because their ports are there. Chain 0 holds the 125
-``cfg_clk`` flops, as the constraints expect, and chains 1 to 11 the 16,379
-``clk`` flops. No chain ends on the first stage of a synchronizer.
+``cfg_clk`` flops, as the constraints expect, and chains 1 to 19 share the
+16,379 ``clk`` flops, 862 or 863 each. No chain ends on the first stage of a
+synchronizer.
 
 Spine cuts
 ~~~~~~~~~~
@@ -228,60 +229,60 @@ sides of each cut after placement, against those free tracks. The limit is
      - Free tracks
      - Used
    * - east edge of the interface column (41.1 um)
-     - 2,631
+     - 2,490
      - 7,318
-     - 36%
+     - 34%
    * - ``u_stage_0`` (106.7 um)
-     - 1,382
+     - 1,414
      - 3,716
-     - 37%
-   * - ``u_stage_1`` (133.5 um)
-     - 2,111
+     - 38%
+   * - ``u_stage_1`` (133.4 um)
+     - 1,893
      - 3,716
-     - 57%
+     - 51%
    * - ``u_stage_2`` (218.7 um)
-     - 1,598
+     - 1,623
      - 3,716
-     - 43%
+     - 44%
    * - ``u_stage_3`` (245.5 um)
-     - 1,068
-     - 3,716
-     - 29%
-   * - ``u_kbank_0`` (262.2 um)
-     - 1,146
+     - 1,167
      - 3,716
      - 31%
+   * - ``u_kbank_0`` (262.2 um)
+     - 1,179
+     - 3,716
+     - 32%
    * - ``u_vbank_0`` (288.9 um)
-     - 1,249
+     - 1,275
      - 3,716
      - 34%
    * - ``u_kbank_1`` (305.7 um)
-     - 1,196
-     - 3,716
-     - 32%
-   * - ``u_vbank_1`` (332.4 um)
-     - 1,210
+     - 1,243
      - 3,716
      - 33%
-   * - ``u_kbank_2`` (371.1 um)
-     - 1,252
+   * - ``u_vbank_1`` (332.4 um)
+     - 1,410
      - 3,716
-     - 34%
+     - 38%
+   * - ``u_kbank_2`` (371.1 um)
+     - 1,284
+     - 3,716
+     - 35%
    * - ``u_vbank_2`` (397.9 um)
-     - 681
+     - 664
      - 3,716
      - 18%
    * - ``u_kbank_3`` (414.6 um)
-     - 616
+     - 601
      - 3,716
-     - 17%
+     - 16%
    * - ``u_vbank_3`` (441.3 um)
-     - 117
+     - 119
      - 3,716
      - 3%
 
-The busiest cut, at ``u_stage_1``, is at 57%. Global route leaves 14 tracks
-of overflow in the spine and 20 elsewhere.
+The busiest cut, at ``u_stage_1``, is at 51%. Global route leaves 37 tracks
+of overflow in the spine and 71 elsewhere.
 
 .. image:: img/top_congestion.png
 
@@ -310,33 +311,35 @@ view only, so the top's figures are estimates.
      - 23.4%
    * - WNS, TNS after placement (limit -37 ps)
      - +20.4 ps, 0
-     - +28.0 ps, 0
+     - -44.5 ps, -115 ps
    * - WNS, TNS after global route
      - +15.7 ps, 0
-     - +7.8 ps, 0
+     - -37.3 ps, -966 ps
    * - global route overflow
      - 2 tracks
-     - 34 tracks, 14 in the spine
+     - 108 tracks, 37 in the spine
    * - longest scan chain (limit 1,000)
      - 924
-     - 1,489
+     - 863
    * - run time, floorplan to global route
      - 35 s
-     - 2.0 min
+     - 1.3 min
    * - peak memory of a stage
      - 0.66 GB
-     - 1.13 GB
+     - 1.12 GB
 
-The synthesized netlists had 35,290 cells at the tile and 71,809 at the top.
-The floorplan check passes on the tile. On the top it fails on the chain
-length, which we keep as a miss: the top has 16,504 flops of its own, and
-12 chains of 1,000 hold 12,000.
+The synthesized netlists had 35,290 cells at the tile and 71,274 at the top.
+The floorplan check passes on both levels. The top misses the placement
+limit by 7.5 ps on five paths from the fill's token counters
+(``u_fill.k_count``) to ``u_fill.beat_scale``, through the enable of the
+fill's beat register, which the repair buffers across 531 flops. An earlier
+netlist of the top (71,809 cells) met it with +28.0 ps in the same
+floorplan.
 
 Open items
 ----------
 
-* The top's chains hold up to 1,489 flops. It needs 18 chains of its own,
-  or fewer flops.
+* The top misses the placement limit by 7.5 ps on the fill's beat enable.
 * The die is 1.5:1 where the requirements ask for about 1.6:1.
 * Clock tree, detailed routing and ECO stages are not written yet. Neither
   the power grid's drop, the tap rule of sign-off nor the rule deck has been
