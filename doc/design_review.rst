@@ -171,3 +171,76 @@ model's accuracy check.
      - The top's analysis takes each tile's power from the tile's own
        workload run, drawn at its M6 supply pins.
      - the top's ir check (not run yet, open)
+
+Faults found later
+------------------
+
+These came from runs of the model, the testbench and the flow after the
+review. Each row is handled as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - Steps of one token back to back at the least gap of 112 cycles gave
+       a tile's result port 147 cycles for the 150 it needs (2 header
+       beats, 20 idle cycles, 128 accumulators), and the sixth such step
+       overran the drain.
+     - medium
+     - The gap is 120 cycles, so every step gives the port at least 158.
+     - tile unit bench (six one-token steps at the least gap);
+       ``limits`` (L = 1 three times)
+   * - L2
+     - With both step buffers quantized and waiting for the query load,
+       the rotation pointer wrapped to the oldest buffer, rotated it again
+       and sent its key a second time on the writeback port.
+     - high
+     - The rotation is shown no vector while both buffers are quantized;
+       two assertions guard the count.
+     - ``stalls`` seeds 1 and 2, ``sink_waits``; rotation unit bench, mode
+       ``held``
+   * - L3
+     - A token with a large V scale and only zero codes raises M, so the
+       other tokens' weights are rounded at its scale and the output can
+       lose all its bits.
+     - low
+     - None. The block's own quantizer never gives such a token (its codes
+       reach 7, or its scale is 0). The specification states the accuracy
+       bound's conditions.
+     - model accuracy check, printed as a limit example
+   * - L4
+     - Two scores above 16383 both clamp to n = 16383 and share the weight
+       that the larger one should carry alone.
+     - low
+     - None; a score of 2^14 in base 2 is far outside any trained model's
+       range. The specification states the condition.
+     - model accuracy check, printed as a limit example
+   * - L5
+     - From a random start the RTL's assertions fired in the first edges,
+       before the synchronized reset reached their module.
+     - low
+     - Each module's checks start once its reset has been held through the
+       flops of its reset path.
+     - ``reset_cross`` from a random start (Verilator seeds 1 to 100 by
+       hand, seed 7 in every bench run)
+   * - L6
+     - The plan's 12 top chains could not hold the top's 16,504 flops
+       within 1,000 a chain.
+     - medium
+     - 20 top chains: one for ``cfg_clk``, 19 of about 863 flops for
+       ``clk``.
+     - floorplan and scan check in CI
+   * - L7
+     - At 1.6:1 the spine was 108.5 um tall; three spine cuts reached 67 to
+       75% of their tracks and global route overflowed by 6,728 tracks.
+     - medium
+     - The die is 1.5:1 (469.64 x 313.20 um), which gives a 128 um spine
+       with every cut under 60%. This departs from the requirements'
+       "about 1.6:1" and stays open.
+     - the top's global route and cut table (floorplan notes)
