@@ -118,7 +118,7 @@ interface. Every minimum is 0.
 
 The scan budgets are 40% of the period of their clock. Chain 0 holds the
 ``cfg_clk`` flops, because the stitcher orders its chain groups by clock name.
-Chains 1 to 11 hold the top's ``clk`` flops, and chains 12 to 91 run through
+Chains 1 to 19 hold the top's ``clk`` flops, and chains 20 to 99 run through
 the tiles.
 
 Tile port budgets
