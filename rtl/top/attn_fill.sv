@@ -111,9 +111,24 @@ module attn_fill (
   assign beat_load = port_valid[port_rd] && (!beat_valid || beat_retire);
   assign port_pop = beat_load;
 
+  // The beat data is held in two copies. The copy that is not current follows
+  // the port head and becomes current on a load, so the 512 data flops are
+  // enabled from a register and never wait for the retire decision.
+  logic [1:0][511:0] beat_copy;
+  logic              beat_side;    // copy holding the current beat
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (beat_side != c[0]) begin
+        beat_copy[c] <= head_data;
+      end
+    end
+  end
+
+  assign beat_data = beat_copy[beat_side];
+
   always_ff @(posedge clk) begin
     if (beat_load) begin
-      beat_data <= head_data;
       beat_scale <= head_nonfinite ? {head_user[15], FP16_MAX} : head_user[15:0];
       beat_nonfinite <= head_nonfinite;
       beat_is_v <= head_user[16];
@@ -125,8 +140,10 @@ module attn_fill (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
+      beat_side <= 1'b0;
     end else begin
       beat_valid <= beat_load || (beat_valid && !beat_retire);
+      beat_side <= beat_side ^ beat_load;
     end
   end
 
