@@ -65,6 +65,8 @@ TILE_VIEWS := $(BUILD)/$(TILE)/views
 TILE_LEF := $(TILE_VIEWS)/$(TILE).lef
 tile_lib = $(TILE_VIEWS)/$(TILE)_$(1).lib
 TILE_LIBS := $(foreach corner,$(CORNERS),$(call tile_lib,$(corner)))
+TILE_NETLIST := $(TILE_VIEWS)/$(TILE).v
+TILE_SPEF := $(TILE_VIEWS)/$(TILE).spef
 TILE_GDS := $(BUILD)/$(TILE)/$(TILE).gds
 
 SYNTH_LIBS_$(TILE) := $(call cell_libs,SS)
@@ -74,6 +76,8 @@ LEF_FILES_$(TILE) := $(CELL_LEFS)
 LEF_FILES_$(TOP) := $(CELL_LEFS) $(RAM_LEFS) $(TILE_LEF)
 LIB_FILES_$(TILE) := $(call cell_libs,SS)
 LIB_FILES_$(TOP) := $(call cell_libs,SS) $(RAM_LIBS) $(call tile_lib,SS)
+# The tile's stages load FF beside SS, for hold repair at the fast corner.
+FAST_LIB_FILES_$(TILE) := $(call cell_libs,FF)
 BUILT_VIEWS_$(TOP) := $(TILE_LEF) $(call tile_lib,SS)
 GDS_FILES_$(TILE) := $(CELL_GDS)
 GDS_FILES_$(TOP) := $(CELL_GDS) $(TILE_GDS)
@@ -123,7 +127,7 @@ synth: synth-tile synth-top
 # Each stage is an OpenROAD script under flow/, in the level's own folder or shared.
 # It reads the database of the stage before (the netlist for the first) and writes
 # its own database and DEF.
-STAGES := floorplan scan_swap global_place scan_stitch place cts global_route route
+STAGES := floorplan scan_swap global_place scan_stitch place cts global_route route eco
 NON_STAGE_SCRIPTS := abstract check_floorplan picture
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl flow/$(2).tcl))
 flow_stages = $(foreach stage,$(STAGES),$(if $(call stage_script,$(1),$(stage)),$(stage)))
@@ -136,13 +140,14 @@ predecessor = $(if $(filter $(1),$(word 2,$(2))),$(firstword $(2)),$(if $(word 3
 
 # $(call layout_env,LEVEL) gives the variables that every flow script reads.
 layout_env = DESIGN=$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=$(SDC_$(1)) \
-  LEF_FILES="$(LEF_FILES_$(1))" LIB_FILES="$(LIB_FILES_$(1))" REPORT_DIR=$(BUILD)/$(1)/reports
+  LEF_FILES="$(LEF_FILES_$(1))" LIB_FILES="$(LIB_FILES_$(1))" FAST_LIB_FILES="$(FAST_LIB_FILES_$(1))" \
+  REPORT_DIR=$(BUILD)/$(1)/reports
 
 # $(call stage_rules,LEVEL,STAGE,INPUT)
 define stage_rules
 $(BUILD)/$(1)/$(2).sum: $(3) $(BUILT_VIEWS_$(1)) FORCE
 	$$(call fingerprint,$(3) $(BUILT_VIEWS_$(1)) $(call stage_script,$(1),$(2)) $(call flow_helpers,$(1)) $(SDC_$(1)), \
-	  $(LEF_FILES_$(1)) $(LIB_FILES_$(1)) $(ROUTER_VERSION) $(THREADS))
+	  $(LEF_FILES_$(1)) $(LIB_FILES_$(1)) $(FAST_LIB_FILES_$(1)) $(ROUTER_VERSION) $(THREADS))
 
 $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def &: $(BUILD)/$(1)/$(2).sum
 	@echo "$(2) of $(1)"
@@ -175,24 +180,25 @@ $(BUILD)/$(TILE)/views.sum: $(TILE_VIEW_DB) FORCE
 	$(call fingerprint,$(TILE_VIEW_DB) flow/$(TILE)/abstract.tcl $(call flow_helpers,$(TILE)) $(SDC_$(TILE)), \
 	  $(foreach corner,$(CORNERS),$(call cell_libs,$(corner))) $(ROUTER_VERSION) $(THREADS))
 
-$(TILE_LEF) $(TILE_LIBS) &: $(BUILD)/$(TILE)/views.sum
+$(TILE_LEF) $(TILE_LIBS) $(TILE_NETLIST) $(TILE_SPEF) &: $(BUILD)/$(TILE)/views.sum
 	@echo "timing views of $(TILE)"
 	@mkdir -p $(TILE_VIEWS) $(BUILD)/$(TILE)/logs
-	@$(foreach corner,$(CORNERS),$(call layout_env,$(TILE)) LIB_FILES="$(call cell_libs,$(corner))" TIMING_VIEWS=1 \
-	  ODB_IN=$(TILE_VIEW_DB) LEF_OUT=$(TILE_LEF) LIB_OUT=$(call tile_lib,$(corner)) \
+	@$(foreach corner,$(CORNERS),$(call layout_env,$(TILE)) LIB_FILES="$(call cell_libs,$(corner))" FAST_LIB_FILES= \
+	  TIMING_VIEWS=1 ODB_IN=$(TILE_VIEW_DB) LEF_OUT=$(TILE_LEF) LIB_OUT=$(call tile_lib,$(corner)) \
+	  $(if $(filter SS,$(corner)),NETLIST_OUT=$(TILE_NETLIST) SPEF_OUT=$(TILE_SPEF)) \
 	  $(call run_router,flow/$(TILE)/abstract.tcl,$(BUILD)/$(TILE)/logs/abstract_$(corner).log) && ) true
 
-views: $(TILE_LEF) $(TILE_LIBS)
+views: $(TILE_LEF) $(TILE_LIBS) $(TILE_NETLIST) $(TILE_SPEF)
 
 # GDS
-# The routed DEF is streamed with the kit's cell layouts. The SRAM macros have no layout.
+# The DEF of the last stage is streamed with the kit's cell layouts. The SRAM macros have no layout.
 define gds_rules
-$(BUILD)/$(1)/klayout.lyt: $(BUILD)/$(1)/route.odb
+$(BUILD)/$(1)/klayout.lyt: $(BUILD)/$(1)/$(call last_stage,$(1)).odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $$@ --lef-files $(TECH_LEF) $(LEF_FILES_$(1)) --reference-dir $(BUILD)/$(1)
 
-$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/klayout.lyt $(filter $(BUILD)/%,$(GDS_FILES_$(1)))
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/route.def \
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/$(call last_stage,$(1)).odb $(BUILD)/$(1)/klayout.lyt $(filter $(BUILD)/%,$(GDS_FILES_$(1)))
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(BUILD)/$(1)/$(call last_stage,$(1)).def \
 	  -rd in_files="$(GDS_FILES_$(1))" -rd seal_file= -rd out_file=$$@ -rd tech_file=$(BUILD)/$(1)/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1
 endef
@@ -208,12 +214,12 @@ equivalence-synth-$(2): $(BUILD)/$(1)/synth.v
 	@$$(call run_equivalence,$(1),$(RTL_$(1)),$(BUILD)/$(1)/synth.v,$(SYNTH_LIBS_$(1)),$(BLACKBOXES_$(1)), \
 	  $(CLOCKS_$(1)),$(BUILD)/$(1)/synth/stages,$(BUILD)/$(1)/equivalence/synth,)
 
-equivalence-route-$(2): $(BUILD)/$(1)/route.odb
+equivalence-route-$(2): $(BUILD)/$(1)/$(call last_stage,$(1)).odb
 	@echo "equivalence of $(1) after routing"
-	@$$(call run_equivalence,$(1),$(RTL_$(1)),$(BUILD)/$(1)/route.v,$(SYNTH_LIBS_$(1)),$(BLACKBOXES_$(1)), \
+	@$$(call run_equivalence,$(1),$(RTL_$(1)),$(BUILD)/$(1)/$(call last_stage,$(1)).v,$(SYNTH_LIBS_$(1)),$(BLACKBOXES_$(1)), \
 	  $(CLOCKS_$(1)),$(BUILD)/$(1)/synth/stages,$(BUILD)/$(1)/equivalence/route,scan)
 
-equivalence-$(2): equivalence-$(if $(filter route,$(call last_stage,$(1))),route,synth)-$(2)
+equivalence-$(2): equivalence-$(if $(filter route eco,$(call last_stage,$(1))),route,synth)-$(2)
 endef
 $(eval $(call equivalence_rules,$(TILE),tile))
 $(eval $(call equivalence_rules,$(TOP),top))
@@ -238,11 +244,13 @@ early-$(2): $(BUILD)/$(1)/synth.v
 	  echo "early run on $$$$input"; \
 	  signoff run signoff/$(1).toml -D build=$(BUILD) --early $$$$input -j $(THREADS) --out $(BUILD)/signoff/$(1).early
 
-layout-$(2): $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/$(1).gds
-	signoff run signoff/$(1).toml -D build=$(BUILD) --only $(LAYOUT_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/$(1).layout
+# Both read the last layout stage, which is the ECO where the level has one.
+layout-$(2): $(BUILD)/$(1)/$(call last_stage,$(1)).odb $(BUILD)/$(1)/$(1).gds
+	signoff run signoff/$(1).toml -D build=$(BUILD) -D stage=$(call last_stage,$(1)) --only $(LAYOUT_CHECKS) \
+	  -j $(THREADS) --out $(BUILD)/signoff/$(1).layout
 
-signoff-$(2): $(BUILD)/$(1)/route.odb $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/synth.v
-	signoff run signoff/$(1).toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$(1)
+signoff-$(2): $(BUILD)/$(1)/$(call last_stage,$(1)).odb $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/synth.v
+	signoff run signoff/$(1).toml -D build=$(BUILD) -D stage=$(call last_stage,$(1)) -j $(THREADS) --out $(BUILD)/signoff/$(1)
 endef
 $(eval $(call signoff_rules,$(TILE),tile))
 $(eval $(call signoff_rules,$(TOP),top))
@@ -294,8 +302,8 @@ signoff: all
 # leaves items open, is a miss. A miss whose step or check stands in signoff/pending is
 # known, and any other fails the run.
 CI_STEPS ?= lists-check model bench-tile bench-top mutants-tile mutants-top synth-tile synth-top \
-  flow-tile check-tile early-tile $(if $(filter route,$(call last_stage,$(TILE))),layout-tile) \
-  flow-top check-top early-top $(if $(filter route,$(call last_stage,$(TOP))),layout-top) \
+  flow-tile check-tile early-tile $(if $(filter route eco,$(call last_stage,$(TILE))),layout-tile) \
+  flow-top check-top early-top $(if $(filter route eco,$(call last_stage,$(TOP))),layout-top) \
   equivalence-tile equivalence-top
 
 ci:
