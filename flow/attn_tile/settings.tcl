@@ -44,6 +44,18 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 # TIMING
 set setup_margin 0
 
+# CLOCK TREE
+# The tree is built of LVT buffers, because RVT ones gave 255 ps of late
+# insertion at SS against the limit of 250 ps.
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 30
+set hold_margin 8                        ;# hold inside a tile reads a few ps worse in flat timing
+
 # GLOBAL ROUTE
 set report_spine_cuts 0
 set route_adjustments {M2 0.3 M3 0.3 M4 0.2 M5 0.2}
+
+# ROUTE
+# Fill comes in every threshold, because a gap takes the implant of its row.
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

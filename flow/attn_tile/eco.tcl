@@ -1,0 +1,51 @@
+source [file dirname [file normalize [info script]]]/../load.tcl
+source $flow_dir/attn_tile/timing_summary.tcl
+
+# TIMING BEFORE
+read_spef [file rootname $::env(ODB_IN)].spef
+set report [open $::env(REPORT_DIR)/eco.rpt w]
+timing_summary $report before
+close $report
+
+# REPAIR
+# Only the cells that the repair adds or resizes may move, and only the nets
+# that they touch are routed again.
+remove_fillers
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+foreach inst $fixed {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_route -end_incremental
+detailed_route -top_routing_layer $max_signal_layer -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+
+source $flow_dir/save.tcl
+write_verilog [file rootname $::env(ODB_OUT)].v
+
+# TIMING AFTER
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [file rootname $::env(ODB_OUT)].spef
+read_spef [file rootname $::env(ODB_OUT)].spef
+set report [open $::env(REPORT_DIR)/eco.rpt a]
+timing_summary $report after
+close $report
+report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack >> $::env(REPORT_DIR)/eco.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack >> $::env(REPORT_DIR)/eco.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT_DIR)/eco.rpt
