@@ -37,7 +37,6 @@ global_connect
 check_placement
 
 source $flow_dir/save.tcl
-write_verilog [file rootname $::env(ODB_OUT)].v
 
 # TIMING AFTER
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

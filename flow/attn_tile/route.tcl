@@ -18,7 +18,6 @@ check_placement
 # The database and DEF are written ahead of extraction, which would drop the
 # router's patches.
 source $flow_dir/save.tcl
-write_verilog [file rootname $::env(ODB_OUT)].v
 
 # EXTRACTED TIMING
 # The timer takes the extraction through the SPEF, which later stages and the
