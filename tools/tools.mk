@@ -58,6 +58,12 @@ WITHOUT_SCAN_OUT = -e '/^module /,/;/s/, *scan_out\b//' -e 's/^\( *\)output\(.*\
 run_simulation = poppy sim $(1) --top $(2) --seed 1 --threads $(THREADS) $(3) > $(4) 2>&1 || \
   { tail -n 20 $(4); exit 1; }
 
+# Netlists run with the cell models' specify blocks off, so that every cell
+# switches without delay.
+# $(call run_netlist_simulation,FILES,TOP,PLUSARGS,LOG,DEFINES)
+run_netlist_simulation = poppy sim -nospecify $(addprefix -D ,$(5)) $(1) --top $(2) --seed 1 --threads $(THREADS) $(3) \
+  > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }
+
 
 # TARGET NAMES
 .PHONY: eqcheck eqcheck-tile eqcheck-top
