@@ -22,6 +22,7 @@ include tools/tools.mk
 .PHONY: all lists lists-check model bench mutants early synth equivalence check flow views gds sim signoff ci clean FORCE
 all: flow views gds equivalence
 .PHONY: synth-tile synth-top flow-tile flow-top bench-tile bench-top mutants-tile mutants-top early-tile early-top \
+  scan-shift-tile scan-shift-top reset-x slvt-share floorplan-figures clock-tree \
   layout-tile layout-top check-tile check-top picture-tile picture-top signoff-tile signoff-top \
   equivalence-tile equivalence-top
 
@@ -284,6 +285,70 @@ $(eval $(call check_rules,$(TOP),top))
 
 check: check-tile check-top
 
+# OWN CHECKS
+# Each prints PASS or FAIL lines with its figures and fails on a miss or a
+# missing input.
+CHECKS := $(BUILD)/checks
+CELL_MODELS := $(CHECKS)/cells.v
+RAM_MODELS := tb/model_fakeram_256x128.sv tb/model_fakeram7_256x32.sv
+
+$(CELL_MODELS): checks/cell_models.py
+	@mkdir -p $(@D)
+	@$(PYTHON) checks/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+# Scan shift through the placed netlists. The top runs with every tile's own
+# stitched netlist, so that its 100 chains are shifted end to end.
+SCAN_NETLIST_$(TILE) ?= $(BUILD)/$(TILE)/place.v
+SCAN_NETLIST_$(TOP) ?= $(BUILD)/$(TOP)/place.v
+
+scan-shift-tile: $(BUILD)/$(TILE)/place.odb $(CELL_MODELS)
+	@$(PYTHON) checks/scan_lengths.py $(CHECKS)/scan_tile.lengths $(BUILD)/$(TILE)/reports/scan_chains.rpt
+	@$(call run_netlist_simulation,$(CELL_MODELS) $(SCAN_NETLIST_$(TILE)) checks/scan_shift_tb.sv,scan_shift_tb, \
+	  +lengths=$(CHECKS)/scan_tile.lengths,$(CHECKS)/scan_tile.log,)
+	@grep -E '^(PASS|FAIL) ' $(CHECKS)/scan_tile.log
+
+scan-shift-top: $(BUILD)/$(TILE)/place.odb $(BUILD)/$(TOP)/place.odb $(CELL_MODELS)
+	@$(PYTHON) checks/scan_lengths.py $(CHECKS)/scan_top.lengths $(BUILD)/$(TOP)/reports/scan_chains.rpt \
+	  --tile-report $(BUILD)/$(TILE)/reports/scan_chains.rpt
+	@$(call run_netlist_simulation,$(CELL_MODELS) $(RAM_MODELS) $(SCAN_NETLIST_$(TILE)) $(SCAN_NETLIST_$(TOP)) \
+	  checks/scan_shift_tb.sv,scan_shift_tb,+lengths=$(CHECKS)/scan_top.lengths,$(CHECKS)/scan_top.log,TOP_LEVEL)
+	@grep -E '^(PASS|FAIL) ' $(CHECKS)/scan_top.log
+
+# Both resets at their minimum length from an unknown start, on the RTL.
+RESET_X_RTL ?= $(RTL_$(TOP))
+
+reset-x:
+	@mkdir -p $(CHECKS)
+	@$(call run_simulation,$(RESET_X_RTL) $(RAM_MODELS) tb/model_icg.sv checks/reset_x_tb.sv,reset_x_tb,,$(CHECKS)/reset_x.log)
+	@grep -E '^(PASS|FAIL) ' $(CHECKS)/reset_x.log
+
+last_def = $(BUILD)/$(1)/$(call last_stage,$(1)).def
+last_db = $(BUILD)/$(1)/$(call last_stage,$(1)).odb
+
+slvt-share: $(foreach level,$(LEVELS),$(call last_db,$(level)))
+	@$(PYTHON) checks/slvt_share.py $(foreach level,$(LEVELS),$(level)=$(call last_def,$(level)))
+
+# The floorplan check measures the tile utilization and the channels, and its
+# logs are read afresh.
+floorplan-figures:
+	@rm -f $(foreach level,$(LEVELS),$(BUILD)/$(level)/logs/check_floorplan.log)
+	@$(MAKE) --no-print-directory -k check-tile check-top > /dev/null 2>&1 || true
+	@$(PYTHON) checks/floorplan_figures.py $(BUILD)/$(TILE)/logs/check_floorplan.log \
+	  $(BUILD)/$(TOP)/logs/check_floorplan.log
+
+# Clock insertion and skew, flat over the top and its eight tiles, from the
+# last netlist and the parasitics of each level.
+CLOCK_NETLISTS := $(BUILD)/$(TILE)/$(call last_stage,$(TILE)).v $(BUILD)/$(TOP)/$(call last_stage,$(TOP)).v
+CLOCK_SPEF := top=$(BUILD)/$(TOP)/views/$(TOP).spef \
+  $(foreach head,0 1 2 3 4 5 6 7,u_tile_$(head)=$(BUILD)/$(TILE)/views/$(TILE).spef)
+
+clock-tree: $(foreach level,$(LEVELS),$(call last_db,$(level)))
+	@mkdir -p $(CHECKS)
+	@DESIGN=$(TOP) NETLISTS="$(CLOCK_NETLISTS)" LEF_FILES="$(CELL_LEFS) $(RAM_LEFS)" \
+	  LIB_FILES="$(call cell_libs,SS) $(RAM_LIBS)" SDC_FILE=$(SDC_$(TOP)) SPEF_FILES="$(CLOCK_SPEF)" \
+	  $(call run_router,checks/clock_tree.tcl,$(CHECKS)/clock_tree.log)
+	@grep -E '^(PASS|FAIL) ' $(CHECKS)/clock_tree.log
+
 # SIMULATION
 # A quick run of one test in the simulator, outside sign-off.
 TEST ?= workload
@@ -304,7 +369,8 @@ signoff: all
 CI_STEPS ?= lists-check model bench-tile bench-top mutants-tile mutants-top synth-tile synth-top \
   flow-tile check-tile early-tile $(if $(filter route eco,$(call last_stage,$(TILE))),layout-tile) \
   flow-top check-top early-top $(if $(filter route eco,$(call last_stage,$(TOP))),layout-top) \
-  equivalence-tile equivalence-top
+  equivalence-tile equivalence-top \
+  reset-x scan-shift-tile scan-shift-top slvt-share floorplan-figures clock-tree
 
 ci:
 	@mkdir -p $(BUILD)/ci
@@ -328,4 +394,4 @@ ci:
 	test -z "$$unlisted"
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff $(BUILD)/ci $(BUILD)/sim
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff $(BUILD)/ci $(BUILD)/sim $(BUILD)/checks
