@@ -285,6 +285,19 @@ $(eval $(call check_rules,$(TOP),top))
 
 check: check-tile check-top
 
+# LAYOUT SLACK
+# The worst setup slack of a level's last stage, from its own report, must not be negative.
+define slack_rules
+slack-$(2): $(BUILD)/$(1)/$(call last_stage,$(1)).odb
+	@report=$(BUILD)/$(1)/reports/$(call last_stage,$(1)).rpt; \
+	  slack=$$$$(awk '/^worst slack max/ {print $$$$4}' $$$$report); \
+	  test -n "$$$$slack" || { echo "no worst slack in $$$$report"; exit 1; }; \
+	  echo "$(1) after $(call last_stage,$(1)): worst setup slack $$$$slack ps"; \
+	  awk -v slack=$$$$slack 'BEGIN { exit !(slack >= 0) }'
+endef
+$(eval $(call slack_rules,$(TILE),tile))
+$(eval $(call slack_rules,$(TOP),top))
+
 # OWN CHECKS
 # Each prints PASS or FAIL lines with its figures and fails on a miss or a
 # missing input.
@@ -367,8 +380,8 @@ signoff: all
 # leaves items open, is a miss. A miss whose step or check stands in signoff/pending is
 # known, and any other fails the run.
 CI_STEPS ?= lists-check model bench-tile bench-top mutants-tile mutants-top synth-tile synth-top \
-  flow-tile check-tile early-tile $(if $(filter route eco,$(call last_stage,$(TILE))),layout-tile) \
-  flow-top check-top early-top $(if $(filter route eco,$(call last_stage,$(TOP))),layout-top) \
+  flow-tile check-tile slack-tile early-tile $(if $(filter route eco,$(call last_stage,$(TILE))),layout-tile) \
+  flow-top check-top slack-top early-top $(if $(filter route eco,$(call last_stage,$(TOP))),layout-top) \
   equivalence-tile equivalence-top \
   reset-x scan-shift-tile scan-shift-top slvt-share floorplan-figures clock-tree
 
