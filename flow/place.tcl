@@ -1,5 +1,11 @@
 source [file dirname [file normalize [info script]]]/load.tcl
 
+# Placement blockages only steer global placement. They are removed here,
+# because the taps and end caps under them fail the placement check.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -125,9 +125,12 @@ foreach area $gap_areas {
 }
 
 # SPINE MACROS
-# Each pair faces its pin channel: the west SRAM is mirrored so that its pins
-# lie on its east edge.
+# The pins of an SRAM lie on its west edge, so an SRAM mirrored about the y
+# axis has them on its east edge. A pair faces its pin channel, and the two
+# staging groups face the rotation unit between them.
+set orientations_of {pair {MY R0} pins_east {MY MY} pins_west {R0 R0} single {R0}}
 set outline [open $::env(REPORT_DIR)/outline.rpt w]
+set channels {}
 set x $spine_west
 set gap_index 0
 foreach entry $spine_order {
@@ -143,8 +146,8 @@ foreach entry $spine_order {
   if {$kind eq "single"} {
     set x [expr {$x + $pair_channel}]
   }
-  set orientations [expr {$kind eq "pair" ? {MY R0} : {R0}}]
-  foreach pattern $patterns orientation $orientations {
+  set index 0
+  foreach pattern $patterns orientation [dict get $orientations_of $kind] {
     foreach inst $srams {
       if {[string match $pattern [$inst getName]]} {
         set width [microns [[$inst getMaster] getWidth]]
@@ -156,15 +159,42 @@ foreach entry $spine_order {
         set x [expr {$x + $width}]
       }
     }
-    if {$kind eq "pair" && $orientation eq "MY"} {
+    if {$index == 0 && [llength $patterns] == 2} {
+      lappend channels [list $x [expr {$x + $pair_channel}] $y [expr {$y + $height}]]
       set x [expr {$x + $pair_channel}]
     }
+    incr index
   }
 }
 puts $outline [format "die_um %.3f %.3f" $die_width $die_height]
 puts $outline [format "tile_um %.3f %.3f" $tile_width $tile_height]
 puts $outline [format "spine_um %.3f %.3f %.3f %.3f" $spine_west $spine_south $core_east $spine_north]
 close $outline
+
+# CHANNEL MOUTHS
+# Every pin net of a channel leaves it at one of its two ends, so the rows
+# just outside each end take only part of the cells.
+foreach channel $channels {
+  lassign $channel west east south north
+  set west [expr {$west - $mouth_margin}]
+  set east [expr {$east + $mouth_margin}]
+  create_blockage -region [list $west $north $east [expr {$north + $mouth_depth}]] -max_density $mouth_density
+  create_blockage -region [list $west [expr {$south - $mouth_depth}] $east $south] -max_density $mouth_density
+}
+
+# NORTH STRIP
+# The fill's beat data leaves the interface column north of the spine and
+# turns east below the north tile row, over the strip that also carries the
+# rotation unit's wires to its west staging SRAMs. That strip, from the column
+# to the east end of those SRAMs, takes only part of the cells.
+lassign $north_strip_blockage pattern density
+foreach inst $srams {
+  if {[string match $pattern [$inst getName]]} {
+    set box [$inst getBBox]
+  }
+}
+create_blockage -region [list $spine_west [expr {[microns [$box yMax]] + $macro_halo}] \
+  [expr {[microns [$box xMax]] + $macro_halo}] $spine_north] -max_density $density
 
 # INTERFACE REGISTERS
 set inputs {}

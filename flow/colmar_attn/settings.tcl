@@ -14,12 +14,14 @@ set tap_distance 25
 # SPINE
 # West to east. A gap holds the logic of the units named, and its width
 # follows their cell area. A pair is two SRAMs facing each other across a
-# pin channel.
+# pin channel. In a pins_east or pins_west group both SRAMs have their pins
+# on that side, so that the inner one faces the rotation unit and only the
+# outer one's nets cross an SRAM.
 set spine_order {
   {gap u_norm* u_out*}
-  {pair *u_stage_0* *u_stage_1*}
+  {pins_east *u_stage_0* *u_stage_1*}
   {gap u_rotate*}
-  {pair *u_stage_2* *u_stage_3*}
+  {pins_west *u_stage_2* *u_stage_3*}
   {pair *u_kbank_0* *u_vbank_0*}
   {pair *u_kbank_1* *u_vbank_1*}
   {gap u_feeder* u_stall* u_bcast*}
@@ -28,6 +30,10 @@ set spine_order {
   {single *u_scale*}
 }
 set spine_min_gap 14.0
+set mouth_depth 6.0                     ;# rows at each end of a pin channel kept half empty
+set mouth_margin 2.0
+set mouth_density 50
+set north_strip_blockage {*u_stage_1* 30}   ;# SRAM at its east end, density
 
 # INTERFACE COLUMN
 # The registers next to these ports, the gates between them and the ports,
