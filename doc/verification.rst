@@ -1,0 +1,278 @@
+Colmar-ATTN verification plan
+=============================
+
+Colmar-ATTN is checked against its reference model (``model/attn_model.py``),
+which computes every step bit-exactly as the Colmar-ATTN specification
+states. The model writes the test cases, the testbench of the top replays
+them through the RTL, unit benches take each unit of the top and the tile
+alone, and a set of our own checks looks at what the sign-off command does
+not: the scan chains of the netlists, the reset from an unknown start, the
+threshold mix, the floorplan figures and the clock trees.
+
+Reference model
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - What it shows
+   * - self-test
+     - ``python3 model/attn_model.py``
+     - the transform, the quantizer, FP16 and FP32 rounding, saturation and
+       flush, the exponent table and two small steps against values worked
+       out by hand (38 checks)
+   * - accuracy
+     - ``python3 model/check_accuracy.py``
+     - the bound of the Colmar-ATTN specification (Accuracy) on every
+       committed case, on a step of 65,536 tokens with one dominant token, on the V-scale hazard
+       and on the score clamp, the last two as limit examples outside the
+       bound's conditions (34 checks)
+   * - test cases
+     - ``make model``
+     - the cases under ``tests/cases/`` are what the model writes today
+
+The cases are ``workload`` (steps of 128, 256, 128 and 256 tokens),
+``limits`` (steps of 1, 128, 129 and 200 tokens, extreme scales and a
+dominant token), ``errors`` (fill and query errors between good steps) and
+``short`` (16 and 5 tokens).
+
+Testbench
+---------
+
+``tb/colmar_attn_tb.sv`` drives the top's streams and register port from a
+case folder and checks every output beat, every writeback beat, ``STATUS``
+and the step periods against the case. Both levels run it through the
+sign-off command (``make bench-top``, ``make bench-tile``), which also
+measures coverage. At the tile level the same bench runs, and the tile
+under test is ``dut.u_tile_0``. ``make sim TEST=NAME`` runs one test in
+the simulator. The runs of ``design.json`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``+test=workload``
+     - the workload case at full rate; the step periods, ``LANES``,
+       ``ROT_CYCLES`` and the cycle figure
+   * - ``+test=stalls +seed=1``, ``+seed=2``
+     - random input gaps and random sink back-pressure, with steps that wait
+       for the previous output; the output is unchanged and no beat is lost
+   * - ``+test=sink_waits +seed=1``
+     - sinks that raise ready only after valid, which must not deadlock
+   * - ``+test=limits``
+     - the limits case, then ``STATUS`` cleared bit by bit
+   * - ``+test=errors``
+     - the errors case, with the expected ``STATUS`` bits
+   * - ``+test=regs +seed=1``
+     - every register, overrun of a second request, and the register
+       crossing against traffic
+   * - ``+test=reset_clk +seed=1``
+     - ``rst_n`` alone during traffic and during register accesses
+   * - ``+test=reset_cfg +seed=1``
+     - ``cfg_rst_n`` alone while ``clk`` computes
+   * - ``+test=reset_cross +seed=1``
+     - resets of either and both domains across the register crossing, from
+       a random start state
+
+Unit benches
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Unit
+     - Command
+     - What it shows
+   * - ``tests/unit/kv``
+     - fill, KV store, feeder, broadcast and stall
+     - ``tests/unit/kv/run.sh [SEEDS]``
+     - the beats at the tile pins for random fills and stalls, and the exact
+       step period without stall causes
+   * - ``tests/unit/outctl``
+     - normalizer, output port and register port
+     - ``make -C tests/unit/outctl``
+     - the output stream against the model, the register port against a
+       model of its events, and a formal proof of the skid buffer
+   * - ``tests/unit/rotate``
+     - rotation and quantizers
+     - ``make -C tests/unit/rotate``
+     - the quantized queries and key against the model in five load modes,
+       and a miss on a corrupted case
+   * - ``tests/unit/tile``
+     - ``attn_tile``
+     - ``tests/unit/tile/run.sh [SEEDS]``
+     - the 130 result words a step against the model, at the schedule's
+       least gaps and with late query loads
+
+Own checks
+----------
+
+Each check is a make target, runs in CI, prints one ``PASS`` or ``FAIL``
+line for each figure and fails on a miss or on a missing input. A check that
+cannot run fails. Scratch output goes to ``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it shows
+     - Limit
+   * - ``scan-shift-tile``
+     - a pattern shifted through every chain of the tile's placed netlist
+       comes out intact
+     - every bit after the chain's length
+   * - ``scan-shift-top``
+     - the same through all 100 chains of the top, tiles included
+     - every bit after the chain's length
+   * - ``reset-x``
+     - no control output of ``colmar_attn`` is unknown after both resets of
+       minimum length from an unknown start
+     - no unknown bit
+   * - ``slvt-share``
+     - the share of SLVT cells in the last layout of each level
+     - at most 32% of the cells
+   * - ``floorplan-figures``
+     - the tile utilization after the scan swap and the channels between
+       tiles, as the floorplan check measures them
+     - 68% (within one point), at most 12 um
+   * - ``clock-tree``
+     - clock insertion delay to every flop and SRAM and its skew, flat over
+       the top and its eight tiles
+     - at most 650 ps and 120 ps
+
+Scan shift
+~~~~~~~~~~
+
+The placed netlist (``place.v``) is simulated with the kit's cell models
+and no cell delays, ``scan_en`` and ``scan_mode`` at 1, both clocks at the
+shift period of 10 ns and every functional input at 0. The kit has models of
+its RVT cells only, so ``checks/cell_models.py`` writes each model again
+under its LVT and SLVT names into the build folder. The SRAMs run as the
+testbench's models.
+
+Every chain gets its own pseudo-random pattern for the length of the longest
+chain plus 256 shifts. The length of each chain is taken from the
+stitcher's report (``reports/scan_chains.rpt``), and from shift L on, the
+output of a chain of L flops must equal the bit driven L shifts before.
+Every scan flop is an ``SDFH`` with only ``QN``, so a chain of odd length
+returns the pattern inverted, which the check expects.
+
+At the top, the tiles' own stitched netlists are simulated inside the top,
+so chains 20 to 99 are shifted through the top's links and the tile's
+flops end to end. Their lengths come from the tile's report.
+
+Reset from an unknown start
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of the top runs in four states, so every register and SRAM word
+starts unknown. ``rst_n`` is held low for 64 ``clk`` cycles and
+``cfg_rst_n`` for 8 ``cfg_clk`` cycles from time 0, their minimum lengths
+(Colmar-ATTN specification, Resets), with the clocks at 740.7 ps and 10 ns
+and every input idle. After each release the bench samples at every falling edge of
+its clock, for 512 ``clk`` cycles after the later one:
+
+* in ``clk``: ``kv_tready``, ``q_tready``, ``out_tvalid``, ``out_tlast``,
+  ``kwb_valid``, ``kwb_last`` and ``scan_out``;
+* in ``cfg_clk``: ``cfg_ack``.
+
+The data outputs (``out_tdata``, ``kwb_data`` and ``cfg_rdata``) come from
+registers without a reset and are not checked.
+
+SLVT share
+~~~~~~~~~~
+
+``checks/slvt_share.py`` counts the standard cells of the last layout stage's
+DEF of each level whose master ends in ``_SL``, against all standard cells.
+Macros, taps, fillers and decaps are left out. At the top the tiles are
+macros, so each level is judged on its own cells.
+
+Floorplan figures
+~~~~~~~~~~~~~~~~~
+
+The floorplan check (``flow/check_floorplan.tcl``) already measures both
+figures. ``floorplan-figures`` runs it afresh on both levels and reports its
+``utilization`` result of the tile and its ``channels`` result of the top, so
+that the two never disagree.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``checks/clock_tree.tcl`` links the top's last netlist with the tile's as one
+hierarchy, reads the SPEF of each level (the tile's for each ``u_tile_h``
+and the top's from ``build/colmar_attn/views/colmar_attn.spef``), and times
+it with propagated clocks at SS. The insertion delay is the late arrival at
+each flop and SRAM clock pin, derates included, on the flop's active edge.
+The skew is the spread of those arrivals over all sinks of one clock.
+
+Before the tree is built, a clock net reaches thousands of sinks directly.
+The check then stops with ``no clock tree yet`` when any clock net drives
+more than 200 sinks, and it also fails when a SPEF is missing.
+
+Results
+-------
+
+We ran every check through its make target on a build of our own from the
+present sources. The tile went to its ECO stage and the top to global
+route, and the scan checks read both placed netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scan-shift-tile``
+     - PASS, 10 chains of 923 to 924 flops, 1,180 shifts
+   * - ``scan-shift-top``
+     - PASS, 100 chains of 125 to 924 flops, 1,180 shifts
+   * - ``reset-x``
+     - FAIL, ``out_tlast`` unknown from the release of ``rst_n`` on
+   * - ``slvt-share``
+     - PASS, tile 7.8% (3,031 of 38,939 cells), top 8.5% (7,654 of 89,927)
+   * - ``floorplan-figures``
+     - PASS, tile 0.680 of the core, channels 9.98 to 10.03 um
+   * - ``clock-tree``
+     - FAIL, no clock tree yet at the top (``clk`` drives 13,058 sinks)
+
+``out_tlast`` is bit 256 of the output skid buffer's first entry, which has
+no reset, so it stays unknown while ``out_tvalid`` is 0. A stream sink
+ignores it then, but the check counts it as a control output. Resetting
+that bit of the entries, or gating ``out_tlast`` with ``out_tvalid``, mends
+it. With the gated copy the check passes.
+
+The tile's own tree, timed alone on its routed netlist and its SPEF, has
+201.6 ps of insertion and 13.9 ps of skew. The flat session itself was tried
+on the placed top with the tree test lifted: it found 90,798 sinks across the
+top and the tiles, and ``clk`` failed with 14,145 ps of insertion, as a top
+without a tree must. No flat figure has been taken with the top's tree, and
+no layout stage writes the top's SPEF yet.
+
+Each check was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``scan-shift-tile``
+     - placed netlist with the ``SI`` pin of one flop of chain 8 left open
+     - FAIL, chain 8 gives x from shift 923 on
+   * - ``scan-shift-top``
+     - top netlist with the ``SI`` pin of one flop of chain 12 left open
+     - FAIL, chain 12 gives x from shift 889 on
+   * - ``reset-x``
+     - ``attn_kwb`` without the reset of ``kwb_valid``
+     - FAIL, ``kwb_valid`` unknown
+   * - ``slvt-share``
+     - the tile's DEF with every RVT cell renamed to SLVT
+     - FAIL, 79.8%
+   * - ``floorplan-figures``
+     - a top floorplan log without its channels result, and a missing tile log
+     - FAIL for each
+   * - ``clock-tree``
+     - the tile's placed netlist, before its tree
+     - FAIL, no clock tree yet (a clock gate's net drives 736 sinks)
