@@ -26,9 +26,9 @@ Reference model
    * - accuracy
      - ``python3 model/check_accuracy.py``
      - the bound of the Colmar-ATTN specification (Accuracy) on every
-       committed case, on a step of 65,536 tokens with one dominant token, on the V-scale hazard
-       and on the score clamp, the last two as limit examples outside the
-       bound's conditions (34 checks)
+       committed case and on a step of 65,536 tokens with one dominant
+       token, and the V-scale hazard and the score clamp as limit examples
+       outside the bound's conditions (34 checks)
    * - test cases
      - ``make model``
      - the cases under ``tests/cases/`` are what the model writes today
