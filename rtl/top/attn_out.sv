@@ -116,7 +116,9 @@ module attn_out
 
   assign out_tvalid = entry_valid[0];
   assign out_tdata = entry[0][255:0];
-  assign out_tlast = entry[0][256];
+  // The skid entries have no reset, so tlast is qualified by the valid bit to
+  // keep the port known after reset.
+  assign out_tlast = entry_valid[0] && entry[0][256];
 
   // BACK-PRESSURE CAUSE
   logic ready_q;
