@@ -147,7 +147,8 @@ layout_env = DESIGN=$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=$(SDC_$(1)) \
 # $(call stage_rules,LEVEL,STAGE,INPUT)
 define stage_rules
 $(BUILD)/$(1)/$(2).sum: $(3) $(BUILT_VIEWS_$(1)) FORCE
-	$$(call fingerprint,$(3) $(BUILT_VIEWS_$(1)) $(call stage_script,$(1),$(2)) $(call flow_helpers,$(1)) $(SDC_$(1)), \
+	$$(call fingerprint,$(3) $(BUILT_VIEWS_$(1)) $(call stage_script,$(1),$(2)) $(call flow_helpers,$(1)) \
+	  $(wildcard constraints/$(1).*.sdc), \
 	  $(LEF_FILES_$(1)) $(LIB_FILES_$(1)) $(FAST_LIB_FILES_$(1)) $(ROUTER_VERSION) $(THREADS))
 
 $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def &: $(BUILD)/$(1)/$(2).sum
@@ -286,14 +287,21 @@ $(eval $(call check_rules,$(TOP),top))
 check: check-tile check-top
 
 # LAYOUT SLACK
-# The worst setup slack of a level's last stage, from its own report, must not be negative.
+# The worst setup and hold slack of a level's last stage, from its own report,
+# must not be negative. A stage reports one line a corner (an ECO stage its
+# lines "after"), or the worst setup slack alone before the clock tree.
+SLACK_AWK = '$$1 == stage || $$1 == "after" { for (i = 2; i < NF; i++) { \
+      if ($$i == "setup_wns") { setup = (n++ && setup < $$(i+1)) ? setup : $$(i+1) } \
+      if ($$i == "hold_wns") { hold = (m++ && hold < $$(i+1)) ? hold : $$(i+1) } } } \
+  /^worst slack max/ { setup = $$4; n = 1 } \
+  END { if (!n) { print "no slack in the report"; exit 2 } \
+    printf "worst setup slack %s ps, worst hold slack %s\n", setup, (m ? hold " ps" : "not reported"); \
+    exit !(setup >= 0 && (!m || hold >= 0)) }'
+
 define slack_rules
 slack-$(2): $(BUILD)/$(1)/$(call last_stage,$(1)).odb
-	@report=$(BUILD)/$(1)/reports/$(call last_stage,$(1)).rpt; \
-	  slack=$$$$(awk '/^worst slack max/ {print $$$$4}' $$$$report); \
-	  test -n "$$$$slack" || { echo "no worst slack in $$$$report"; exit 1; }; \
-	  echo "$(1) after $(call last_stage,$(1)): worst setup slack $$$$slack ps"; \
-	  awk -v slack=$$$$slack 'BEGIN { exit !(slack >= 0) }'
+	@echo "$(1) after $(call last_stage,$(1))"
+	@awk -v stage=$(call last_stage,$(1)) $$(SLACK_AWK) $(BUILD)/$(1)/reports/$(call last_stage,$(1)).rpt
 endef
 $(eval $(call slack_rules,$(TILE),tile))
 $(eval $(call slack_rules,$(TOP),top))
