@@ -1,5 +1,10 @@
 source [file dirname [file normalize [info script]]]/../load.tcl
-source $flow_dir/attn_tile/timing_summary.tcl
+source $flow_dir/attn_tile/timing.tcl
+
+# PORT BUFFERS
+# A port that drives logic or is driven by a flop gets a buffer of its own.
+buffer_ports -inputs -outputs
+detailed_placement
 
 # CLOCK TREE
 estimate_parasitics -placement
@@ -17,14 +22,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+foreach mode $hold_modes {
+  read_mode $mode
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement
 
 # REPORTS
 estimate_parasitics -placement
 set report [open $::env(REPORT_DIR)/cts.rpt w]
-timing_summary $report cts
+mode_summaries $report cts
 close $report
 report_clock_latency -corner slow >> $::env(REPORT_DIR)/cts.rpt
 report_clock_latency -corner fast >> $::env(REPORT_DIR)/cts.rpt

@@ -1,10 +1,10 @@
 source [file dirname [file normalize [info script]]]/../load.tcl
-source $flow_dir/attn_tile/timing_summary.tcl
+source $flow_dir/attn_tile/timing.tcl
 
 # TIMING BEFORE
 read_spef [file rootname $::env(ODB_IN)].spef
 set report [open $::env(REPORT_DIR)/eco.rpt w]
-timing_summary $report before
+mode_summaries $report before
 close $report
 
 # REPAIR
@@ -21,7 +21,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+foreach mode $hold_modes {
+  read_mode $mode
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 foreach inst $fixed {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -43,7 +46,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef [file rootname $::env(ODB_OUT)].spef
 read_spef [file rootname $::env(ODB_OUT)].spef
 set report [open $::env(REPORT_DIR)/eco.rpt a]
-timing_summary $report after
+mode_summaries $report after
 close $report
 report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack >> $::env(REPORT_DIR)/eco.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack >> $::env(REPORT_DIR)/eco.rpt

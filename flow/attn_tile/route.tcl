@@ -1,10 +1,10 @@
 source [file dirname [file normalize [info script]]]/../load.tcl
-source $flow_dir/attn_tile/timing_summary.tcl
+source $flow_dir/attn_tile/timing.tcl
 
 # GLOBAL ROUTE FIGURES
 estimate_parasitics -global_routing
 set report [open $::env(REPORT_DIR)/route.rpt w]
-timing_summary $report global_route
+mode_summaries $report global_route
 close $report
 
 # DETAILED ROUTE
@@ -26,7 +26,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef [file rootname $::env(ODB_OUT)].spef
 read_spef [file rootname $::env(ODB_OUT)].spef
 set report [open $::env(REPORT_DIR)/route.rpt a]
-timing_summary $report route
+mode_summaries $report route
 close $report
 report_clock_latency -corner slow >> $::env(REPORT_DIR)/route.rpt
 report_clock_latency -corner fast >> $::env(REPORT_DIR)/route.rpt

@@ -52,6 +52,11 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 30
 set hold_margin 8                        ;# hold inside a tile reads a few ps worse in flat timing
 
+# Shift mode times the broadcast inputs from 0 ps of hold, against 20 ps in
+# function mode, so hold is repaired in both. Function mode comes last and
+# stays loaded.
+set hold_modes {shift func}
+
 # GLOBAL ROUTE
 set report_spine_cuts 0
 set route_adjustments {M2 0.3 M3 0.3 M4 0.2 M5 0.2}
