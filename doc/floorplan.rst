@@ -126,12 +126,20 @@ Spine
 ~~~~~
 
 West to east the spine holds the normalizer and output path, the staging
-pair ``u_stage_0`` and ``u_stage_1``, the rotation unit, the staging pair
+banks ``u_stage_0`` and ``u_stage_1``, the rotation unit, the staging banks
 ``u_stage_2`` and ``u_stage_3``, the pairs of ``u_kbank_b`` and
 ``u_vbank_b`` for b = 0 and 1, the feeder, the pairs for b = 2 and 3, and
-``u_scale``. In each pair the west SRAM is mirrored (MY), so that both pin
-fields face a 10 um channel that also holds the capture flops. The SRAMs of
-neighbouring pairs stand back to back, where they have no pins.
+``u_scale``. An SRAM has its pins on its west edge. In each K and V pair the
+west SRAM is mirrored (MY), so that both pin fields face a 10 um channel that
+also holds the capture flops.
+
+The staging banks face the rotation unit instead. Both west of it are
+mirrored and both east of it are upright, with a 10 um channel between the
+two of each group. The inner bank of a group then faces the rotation unit,
+and only the outer bank's 268 nets cross an SRAM, where M6 is the only
+east-west layer. When each staging group faced its own channel, the cut at
+``u_stage_1`` reached 56% and global route left 117 tracks of overflow in
+the spine. Neighbouring SRAMs without pins between them stand back to back.
 
 The spine is 427.5 um long. The SRAMs take 209.0 um and the seven pin
 channels 70 um. Each of the three logic gaps gets 14 um, and the 105.8 um
@@ -144,14 +152,30 @@ left over is shared by the cell area of the units in each gap.
      - Cell area
      - Width
    * - ``u_norm``, ``u_out``
-     - 3,066 um2
-     - 57.2 um
+     - 3,079 um2
+     - 57.3 um
    * - ``u_rotate`` without its SRAMs
-     - 3,871 um2
-     - 68.6 um
+     - 3,872 um2
+     - 68.5 um
    * - ``u_feeder``, ``u_stall``, ``u_bcast``
      - 566 um2
      - 22.0 um
+
+Placement blockages
+~~~~~~~~~~~~~~~~~~~
+
+Two kinds of partial blockage steer global placement, and are removed
+before detailed placement, because the taps and end caps under them would
+fail the placement check.
+
+* The rows at both ends of every pin channel, 6 um deep and 2 um wider than
+  the channel on each side, take at most 50% cells. Every pin net of a
+  channel leaves it at one of its ends.
+* The spine's north strip, from the interface column to the east end of
+  ``u_stage_1`` and from 2 um above the SRAMs to the north tile row, takes
+  at most 30% cells. The fill's beat data leaves the column north of the
+  spine and can turn east only below the tile row, which obstructs M1 to
+  M6, and the rotation unit's wires to ``u_stage_0`` use the same strip.
 
 Interface column and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,7 +233,7 @@ Scan
 The top's own chains are cut into horizontal bands that start and end at
 the interface column, because their ports are there. Chain 0 holds the 125
 ``cfg_clk`` flops, as the constraints expect, and chains 1 to 19 share the
-16,379 ``clk`` flops, 862 or 863 each. No chain ends on the first stage of a
+16,892 ``clk`` flops, 889 or 890 each. No chain ends on the first stage of a
 synchronizer.
 
 Spine cuts
@@ -229,60 +253,63 @@ sides of each cut after placement, against those free tracks. The limit is
      - Free tracks
      - Used
    * - east edge of the interface column (41.1 um)
-     - 2,490
+     - 2,455
      - 7,318
      - 34%
-   * - ``u_stage_0`` (106.7 um)
-     - 1,414
+   * - ``u_stage_0`` (106.8 um)
+     - 1,385
      - 3,716
-     - 38%
-   * - ``u_stage_1`` (133.4 um)
-     - 1,893
+     - 37%
+   * - ``u_stage_1`` (133.5 um)
+     - 1,799
      - 3,716
-     - 51%
+     - 48%
    * - ``u_stage_2`` (218.7 um)
-     - 1,623
+     - 1,382
      - 3,716
-     - 44%
+     - 37%
    * - ``u_stage_3`` (245.5 um)
-     - 1,167
+     - 1,266
      - 3,716
-     - 31%
+     - 34%
    * - ``u_kbank_0`` (262.2 um)
-     - 1,179
+     - 1,251
      - 3,716
-     - 32%
+     - 34%
    * - ``u_vbank_0`` (288.9 um)
+     - 1,293
+     - 3,716
+     - 35%
+   * - ``u_kbank_1`` (305.7 um)
      - 1,275
      - 3,716
      - 34%
-   * - ``u_kbank_1`` (305.7 um)
-     - 1,243
-     - 3,716
-     - 33%
    * - ``u_vbank_1`` (332.4 um)
-     - 1,410
+     - 1,440
      - 3,716
-     - 38%
+     - 39%
    * - ``u_kbank_2`` (371.1 um)
-     - 1,284
+     - 1,282
      - 3,716
-     - 35%
+     - 34%
    * - ``u_vbank_2`` (397.9 um)
-     - 664
+     - 681
      - 3,716
      - 18%
    * - ``u_kbank_3`` (414.6 um)
-     - 601
+     - 614
      - 3,716
-     - 16%
+     - 17%
    * - ``u_vbank_3`` (441.3 um)
-     - 119
+     - 126
      - 3,716
      - 3%
 
-The busiest cut, at ``u_stage_1``, is at 51%. Global route leaves 37 tracks
-of overflow in the spine and 71 elsewhere.
+The busiest cut, at ``u_stage_1``, is at 48%. Global route leaves 24 tracks
+of overflow in the spine and 16 elsewhere. Of these, 17 lie on the east edge
+of ``u_stage_1``, where the rotation unit's wires to ``u_stage_0`` pass over
+the SRAM, and 16 on the column's edge just below the north tile row, where
+the fill's beat data turns east.
 
 .. image:: img/top_congestion.png
 
@@ -305,41 +332,42 @@ view only, so the top's figures are estimates.
      - 469.64 x 313.20 um
    * - standard cells over the free core, after the scan swap
      - 68.0%
-     - 20.7%
+     - 21.4%
    * - the same, placed
      - 69.6%
-     - 23.4%
+     - 24.0%
    * - WNS, TNS after placement (limit -37 ps)
      - +20.4 ps, 0
-     - -44.5 ps, -115 ps
+     - +28.4 ps, 0
    * - WNS, TNS after global route
      - +15.7 ps, 0
-     - -37.3 ps, -966 ps
+     - +11.9 ps, 0
    * - global route overflow
      - 2 tracks
-     - 108 tracks, 37 in the spine
+     - 40 tracks, 24 in the spine
    * - longest scan chain (limit 1,000)
      - 924
-     - 863
+     - 890
    * - run time, floorplan to global route
      - 35 s
-     - 1.3 min
+     - 2.0 min
    * - peak memory of a stage
      - 0.66 GB
-     - 1.12 GB
+     - 1.11 GB
 
-The synthesized netlists had 35,290 cells at the tile and 71,274 at the top.
-The floorplan check passes on both levels. The top misses the placement
-limit by 7.5 ps on five paths from the fill's token counters
-(``u_fill.k_count``) to ``u_fill.beat_scale``, through the enable of the
-fill's beat register, which the repair buffers across 531 flops. An earlier
-netlist of the top (71,809 cells) met it with +28.0 ps in the same
-floorplan.
+The synthesized netlists had 35,290 cells at the tile and 74,100 at the top.
+The top's figures are those of a run whose tile views came from the routed
+tile. The floorplan check passes on both levels. The top's worst placed
+paths lie in the rotation unit and the normalizer. The fill's beat data is
+held in two copies, so its 512 data flops no longer wait for the beat's
+retire decision, which had missed the placement limit by 7.5 ps.
 
 Open items
 ----------
 
-* The top misses the placement limit by 7.5 ps on the fill's beat enable.
+* Global route of the top leaves 40 tracks of overflow, at the interface
+  column's edge below the north tile row and on the east edge of
+  ``u_stage_1``.
 * The die is 1.5:1 where the requirements ask for about 1.6:1.
 * Clock tree, detailed routing and ECO stages are not written yet. Neither
   the power grid's drop, the tap rule of sign-off nor the rule deck has been
