@@ -52,3 +52,58 @@ does not give. Each row names its record.
      - -
      - 71,270
      - first_synthesis.rst
+   * - top-place-0
+     - eecf8fe
+     - top, ``LANES`` = 16
+     - placement
+     - -44.5
+     - -115.0
+     - -
+     - -
+     - -
+     - 86,931
+     - top_placement.rst
+   * - top-route-0
+     - eecf8fe
+     - top, ``LANES`` = 16
+     - global route
+     - -37.3
+     - -966.1
+     - -
+     - 108 (37 in the spine)
+     - -
+     - 86,931
+     - top_placement.rst
+   * - top-route-2
+     - 176f0f8
+     - top, ``LANES`` = 16
+     - global route
+     - -30.9
+     - -228.3
+     - -
+     - 134 (117 in the spine)
+     - -
+     - -
+     - top_placement.rst
+   * - top-place-5
+     - ecc46bf
+     - top, ``LANES`` = 16
+     - placement
+     - +28.4
+     - 0
+     - -
+     - -
+     - -
+     - 89,254
+     - top_placement.rst
+   * - top-route-5
+     - ecc46bf
+     - top, ``LANES`` = 16
+     - global route
+     - +11.9
+     - 0
+     - -
+     - 40 (24 in the spine)
+     - -
+     - 89,254
+     - top_placement.rst
