@@ -131,6 +131,10 @@ placement 39 s, repair 32 s), with a peak of 1.11 GB. The placed design holds
 89,254 cells and macros besides 14,735 taps. The floorplan check passes with
 20 chains, chain 0 holding the 125 ``cfg_clk`` flops and the longest 890.
 
+The early sign-off run on the placed DEF (``make early-top``) ended with
+SIGNOFF PARTIAL, its best verdict: taps, exceptions, constrained endpoints
+and the SDC passed (75,355 timed endpoints) in 6.5 minutes.
+
 After the RTL change the KV unit bench passed all eight seeds and the exact
 step period, and failed as it must with a wrong V lag. The top's design and
 bench checks of sign-off passed (14 of 14 items each).
