@@ -107,3 +107,25 @@ does not give. Each row names its record.
      - -
      - 89,254
      - top_placement.rst
+   * - tile-backend-1
+     - f9ab20c
+     - tile
+     - ECO, sign-off
+     - +21.2 (sign-off)
+     - 0
+     - -9.9 (shift, FF)
+     - 12 tracks
+     - 0
+     - 38,939
+     - tile_backend.rst
+   * - tile-backend-2
+     - a8c8801
+     - tile
+     - ECO, sign-off
+     - +15.8 (sign-off)
+     - 0
+     - +8.1 (FF)
+     - 8 tracks
+     - 0
+     - 40,192
+     - tile_backend.rst
