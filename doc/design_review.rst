@@ -64,8 +64,8 @@ model's accuracy check.
      - low
      - The load uses the K and V lines together after the last V beat:
        4 beats a tile at 32 lanes, 8 at 16.
-     - ``workload`` at 32 lanes. A build at ``LANES`` = 16 is not run yet
-       (open).
+     - every bench run, at ``LANES`` = 16, which the first synthesis
+       chose (8 load beats a tile, inside the step gap)
    * - R6
      - A ``rst_n`` after the acknowledge had crossed, but before the
        ``cfg_clk`` side loaded the data, completed a read with data from
