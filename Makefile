@@ -22,9 +22,9 @@ include tools/tools.mk
 .PHONY: all lists lists-check model bench mutants early synth equivalence check flow views gds sim signoff ci clean FORCE
 all: flow views gds equivalence
 .PHONY: synth-tile synth-top flow-tile flow-top bench-tile bench-top mutants-tile mutants-top early-tile early-top \
-  scan-shift-tile scan-shift-top reset-x slvt-share floorplan-figures clock-tree \
+  scan-shift-tile scan-shift-top reset-x slvt-share floorplan-figures clock-tree flat-timing \
   layout-tile layout-top check-tile check-top picture-tile picture-top signoff-tile signoff-top \
-  equivalence-tile equivalence-top
+  equivalence-tile equivalence-top views-tile views-top
 
 # LEVELS
 TILE := attn_tile
@@ -61,13 +61,15 @@ RAMS := fakeram_256x128 fakeram7_256x32
 RAM_LIBS := $(RAMS:%=$(LIB_DIR)/%.lib)
 RAM_LEFS := $(RAMS:%=$(LEF_DIR)/%.lef)
 
-# TILE VIEWS
-TILE_VIEWS := $(BUILD)/$(TILE)/views
-TILE_LEF := $(TILE_VIEWS)/$(TILE).lef
-tile_lib = $(TILE_VIEWS)/$(TILE)_$(1).lib
-TILE_LIBS := $(foreach corner,$(CORNERS),$(call tile_lib,$(corner)))
-TILE_NETLIST := $(TILE_VIEWS)/$(TILE).v
-TILE_SPEF := $(TILE_VIEWS)/$(TILE).spef
+# HAND-OFF VIEWS
+view_lef = $(BUILD)/$(1)/views/$(1).lef
+view_lib = $(BUILD)/$(1)/views/$(1)_$(2).lib
+view_netlist = $(BUILD)/$(1)/views/$(1).v
+view_spef = $(BUILD)/$(1)/views/$(1).spef
+view_files = $(call view_lef,$(1)) $(foreach corner,$(CORNERS),$(call view_lib,$(1),$(corner))) \
+  $(call view_netlist,$(1)) $(call view_spef,$(1))
+TILE_LEF := $(call view_lef,$(TILE))
+tile_lib = $(call view_lib,$(TILE),$(1))
 TILE_GDS := $(BUILD)/$(TILE)/$(TILE).gds
 
 SYNTH_LIBS_$(TILE) := $(call cell_libs,SS)
@@ -77,9 +79,13 @@ LEF_FILES_$(TILE) := $(CELL_LEFS)
 LEF_FILES_$(TOP) := $(CELL_LEFS) $(RAM_LEFS) $(TILE_LEF)
 LIB_FILES_$(TILE) := $(call cell_libs,SS)
 LIB_FILES_$(TOP) := $(call cell_libs,SS) $(RAM_LIBS) $(call tile_lib,SS)
-# The tile's stages load FF beside SS, for hold repair at the fast corner.
+# Every stage loads FF beside SS, for hold repair at the fast corner. The SRAMs
+# have one view, which serves both corners.
 FAST_LIB_FILES_$(TILE) := $(call cell_libs,FF)
-BUILT_VIEWS_$(TOP) := $(TILE_LEF) $(call tile_lib,SS)
+FAST_LIB_FILES_$(TOP) := $(call cell_libs,FF) $(RAM_LIBS) $(call tile_lib,FF)
+BUILT_VIEWS_$(TOP) := $(TILE_LEF) $(call tile_lib,SS) $(call tile_lib,FF)
+# A view of a level reads one corner of every library below it.
+view_libs = $(call cell_libs,$(2)) $(if $(filter $(TOP),$(1)),$(RAM_LIBS) $(call tile_lib,$(2)))
 GDS_FILES_$(TILE) := $(CELL_GDS)
 GDS_FILES_$(TOP) := $(CELL_GDS) $(TILE_GDS)
 
@@ -173,24 +179,31 @@ $(foreach level,$(LEVELS),$(eval flow-$(call short_name,$(level)): \
   $(if $(call last_stage,$(level)),$(BUILD)/$(level)/$(call last_stage,$(level)).odb,; @echo "no layout stage of $(level) is written yet under flow/"; exit 1)))
 flow: flow-tile flow-top
 
-# TILE VIEWS
+# HAND-OFF VIEWS
 # One session a corner, because a session with several corners gives every view
 # the slow clock-to-output. The views are written from the constraints without drivers.
-TILE_VIEW_DB := $(BUILD)/$(TILE)/$(call last_stage,$(TILE)).odb
+define views_rules
+$(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/$(call last_stage,$(1)).odb FORCE
+	$$(call fingerprint,$(BUILD)/$(1)/$(call last_stage,$(1)).odb flow/abstract.tcl $(call flow_helpers,$(1)) \
+	  $(wildcard constraints/$(1).*.sdc), \
+	  $(foreach corner,$(CORNERS),$(call view_libs,$(1),$(corner))) $(ROUTER_VERSION) $(THREADS))
 
-$(BUILD)/$(TILE)/views.sum: $(TILE_VIEW_DB) FORCE
-	$(call fingerprint,$(TILE_VIEW_DB) flow/$(TILE)/abstract.tcl $(call flow_helpers,$(TILE)) $(SDC_$(TILE)), \
-	  $(foreach corner,$(CORNERS),$(call cell_libs,$(corner))) $(ROUTER_VERSION) $(THREADS))
+$(call view_files,$(1)) &: $(BUILD)/$(1)/views.sum
+	@echo "hand-off views of $(1)"
+	@mkdir -p $(BUILD)/$(1)/views $(BUILD)/$(1)/logs
+	@$(foreach corner,$(CORNERS),$(call layout_env,$(1)) LIB_FILES="$(call view_libs,$(1),$(corner))" FAST_LIB_FILES= \
+	  TIMING_VIEWS=1 ODB_IN=$(BUILD)/$(1)/$(call last_stage,$(1)).odb LEF_OUT=$(call view_lef,$(1)) \
+	  LIB_OUT=$(call view_lib,$(1),$(corner)) \
+	  $(if $(filter SS,$(corner)),NETLIST_OUT=$(call view_netlist,$(1)) SPEF_OUT=$(call view_spef,$(1))) \
+	  $$(call run_router,flow/abstract.tcl,$(BUILD)/$(1)/logs/abstract_$(corner).log) && ) true
+	@cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/views/
 
-$(TILE_LEF) $(TILE_LIBS) $(TILE_NETLIST) $(TILE_SPEF) &: $(BUILD)/$(TILE)/views.sum
-	@echo "timing views of $(TILE)"
-	@mkdir -p $(TILE_VIEWS) $(BUILD)/$(TILE)/logs
-	@$(foreach corner,$(CORNERS),$(call layout_env,$(TILE)) LIB_FILES="$(call cell_libs,$(corner))" FAST_LIB_FILES= \
-	  TIMING_VIEWS=1 ODB_IN=$(TILE_VIEW_DB) LEF_OUT=$(TILE_LEF) LIB_OUT=$(call tile_lib,$(corner)) \
-	  $(if $(filter SS,$(corner)),NETLIST_OUT=$(TILE_NETLIST) SPEF_OUT=$(TILE_SPEF)) \
-	  $(call run_router,flow/$(TILE)/abstract.tcl,$(BUILD)/$(TILE)/logs/abstract_$(corner).log) && ) true
+views-$(2): $(call view_files,$(1))
+endef
+$(eval $(call views_rules,$(TILE),tile))
+$(eval $(call views_rules,$(TOP),top))
 
-views: $(TILE_LEF) $(TILE_LIBS) $(TILE_NETLIST) $(TILE_SPEF)
+views: views-tile views-top
 
 # GDS
 # The DEF of the last stage is streamed with the kit's cell layouts. The SRAM macros have no layout.
@@ -358,17 +371,29 @@ floorplan-figures:
 	  $(BUILD)/$(TOP)/logs/check_floorplan.log
 
 # Clock insertion and skew, flat over the top and its eight tiles, from the
-# last netlist and the parasitics of each level.
-CLOCK_NETLISTS := $(BUILD)/$(TILE)/$(call last_stage,$(TILE)).v $(BUILD)/$(TOP)/$(call last_stage,$(TOP)).v
-CLOCK_SPEF := top=$(BUILD)/$(TOP)/views/$(TOP).spef \
-  $(foreach head,0 1 2 3 4 5 6 7,u_tile_$(head)=$(BUILD)/$(TILE)/views/$(TILE).spef)
+# hand-off netlist and parasitics of each level.
+FLAT_NETLISTS := $(call view_netlist,$(TILE)) $(call view_netlist,$(TOP))
+FLAT_SPEF := top=$(call view_spef,$(TOP)) \
+  $(foreach head,0 1 2 3 4 5 6 7,u_tile_$(head)=$(call view_spef,$(TILE)))
+FLAT_INPUTS := $(call view_files,$(TILE)) $(call view_files,$(TOP))
 
-clock-tree: $(foreach level,$(LEVELS),$(call last_db,$(level)))
+clock-tree: $(FLAT_INPUTS)
 	@mkdir -p $(CHECKS)
-	@DESIGN=$(TOP) NETLISTS="$(CLOCK_NETLISTS)" LEF_FILES="$(CELL_LEFS) $(RAM_LEFS)" \
-	  LIB_FILES="$(call cell_libs,SS) $(RAM_LIBS)" SDC_FILE=$(SDC_$(TOP)) SPEF_FILES="$(CLOCK_SPEF)" \
+	@DESIGN=$(TOP) NETLISTS="$(FLAT_NETLISTS)" LEF_FILES="$(CELL_LEFS) $(RAM_LEFS)" \
+	  LIB_FILES="$(call cell_libs,SS) $(RAM_LIBS)" SDC_FILE=$(SDC_$(TOP)) SPEF_FILES="$(FLAT_SPEF)" \
 	  $(call run_router,checks/clock_tree.tcl,$(CHECKS)/clock_tree.log)
 	@grep -E '^(PASS|FAIL) ' $(CHECKS)/clock_tree.log
+
+# Flat timing over the top and its tiles, one corner a session, in both modes.
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in SS FF; do \
+	  DESIGN=$(TOP) CORNER=$$corner NETLISTS="$(FLAT_NETLISTS)" LEF_FILES="$(CELL_LEFS) $(RAM_LEFS)" \
+	    LIB_FILES="$$(if [ $$corner = SS ]; then echo '$(call cell_libs,SS)'; else echo '$(call cell_libs,FF)'; fi) $(RAM_LIBS)" \
+	    SDC_FILES="constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc" SPEF_FILES="$(FLAT_SPEF)" TILE_PATTERN='u_tile_*' \
+	    $(call run_router,checks/flat_timing.tcl,$(CHECKS)/flat_timing_$$corner.log) || status=1; \
+	  grep -hE '^(PASS|FAIL) ' $(CHECKS)/flat_timing_$$corner.log; \
+	done; exit $$status
 
 # SIMULATION
 # A quick run of one test in the simulator, outside sign-off.
@@ -391,7 +416,7 @@ CI_STEPS ?= lists-check model bench-tile bench-top mutants-tile mutants-top synt
   flow-tile check-tile slack-tile early-tile $(if $(filter route eco,$(call last_stage,$(TILE))),layout-tile) \
   flow-top check-top slack-top early-top $(if $(filter route eco,$(call last_stage,$(TOP))),layout-top) \
   equivalence-tile equivalence-top \
-  reset-x scan-shift-tile scan-shift-top slvt-share floorplan-figures clock-tree
+  reset-x scan-shift-tile scan-shift-top slvt-share floorplan-figures clock-tree flat-timing
 
 ci:
 	@mkdir -p $(BUILD)/ci

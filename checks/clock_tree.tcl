@@ -1,6 +1,10 @@
 set insertion_limit 650.0
 set skew_limit 120.0
 set direct_sink_limit 200
+set sram_lead_min 40.0
+set sram_lead_max 60.0
+set stage_offset_limit 20.0
+set tile_pattern u_tile_*
 
 set failures 0
 proc result {name passed detail} {
@@ -134,6 +138,66 @@ dict for {clock entries} $arrivals {
     [format "%.1f ps at %s over %d sinks, limit %.0f ps" $latest $last_pin [llength $entries] $insertion_limit]
   result skew_$clock [expr {$skew <= $skew_limit}] \
     [format "%.1f ps, earliest at %s (%.1f ps), limit %.0f ps" $skew $first_pin $earliest $skew_limit]
+}
+
+# Mean late arrival at the clock pins of a list of cells, and their count.
+proc mean_arrival {cells} {
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -quiet -of_objects $cells -filter "is_register_clock == 1"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return [list "" 0]
+  }
+  return [list [expr {$total / $count}] $count]
+}
+
+# SRAM LEAD
+# Each SRAM clock pin must lead the mean arrival at the registers that drive
+# its inputs by 40 to 60 ps.
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"] {
+  set name [get_full_name $cell]
+  set clock_arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  set inputs [get_pins -of_objects $cell -filter "direction == input && name != clk"]
+  lassign [mean_arrival [get_fanin -to $inputs -startpoints_only -only_cells]] mean count
+  if {$mean eq ""} {
+    result sram_lead_$name 0 "no register drives its inputs"
+    continue
+  }
+  set lead [expr {$mean - $clock_arrival}]
+  result sram_lead_$name [expr {$lead >= $sram_lead_min && $lead <= $sram_lead_max}] \
+    [format "%.1f ps ahead of %d input registers, limits %.0f to %.0f ps" $lead $count $sram_lead_min $sram_lead_max]
+}
+
+# BROADCAST AND STALL STAGES
+# The top's registers that drive a tile's broadcast and stall pins must be
+# clocked within 20 ps of the tile's registers that capture them.
+foreach tile [get_cells -quiet $tile_pattern] {
+  set name [get_full_name $tile]
+  set pins [get_pins -quiet [list $name/stall $name/bc_*]]
+  set stages [get_fanin -to $pins -startpoints_only -only_cells]
+  lassign [mean_arrival [get_fanout -from $pins -endpoints_only -only_cells]] capture captures
+  if {$capture eq "" || [llength $stages] == 0} {
+    result stage_offset_$name 0 "no stage or capture register found"
+    continue
+  }
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -quiet -of_objects $stages -filter "is_register_clock == 1"] {
+    set offset [expr {[get_property $pin arrival_max_rise] - $capture}]
+    if {abs($offset) >= abs($worst)} {
+      set worst $offset
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  result stage_offset_$name [expr {abs($worst) <= $stage_offset_limit}] \
+    [format "worst %.1f ps at %s against the mean of %d capture registers (%.1f ps), limit %.0f ps" \
+      $worst $worst_pin $captures $capture $stage_offset_limit]
 }
 
 if {$failures > 0} {

@@ -1,4 +1,4 @@
-source [file dirname [file normalize [info script]]]/../load.tcl
+source [file dirname [file normalize [info script]]]/load.tcl
 
 # PARASITICS
 # A routed stage leaves its extracted SPEF beside its database. An earlier

@@ -1,5 +1,5 @@
-source [file dirname [file normalize [info script]]]/../load.tcl
-source $flow_dir/attn_tile/timing.tcl
+source [file dirname [file normalize [info script]]]/load.tcl
+source $flow_dir/timing.tcl
 
 # GLOBAL ROUTE FIGURES
 estimate_parasitics -global_routing

@@ -1,5 +1,5 @@
 source [file dirname [file normalize [info script]]]/../load.tcl
-source $flow_dir/attn_tile/timing.tcl
+source $flow_dir/timing.tcl
 
 # PORT BUFFERS
 # A port that drives logic or is driven by a flop gets a buffer of its own.

@@ -86,3 +86,17 @@ set setup_margin 0
 # GLOBAL ROUTE
 set report_spine_cuts 1
 set route_adjustments {M2 0.3 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+
+# CLOCK TREE
+# The tree is built of LVT buffers, as in the tile. The SRAMs lead their input
+# registers by the middle of the planned 40 to 60 ps.
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 40
+set sram_lead 50.0
+set sram_pattern fakeram*
+set hold_margin 5
+set hold_modes {shift func}
+
+# ROUTE
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

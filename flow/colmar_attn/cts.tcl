@@ -1,0 +1,83 @@
+source [file dirname [file normalize [info script]]]/../load.tcl
+source $flow_dir/timing.tcl
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs
+detailed_placement
+
+# SRAM LEAD
+# Each SRAM clock pin is built ahead of the registers that drive its inputs,
+# so that the macro's hold time is covered without delay cells. The tree
+# builder builds a pin latency below the clock's as a lead, and the latencies
+# are taken off once the tree stands.
+set srams [get_cells -hierarchical -filter "ref_name =~ $sram_pattern"]
+set sram_clock_pins [get_pins -of_objects $srams -filter "name == clk"]
+set_clock_latency $sram_lead [get_clocks clk]
+set_clock_latency 0 $sram_clock_pins
+
+# CLOCK TREE
+# The tile clock pins are balanced by the insertion delay of the tile's own
+# tree, which its timing view carries.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew -latency_as_skew
+odb::dbBoolProperty_create $block clock_tree_built 1
+unset_clock_latency $sram_clock_pins
+unset_clock_latency [get_clocks clk]
+
+# CONSTRAINTS AFTER THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+foreach mode $hold_modes {
+  read_mode $mode
+  repair_timing -hold -hold_margin $hold_margin
+}
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+set report [open $::env(REPORT_DIR)/cts.rpt w]
+mode_summaries $report cts
+close $report
+report_clock_latency -corner slow >> $::env(REPORT_DIR)/cts.rpt
+report_clock_latency -corner fast >> $::env(REPORT_DIR)/cts.rpt
+report_clock_skew -corner slow >> $::env(REPORT_DIR)/cts.rpt
+report_clock_skew -hold -corner fast >> $::env(REPORT_DIR)/cts.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack >> $::env(REPORT_DIR)/cts.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack >> $::env(REPORT_DIR)/cts.rpt
+
+# SRAM LEAD FIGURES
+# The lead is the mean clock arrival at the registers that drive an SRAM's
+# inputs, less the arrival at its clock pin, at the slow corner.
+set report [open $::env(REPORT_DIR)/sram_lead.rpt w]
+puts $report [format "%-36s %10s %10s %9s %6s" sram clock_ps inputs_ps lead_ps regs]
+foreach sram $srams {
+  set name [get_full_name $sram]
+  set clock_arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  set input_pins [get_pins -of_objects $sram -filter "direction == input && name != clk"]
+  set registers [get_fanin -to $input_pins -startpoints_only -only_cells]
+  set total 0.0
+  set count 0
+  foreach clock_pin [get_pins -quiet -of_objects $registers -filter "is_register_clock == 1"] {
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    puts $report [format "%-36s %10.1f %10s %9s %6d" $name $clock_arrival - - 0]
+    continue
+  }
+  set mean [expr {$total / $count}]
+  puts $report [format "%-36s %10.1f %10.1f %9.1f %6d" $name $clock_arrival $mean [expr {$mean - $clock_arrival}] $count]
+}
+close $report
+
+source $flow_dir/save.tcl
