@@ -5,6 +5,15 @@ source $flow_dir/timing.tcl
 buffer_ports -inputs -outputs
 detailed_placement
 
+# TEST ENABLES
+# The test enables are held by case analysis, which keeps repair off their
+# nets, so they reach the tiles and every scan flop unbuffered. They are
+# buffered with the analysis lifted, and the constraints are read again below.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # SRAM LEAD
 # Each SRAM clock pin is built ahead of the registers that drive its inputs,
 # so that the macro's hold time is covered without delay cells. The tree
@@ -32,6 +41,14 @@ set_propagated_clock [all_clocks]
 # REPAIR
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
+foreach mode $hold_modes {
+  read_mode $mode
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+# The hold buffers at the port registers lengthen their setup paths, so setup
+# is repaired once more, and hold checked again behind it.
 repair_timing -setup -setup_margin $setup_margin
 foreach mode $hold_modes {
   read_mode $mode

@@ -1,0 +1,53 @@
+source [file dirname [file normalize [info script]]]/../load.tcl
+source $flow_dir/timing.tcl
+
+# TIMING BEFORE
+read_spef [file rootname $::env(ODB_IN)].spef
+set report [open $::env(REPORT_DIR)/eco.rpt w]
+mode_summaries $report before
+close $report
+
+# REPAIR
+# Only hold is repaired here. A setup and slew repair on the routed top
+# changed some 8,000 nets, and their routing did not close, so the last setup
+# misses are left to the stages before routing. Only the cells that the repair
+# adds or resizes may move, and only the nets that they touch are routed again.
+remove_fillers
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+global_route -start_incremental
+foreach mode $hold_modes {
+  read_mode $mode
+  repair_timing -hold -hold_margin $hold_margin
+}
+detailed_placement
+foreach inst $fixed {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_route -end_incremental
+detailed_route -top_routing_layer $max_signal_layer -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement
+
+source $flow_dir/save.tcl
+
+# TIMING AFTER
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef [file rootname $::env(ODB_OUT)].spef
+read_spef [file rootname $::env(ODB_OUT)].spef
+set report [open $::env(REPORT_DIR)/eco.rpt a]
+mode_summaries $report after
+close $report
+report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack >> $::env(REPORT_DIR)/eco.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack >> $::env(REPORT_DIR)/eco.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT_DIR)/eco.rpt
