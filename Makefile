@@ -197,6 +197,7 @@ $(call view_files,$(1)) &: $(BUILD)/$(1)/views.sum
 	  $(if $(filter SS,$(corner)),NETLIST_OUT=$(call view_netlist,$(1)) SPEF_OUT=$(call view_spef,$(1))) \
 	  $$(call run_router,flow/abstract.tcl,$(BUILD)/$(1)/logs/abstract_$(corner).log) && ) true
 	@cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/views/
+	@touch $(call view_files,$(1))
 
 views-$(2): $(call view_files,$(1))
 endef
@@ -390,7 +391,7 @@ flat-timing: $(FLAT_INPUTS)
 	@status=0; for corner in SS FF; do \
 	  DESIGN=$(TOP) CORNER=$$corner NETLISTS="$(FLAT_NETLISTS)" LEF_FILES="$(CELL_LEFS) $(RAM_LEFS)" \
 	    LIB_FILES="$$(if [ $$corner = SS ]; then echo '$(call cell_libs,SS)'; else echo '$(call cell_libs,FF)'; fi) $(RAM_LIBS)" \
-	    SDC_FILES="constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc" SPEF_FILES="$(FLAT_SPEF)" TILE_PATTERN='u_tile_*' \
+	    SDC_FILES="constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc" SPEF_FILES="$(FLAT_SPEF)" TILE_MASTER=$(TILE) \
 	    $(call run_router,checks/flat_timing.tcl,$(CHECKS)/flat_timing_$$corner.log) || status=1; \
 	  grep -hE '^(PASS|FAIL) ' $(CHECKS)/flat_timing_$$corner.log; \
 	done; exit $$status

@@ -4,7 +4,7 @@ set direct_sink_limit 200
 set sram_lead_min 40.0
 set sram_lead_max 60.0
 set stage_offset_limit 20.0
-set tile_pattern u_tile_*
+set tile_master attn_tile
 
 set failures 0
 proc result {name passed detail} {
@@ -177,7 +177,7 @@ foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"] {
 # BROADCAST AND STALL STAGES
 # The top's registers that drive a tile's broadcast and stall pins must be
 # clocked within 20 ps of the tile's registers that capture them.
-foreach tile [get_cells -quiet $tile_pattern] {
+foreach tile [get_cells -quiet -filter "ref_name == $tile_master" *] {
   set name [get_full_name $tile]
   set pins [get_pins -quiet [list $name/stall $name/bc_*]]
   set stages [get_fanin -to $pins -startpoints_only -only_cells]

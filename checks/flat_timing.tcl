@@ -13,7 +13,7 @@ proc give_up {detail} {
 }
 
 # INPUTS
-foreach name {DESIGN CORNER NETLISTS LEF_FILES LIB_FILES SDC_FILES SPEF_FILES TILE_PATTERN} {
+foreach name {DESIGN CORNER NETLISTS LEF_FILES LIB_FILES SDC_FILES SPEF_FILES TILE_MASTER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     give_up "$name is not given"
   }
@@ -52,9 +52,9 @@ foreach netlist $::env(NETLISTS) {
   read_verilog $netlist
 }
 link_design -hier $::env(DESIGN)
-set tiles [get_cells $::env(TILE_PATTERN)]
+set tiles [get_cells -quiet -filter "ref_name == $::env(TILE_MASTER)" *]
 if {[llength $tiles] == 0} {
-  give_up "no cell matches $::env(TILE_PATTERN)"
+  give_up "no cell matches $::env(TILE_MASTER)"
 }
 
 # PARASITICS

@@ -62,8 +62,10 @@ set pin_layers_vertical {M5}
 
 # ROUTING
 set signal_layers M2-M7
-set clock_layers M4-M7
-set clock_rc_layer M5                    ;# the platform's clock estimate is for a far thinner layer
+# The clock runs on M6 and M7, whose lower resistance lets the tree span the
+# die in fewer levels. On M4 and M5 it took 15 levels and 520 ps.
+set clock_layers M6-M7
+set clock_rc_layer M7
 set max_signal_layer M7
 
 # SCAN
@@ -88,12 +90,13 @@ set report_spine_cuts 1
 set route_adjustments {M2 0.3 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
 # CLOCK TREE
-# The tree is built of LVT buffers, as in the tile. The SRAMs lead their input
-# registers by the middle of the planned 40 to 60 ps.
-set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The tree is built of LVT buffers, as in the tile. The SRAMs are built 55 ps
+# ahead of their input registers, because routing and repair took 5 to 10 ps
+# off the lead, and 40 to 60 ps is planned.
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 40
-set sram_lead 50.0
+set sram_lead 55.0
 set sram_pattern fakeram*
 set hold_margin 5
 set hold_modes {shift func}
