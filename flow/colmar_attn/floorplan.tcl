@@ -96,7 +96,7 @@ foreach entry $spine_order {
     }
     lappend gap_areas $area
   } else {
-    set fixed_length [expr {$fixed_length + $pair_channel}]
+    set fixed_length [expr {$fixed_length + $pair_channel + $sram_group_gap}]
     foreach pattern $patterns {
       set found {}
       foreach inst $srams {
@@ -143,6 +143,9 @@ foreach entry $spine_order {
     incr gap_index
     continue
   }
+  # Groups that would abut leave a gap, because the obstructions at the SRAM
+  # edges are closer than the M4 spacing rule.
+  set x [expr {$x + $sram_group_gap}]
   if {$kind eq "single"} {
     set x [expr {$x + $pair_channel}]
   }

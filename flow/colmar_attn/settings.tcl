@@ -7,6 +7,7 @@ set tile_master attn_tile
 set tile_channel 10.0
 set spine_min_height 96.0
 set pair_channel 10.0
+set sram_group_gap 1.08
 set macro_halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
