@@ -404,10 +404,16 @@ sim:
 	$(call run_simulation,-f tb/bench.f,colmar_attn_tb,+test=$(TEST),$(BUILD)/sim/$(TEST).log)
 
 # SIGN-OFF OF EVERY LEVEL
-# Outside CI. The tile is signed off first, since the top's levels check reads its report.
+# Outside CI. The tile is signed off first, since the top's levels check reads
+# its report. The own checks follow, and each prints its PASS and FAIL lines
+# whatever the others gave.
+OWN_CHECKS := reset-x scan-shift-tile scan-shift-top slvt-share floorplan-figures clock-tree flat-timing
+
 signoff: all
 	$(MAKE) signoff-tile
 	$(MAKE) signoff-top
+	@status=0; for check in $(OWN_CHECKS); do echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; \
+	  exit $$status
 
 # CI
 # Every step runs, whatever the others gave. A step that fails, or a sign-off run that

@@ -9,8 +9,7 @@ Colmar-ATTN interface document.
 Views
 -----
 
-``make views`` and ``make signoff`` write the hand-off views under
-``build/``. Each level has its own set.
+The hand-off views of each level lie under ``build/``.
 
 .. list-table::
    :header-rows: 1
@@ -23,19 +22,23 @@ Views
      - ``build/colmar_attn/colmar_attn.gds``
    * - abstract
      - ``build/attn_tile/views/attn_tile.lef``
-     - written by the top's flow once it routes
+     - ``build/colmar_attn/views/colmar_attn.lef``
    * - timing, one file a corner (SS, TT, FF)
      - ``build/attn_tile/views/attn_tile_CORNER.lib``
-     - written by the top's flow once it routes
+     - ``build/colmar_attn/views/colmar_attn_CORNER.lib``
    * - scan netlist
-     - the last layout stage's netlist
-     - the last layout stage's netlist
-   * - parasitics
-     - from the sign-off run, ``parasitics/CORNER.spef``
-     - from the sign-off run
-   * - constraints
-     - ``constraints/attn_tile.func.sdc``, ``.shift.sdc``
-     - ``constraints/colmar_attn.func.sdc``, ``.shift.sdc``
+     - ``build/attn_tile/views/attn_tile.v``
+     - ``build/colmar_attn/views/colmar_attn.v``
+   * - parasitics, extracted after the ECO
+     - ``build/attn_tile/views/attn_tile.spef``
+     - ``build/colmar_attn/views/colmar_attn.spef``
+   * - constraints, copied beside the views
+     - ``attn_tile.func.sdc``, ``attn_tile.shift.sdc``
+     - ``colmar_attn.func.sdc``, ``colmar_attn.shift.sdc``
+
+``make views`` writes the views of both levels. The constraints source the
+sign-off helper for their port reference, so a chip flow must provide it or
+replace those lines with its own reference clock latency.
 
 Each timing view is written in a session with its corner alone, from the
 constraints without the ports' driving cells, so that the view's arcs hold
