@@ -1,0 +1,106 @@
+Top back end, clock tree to GDS
+===============================
+
+We took ``colmar_attn`` from its placed database through the clock tree,
+global and detailed routing and a hold ECO to GDS, wrote its views and ran
+its whole sign-off (``make flow-top views gds``, then ``make signoff-top``),
+at commit 179ffb3 with the routed tile of the same commit. Every stage from
+the tree on times SS and FF in one session, with 5% OCV and the constraints'
+uncertainty. Stage slacks are by the flow's own estimate or extraction.
+
+Clock tree
+----------
+
+The tree is built from the west-edge ``clk`` pin by the tree builder, with
+two additions of ours.
+
+* Each SRAM clock pin gets a clock latency 55 ps below the clock's before
+  the tree is built, and the builder builds that difference as a lead. The
+  latencies are then removed. ``sram_lead.rpt`` gives the lead by SRAM.
+* The tile clock pins are balanced by the insertion delay of the tile's own
+  tree, which its timing view carries (145 to 240 ps at SS).
+
+The first tree was estimated and routed on M4 and M5. It took 15 levels and
+reached the top's registers at 310 to 521 ps, and the 5% derates on that
+latency cost every port path about 50 ps. The port registers then took
+hold buffers, and function mode missed setup by 117.6 ps after the tree
+(TNS -38,129 ps). On M6 and M7 with BUFx24 added, the same placement gave
+-1.4 ps after the tree. The final floorplan, with gaps between abutting
+SRAM groups, placed differently and gave -45.7 ps there.
+
+The unbuffered ``scan_mode`` net reached the tile pins with 1.3 ns of slew,
+because case analysis keeps repair off it. The tree stage now lifts the
+analysis on both test enables for one repair.
+
+The ECO stage of the tile repairs setup and hold. At the top, a setup and
+slew repair on the routed database changed about 8,000 nets, and its
+incremental route ended with 41,000 violations, so the top's ECO repairs
+hold only.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS func SS (ps)
+     - Setup WNS shift SS (ps)
+     - Hold WNS FF (ps)
+     - DRC
+   * - clock tree
+     - -45.7, -9,219
+     - +142.6
+     - +5.7
+     - -
+   * - global route
+     - -150.4, -57,395
+     - -
+     - -
+     - 567 tracks over the derated capacity, none short of real tracks
+   * - detailed route
+     - -77.9, -37,891
+     - -28.1
+     - -5.3 (-10.4 at SS)
+     - 0
+   * - ECO
+     - -77.9, -38,043
+     - -28.3
+     - +5.1 (+6.2 at SS)
+     - 0
+
+The tree has 846 buffers in 12 levels for ``clk`` and 11 for ``cfg_clk``.
+Repair after the tree added 2,672 hold buffers, most of them on the port
+paths and the shift paths.
+
+Flat clock figures
+------------------
+
+``make clock-tree`` reads both levels' hand-off netlists and SPEFs with the
+eight tiles under ``-path`` and measures at SS:
+
+.. code-block:: text
+
+   PASS insertion_clk: 491.7 ps at u_fill.port_beat[914]$_DFFE_PP_/CLK over 90798 sinks, limit 650 ps
+   PASS skew_clk: 86.1 ps, earliest at u_rotate.u_stage_3.u_macro/clk (405.5 ps), limit 120 ps
+   FAIL sram_lead_u_rotate.u_stage_3.u_macro: 68.0 ps ahead of 428 input registers, limits 40 to 60 ps
+   FAIL stage_offset_u_tile_0: worst 33.0 ps at u_bcast.g_column[0].v[21]$_DFFE_PP_/CLK against the mean of 170 capture registers (445.6 ps), limit 20 ps
+
+Eight of the 13 SRAMs lead by 51 to 60 ps and five by 60.5 to 68.0 ps. The
+lead was built at 50 ps in an earlier run and came out at 35 to 54 ps after
+routing, so the spread of routing is about as wide as the window. The
+broadcast stages of tiles 1 to 7 are within 20 ps of their capture
+registers, and tile 0's worst stage is 33 ps early.
+
+Open
+----
+
+* Function mode misses setup by 77.9 ps at SS. The worst paths are the
+  port paths into the fill's beat register and the output skid's shift
+  enable from ``out_tready``, whose hold buffers and derated clock cost
+  about 100 ps, and the rotation unit's writes into the outer staging SRAM.
+* Shift mode misses by 28.3 ps on the bounded crossing of the register
+  port, from ``u_cfg.addr_q`` to ``u_clk.cross_rdata``, which passes in
+  function mode.
+* The SRAM leads and tile 0's broadcast offset above.
+* The top's sign-off result is given in the runs table.
