@@ -389,10 +389,10 @@ clock-tree: $(FLAT_INPUTS)
 flat-timing: $(FLAT_INPUTS)
 	@mkdir -p $(CHECKS)
 	@status=0; for corner in SS FF; do \
-	  DESIGN=$(TOP) CORNER=$$corner NETLISTS="$(FLAT_NETLISTS)" LEF_FILES="$(CELL_LEFS) $(RAM_LEFS)" \
+	  ( DESIGN=$(TOP) CORNER=$$corner NETLISTS="$(FLAT_NETLISTS)" LEF_FILES="$(CELL_LEFS) $(RAM_LEFS)" \
 	    LIB_FILES="$$(if [ $$corner = SS ]; then echo '$(call cell_libs,SS)'; else echo '$(call cell_libs,FF)'; fi) $(RAM_LIBS)" \
 	    SDC_FILES="constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc" SPEF_FILES="$(FLAT_SPEF)" TILE_MASTER=$(TILE) \
-	    ( $(call run_router,checks/flat_timing.tcl,$(CHECKS)/flat_timing_$$corner.log) ) > /dev/null || status=1; \
+	    $(call run_router,checks/flat_timing.tcl,$(CHECKS)/flat_timing_$$corner.log) ) > /dev/null || status=1; \
 	  grep -hE '^(PASS|FAIL) ' $(CHECKS)/flat_timing_$$corner.log; \
 	done; exit $$status
 

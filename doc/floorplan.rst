@@ -139,11 +139,13 @@ two of each group. The inner bank of a group then faces the rotation unit,
 and only the outer bank's 268 nets cross an SRAM, where M6 is the only
 east-west layer. When each staging group faced its own channel, the cut at
 ``u_stage_1`` reached 56% and global route left 117 tracks of overflow in
-the spine. Neighbouring SRAMs without pins between them stand back to back.
+the spine. Neighbouring SRAMs without pins between them stand back to back,
+1.08 um apart, because their edge obstructions on M4 broke the spacing rule
+when they abutted.
 
-The spine is 427.5 um long. The SRAMs take 209.0 um and the seven pin
-channels 70 um. Each of the three logic gaps gets 14 um, and the 105.8 um
-left over is shared by the cell area of the units in each gap.
+The spine is 427.5 um long. The SRAMs take 209.0 um, the seven pin
+channels 70 um and the gaps between SRAM groups 10.8 um. Each of the three
+logic gaps gets 14 um, and the 95.0 um left over is shared by the cell area of the units in each gap.
 
 .. list-table::
    :header-rows: 1
@@ -152,14 +154,14 @@ left over is shared by the cell area of the units in each gap.
      - Cell area
      - Width
    * - ``u_norm``, ``u_out``
-     - 3,079 um2
-     - 57.3 um
+     - 3,053 um2
+     - 54.1 um
    * - ``u_rotate`` without its SRAMs
-     - 3,872 um2
-     - 68.5 um
+     - 3,856 um2
+     - 64.7 um
    * - ``u_feeder``, ``u_stall``, ``u_bcast``
-     - 566 um2
-     - 22.0 um
+     - 565 um2
+     - 21.4 um
 
 Placement blockages
 ~~~~~~~~~~~~~~~~~~~
@@ -313,6 +315,24 @@ the fill's beat data turns east.
 
 .. image:: img/top_congestion.png
 
+Clock trees
+-----------
+
+The tile's tree is built of LVT buffers from its south-edge clock pin with a
+30 ps skew limit, and reaches its flops in about 180 ps at SS. Each clock
+gate has its own subtree.
+
+The top's tree starts at the west-edge ``clk`` pin at the spine's height. It
+is estimated and routed on M6 and M7, whose lower resistance lets it reach
+the east tiles in 12 levels, where M4 and M5 took 15. The tile clock pins are
+balanced by the tile's own insertion delay, which its timing view carries,
+so that the tile flops and the top's flops meet. Each SRAM clock pin is
+built 55 ps ahead of the mean of its input registers, by a pin latency that
+the tree builder turns into a lead and that is removed afterwards. The
+broadcast stages and stall flops sit beside their tiles' pins and are
+balanced with the tiles' flops. The test enables are buffered by a repair
+with their case analysis lifted, because repair leaves a constant net alone.
+
 Results
 -------
 
@@ -365,12 +385,10 @@ retire decision, which had missed the placement limit by 7.5 ps.
 Open items
 ----------
 
-* Global route of the top leaves 40 tracks of overflow, at the interface
-  column's edge below the north tile row and on the east edge of
-  ``u_stage_1``.
 * The die is 1.5:1 where the requirements ask for about 1.6:1.
-* Clock tree, detailed routing and ECO stages are not written yet. Neither
-  the power grid's drop, the tap rule of sign-off nor the rule deck has been
-  run on these layouts.
+* The top's routed figures, its sign-off and its open misses are in the top
+  back-end run record. Global route leaves 567 tracks above the derated
+  capacity and none above the real tracks, and detailed routing closes with
+  no violation.
 
 .. image:: img/tile_placement.png
