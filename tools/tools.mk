@@ -26,7 +26,7 @@ run_equivalence = rm -rf $(8) && mkdir -p $(8)/in && real=$$(realpath $(8)) && \
   gatesyn ref --top $(1) $(addprefix --lib ,$(4)) $(addprefix --blackbox ,$(5)) \
     $(if $(9),--remove-port scan_out) -o $$real/in/ref.v --findings $$real/in/ref.found $(2) \
     > $$real/ref.log 2>&1 && \
-  $(if $(9),perl -0777 -pe $(WITHOUT_SCAN_OUT),cat) $(3) > $$real/in/net.v && \
+  $(if $(9),perl -0777 -pe $(SCAN_OUT_PORT) $(3) | perl -pe $(SCAN_OUT_DECLARATION),cat $(3)) > $$real/in/net.v && \
   cp -r $(7) $$real/in/stages && \
   golden_x=free && if grep -qE '^(x|undriven|full_case|parallel_case)\b' $$real/in/ref.found; then golden_x=dont_care; fi && \
   { echo "input_paths:"; \
@@ -51,9 +51,11 @@ run_equivalence = rm -rf $(8) && mkdir -p $(8)/in && real=$$(realpath $(8)) && \
 EQUIVALENCE_WALL_S ?= 3600
 
 # The scan outputs are compared in no mode, so the routed netlist keeps them as
-# wires. The port list of the module header may hold them on a line of their own.
-WITHOUT_SCAN_OUT = 's/^(module\s+\w+\s*\()([^;)]*)\)\s*;/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(m{,}, $$2)) . ");"/me; \
-  s/^(\s*)output(\s.*\bscan_out\b)/$$1wire$$2/mg'
+# wires. The port list of the module header may hold them on a line of their
+# own. The declaration is edited line by line, which takes a second where the
+# same edit on the whole file took minutes.
+SCAN_OUT_PORT = 's/^(module\s+\w+\s*\()([^;)]*)\)\s*;/$$1 . join(",", grep { !m{^\s*scan_out\s*$$} } split(m{,}, $$2)) . ");"/me'
+SCAN_OUT_DECLARATION = 's/^(\s*)output(\s.*\bscan_out\b)/$$1wire$$2/'
 
 # SIMULATOR
 # $(call run_simulation,FILES,TOP,PLUSARGS,LOG)
