@@ -141,8 +141,14 @@ cannot run fails. Scratch output goes to ``build/checks/``.
      - 68% (within one point), at most 12 um
    * - ``clock-tree``
      - clock insertion delay to every flop and SRAM and its skew, flat over
-       the top and its eight tiles
-     - at most 650 ps and 120 ps
+       the top and its eight tiles; each SRAM's lead on its input registers;
+       each tile's broadcast and stall stages against the tile's capture
+       registers
+     - at most 650 ps and 120 ps; 40 to 60 ps; within 20 ps
+   * - ``flat-timing``
+     - setup and hold of the flat design, and of the paths through each
+       tile's stall and broadcast pins, at SS and FF in both modes
+     - slack at least 0
 
 Scan shift
 ~~~~~~~~~~
@@ -211,6 +217,21 @@ The skew is the spread of those arrivals over all sinks of one clock.
 Before the tree is built, a clock net reaches thousands of sinks directly.
 The check then stops with ``no clock tree yet`` when any clock net drives
 more than 200 sinks, and it also fails when a SPEF is missing.
+
+In the same session the check compares each SRAM's clock arrival with the
+mean arrival at the registers that drive its inputs, and each top register
+that drives a tile's ``stall`` or ``bc_*`` pins with the mean arrival at the
+tile registers that capture them.
+
+Flat timing
+~~~~~~~~~~~
+
+``checks/flat_timing.tcl`` links the same hand-off netlists and SPEFs as one
+hierarchy, one corner a session (SS, then FF), and reads the function and
+the shift constraints in turn. For each it reports the worst setup and hold
+slack of the whole design, and the worst path through any tile's ``stall``
+pin and through its other broadcast pins. Neither group has a timing
+exception.
 
 Results
 -------

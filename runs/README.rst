@@ -129,3 +129,47 @@ does not give. Each row names its record.
      - 0
      - 40,192
      - tile_backend.rst
+   * - tile-backend-3
+     - 179ffb3
+     - tile
+     - ECO, sign-off
+     - +15.8 (sign-off)
+     - 0
+     - +8.1 (FF)
+     - 8 tracks
+     - 0
+     - 40,192
+     - tile_backend.rst (same layout as tile-backend-2)
+   * - top-backend-0
+     - 9b3b222
+     - top, clock on M4 and M5
+     - detailed route
+     - -131.9
+     - -32,153
+     - -1.2 (FF)
+     - 875 over the derated capacity
+     - 3
+     - -
+     - top_backend.rst
+   * - top-backend-1
+     - 053d714
+     - top, clock on M6 and M7
+     - ECO
+     - -66.3
+     - -7,506
+     - +3.9 (FF)
+     - 675 over the derated capacity
+     - 3
+     - -
+     - top_backend.rst
+   * - top-backend-2
+     - 179ffb3
+     - top, gaps between SRAM groups
+     - ECO, sign-off
+     - -68.2 (sign-off)
+     - -33,150 (sign-off)
+     - met (sign-off)
+     - 567 over the derated capacity
+     - 0
+     - 88,837
+     - top_backend.rst
