@@ -103,4 +103,27 @@ Open
   port, from ``u_cfg.addr_q`` to ``u_clk.cross_rdata``, which passes in
   function mode.
 * The SRAM leads and tile 0's broadcast offset above.
-* The top's sign-off result is given in the runs table.
+* The top's whole sign-off run, below.
+
+Sign-off
+--------
+
+``make signoff-top`` on this layout, with the tile's whole run of the same
+commit (SIGNOFF PASS) under ``build/signoff/attn_tile``:
+
+.. code-block:: text
+
+   FAIL  slack        33 of 36 items passed
+           fail setup/func/SS: -0.068189 ns (at least 0), out_tready to u_out.entry[1][116]$_DFFE_PP_/D; 1221 of 37220 endpoints miss, by 33.15 ns in all
+           fail output_setup/func/SS: -0.022896 ns (at least 0), u_out.entry[0][185]$_DFFE_PP_/QN to out_tdata[185]; 1 of 459 endpoints miss, by 0.0229 ns in all
+           fail setup/shift/SS: -0.013585 ns (at least 0), u_regs.u_cfg.addr_q[3]$_DFFE_PP_/QN to u_regs.u_clk.cross_rdata[28]$_DFFE_PP_/D; 10 of 37217 endpoints miss, by 0.07366 ns in all
+   FAIL  electrical   10 of 13 items passed
+           fail slew/func/SS: 54 pins over; worst u_out.half_data[122]$_DFFE_PP_/SI 0.3825 ns (at most 0.32)
+           fail port_buffers: 45 ports meet logic with no buffer or pad between: cfg_addr[10], cfg_addr[11], cfg_addr[12], cfg_addr[13], cfg_addr[14] and 40 more
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 5.5777 % (at most 2.5), 39 mV at u_kv_store.u_scale.u_macro (463.882, 156.72)
+           fail drop/VSS: 6.2337 % (at most 2.5), 43.6 mV at u_kv_store.u_scale.u_macro (463.882, 156.336)
+
+Lock, size, design, structure, placement, grid, crossings, equiv, coverage,
+bench, parasitics, corners, LVS, macros, power and routing pass. Hold passes
+in both modes at both corners. TOP_SIGNOFF_TAIL
