@@ -422,7 +422,7 @@ signoff: all
 CI_STEPS ?= lists-check model bench-tile bench-top mutants-tile mutants-top synth-tile synth-top \
   flow-tile check-tile slack-tile early-tile $(if $(filter route eco,$(call last_stage,$(TILE))),layout-tile) \
   flow-top check-top slack-top early-top $(if $(filter route eco,$(call last_stage,$(TOP))),layout-top) \
-  equivalence-tile equivalence-top \
+  equivalence-tile equivalence-top views-tile views-top \
   reset-x scan-shift-tile scan-shift-top slvt-share floorplan-figures clock-tree flat-timing
 
 ci:

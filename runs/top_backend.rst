@@ -126,4 +126,8 @@ commit (SIGNOFF PASS) under ``build/signoff/attn_tile``:
 
 Lock, size, design, structure, placement, grid, crossings, equiv, coverage,
 bench, parasitics, corners, LVS, macros, power and routing pass. Hold passes
-in both modes at both corners. TOP_SIGNOFF_TAIL
+in both modes at both corners. The clock check failed on clock-pin slew at TT, up to 97.2 ps on 186 of
+17,017 register clock pins against 60 ps. The mutant check stays open at 25
+of 30. The DRC check had read 120 of its 301 windows after 100 minutes,
+when we stopped the run to free the machine, so the top's DRC result and
+the checks after it were not read.
