@@ -15,7 +15,9 @@ run_synthesis = mkdir -p $(6) && \
 
 # ROUTER
 # $(call run_router,SCRIPT,LOG)
-run_router = laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 || \
+# The hook gives the stages' router-only steps.
+ROUTER_HOOK_FILE := tools/router_hook.tcl
+run_router = ROUTER_HOOK=$(ROUTER_HOOK_FILE) laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 || \
   { tail -n 20 $(2); exit 1; }
 
 # EQUIVALENCE
