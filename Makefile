@@ -153,7 +153,7 @@ layout_env = DESIGN=$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=$(SDC_$(1)) \
 # $(call stage_rules,LEVEL,STAGE,INPUT)
 define stage_rules
 $(BUILD)/$(1)/$(2).sum: $(3) $(BUILT_VIEWS_$(1)) FORCE
-	$$(call fingerprint,$(3) $(BUILT_VIEWS_$(1)) $(call stage_script,$(1),$(2)) $(call flow_helpers,$(1)) \
+	$$(call fingerprint,$(3) $(BUILT_VIEWS_$(1)) $(call stage_script,$(1),$(2)) $(call flow_helpers,$(1)) $(ROUTER_HOOK_FILE) \
 	  $(wildcard constraints/$(1).*.sdc), \
 	  $(LEF_FILES_$(1)) $(LIB_FILES_$(1)) $(FAST_LIB_FILES_$(1)) $(ROUTER_VERSION) $(THREADS))
 
@@ -184,7 +184,7 @@ flow: flow-tile flow-top
 # the slow clock-to-output. The views are written from the constraints without drivers.
 define views_rules
 $(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/$(call last_stage,$(1)).odb FORCE
-	$$(call fingerprint,$(BUILD)/$(1)/$(call last_stage,$(1)).odb flow/abstract.tcl $(call flow_helpers,$(1)) \
+	$$(call fingerprint,$(BUILD)/$(1)/$(call last_stage,$(1)).odb flow/abstract.tcl $(call flow_helpers,$(1)) $(ROUTER_HOOK_FILE) \
 	  $(wildcard constraints/$(1).*.sdc), \
 	  $(foreach corner,$(CORNERS),$(call view_libs,$(1),$(corner))) $(ROUTER_VERSION) $(THREADS))
 

@@ -61,8 +61,9 @@ if {[info exists ::env(ODB_IN)]} {
 }
 
 # TOOL HOOK
-# Settings that only the present router understands come from the tools
-# folder through this hook, so that the stages keep to common commands.
+# Settings and steps that only the present router understands come from the
+# tools folder through this hook, so that the stages keep to common commands.
+source $flow_dir/steps.tcl
 if {[info exists ::env(ROUTER_HOOK)] && $::env(ROUTER_HOOK) ne ""} {
   source $::env(ROUTER_HOOK)
 }

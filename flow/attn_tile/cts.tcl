@@ -8,7 +8,7 @@ detailed_placement
 
 # CLOCK TREE
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+build_clock_tree
 odb::dbBoolProperty_create $block clock_tree_built 1
 
 # CONSTRAINTS AFTER THE TREE

@@ -1,8 +1,13 @@
 source [file dirname [file normalize [info script]]]/../load.tcl
 source $flow_dir/timing.tcl
+source $flow_dir/colmar_attn/interface.tcl
 
 # PORT BUFFERS
+# They are kept through every later repair, which could otherwise take out
+# those that do not pay for themselves in slack.
+port_buffer_settings
 buffer_ports -inputs -outputs
+join_interface_column
 detailed_placement
 
 # TEST ENABLES
@@ -28,7 +33,8 @@ set_clock_latency 0 $sram_clock_pins
 # The tile clock pins are balanced by the insertion delay of the tile's own
 # tree, which its timing view carries.
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew -latency_as_skew
+build_clock_tree
+join_interface_column
 odb::dbBoolProperty_create $block clock_tree_built 1
 unset_clock_latency $sram_clock_pins
 unset_clock_latency [get_clocks clk]
@@ -39,6 +45,12 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # REPAIR
+# The top misses by more than a tenth of the period after the tree. The
+# repair is set to close what it can where the worst paths stay missed, to
+# spend area freely, since the logic fills a small part of the core, and to
+# add no buffers against crosstalk, which no limit of the specification asks
+# for and which crowded the spine with some 20,000 buffers.
+repair_settings
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -52,8 +64,10 @@ foreach mode $hold_modes {
 repair_timing -setup -setup_margin $setup_margin
 foreach mode $hold_modes {
   read_mode $mode
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
 }
+join_interface_column
 detailed_placement
 check_placement
 

@@ -1,5 +1,6 @@
 source [file dirname [file normalize [info script]]]/../load.tcl
 source $flow_dir/timing.tcl
+source $flow_dir/colmar_attn/interface.tcl
 
 # TIMING BEFORE
 read_spef [file rootname $::env(ODB_IN)].spef
@@ -8,11 +9,16 @@ mode_summaries $report before
 close $report
 
 # REPAIR
-# Only hold is repaired here. A setup and slew repair on the routed top
-# changed some 8,000 nets, and their routing did not close, so the last setup
-# misses are left to the stages before routing. Only the cells that the repair
-# adds or resizes may move, and only the nets that they touch are routed again.
+# Function mode is repaired on extracted wires where the router can, in
+# rounds that are routed and extracted again and undone where they lose. A
+# single repair of the whole routed top and one incremental route had ended
+# with 41,000 routing violations.
 remove_fillers
+repair_routed
+
+# Both modes are then repaired with common commands. Only the cells that
+# this repair adds or resizes may move, and only the nets that they touch
+# are routed again.
 set fixed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -23,8 +29,10 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 foreach mode $hold_modes {
   read_mode $mode
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
 }
+join_interface_column
 detailed_placement
 foreach inst $fixed {
   if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -97,9 +97,11 @@ set route_adjustments {M2 0.3 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 40
+set clock_leads 1                        ;# SRAM clock pins built ahead by pin latencies
 set sram_lead 55.0
 set sram_pattern fakeram*
 set hold_margin 5
+set eco_hold_margin 10                   ;# the last incremental route took up to 6 ps of hold
 set hold_modes {shift func}
 
 # ROUTE

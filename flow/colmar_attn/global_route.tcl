@@ -1,0 +1,43 @@
+source [file dirname [file normalize [info script]]]/../load.tcl
+source $flow_dir/timing.tcl
+source $flow_dir/colmar_attn/interface.tcl
+
+# GLOBAL ROUTE
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORT_DIR)/congestion_first.rpt
+
+# REPAIR ON GLOBAL ROUTES
+# The port paths and the long nets across the spine are only seen at their
+# length once routed, and the clock tree stage repaired them on placement
+# estimates. They are repaired here, and the changed nets routed again. The
+# test enables are repaired too, though case analysis holds them.
+estimate_parasitics -global_routing
+set report [open $::env(REPORT_DIR)/global_route.rpt w]
+mode_summaries $report before_repair
+close $report
+global_route -start_incremental
+repair_design_all
+repair_timing -setup -setup_margin $setup_margin
+foreach mode $hold_modes {
+  read_mode $mode
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+}
+join_interface_column
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+set report [open $::env(REPORT_DIR)/global_route.rpt a]
+mode_summaries $report after_repair
+close $report
+report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack >> $::env(REPORT_DIR)/global_route.rpt
+if {$report_spine_cuts} {
+  source $flow_dir/spine_cuts.tcl
+}
+
+source $flow_dir/save.tcl
