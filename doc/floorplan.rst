@@ -189,6 +189,16 @@ between them and the ports and one gate behind or ahead of each (8,333
 cells). In a run with the registers alone, each of them crossed the column's
 edge twice, and 6,010 nets crossed it where 2,482 did with the gates.
 
+The column is a region that only its group's cells may use. The port
+buffers, the clock tree's leaf buffers and the repairs' buffers join no
+group on their own, so the legalizer put them just east of the column, up
+to 80 um from the registers that they drive. Their wires then ran 100 to
+160 um, the leaf clock pins there saw up to 105 ps of slew at TT, and the
+output paths lost 40 to 50 ps. Every stage from the clock tree on now adds
+each new cell whose loads are all members or ports to the group, at the
+middle of its loads, before legalizing. The column holds 13% of cells by
+area after the tree, so there is room.
+
 .. list-table::
    :header-rows: 1
 
@@ -222,8 +232,17 @@ Power
   the column and the channels.
 * M7 straps of 0.288 um every 10.8 um. M6 and M8 both run east to west, so
   M7 carries the grid between them.
-* M8 and M9 straps of 1.6 um every 20 um over the whole die, 1.0 um apart as
-  their length needs. The top's supply pins are on M9.
+* M8 and M9 straps of 1.8 um, a VSS and VDD pair every 6 um over the whole
+  die, 1.0 um apart as their length needs. The top's supply pins are on M9.
+  At a pair every 20 um with 1.6 um straps the drop was 5.6% on VDD and 7.0%
+  on VSS, against the top's 2.5% share, because M8 and M9 carry the bump
+  current across the die and their sheet resistance set the drop. Filled to
+  60%, with straps under the rule's maximum width of 2 um, the same layout
+  dropped 2.46%.
+* The chip feeds each rail from its own bumps on a 50 um checkerboard, the
+  first VDD bump at (25, 25) um. Each 16 um pad lies over two or three M9
+  straps of its rail, which the IR analysis feeds at points 2 um apart along
+  the pad.
 * A macro grid joins each tile's M6 pins to the M7 straps above it, and one
   joins each SRAM's M4 supply pins to the M5 straps across it.
 * The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um and those from

@@ -54,8 +54,10 @@ Placement and pins
   top's own scan ports are on the south edge inside the 40 um interface
   column. The scan ports of tile h's chains are on the die edge over tile h.
 * Signals use M1 to M7. M8 and M9 carry the supplies over the whole die, and
-  the supply pins are the M9 straps. The chip should feed each rail from its
-  own bumps at a 50 um pitch, as the IR analysis assumes.
+  the supply pins are the M9 straps, a VSS and VDD pair every 6 um. The chip
+  should feed each rail from its own bumps on a 50 um checkerboard with
+  16 um pads, the first VDD bump at (25, 25) um, as the IR analysis
+  assumes.
 
 Clocks and resets
 -----------------

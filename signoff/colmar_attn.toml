@@ -76,24 +76,147 @@ modes = ["func"]
 reason = "asynchronous reset pins, each taken into its own domain by a three-flop synchronizer, and rst_n also into cfg_clk for clk_in_reset"
 
 # POWER
-# Each rail is fed from its own bumps, on a 50 um checkerboard over the die. A feed
-# point lies on the M9 strap of its rail nearest to the bump's centre (straps of
-# each rail every 20 um, VSS at 5.08 um and VDD at 7.68 um from the die's west edge).
+# Each rail is fed from its own bumps, on a 50 um checkerboard over the die. A
+# bump's 16 um pad lies over M9 straps of its rail, which it feeds at points
+# 2 um apart. The sources below are printed by signoff/bump_sources.py.
 # The tiles count with the power of their own sign-off run.
 [power]
 sources.VDD = [
-  ["M9", 27.68, 25.0], ["M9", 127.68, 25.0], ["M9", 227.68, 25.0], ["M9", 327.68, 25.0], ["M9", 427.68, 25.0],
-  ["M9", 67.68, 75.0], ["M9", 167.68, 75.0], ["M9", 267.68, 75.0], ["M9", 367.68, 75.0],
-  ["M9", 27.68, 125.0], ["M9", 127.68, 125.0], ["M9", 227.68, 125.0], ["M9", 327.68, 125.0], ["M9", 427.68, 125.0],
-  ["M9", 67.68, 175.0], ["M9", 167.68, 175.0], ["M9", 267.68, 175.0], ["M9", 367.68, 175.0],
-  ["M9", 27.68, 225.0], ["M9", 127.68, 225.0], ["M9", 227.68, 225.0], ["M9", 327.68, 225.0], ["M9", 427.68, 225.0],
-  ["M9", 67.68, 275.0], ["M9", 167.68, 275.0], ["M9", 267.68, 275.0], ["M9", 367.68, 275.0],
+  ["M9", 22.88, 18.0], ["M9", 22.88, 20.0], ["M9", 22.88, 22.0], ["M9", 22.88, 24.0], ["M9", 22.88, 26.0], ["M9", 22.88, 28.0], ["M9", 22.88, 30.0], ["M9", 22.88, 32.0],
+  ["M9", 28.88, 18.0], ["M9", 28.88, 20.0], ["M9", 28.88, 22.0], ["M9", 28.88, 24.0], ["M9", 28.88, 26.0], ["M9", 28.88, 28.0], ["M9", 28.88, 30.0], ["M9", 28.88, 32.0],
+  ["M9", 118.88, 18.0], ["M9", 118.88, 20.0], ["M9", 118.88, 22.0], ["M9", 118.88, 24.0], ["M9", 118.88, 26.0], ["M9", 118.88, 28.0], ["M9", 118.88, 30.0], ["M9", 118.88, 32.0],
+  ["M9", 124.88, 18.0], ["M9", 124.88, 20.0], ["M9", 124.88, 22.0], ["M9", 124.88, 24.0], ["M9", 124.88, 26.0], ["M9", 124.88, 28.0], ["M9", 124.88, 30.0], ["M9", 124.88, 32.0],
+  ["M9", 130.88, 18.0], ["M9", 130.88, 20.0], ["M9", 130.88, 22.0], ["M9", 130.88, 24.0], ["M9", 130.88, 26.0], ["M9", 130.88, 28.0], ["M9", 130.88, 30.0], ["M9", 130.88, 32.0],
+  ["M9", 220.88, 18.0], ["M9", 220.88, 20.0], ["M9", 220.88, 22.0], ["M9", 220.88, 24.0], ["M9", 220.88, 26.0], ["M9", 220.88, 28.0], ["M9", 220.88, 30.0], ["M9", 220.88, 32.0],
+  ["M9", 226.88, 18.0], ["M9", 226.88, 20.0], ["M9", 226.88, 22.0], ["M9", 226.88, 24.0], ["M9", 226.88, 26.0], ["M9", 226.88, 28.0], ["M9", 226.88, 30.0], ["M9", 226.88, 32.0],
+  ["M9", 322.88, 18.0], ["M9", 322.88, 20.0], ["M9", 322.88, 22.0], ["M9", 322.88, 24.0], ["M9", 322.88, 26.0], ["M9", 322.88, 28.0], ["M9", 322.88, 30.0], ["M9", 322.88, 32.0],
+  ["M9", 328.88, 18.0], ["M9", 328.88, 20.0], ["M9", 328.88, 22.0], ["M9", 328.88, 24.0], ["M9", 328.88, 26.0], ["M9", 328.88, 28.0], ["M9", 328.88, 30.0], ["M9", 328.88, 32.0],
+  ["M9", 418.88, 18.0], ["M9", 418.88, 20.0], ["M9", 418.88, 22.0], ["M9", 418.88, 24.0], ["M9", 418.88, 26.0], ["M9", 418.88, 28.0], ["M9", 418.88, 30.0], ["M9", 418.88, 32.0],
+  ["M9", 424.88, 18.0], ["M9", 424.88, 20.0], ["M9", 424.88, 22.0], ["M9", 424.88, 24.0], ["M9", 424.88, 26.0], ["M9", 424.88, 28.0], ["M9", 424.88, 30.0], ["M9", 424.88, 32.0],
+  ["M9", 430.88, 18.0], ["M9", 430.88, 20.0], ["M9", 430.88, 22.0], ["M9", 430.88, 24.0], ["M9", 430.88, 26.0], ["M9", 430.88, 28.0], ["M9", 430.88, 30.0], ["M9", 430.88, 32.0],
+  ["M9", 70.88, 68.0], ["M9", 70.88, 70.0], ["M9", 70.88, 72.0], ["M9", 70.88, 74.0], ["M9", 70.88, 76.0], ["M9", 70.88, 78.0], ["M9", 70.88, 80.0], ["M9", 70.88, 82.0],
+  ["M9", 76.88, 68.0], ["M9", 76.88, 70.0], ["M9", 76.88, 72.0], ["M9", 76.88, 74.0], ["M9", 76.88, 76.0], ["M9", 76.88, 78.0], ["M9", 76.88, 80.0], ["M9", 76.88, 82.0],
+  ["M9", 172.88, 68.0], ["M9", 172.88, 70.0], ["M9", 172.88, 72.0], ["M9", 172.88, 74.0], ["M9", 172.88, 76.0], ["M9", 172.88, 78.0], ["M9", 172.88, 80.0], ["M9", 172.88, 82.0],
+  ["M9", 178.88, 68.0], ["M9", 178.88, 70.0], ["M9", 178.88, 72.0], ["M9", 178.88, 74.0], ["M9", 178.88, 76.0], ["M9", 178.88, 78.0], ["M9", 178.88, 80.0], ["M9", 178.88, 82.0],
+  ["M9", 268.88, 68.0], ["M9", 268.88, 70.0], ["M9", 268.88, 72.0], ["M9", 268.88, 74.0], ["M9", 268.88, 76.0], ["M9", 268.88, 78.0], ["M9", 268.88, 80.0], ["M9", 268.88, 82.0],
+  ["M9", 274.88, 68.0], ["M9", 274.88, 70.0], ["M9", 274.88, 72.0], ["M9", 274.88, 74.0], ["M9", 274.88, 76.0], ["M9", 274.88, 78.0], ["M9", 274.88, 80.0], ["M9", 274.88, 82.0],
+  ["M9", 280.88, 68.0], ["M9", 280.88, 70.0], ["M9", 280.88, 72.0], ["M9", 280.88, 74.0], ["M9", 280.88, 76.0], ["M9", 280.88, 78.0], ["M9", 280.88, 80.0], ["M9", 280.88, 82.0],
+  ["M9", 370.88, 68.0], ["M9", 370.88, 70.0], ["M9", 370.88, 72.0], ["M9", 370.88, 74.0], ["M9", 370.88, 76.0], ["M9", 370.88, 78.0], ["M9", 370.88, 80.0], ["M9", 370.88, 82.0],
+  ["M9", 376.88, 68.0], ["M9", 376.88, 70.0], ["M9", 376.88, 72.0], ["M9", 376.88, 74.0], ["M9", 376.88, 76.0], ["M9", 376.88, 78.0], ["M9", 376.88, 80.0], ["M9", 376.88, 82.0],
+  ["M9", 22.88, 118.0], ["M9", 22.88, 120.0], ["M9", 22.88, 122.0], ["M9", 22.88, 124.0], ["M9", 22.88, 126.0], ["M9", 22.88, 128.0], ["M9", 22.88, 130.0], ["M9", 22.88, 132.0],
+  ["M9", 28.88, 118.0], ["M9", 28.88, 120.0], ["M9", 28.88, 122.0], ["M9", 28.88, 124.0], ["M9", 28.88, 126.0], ["M9", 28.88, 128.0], ["M9", 28.88, 130.0], ["M9", 28.88, 132.0],
+  ["M9", 118.88, 118.0], ["M9", 118.88, 120.0], ["M9", 118.88, 122.0], ["M9", 118.88, 124.0], ["M9", 118.88, 126.0], ["M9", 118.88, 128.0], ["M9", 118.88, 130.0], ["M9", 118.88, 132.0],
+  ["M9", 124.88, 118.0], ["M9", 124.88, 120.0], ["M9", 124.88, 122.0], ["M9", 124.88, 124.0], ["M9", 124.88, 126.0], ["M9", 124.88, 128.0], ["M9", 124.88, 130.0], ["M9", 124.88, 132.0],
+  ["M9", 130.88, 118.0], ["M9", 130.88, 120.0], ["M9", 130.88, 122.0], ["M9", 130.88, 124.0], ["M9", 130.88, 126.0], ["M9", 130.88, 128.0], ["M9", 130.88, 130.0], ["M9", 130.88, 132.0],
+  ["M9", 220.88, 118.0], ["M9", 220.88, 120.0], ["M9", 220.88, 122.0], ["M9", 220.88, 124.0], ["M9", 220.88, 126.0], ["M9", 220.88, 128.0], ["M9", 220.88, 130.0], ["M9", 220.88, 132.0],
+  ["M9", 226.88, 118.0], ["M9", 226.88, 120.0], ["M9", 226.88, 122.0], ["M9", 226.88, 124.0], ["M9", 226.88, 126.0], ["M9", 226.88, 128.0], ["M9", 226.88, 130.0], ["M9", 226.88, 132.0],
+  ["M9", 322.88, 118.0], ["M9", 322.88, 120.0], ["M9", 322.88, 122.0], ["M9", 322.88, 124.0], ["M9", 322.88, 126.0], ["M9", 322.88, 128.0], ["M9", 322.88, 130.0], ["M9", 322.88, 132.0],
+  ["M9", 328.88, 118.0], ["M9", 328.88, 120.0], ["M9", 328.88, 122.0], ["M9", 328.88, 124.0], ["M9", 328.88, 126.0], ["M9", 328.88, 128.0], ["M9", 328.88, 130.0], ["M9", 328.88, 132.0],
+  ["M9", 418.88, 118.0], ["M9", 418.88, 120.0], ["M9", 418.88, 122.0], ["M9", 418.88, 124.0], ["M9", 418.88, 126.0], ["M9", 418.88, 128.0], ["M9", 418.88, 130.0], ["M9", 418.88, 132.0],
+  ["M9", 424.88, 118.0], ["M9", 424.88, 120.0], ["M9", 424.88, 122.0], ["M9", 424.88, 124.0], ["M9", 424.88, 126.0], ["M9", 424.88, 128.0], ["M9", 424.88, 130.0], ["M9", 424.88, 132.0],
+  ["M9", 430.88, 118.0], ["M9", 430.88, 120.0], ["M9", 430.88, 122.0], ["M9", 430.88, 124.0], ["M9", 430.88, 126.0], ["M9", 430.88, 128.0], ["M9", 430.88, 130.0], ["M9", 430.88, 132.0],
+  ["M9", 70.88, 168.0], ["M9", 70.88, 170.0], ["M9", 70.88, 172.0], ["M9", 70.88, 174.0], ["M9", 70.88, 176.0], ["M9", 70.88, 178.0], ["M9", 70.88, 180.0], ["M9", 70.88, 182.0],
+  ["M9", 76.88, 168.0], ["M9", 76.88, 170.0], ["M9", 76.88, 172.0], ["M9", 76.88, 174.0], ["M9", 76.88, 176.0], ["M9", 76.88, 178.0], ["M9", 76.88, 180.0], ["M9", 76.88, 182.0],
+  ["M9", 172.88, 168.0], ["M9", 172.88, 170.0], ["M9", 172.88, 172.0], ["M9", 172.88, 174.0], ["M9", 172.88, 176.0], ["M9", 172.88, 178.0], ["M9", 172.88, 180.0], ["M9", 172.88, 182.0],
+  ["M9", 178.88, 168.0], ["M9", 178.88, 170.0], ["M9", 178.88, 172.0], ["M9", 178.88, 174.0], ["M9", 178.88, 176.0], ["M9", 178.88, 178.0], ["M9", 178.88, 180.0], ["M9", 178.88, 182.0],
+  ["M9", 268.88, 168.0], ["M9", 268.88, 170.0], ["M9", 268.88, 172.0], ["M9", 268.88, 174.0], ["M9", 268.88, 176.0], ["M9", 268.88, 178.0], ["M9", 268.88, 180.0], ["M9", 268.88, 182.0],
+  ["M9", 274.88, 168.0], ["M9", 274.88, 170.0], ["M9", 274.88, 172.0], ["M9", 274.88, 174.0], ["M9", 274.88, 176.0], ["M9", 274.88, 178.0], ["M9", 274.88, 180.0], ["M9", 274.88, 182.0],
+  ["M9", 280.88, 168.0], ["M9", 280.88, 170.0], ["M9", 280.88, 172.0], ["M9", 280.88, 174.0], ["M9", 280.88, 176.0], ["M9", 280.88, 178.0], ["M9", 280.88, 180.0], ["M9", 280.88, 182.0],
+  ["M9", 370.88, 168.0], ["M9", 370.88, 170.0], ["M9", 370.88, 172.0], ["M9", 370.88, 174.0], ["M9", 370.88, 176.0], ["M9", 370.88, 178.0], ["M9", 370.88, 180.0], ["M9", 370.88, 182.0],
+  ["M9", 376.88, 168.0], ["M9", 376.88, 170.0], ["M9", 376.88, 172.0], ["M9", 376.88, 174.0], ["M9", 376.88, 176.0], ["M9", 376.88, 178.0], ["M9", 376.88, 180.0], ["M9", 376.88, 182.0],
+  ["M9", 22.88, 218.0], ["M9", 22.88, 220.0], ["M9", 22.88, 222.0], ["M9", 22.88, 224.0], ["M9", 22.88, 226.0], ["M9", 22.88, 228.0], ["M9", 22.88, 230.0], ["M9", 22.88, 232.0],
+  ["M9", 28.88, 218.0], ["M9", 28.88, 220.0], ["M9", 28.88, 222.0], ["M9", 28.88, 224.0], ["M9", 28.88, 226.0], ["M9", 28.88, 228.0], ["M9", 28.88, 230.0], ["M9", 28.88, 232.0],
+  ["M9", 118.88, 218.0], ["M9", 118.88, 220.0], ["M9", 118.88, 222.0], ["M9", 118.88, 224.0], ["M9", 118.88, 226.0], ["M9", 118.88, 228.0], ["M9", 118.88, 230.0], ["M9", 118.88, 232.0],
+  ["M9", 124.88, 218.0], ["M9", 124.88, 220.0], ["M9", 124.88, 222.0], ["M9", 124.88, 224.0], ["M9", 124.88, 226.0], ["M9", 124.88, 228.0], ["M9", 124.88, 230.0], ["M9", 124.88, 232.0],
+  ["M9", 130.88, 218.0], ["M9", 130.88, 220.0], ["M9", 130.88, 222.0], ["M9", 130.88, 224.0], ["M9", 130.88, 226.0], ["M9", 130.88, 228.0], ["M9", 130.88, 230.0], ["M9", 130.88, 232.0],
+  ["M9", 220.88, 218.0], ["M9", 220.88, 220.0], ["M9", 220.88, 222.0], ["M9", 220.88, 224.0], ["M9", 220.88, 226.0], ["M9", 220.88, 228.0], ["M9", 220.88, 230.0], ["M9", 220.88, 232.0],
+  ["M9", 226.88, 218.0], ["M9", 226.88, 220.0], ["M9", 226.88, 222.0], ["M9", 226.88, 224.0], ["M9", 226.88, 226.0], ["M9", 226.88, 228.0], ["M9", 226.88, 230.0], ["M9", 226.88, 232.0],
+  ["M9", 322.88, 218.0], ["M9", 322.88, 220.0], ["M9", 322.88, 222.0], ["M9", 322.88, 224.0], ["M9", 322.88, 226.0], ["M9", 322.88, 228.0], ["M9", 322.88, 230.0], ["M9", 322.88, 232.0],
+  ["M9", 328.88, 218.0], ["M9", 328.88, 220.0], ["M9", 328.88, 222.0], ["M9", 328.88, 224.0], ["M9", 328.88, 226.0], ["M9", 328.88, 228.0], ["M9", 328.88, 230.0], ["M9", 328.88, 232.0],
+  ["M9", 418.88, 218.0], ["M9", 418.88, 220.0], ["M9", 418.88, 222.0], ["M9", 418.88, 224.0], ["M9", 418.88, 226.0], ["M9", 418.88, 228.0], ["M9", 418.88, 230.0], ["M9", 418.88, 232.0],
+  ["M9", 424.88, 218.0], ["M9", 424.88, 220.0], ["M9", 424.88, 222.0], ["M9", 424.88, 224.0], ["M9", 424.88, 226.0], ["M9", 424.88, 228.0], ["M9", 424.88, 230.0], ["M9", 424.88, 232.0],
+  ["M9", 430.88, 218.0], ["M9", 430.88, 220.0], ["M9", 430.88, 222.0], ["M9", 430.88, 224.0], ["M9", 430.88, 226.0], ["M9", 430.88, 228.0], ["M9", 430.88, 230.0], ["M9", 430.88, 232.0],
+  ["M9", 70.88, 268.0], ["M9", 70.88, 270.0], ["M9", 70.88, 272.0], ["M9", 70.88, 274.0], ["M9", 70.88, 276.0], ["M9", 70.88, 278.0], ["M9", 70.88, 280.0], ["M9", 70.88, 282.0],
+  ["M9", 76.88, 268.0], ["M9", 76.88, 270.0], ["M9", 76.88, 272.0], ["M9", 76.88, 274.0], ["M9", 76.88, 276.0], ["M9", 76.88, 278.0], ["M9", 76.88, 280.0], ["M9", 76.88, 282.0],
+  ["M9", 172.88, 268.0], ["M9", 172.88, 270.0], ["M9", 172.88, 272.0], ["M9", 172.88, 274.0], ["M9", 172.88, 276.0], ["M9", 172.88, 278.0], ["M9", 172.88, 280.0], ["M9", 172.88, 282.0],
+  ["M9", 178.88, 268.0], ["M9", 178.88, 270.0], ["M9", 178.88, 272.0], ["M9", 178.88, 274.0], ["M9", 178.88, 276.0], ["M9", 178.88, 278.0], ["M9", 178.88, 280.0], ["M9", 178.88, 282.0],
+  ["M9", 268.88, 268.0], ["M9", 268.88, 270.0], ["M9", 268.88, 272.0], ["M9", 268.88, 274.0], ["M9", 268.88, 276.0], ["M9", 268.88, 278.0], ["M9", 268.88, 280.0], ["M9", 268.88, 282.0],
+  ["M9", 274.88, 268.0], ["M9", 274.88, 270.0], ["M9", 274.88, 272.0], ["M9", 274.88, 274.0], ["M9", 274.88, 276.0], ["M9", 274.88, 278.0], ["M9", 274.88, 280.0], ["M9", 274.88, 282.0],
+  ["M9", 280.88, 268.0], ["M9", 280.88, 270.0], ["M9", 280.88, 272.0], ["M9", 280.88, 274.0], ["M9", 280.88, 276.0], ["M9", 280.88, 278.0], ["M9", 280.88, 280.0], ["M9", 280.88, 282.0],
+  ["M9", 370.88, 268.0], ["M9", 370.88, 270.0], ["M9", 370.88, 272.0], ["M9", 370.88, 274.0], ["M9", 370.88, 276.0], ["M9", 370.88, 278.0], ["M9", 370.88, 280.0], ["M9", 370.88, 282.0],
+  ["M9", 376.88, 268.0], ["M9", 376.88, 270.0], ["M9", 376.88, 272.0], ["M9", 376.88, 274.0], ["M9", 376.88, 276.0], ["M9", 376.88, 278.0], ["M9", 376.88, 280.0], ["M9", 376.88, 282.0],
 ]
 sources.VSS = [
-  ["M9", 65.08, 25.0], ["M9", 165.08, 25.0], ["M9", 265.08, 25.0], ["M9", 365.08, 25.0],
-  ["M9", 25.08, 75.0], ["M9", 125.08, 75.0], ["M9", 225.08, 75.0], ["M9", 325.08, 75.0], ["M9", 425.08, 75.0],
-  ["M9", 65.08, 125.0], ["M9", 165.08, 125.0], ["M9", 265.08, 125.0], ["M9", 365.08, 125.0],
-  ["M9", 25.08, 175.0], ["M9", 125.08, 175.0], ["M9", 225.08, 175.0], ["M9", 325.08, 175.0], ["M9", 425.08, 175.0],
-  ["M9", 65.08, 225.0], ["M9", 165.08, 225.0], ["M9", 265.08, 225.0], ["M9", 365.08, 225.0],
-  ["M9", 25.08, 275.0], ["M9", 125.08, 275.0], ["M9", 225.08, 275.0], ["M9", 325.08, 275.0], ["M9", 425.08, 275.0],
+  ["M9", 68.08, 18.0], ["M9", 68.08, 20.0], ["M9", 68.08, 22.0], ["M9", 68.08, 24.0], ["M9", 68.08, 26.0], ["M9", 68.08, 28.0], ["M9", 68.08, 30.0], ["M9", 68.08, 32.0],
+  ["M9", 74.08, 18.0], ["M9", 74.08, 20.0], ["M9", 74.08, 22.0], ["M9", 74.08, 24.0], ["M9", 74.08, 26.0], ["M9", 74.08, 28.0], ["M9", 74.08, 30.0], ["M9", 74.08, 32.0],
+  ["M9", 80.08, 18.0], ["M9", 80.08, 20.0], ["M9", 80.08, 22.0], ["M9", 80.08, 24.0], ["M9", 80.08, 26.0], ["M9", 80.08, 28.0], ["M9", 80.08, 30.0], ["M9", 80.08, 32.0],
+  ["M9", 170.08, 18.0], ["M9", 170.08, 20.0], ["M9", 170.08, 22.0], ["M9", 170.08, 24.0], ["M9", 170.08, 26.0], ["M9", 170.08, 28.0], ["M9", 170.08, 30.0], ["M9", 170.08, 32.0],
+  ["M9", 176.08, 18.0], ["M9", 176.08, 20.0], ["M9", 176.08, 22.0], ["M9", 176.08, 24.0], ["M9", 176.08, 26.0], ["M9", 176.08, 28.0], ["M9", 176.08, 30.0], ["M9", 176.08, 32.0],
+  ["M9", 182.08, 18.0], ["M9", 182.08, 20.0], ["M9", 182.08, 22.0], ["M9", 182.08, 24.0], ["M9", 182.08, 26.0], ["M9", 182.08, 28.0], ["M9", 182.08, 30.0], ["M9", 182.08, 32.0],
+  ["M9", 272.08, 18.0], ["M9", 272.08, 20.0], ["M9", 272.08, 22.0], ["M9", 272.08, 24.0], ["M9", 272.08, 26.0], ["M9", 272.08, 28.0], ["M9", 272.08, 30.0], ["M9", 272.08, 32.0],
+  ["M9", 278.08, 18.0], ["M9", 278.08, 20.0], ["M9", 278.08, 22.0], ["M9", 278.08, 24.0], ["M9", 278.08, 26.0], ["M9", 278.08, 28.0], ["M9", 278.08, 30.0], ["M9", 278.08, 32.0],
+  ["M9", 368.08, 18.0], ["M9", 368.08, 20.0], ["M9", 368.08, 22.0], ["M9", 368.08, 24.0], ["M9", 368.08, 26.0], ["M9", 368.08, 28.0], ["M9", 368.08, 30.0], ["M9", 368.08, 32.0],
+  ["M9", 374.08, 18.0], ["M9", 374.08, 20.0], ["M9", 374.08, 22.0], ["M9", 374.08, 24.0], ["M9", 374.08, 26.0], ["M9", 374.08, 28.0], ["M9", 374.08, 30.0], ["M9", 374.08, 32.0],
+  ["M9", 380.08, 18.0], ["M9", 380.08, 20.0], ["M9", 380.08, 22.0], ["M9", 380.08, 24.0], ["M9", 380.08, 26.0], ["M9", 380.08, 28.0], ["M9", 380.08, 30.0], ["M9", 380.08, 32.0],
+  ["M9", 20.08, 68.0], ["M9", 20.08, 70.0], ["M9", 20.08, 72.0], ["M9", 20.08, 74.0], ["M9", 20.08, 76.0], ["M9", 20.08, 78.0], ["M9", 20.08, 80.0], ["M9", 20.08, 82.0],
+  ["M9", 26.08, 68.0], ["M9", 26.08, 70.0], ["M9", 26.08, 72.0], ["M9", 26.08, 74.0], ["M9", 26.08, 76.0], ["M9", 26.08, 78.0], ["M9", 26.08, 80.0], ["M9", 26.08, 82.0],
+  ["M9", 32.08, 68.0], ["M9", 32.08, 70.0], ["M9", 32.08, 72.0], ["M9", 32.08, 74.0], ["M9", 32.08, 76.0], ["M9", 32.08, 78.0], ["M9", 32.08, 80.0], ["M9", 32.08, 82.0],
+  ["M9", 122.08, 68.0], ["M9", 122.08, 70.0], ["M9", 122.08, 72.0], ["M9", 122.08, 74.0], ["M9", 122.08, 76.0], ["M9", 122.08, 78.0], ["M9", 122.08, 80.0], ["M9", 122.08, 82.0],
+  ["M9", 128.08, 68.0], ["M9", 128.08, 70.0], ["M9", 128.08, 72.0], ["M9", 128.08, 74.0], ["M9", 128.08, 76.0], ["M9", 128.08, 78.0], ["M9", 128.08, 80.0], ["M9", 128.08, 82.0],
+  ["M9", 218.08, 68.0], ["M9", 218.08, 70.0], ["M9", 218.08, 72.0], ["M9", 218.08, 74.0], ["M9", 218.08, 76.0], ["M9", 218.08, 78.0], ["M9", 218.08, 80.0], ["M9", 218.08, 82.0],
+  ["M9", 224.08, 68.0], ["M9", 224.08, 70.0], ["M9", 224.08, 72.0], ["M9", 224.08, 74.0], ["M9", 224.08, 76.0], ["M9", 224.08, 78.0], ["M9", 224.08, 80.0], ["M9", 224.08, 82.0],
+  ["M9", 230.08, 68.0], ["M9", 230.08, 70.0], ["M9", 230.08, 72.0], ["M9", 230.08, 74.0], ["M9", 230.08, 76.0], ["M9", 230.08, 78.0], ["M9", 230.08, 80.0], ["M9", 230.08, 82.0],
+  ["M9", 320.08, 68.0], ["M9", 320.08, 70.0], ["M9", 320.08, 72.0], ["M9", 320.08, 74.0], ["M9", 320.08, 76.0], ["M9", 320.08, 78.0], ["M9", 320.08, 80.0], ["M9", 320.08, 82.0],
+  ["M9", 326.08, 68.0], ["M9", 326.08, 70.0], ["M9", 326.08, 72.0], ["M9", 326.08, 74.0], ["M9", 326.08, 76.0], ["M9", 326.08, 78.0], ["M9", 326.08, 80.0], ["M9", 326.08, 82.0],
+  ["M9", 332.08, 68.0], ["M9", 332.08, 70.0], ["M9", 332.08, 72.0], ["M9", 332.08, 74.0], ["M9", 332.08, 76.0], ["M9", 332.08, 78.0], ["M9", 332.08, 80.0], ["M9", 332.08, 82.0],
+  ["M9", 422.08, 68.0], ["M9", 422.08, 70.0], ["M9", 422.08, 72.0], ["M9", 422.08, 74.0], ["M9", 422.08, 76.0], ["M9", 422.08, 78.0], ["M9", 422.08, 80.0], ["M9", 422.08, 82.0],
+  ["M9", 428.08, 68.0], ["M9", 428.08, 70.0], ["M9", 428.08, 72.0], ["M9", 428.08, 74.0], ["M9", 428.08, 76.0], ["M9", 428.08, 78.0], ["M9", 428.08, 80.0], ["M9", 428.08, 82.0],
+  ["M9", 68.08, 118.0], ["M9", 68.08, 120.0], ["M9", 68.08, 122.0], ["M9", 68.08, 124.0], ["M9", 68.08, 126.0], ["M9", 68.08, 128.0], ["M9", 68.08, 130.0], ["M9", 68.08, 132.0],
+  ["M9", 74.08, 118.0], ["M9", 74.08, 120.0], ["M9", 74.08, 122.0], ["M9", 74.08, 124.0], ["M9", 74.08, 126.0], ["M9", 74.08, 128.0], ["M9", 74.08, 130.0], ["M9", 74.08, 132.0],
+  ["M9", 80.08, 118.0], ["M9", 80.08, 120.0], ["M9", 80.08, 122.0], ["M9", 80.08, 124.0], ["M9", 80.08, 126.0], ["M9", 80.08, 128.0], ["M9", 80.08, 130.0], ["M9", 80.08, 132.0],
+  ["M9", 170.08, 118.0], ["M9", 170.08, 120.0], ["M9", 170.08, 122.0], ["M9", 170.08, 124.0], ["M9", 170.08, 126.0], ["M9", 170.08, 128.0], ["M9", 170.08, 130.0], ["M9", 170.08, 132.0],
+  ["M9", 176.08, 118.0], ["M9", 176.08, 120.0], ["M9", 176.08, 122.0], ["M9", 176.08, 124.0], ["M9", 176.08, 126.0], ["M9", 176.08, 128.0], ["M9", 176.08, 130.0], ["M9", 176.08, 132.0],
+  ["M9", 182.08, 118.0], ["M9", 182.08, 120.0], ["M9", 182.08, 122.0], ["M9", 182.08, 124.0], ["M9", 182.08, 126.0], ["M9", 182.08, 128.0], ["M9", 182.08, 130.0], ["M9", 182.08, 132.0],
+  ["M9", 272.08, 118.0], ["M9", 272.08, 120.0], ["M9", 272.08, 122.0], ["M9", 272.08, 124.0], ["M9", 272.08, 126.0], ["M9", 272.08, 128.0], ["M9", 272.08, 130.0], ["M9", 272.08, 132.0],
+  ["M9", 278.08, 118.0], ["M9", 278.08, 120.0], ["M9", 278.08, 122.0], ["M9", 278.08, 124.0], ["M9", 278.08, 126.0], ["M9", 278.08, 128.0], ["M9", 278.08, 130.0], ["M9", 278.08, 132.0],
+  ["M9", 368.08, 118.0], ["M9", 368.08, 120.0], ["M9", 368.08, 122.0], ["M9", 368.08, 124.0], ["M9", 368.08, 126.0], ["M9", 368.08, 128.0], ["M9", 368.08, 130.0], ["M9", 368.08, 132.0],
+  ["M9", 374.08, 118.0], ["M9", 374.08, 120.0], ["M9", 374.08, 122.0], ["M9", 374.08, 124.0], ["M9", 374.08, 126.0], ["M9", 374.08, 128.0], ["M9", 374.08, 130.0], ["M9", 374.08, 132.0],
+  ["M9", 380.08, 118.0], ["M9", 380.08, 120.0], ["M9", 380.08, 122.0], ["M9", 380.08, 124.0], ["M9", 380.08, 126.0], ["M9", 380.08, 128.0], ["M9", 380.08, 130.0], ["M9", 380.08, 132.0],
+  ["M9", 20.08, 168.0], ["M9", 20.08, 170.0], ["M9", 20.08, 172.0], ["M9", 20.08, 174.0], ["M9", 20.08, 176.0], ["M9", 20.08, 178.0], ["M9", 20.08, 180.0], ["M9", 20.08, 182.0],
+  ["M9", 26.08, 168.0], ["M9", 26.08, 170.0], ["M9", 26.08, 172.0], ["M9", 26.08, 174.0], ["M9", 26.08, 176.0], ["M9", 26.08, 178.0], ["M9", 26.08, 180.0], ["M9", 26.08, 182.0],
+  ["M9", 32.08, 168.0], ["M9", 32.08, 170.0], ["M9", 32.08, 172.0], ["M9", 32.08, 174.0], ["M9", 32.08, 176.0], ["M9", 32.08, 178.0], ["M9", 32.08, 180.0], ["M9", 32.08, 182.0],
+  ["M9", 122.08, 168.0], ["M9", 122.08, 170.0], ["M9", 122.08, 172.0], ["M9", 122.08, 174.0], ["M9", 122.08, 176.0], ["M9", 122.08, 178.0], ["M9", 122.08, 180.0], ["M9", 122.08, 182.0],
+  ["M9", 128.08, 168.0], ["M9", 128.08, 170.0], ["M9", 128.08, 172.0], ["M9", 128.08, 174.0], ["M9", 128.08, 176.0], ["M9", 128.08, 178.0], ["M9", 128.08, 180.0], ["M9", 128.08, 182.0],
+  ["M9", 218.08, 168.0], ["M9", 218.08, 170.0], ["M9", 218.08, 172.0], ["M9", 218.08, 174.0], ["M9", 218.08, 176.0], ["M9", 218.08, 178.0], ["M9", 218.08, 180.0], ["M9", 218.08, 182.0],
+  ["M9", 224.08, 168.0], ["M9", 224.08, 170.0], ["M9", 224.08, 172.0], ["M9", 224.08, 174.0], ["M9", 224.08, 176.0], ["M9", 224.08, 178.0], ["M9", 224.08, 180.0], ["M9", 224.08, 182.0],
+  ["M9", 230.08, 168.0], ["M9", 230.08, 170.0], ["M9", 230.08, 172.0], ["M9", 230.08, 174.0], ["M9", 230.08, 176.0], ["M9", 230.08, 178.0], ["M9", 230.08, 180.0], ["M9", 230.08, 182.0],
+  ["M9", 320.08, 168.0], ["M9", 320.08, 170.0], ["M9", 320.08, 172.0], ["M9", 320.08, 174.0], ["M9", 320.08, 176.0], ["M9", 320.08, 178.0], ["M9", 320.08, 180.0], ["M9", 320.08, 182.0],
+  ["M9", 326.08, 168.0], ["M9", 326.08, 170.0], ["M9", 326.08, 172.0], ["M9", 326.08, 174.0], ["M9", 326.08, 176.0], ["M9", 326.08, 178.0], ["M9", 326.08, 180.0], ["M9", 326.08, 182.0],
+  ["M9", 332.08, 168.0], ["M9", 332.08, 170.0], ["M9", 332.08, 172.0], ["M9", 332.08, 174.0], ["M9", 332.08, 176.0], ["M9", 332.08, 178.0], ["M9", 332.08, 180.0], ["M9", 332.08, 182.0],
+  ["M9", 422.08, 168.0], ["M9", 422.08, 170.0], ["M9", 422.08, 172.0], ["M9", 422.08, 174.0], ["M9", 422.08, 176.0], ["M9", 422.08, 178.0], ["M9", 422.08, 180.0], ["M9", 422.08, 182.0],
+  ["M9", 428.08, 168.0], ["M9", 428.08, 170.0], ["M9", 428.08, 172.0], ["M9", 428.08, 174.0], ["M9", 428.08, 176.0], ["M9", 428.08, 178.0], ["M9", 428.08, 180.0], ["M9", 428.08, 182.0],
+  ["M9", 68.08, 218.0], ["M9", 68.08, 220.0], ["M9", 68.08, 222.0], ["M9", 68.08, 224.0], ["M9", 68.08, 226.0], ["M9", 68.08, 228.0], ["M9", 68.08, 230.0], ["M9", 68.08, 232.0],
+  ["M9", 74.08, 218.0], ["M9", 74.08, 220.0], ["M9", 74.08, 222.0], ["M9", 74.08, 224.0], ["M9", 74.08, 226.0], ["M9", 74.08, 228.0], ["M9", 74.08, 230.0], ["M9", 74.08, 232.0],
+  ["M9", 80.08, 218.0], ["M9", 80.08, 220.0], ["M9", 80.08, 222.0], ["M9", 80.08, 224.0], ["M9", 80.08, 226.0], ["M9", 80.08, 228.0], ["M9", 80.08, 230.0], ["M9", 80.08, 232.0],
+  ["M9", 170.08, 218.0], ["M9", 170.08, 220.0], ["M9", 170.08, 222.0], ["M9", 170.08, 224.0], ["M9", 170.08, 226.0], ["M9", 170.08, 228.0], ["M9", 170.08, 230.0], ["M9", 170.08, 232.0],
+  ["M9", 176.08, 218.0], ["M9", 176.08, 220.0], ["M9", 176.08, 222.0], ["M9", 176.08, 224.0], ["M9", 176.08, 226.0], ["M9", 176.08, 228.0], ["M9", 176.08, 230.0], ["M9", 176.08, 232.0],
+  ["M9", 182.08, 218.0], ["M9", 182.08, 220.0], ["M9", 182.08, 222.0], ["M9", 182.08, 224.0], ["M9", 182.08, 226.0], ["M9", 182.08, 228.0], ["M9", 182.08, 230.0], ["M9", 182.08, 232.0],
+  ["M9", 272.08, 218.0], ["M9", 272.08, 220.0], ["M9", 272.08, 222.0], ["M9", 272.08, 224.0], ["M9", 272.08, 226.0], ["M9", 272.08, 228.0], ["M9", 272.08, 230.0], ["M9", 272.08, 232.0],
+  ["M9", 278.08, 218.0], ["M9", 278.08, 220.0], ["M9", 278.08, 222.0], ["M9", 278.08, 224.0], ["M9", 278.08, 226.0], ["M9", 278.08, 228.0], ["M9", 278.08, 230.0], ["M9", 278.08, 232.0],
+  ["M9", 368.08, 218.0], ["M9", 368.08, 220.0], ["M9", 368.08, 222.0], ["M9", 368.08, 224.0], ["M9", 368.08, 226.0], ["M9", 368.08, 228.0], ["M9", 368.08, 230.0], ["M9", 368.08, 232.0],
+  ["M9", 374.08, 218.0], ["M9", 374.08, 220.0], ["M9", 374.08, 222.0], ["M9", 374.08, 224.0], ["M9", 374.08, 226.0], ["M9", 374.08, 228.0], ["M9", 374.08, 230.0], ["M9", 374.08, 232.0],
+  ["M9", 380.08, 218.0], ["M9", 380.08, 220.0], ["M9", 380.08, 222.0], ["M9", 380.08, 224.0], ["M9", 380.08, 226.0], ["M9", 380.08, 228.0], ["M9", 380.08, 230.0], ["M9", 380.08, 232.0],
+  ["M9", 20.08, 268.0], ["M9", 20.08, 270.0], ["M9", 20.08, 272.0], ["M9", 20.08, 274.0], ["M9", 20.08, 276.0], ["M9", 20.08, 278.0], ["M9", 20.08, 280.0], ["M9", 20.08, 282.0],
+  ["M9", 26.08, 268.0], ["M9", 26.08, 270.0], ["M9", 26.08, 272.0], ["M9", 26.08, 274.0], ["M9", 26.08, 276.0], ["M9", 26.08, 278.0], ["M9", 26.08, 280.0], ["M9", 26.08, 282.0],
+  ["M9", 32.08, 268.0], ["M9", 32.08, 270.0], ["M9", 32.08, 272.0], ["M9", 32.08, 274.0], ["M9", 32.08, 276.0], ["M9", 32.08, 278.0], ["M9", 32.08, 280.0], ["M9", 32.08, 282.0],
+  ["M9", 122.08, 268.0], ["M9", 122.08, 270.0], ["M9", 122.08, 272.0], ["M9", 122.08, 274.0], ["M9", 122.08, 276.0], ["M9", 122.08, 278.0], ["M9", 122.08, 280.0], ["M9", 122.08, 282.0],
+  ["M9", 128.08, 268.0], ["M9", 128.08, 270.0], ["M9", 128.08, 272.0], ["M9", 128.08, 274.0], ["M9", 128.08, 276.0], ["M9", 128.08, 278.0], ["M9", 128.08, 280.0], ["M9", 128.08, 282.0],
+  ["M9", 218.08, 268.0], ["M9", 218.08, 270.0], ["M9", 218.08, 272.0], ["M9", 218.08, 274.0], ["M9", 218.08, 276.0], ["M9", 218.08, 278.0], ["M9", 218.08, 280.0], ["M9", 218.08, 282.0],
+  ["M9", 224.08, 268.0], ["M9", 224.08, 270.0], ["M9", 224.08, 272.0], ["M9", 224.08, 274.0], ["M9", 224.08, 276.0], ["M9", 224.08, 278.0], ["M9", 224.08, 280.0], ["M9", 224.08, 282.0],
+  ["M9", 230.08, 268.0], ["M9", 230.08, 270.0], ["M9", 230.08, 272.0], ["M9", 230.08, 274.0], ["M9", 230.08, 276.0], ["M9", 230.08, 278.0], ["M9", 230.08, 280.0], ["M9", 230.08, 282.0],
+  ["M9", 320.08, 268.0], ["M9", 320.08, 270.0], ["M9", 320.08, 272.0], ["M9", 320.08, 274.0], ["M9", 320.08, 276.0], ["M9", 320.08, 278.0], ["M9", 320.08, 280.0], ["M9", 320.08, 282.0],
+  ["M9", 326.08, 268.0], ["M9", 326.08, 270.0], ["M9", 326.08, 272.0], ["M9", 326.08, 274.0], ["M9", 326.08, 276.0], ["M9", 326.08, 278.0], ["M9", 326.08, 280.0], ["M9", 326.08, 282.0],
+  ["M9", 332.08, 268.0], ["M9", 332.08, 270.0], ["M9", 332.08, 272.0], ["M9", 332.08, 274.0], ["M9", 332.08, 276.0], ["M9", 332.08, 278.0], ["M9", 332.08, 280.0], ["M9", 332.08, 282.0],
+  ["M9", 422.08, 268.0], ["M9", 422.08, 270.0], ["M9", 422.08, 272.0], ["M9", 422.08, 274.0], ["M9", 422.08, 276.0], ["M9", 422.08, 278.0], ["M9", 422.08, 280.0], ["M9", 422.08, 282.0],
+  ["M9", 428.08, 268.0], ["M9", 428.08, 270.0], ["M9", 428.08, 272.0], ["M9", 428.08, 274.0], ["M9", 428.08, 276.0], ["M9", 428.08, 278.0], ["M9", 428.08, 280.0], ["M9", 428.08, 282.0],
 ]
