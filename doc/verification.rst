@@ -236,9 +236,9 @@ exception.
 Results
 -------
 
-We ran every check through its make target on a build of our own from the
-present sources. The tile went to its ECO stage and the top to global
-route, and the scan checks read both placed netlists.
+We ran every check through its make target on a build of our own from
+commit 11a20b3, with both levels taken through their ECO stages and their
+hand-off views written.
 
 .. list-table::
    :header-rows: 1
@@ -250,26 +250,24 @@ route, and the scan checks read both placed netlists.
    * - ``scan-shift-top``
      - PASS, 100 chains of 125 to 924 flops, 1,180 shifts
    * - ``reset-x``
-     - FAIL, ``out_tlast`` unknown from the release of ``rst_n`` on
+     - PASS, no control output unknown in 556 ``clk`` and 38 ``cfg_clk``
+       cycles after resets of 64 and 8 cycles
    * - ``slvt-share``
-     - PASS, tile 7.8% (3,031 of 38,939 cells), top 8.5% (7,654 of 89,927)
+     - PASS, tile 6.3% (2,516 of 40,192 cells), top 22.6% (20,617 of 91,111)
    * - ``floorplan-figures``
      - PASS, tile 0.680 of the core, channels 9.98 to 10.03 um
    * - ``clock-tree``
-     - FAIL, no clock tree yet at the top (``clk`` drives 13,058 sinks)
+     - FAIL, insertion 484.3 ps and skew 91.2 ps pass; six SRAM leads lie
+       outside 40 to 60 ps (34.9 to 64.0 ps), and tile 0's broadcast stages
+       are up to 24.0 ps early
+   * - ``flat-timing``
+     - FAIL, whole design setup -17.3 ps at SS in function mode; shift mode,
+       hold at both corners and the stall and broadcast paths pass (worst
+       setup +125.5 ps, worst hold +109.7 ps)
 
-``out_tlast`` is bit 256 of the output skid buffer's first entry, which has
-no reset, so it stays unknown while ``out_tvalid`` is 0. A stream sink
-ignores it then, but the check counts it as a control output. Resetting
-that bit of the entries, or gating ``out_tlast`` with ``out_tvalid``, mends
-it. With the gated copy the check passes.
-
-The tile's own tree, timed alone on its routed netlist and its SPEF, has
-201.6 ps of insertion and 13.9 ps of skew. The flat session itself was tried
-on the placed top with the tree test lifted: it found 90,798 sinks across the
-top and the tiles, and ``clk`` failed with 14,145 ps of insertion, as a top
-without a tree must. No flat figure has been taken with the top's tree, and
-no layout stage writes the top's SPEF yet.
+The top alone, timed by sign-off with the tile's timing views, meets setup
+by 3.3 ps, so the flat miss lies on paths that the views time differently.
+We did not find the flat worst path in this pass.
 
 Each check was seen to fail on a bad input:
 

@@ -131,3 +131,90 @@ in both modes at both corners. The clock check failed on clock-pin slew at TT, u
 of 30. The DRC check had read 120 of its 301 windows after 100 minutes,
 when we stopped the run to free the machine, so the top's DRC result and
 the checks after it were not read.
+
+Second pass
+-----------
+
+The second pass rebuilt both levels from a clean build folder at commit
+11a20b3 (the tile's routed DEF is the same as before) and changed only the
+top's flow, its power grid and its IR feed points.
+
+Causes and fixes
+~~~~~~~~~~~~~~~~
+
+* The repairs missed by more than a tenth of the period after the tree and
+  left most paths alone. The repair is now set to close what it can while
+  the worst paths stay missed, and to price area low.
+* The router's repair buffered some 20,000 nets over and into the tiles
+  against crosstalk, which no limit asks for. That is switched off, and the
+  46,000 buffers that a repair on global routes had added went with it.
+* Nothing was repaired between the tree and detailed routing. The
+  global-route stage now repairs slew (test enables included), setup and
+  hold on the global routes, and routes the changes again.
+* The ECO now repairs function mode on extracted wires in rounds that are
+  routed and kept only where they gain, and then both modes incrementally
+  with a 10 ps hold margin.
+* The port buffers, clock leaf buffers and repair buffers of the interface
+  column joined no group, so the legalizer kept them out of the column, up
+  to 80 um from their registers. Their wires ran 100 to 160 um, and the
+  leaf clock pins there saw up to 105 ps of slew at TT. Each such cell now
+  joins the column's group at the middle of its loads. Bounding the leaf
+  clusters in the tree builder instead cost 35 ps of setup.
+* The port buffers are kept through every repair.
+* M8 and M9 carried the bump current on straps 1.6 um wide every 20 um. They
+  are now 1.8 um wide, a pair every 6 um, and each bump's 16 um pad feeds
+  its rail's straps under it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First pass: setup func SS, TNS (ps)
+     - Second pass: setup func SS, TNS (ps)
+     - Second pass: hold FF (ps)
+   * - clock tree
+     - -45.7, -9,219
+     - -32.0, -447
+     - +3.2
+   * - global route
+     - -150.4, -57,395 (no repair)
+     - -172.5 before repair, -125.7, -4,553 after
+     - +6.5
+   * - detailed route
+     - -77.9, -37,891
+     - -79.8, -1,560
+     - +6.6
+   * - ECO
+     - -77.9, -38,043
+     - +2.2, 0
+     - +10.1
+
+Shift mode meets setup by 307.9 ps at SS after the ECO. The routed top has
+91,132 cells besides fill, taps and decaps, 865 clock-tree cells and 5,907
+hold buffers, at 71.7% utilization with the tiles and SRAMs. Global routing
+leaves 235 tracks over the derated capacity on 211 gcell edges, none short
+of real tracks, and detailed routing ends with no violation.
+
+Flat clock and timing figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-tree`` and ``make flat-timing`` on the hand-off views:
+
+.. code-block:: text
+
+   PASS insertion_clk: 484.3 ps at u_norm.g_lane[5].u_lane.s2_part[3][17]$_DFFE_PP_/CLK over 90798 sinks, limit 650 ps
+   PASS skew_clk: 91.2 ps, earliest at u_kv_store.u_vbank_0.u_macro/clk (393.1 ps), limit 120 ps
+   FAIL sram_lead_u_kv_store.u_kbank_1.u_macro: 34.9 ps ahead of 298 input registers, limits 40 to 60 ps
+   FAIL sram_lead_u_rotate.u_stage_3.u_macro: 64.0 ps ahead of 428 input registers, limits 40 to 60 ps
+   FAIL stage_offset_u_tile_0: worst 24.0 ps at u_bcast.g_column[0].v[29]$_DFFE_PP_/CLK against the mean of 170 capture registers (440.7 ps), limit 20 ps
+   FAIL func_SS_setup_all: worst slack -17.3 ps over the flat design
+   PASS func_SS_setup_broadcast: worst slack 125.5 ps, from u_bcast.g_column[0].v[23]$_DFFE_PP_/QN to u_tile_0/v_q[23]$_DFF_P_/D
+   PASS func_FF_hold_all: worst slack 1.8 ps over the flat design
+
+Seven of the 13 SRAMs lead by 40 to 60 ps. Three lead by 34.9 to 38.8 ps
+and three by 63.3 to 64.0 ps. Flat hold meets at both corners in both modes,
+and the stall and broadcast paths meet with 109.7 ps or more.
+
+Clock-pin slew at TT, read by a probe of ours on the routed database and
+SPEF with the TT libraries (not committed), fell from 105.3 ps on 243 pins
+over 60 ps to 33.0 ps with none over.
