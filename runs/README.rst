@@ -173,3 +173,14 @@ does not give. Each row names its record.
      - 0
      - 88,837
      - top_backend.rst
+   * - top-backend-3
+     - 11a20b3
+     - top, second pass (repairs on routes, interface column members, dense M8/M9)
+     - ECO, sign-off
+     - +3.3 (sign-off)
+     - 0 (sign-off)
+     - +9.9 (sign-off)
+     - 235 over the derated capacity
+     - 0
+     - 91,132
+     - top_backend.rst
