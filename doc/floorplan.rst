@@ -351,6 +351,8 @@ the tree builder turns into a lead and that is removed afterwards. The
 broadcast stages and stall flops sit beside their tiles' pins and are
 balanced with the tiles' flops. The test enables are buffered by a repair
 with their case analysis lifted, because repair leaves a constant net alone.
+The leaf buffers of the interface column's registers join its group and
+stand among them, so that their pins see 33 ps of slew at TT at most.
 
 Results
 -------

@@ -218,3 +218,43 @@ and the stall and broadcast paths meet with 109.7 ps or more.
 Clock-pin slew at TT, read by a probe of ours on the routed database and
 SPEF with the TT libraries (not committed), fell from 105.3 ps on 243 pins
 over 60 ps to 33.0 ps with none over.
+
+Sign-off of the second pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run`` whole on this layout, after the tile's whole run on the same
+build's GDS (SIGNOFF PASS), took 49 minutes on 8 cores:
+
+.. code-block:: text
+
+   OPEN  rtl          0 of 1 items passed
+           error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; ...
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 9 pins over; worst rebuffer1198/A 0.3418 ns (at most 0.32), load_slew19042/A 0.3415 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+           note: survivors were not tried for equivalence: the design has a loop or a cell that the prover cannot model
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 301 of the die's 1504 windows; --seed draws others
+   PASS  levels       1 of 1 items passed
+   FAIL  record       20 of 21 items passed
+           fail power_mw: 353.34, recorded as 133.26 (within 2.67)
+   figures: ... power_mw=353.34 period_ns=0.7407 setup_slack_ns=0.003328 hold_slack_ns=0.009937 ...
+
+Setup meets by 3.3 ps and hold by 9.9 ps over both modes and all three
+corners. IR drop is 2.46% against the top's 2.5% share, with each tile's
+own power (27.5 mW) counted. The first whole run of this layout had failed
+the levels check, because the tile's GDS had been written again since the
+tile's run judged it (the same layout, a new stamp), and without the tiles'
+power it read 133.3 mW and 1.51%. That run's figures went into
+``runs/signoff.csv``. The tile was then signed off again on this build's
+GDS, and the top's power figure recorded again from a run of the power and
+levels checks, so the record check fails only in the run above.
+
+The RTL and mutant checks are listed as tool rows: both stop where the
+check's reading of the RTL leaves two arrays whose entries are written
+under separate gated clocks (``u_rotate.factor_q``,
+``u_rotate.u_input.table_q``) as memory cells that it cannot model.
