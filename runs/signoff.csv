@@ -29,7 +29,7 @@ colmar_attn,exceptions,17
 colmar_attn,hold_slack_ns,0.009937
 colmar_attn,max_delays_ns,4.7407
 colmar_attn,period_ns,0.7407
-colmar_attn,power_mw,133.263
+colmar_attn,power_mw,353.341
 colmar_attn,setup_slack_ns,0.003328
 colmar_attn,synth_cells,73540
 colmar_attn,timed_endpoints,75355
