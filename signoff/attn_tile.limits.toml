@@ -22,3 +22,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # 100 MHz
 uncertainty_ns = [0.008, 0.022]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # the 68% outline at RTL freeze (9,094 um2), any aspect
+max = 9150.0

@@ -85,3 +85,8 @@ max = 128.0
 [[goal]]
 figure = "bench_rotation_cycles"   # a step's nine rotations
 max = 1024
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"            # tiles at 68%, 10 um channels, the frozen spine, about 1.6:1
+max = 151000.0
