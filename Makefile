@@ -416,35 +416,18 @@ signoff: all
 	  exit $$status
 
 # CI
-# Every step runs, whatever the others gave. A step that fails, or a sign-off run that
-# leaves items open, is a miss. A miss whose step or check stands in signoff/pending is
-# known, and any other fails the run.
+# The steps run side by side in the lanes of ci.mk. Every step runs, whatever the
+# others gave, except that a step fails unrun where a step that builds its inputs
+# failed. A step that fails, or a sign-off run that leaves items open, is a miss. A
+# miss whose step or check stands in signoff/pending is known, and any other fails
+# the run.
 CI_STEPS ?= lists-check model bench-tile bench-top mutants-tile mutants-top synth-tile synth-top \
   flow-tile check-tile slack-tile early-tile $(if $(filter route eco,$(call last_stage,$(TILE))),layout-tile) \
   flow-top check-top slack-top early-top $(if $(filter route eco,$(call last_stage,$(TOP))),layout-top) \
   equivalence-tile equivalence-top views-tile views-top \
   reset-x scan-shift-tile scan-shift-top slvt-share floorplan-figures clock-tree flat-timing
 
-ci:
-	@mkdir -p $(BUILD)/ci
-	@passed=0; failed=0; known=""; unlisted=""; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); log=$(BUILD)/ci/$$step.log; \
-	  if $(MAKE) --no-print-directory $$step > $$log 2>&1; then \
-	    if grep -qE '^SIGNOFF .*; open: ' $$log; then result=open; else result=pass; fi; \
-	  elif grep -qE "^$$step([[:space:]]|$$)" signoff/pending 2>/dev/null; then \
-	    result=known; \
-	  else \
-	    result=FAIL; unlisted="$$unlisted $$step"; tail -n 15 $$log | sed 's/^/    /'; \
-	  fi; \
-	  case $$result in pass) passed=$$((passed + 1));; open|known) failed=$$((failed + 1)); known="$$known $$step";; \
-	    *) failed=$$((failed + 1));; esac; \
-	  printf '%-16s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )); \
-	done; \
-	if [ -n "$$known" ]; then echo "misses listed in signoff/pending:$$known"; fi; \
-	if [ -n "$$unlisted" ]; then echo "failures not listed in signoff/pending:$$unlisted"; fi; \
-	echo "$$passed passed, $$failed failed"; \
-	test -z "$$unlisted"
+include ci.mk
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)) $(BUILD)/signoff $(BUILD)/ci $(BUILD)/sim $(BUILD)/checks

@@ -1,0 +1,101 @@
+# LANES
+# The lanes run side by side, each one step at a time. Every step runs at
+# THREADS=4, which the flows' results depend on, so the run stays near 14 threads.
+CI_THREADS := 4
+CI_LANES := layout rtl tile top
+CI_LANE_layout := synth-tile flow-tile views-tile flow-top layout-top
+CI_LANE_rtl := lists-check model reset-x bench-tile bench-top mutants-tile mutants-top
+CI_LANE_tile := check-tile slack-tile layout-tile early-tile equivalence-tile scan-shift-tile
+CI_LANE_top := synth-top check-top slack-top equivalence-top views-top clock-tree flat-timing \
+  scan-shift-top slvt-share early-top floorplan-figures
+
+# The top's layout check starts its constraint audit, about 20 minutes on one core,
+# only once all six timing sessions have ended. Six sign-off jobs start them together.
+CI_VARS_layout-top := LAYOUT_JOBS=6
+
+# INPUTS
+# A step starts once the steps that build what it reads have ended, and fails
+# without running where one of them failed.
+CI_NEEDS_flow-tile := synth-tile
+CI_NEEDS_views-tile := flow-tile
+CI_NEEDS_flow-top := synth-top views-tile
+$(foreach step,check-tile slack-tile layout-tile early-tile equivalence-tile scan-shift-tile, \
+  $(eval CI_NEEDS_$(step) := flow-tile))
+$(foreach step,check-top slack-top layout-top early-top equivalence-top views-top scan-shift-top, \
+  $(eval CI_NEEDS_$(step) := flow-top))
+CI_NEEDS_slvt-share := flow-tile flow-top
+CI_NEEDS_floorplan-figures := flow-tile flow-top
+CI_NEEDS_clock-tree := views-tile views-top
+CI_NEEDS_flat-timing := views-tile views-top
+
+# Files that two steps write: the tile's GDS, the cell models and the floorplan
+# check's logs. The early runs and the floorplan figures call make again, which
+# refreshes the content sums of the stages they read, so they run one at a time.
+CI_AFTER_layout-top := layout-tile
+CI_AFTER_scan-shift-top := scan-shift-tile
+CI_AFTER_early-top := early-tile
+CI_AFTER_floorplan-figures := check-tile check-top early-tile early-top
+
+# CONTENT SUMS
+# A build step refreshes the sums of what it builds, and takes every other build
+# step's sums as they stand (make -o), so that no two steps rewrite one sum at once.
+ci_stage_sums = $(foreach stage,$(call flow_stages,$(1)),$(BUILD)/$(1)/$(stage).sum)
+CI_SUMS_synth-tile := $(BUILD)/$(TILE)/synth.sum
+CI_SUMS_flow-tile := $(call ci_stage_sums,$(TILE))
+CI_SUMS_views-tile := $(BUILD)/$(TILE)/views.sum
+CI_SUMS_synth-top := $(BUILD)/$(TOP)/synth.sum
+CI_SUMS_flow-top := $(call ci_stage_sums,$(TOP))
+CI_SUMS_views-top := $(BUILD)/$(TOP)/views.sum
+ci_builders := $(filter synth-tile flow-tile views-tile synth-top flow-top views-top,$(CI_STEPS))
+ci_kept_sums = $(addprefix -o ,$(foreach builder,$(filter-out $(1),$(ci_builders)),$(CI_SUMS_$(builder))))
+
+# STEP ORDER
+ci_result = $(BUILD)/ci/$(1).result
+ci_lane = $(filter $(CI_STEPS),$(foreach lane,$(CI_LANES),$(if $(filter $(1),$(CI_LANE_$(lane))),$(CI_LANE_$(lane)))))
+ci_before = $(filter $(CI_STEPS),$(call predecessor,$(1),$(call ci_lane,$(1))) $(CI_NEEDS_$(1)) $(CI_AFTER_$(1)))
+$(foreach step,$(CI_STEPS),$(eval $(call ci_result,$(step)): $(foreach before,$(call ci_before,$(step)),$(call ci_result,$(before)))))
+ci_unscheduled = $(filter-out $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane))),$(CI_STEPS))
+
+# STEPS
+# Each step prints its line when it ends and leaves its result in a stamp.
+$(BUILD)/ci/%.result: FORCE
+	@start=$$(date +%s); log=$(BUILD)/ci/$*.log; status=0; \
+	unbuilt=$$(for step in $(filter $(CI_STEPS),$(CI_NEEDS_$*)); do \
+	  grep -qxE 'pass|open' $(BUILD)/ci/$$step.result || echo $$step; done); \
+	if [ -n "$$unbuilt" ]; then \
+	  echo "not run, since it needs" $$unbuilt > $$log; status=1; \
+	else \
+	  $(MAKE) --no-print-directory -j 1 THREADS=$(CI_THREADS) $(call ci_kept_sums,$*) $(CI_VARS_$*) $* \
+	    > $$log 2>&1 || status=$$?; \
+	fi; \
+	if [ $$status = 0 ]; then \
+	  if grep -qE '^SIGNOFF .*; open: ' $$log; then result=open; else result=pass; fi; \
+	elif grep -qE "^$*([[:space:]]|$$)" signoff/pending 2>/dev/null; then \
+	  result=known; \
+	else \
+	  result=FAIL; tail -n 15 $$log | sed 's/^/    /'; \
+	fi; \
+	printf '%-16s %-5s %6d s\n' $* $$result $$(( $$(date +%s) - start )); \
+	echo $$result > $@
+
+.PHONY: ci-steps
+ci-steps: $(foreach step,$(CI_STEPS),$(call ci_result,$(step)))
+
+# SUMMARY
+ci:
+	@mkdir -p $(BUILD)/ci
+	@rm -f $(BUILD)/ci/*.result
+	@$(if $(ci_unscheduled),echo "CI steps in no lane: $(ci_unscheduled)"; exit 1)
+	@$(MAKE) --no-print-directory -j $(words $(CI_LANES)) --output-sync=target ci-steps
+	@passed=0; failed=0; known=""; unlisted=""; \
+	for step in $(CI_STEPS); do \
+	  case $$(cat $(BUILD)/ci/$$step.result 2>/dev/null) in \
+	    pass) passed=$$((passed + 1));; \
+	    open|known) failed=$$((failed + 1)); known="$$known $$step";; \
+	    *) failed=$$((failed + 1)); unlisted="$$unlisted $$step";; \
+	  esac; \
+	done; \
+	if [ -n "$$known" ]; then echo "misses listed in signoff/pending:$$known"; fi; \
+	if [ -n "$$unlisted" ]; then echo "failures not listed in signoff/pending:$$unlisted"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test -z "$$unlisted"
