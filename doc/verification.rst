@@ -295,3 +295,55 @@ Each check was seen to fail on a bad input:
    * - ``clock-tree``
      - the tile's placed netlist, before its tree
      - FAIL, no clock tree yet (a clock gate's net drives 736 sinks)
+
+CI
+--
+
+``.ci/run`` runs ``make ci`` on a clean clone. The steps of ``CI_STEPS``
+run in four lanes side by side (``ci.mk``). Each lane takes its steps one
+at a time, and every step but the top's layout check runs at four threads,
+so a run stays near 14 of the machine's 15 cores. A step starts once the steps that build its inputs
+have ended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Steps
+   * - layout
+     - synthesis of the tile, the tile flow, the tile's views, the top
+       flow, the top's layout check
+   * - rtl
+     - file lists, model cases, reset from an unknown start, benches and
+       mutants of both levels
+   * - tile
+     - the tile's floorplan check, slack, layout check, early run,
+       equivalence and scan shift
+   * - top
+     - synthesis of the top, then, after the top flow, its floorplan check,
+       slack, equivalence, views, early run and the own checks that read
+       both levels
+
+The layout lane sets the length of a run. In the dry run from commit
+11a20b3, synthesis and the flows of both levels took about 11 minutes and
+the top's layout check 31, of which the sign-off command's constraint audit
+took 23 on one core. The audit starts only after all six timing sessions of
+the top, so that check runs with six sign-off jobs (``LAYOUT_JOBS``). Its
+tools run at the same thread counts as with four. A run in lanes is
+expected to take about 40 minutes, and has not been timed yet.
+
+Each step prints its result and seconds as it ends, and the run ends with
+the misses and the line ``N passed, M failed``. A step fails without
+running where a step that builds its inputs failed. Only the build steps
+(synthesis, flows and views) refresh the content sums of what they build.
+Every other step takes the sums as they stand, because two makes that
+rewrite one sum at the same time can each see the other's half-written
+file and rebuild a stage. The early runs and the floorplan figures call
+make again, which refreshes the sums of what they read, so they run one
+after another.
+
+We saw the lanes fail on bad inputs in a copy of the project. A stray file
+under ``rtl/tile/`` failed ``lists-check`` and the run (exit 2). A missing
+RTL file failed ``synth-tile``, and ``flow-tile`` and ``check-tile``
+then failed without running. A stray case file failed ``model``, which a
+row in that copy's ``signoff/pending`` made a known miss.
