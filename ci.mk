@@ -29,25 +29,22 @@ CI_NEEDS_clock-tree := views-tile views-top
 CI_NEEDS_flat-timing := views-tile views-top
 
 # Files that two steps write: the tile's GDS, the cell models and the floorplan
-# check's logs. The early runs and the floorplan figures call make again, which
-# refreshes the content sums of the stages they read, so they run one at a time.
+# check's logs.
 CI_AFTER_layout-top := layout-tile
 CI_AFTER_scan-shift-top := scan-shift-tile
-CI_AFTER_early-top := early-tile
-CI_AFTER_floorplan-figures := check-tile check-top early-tile early-top
+CI_AFTER_floorplan-figures := check-tile check-top
 
 # CONTENT SUMS
-# A build step refreshes the sums of what it builds, and takes every other build
-# step's sums as they stand (make -o), so that no two steps rewrite one sum at once.
-ci_stage_sums = $(foreach stage,$(call flow_stages,$(1)),$(BUILD)/$(1)/$(stage).sum)
-CI_SUMS_synth-tile := $(BUILD)/$(TILE)/synth.sum
-CI_SUMS_flow-tile := $(call ci_stage_sums,$(TILE))
-CI_SUMS_views-tile := $(BUILD)/$(TILE)/views.sum
-CI_SUMS_synth-top := $(BUILD)/$(TOP)/synth.sum
-CI_SUMS_flow-top := $(call ci_stage_sums,$(TOP))
-CI_SUMS_views-top := $(BUILD)/$(TOP)/views.sum
-ci_builders := $(filter synth-tile flow-tile views-tile synth-top flow-top views-top,$(CI_STEPS))
-ci_kept_sums = $(addprefix -o ,$(foreach builder,$(filter-out $(1),$(ci_builders)),$(CI_SUMS_$(builder))))
+# Only the build steps refresh content sums, and no two of them share a sum. Every
+# other step takes the sums as they stand, because two makes that rewrite one sum
+# at once can each read the other's half-written file and rebuild a stage. make -o
+# can't keep a sum, since its phony prerequisite still remakes what depends on it.
+# A run that leaves out a build step lets every step refresh them.
+CI_BUILD_STEPS := synth-tile flow-tile views-tile synth-top flow-top views-top
+ci_keeps_sums := $(if $(filter-out $(CI_STEPS),$(CI_BUILD_STEPS)),,yes)
+ifdef CI_SUMS_KEPT
+fingerprint :=
+endif
 
 # STEP ORDER
 ci_result = $(BUILD)/ci/$(1).result
@@ -65,7 +62,8 @@ $(BUILD)/ci/%.result: FORCE
 	if [ -n "$$unbuilt" ]; then \
 	  echo "not run, since it needs" $$unbuilt > $$log; status=1; \
 	else \
-	  $(MAKE) --no-print-directory -j 1 THREADS=$(CI_THREADS) $(call ci_kept_sums,$*) $(CI_VARS_$*) $* \
+	  $(MAKE) --no-print-directory -j 1 THREADS=$(CI_THREADS) $(CI_VARS_$*) \
+	    $(if $(ci_keeps_sums),$(if $(filter $*,$(CI_BUILD_STEPS)),,CI_SUMS_KEPT=1)) $* \
 	    > $$log 2>&1 || status=$$?; \
 	fi; \
 	if [ $$status = 0 ]; then \
