@@ -335,12 +335,13 @@ expected to take about 40 minutes, and has not been timed yet.
 Each step prints its result and seconds as it ends, and the run ends with
 the misses and the line ``N passed, M failed``. A step fails without
 running where a step that builds its inputs failed. Only the build steps
-(synthesis, flows and views) refresh the content sums of what they build.
-Every other step takes the sums as they stand, because two makes that
-rewrite one sum at the same time can each see the other's half-written
-file and rebuild a stage. The early runs and the floorplan figures call
-make again, which refreshes the sums of what they read, so they run one
-after another.
+(synthesis, flows and views) refresh content sums. Every other step, and
+the make that it calls again, takes the sums as they stand, because two
+makes that rewrite one sum at the same time can each see the other's
+half-written file and rebuild a stage. On a copy of the 11a20b3 build,
+with stand-ins for the tools, no step of a whole run rebuilt or rewrote
+anything of a level, and ``slack-top`` run alone with the sums refreshed
+went back to synthesis, since the sources had changed.
 
 We saw the lanes fail on bad inputs in a copy of the project. A stray file
 under ``rtl/tile/`` failed ``lists-check`` and the run (exit 2). A missing
