@@ -1,6 +1,7 @@
 # LANES
-# The lanes run side by side, each one step at a time. Every step runs at
-# THREADS=4, which the flows' results depend on, so the run stays near 14 threads.
+# The lanes run side by side, each one step at a time, and every step runs at
+# THREADS=4, on which the flows' results depend. For most of a run three lanes are
+# busy, which keeps it near 12 to 14 threads.
 CI_THREADS := 4
 CI_LANES := layout rtl tile top
 CI_LANE_layout := synth-tile flow-tile views-tile flow-top layout-top
