@@ -19,6 +19,7 @@ module colmar_attn_tb;
   localparam int KWB_STEP_BEATS = 9;
   localparam int KV_LAST_BIT    = 530;
   localparam int KV_END_BIT     = 529;
+  localparam int KV_V_BIT       = 528;
 
   // SCHEDULE
   localparam int STEP_OVERHEAD  = V_LAG - 1 + NEXT_K_GAP;   // cycles between first K beats beyond the tokens
@@ -306,21 +307,16 @@ module colmar_attn_tb;
     return 0;
   endfunction
 
-  function automatic bit random_ready(inout logic [31:0] state, inout int low_run, input int long_permille);
-    if (low_run > 0) begin
-      low_run--;
-      return 1'b0;
-    end
+  // Gives -1 for a ready cycle, or the number of low cycles that follow this low one.
+  // The caller keeps the low run itself: Verilator made a block's own variable that
+  // was passed here as inout local to the block, and every low run ended at once.
+  function automatic int random_low_run(inout logic [31:0] state, input int long_permille);
     state = next_random(state);
-    if (state[9:0] < long_permille) begin
-      low_run = 100 + int'(state[31:16]) % 600;
-      return 1'b0;
-    end
-    if (state[9:0] < 200) begin
-      low_run = int'(state[13:11]);
-      return 1'b0;
-    end
-    return 1'b1;
+    if (state[9:0] < long_permille)
+      return 100 + int'(state[31:16]) % 600;
+    if (state[9:0] < 200)
+      return int'(state[13:11]);
+    return -1;
   endfunction
 
   // CASE DATA
@@ -400,6 +396,7 @@ module colmar_attn_tb;
   bit         traffic_on = 1'b0;
   int         epoch = 0;              // a new value restarts every stream at its first beat
   bit         stall_mix = 1'b0;
+  bit         injection = 1'b0;       // stall_mix with queries at full rate and short KV gaps
   sink_mode_t out_mode = SINK_ALWAYS;
   sink_mode_t kwb_mode = SINK_ALWAYS;
   bit         step_clean   [0:MAX_STEPS - 1];
@@ -412,6 +409,38 @@ module colmar_attn_tb;
   always @(negedge clk)
     cycle++;
 
+  // STREAM ACTIVITY
+  int kv_idle_cycles = 0;             // KV beats left to send and none presented
+  int kv_refused_cycles = 0;
+  int out_refused_cycles = 0;
+  int kwb_refused_cycles = 0;
+  int out_refused_run = 0;
+  int kwb_refused_run = 0;
+  int out_longest_refusal = 0;
+  int kwb_longest_refusal = 0;
+
+  always @(posedge clk)
+    if (traffic_on && clk_judge) begin
+      if (kv_tvalid !== 1'b1 && kv_index < kv_total)
+        kv_idle_cycles++;
+      if (kv_tvalid === 1'b1 && kv_tready !== 1'b1)
+        kv_refused_cycles++;
+      if (out_tvalid === 1'b1 && out_tready !== 1'b1) begin
+        out_refused_cycles++;
+        out_refused_run++;
+        if (out_refused_run > out_longest_refusal)
+          out_longest_refusal = out_refused_run;
+      end else
+        out_refused_run = 0;
+      if (kwb_valid === 1'b1 && kwb_ready !== 1'b1) begin
+        kwb_refused_cycles++;
+        kwb_refused_run++;
+        if (kwb_refused_run > kwb_longest_refusal)
+          kwb_longest_refusal = kwb_refused_run;
+      end else
+        kwb_refused_run = 0;
+    end
+
   // KV SOURCE
   int           kv_index = 0;
   int           kv_gap = 0;
@@ -419,6 +448,7 @@ module colmar_attn_tb;
   bit           kv_valid_next = 1'b0;
   logic [531:0] kv_word_next = '0;
   int           kv_half_cycle [0:MAX_STEPS - 1];   // first closing beat of each step taken
+  int           kv_tokens_in [0:MAX_STEPS - 1];    // K beats of each step taken
 
   function automatic bit kv_may_start();
     int step;
@@ -430,9 +460,13 @@ module colmar_attn_tb;
     return out_count >= OUT_STEP_BEATS * step;
   endfunction
 
+  // Under injection the gaps are at most 127 cycles, so that a step's first half is
+  // normally filled before the previous step ends and the step runs on its schedule.
   function automatic int kv_next_gap();
     if (!stall_mix || kv_index >= kv_total || step_clean[kv_step[kv_index]])
       return 0;
+    if (injection)
+      return random_gap(kv_random, 16, 16, 112);
     return random_gap(kv_random, 4, 128, 1024);
   endfunction
 
@@ -441,10 +475,14 @@ module colmar_attn_tb;
       kv_epoch = epoch;
       kv_index = 0;
       kv_valid_next = 1'b0;
-      for (int s = 0; s < MAX_STEPS; s++)
+      for (int s = 0; s < MAX_STEPS; s++) begin
         kv_half_cycle[s] = -1;
+        kv_tokens_in[s] = 0;
+      end
       kv_gap = kv_next_gap();
     end else if (kv_tvalid === 1'b1 && kv_tready === 1'b1) begin
+      if (!kv_mem[kv_index][KV_V_BIT])
+        kv_tokens_in[kv_step[kv_index]]++;
       if (kv_mem[kv_index][KV_LAST_BIT] && kv_half_cycle[kv_step[kv_index]] < 0)
         kv_half_cycle[kv_step[kv_index]] = cycle;
       kv_index++;
@@ -492,7 +530,7 @@ module colmar_attn_tb;
   endfunction
 
   function automatic int q_next_gap();
-    if (!stall_mix || q_index >= q_total || step_clean[q_index / Q_STEP_BEATS])
+    if (!stall_mix || injection || q_index >= q_total || step_clean[q_index / Q_STEP_BEATS])
       return 0;
     return random_gap(q_random, 10, 32, 224);
   endfunction
@@ -586,6 +624,7 @@ module colmar_attn_tb;
 
   always @(posedge clk) begin : out_sink
     bit moved;
+    int low;
 
     if (out_epoch != epoch) begin
       out_epoch = epoch;
@@ -615,8 +654,14 @@ module colmar_attn_tb;
         if (out_count % OUT_STEP_BEATS < SNAPSHOT_BEATS) begin
           out_ready_next = 1'b1;
           out_low_run = 0;
-        end else
-          out_ready_next = random_ready(out_random, out_low_run, 20);
+        end else if (out_low_run > 0) begin
+          out_low_run--;
+          out_ready_next = 1'b0;
+        end else begin
+          low = random_low_run(out_random, 20);
+          out_ready_next = low < 0;
+          out_low_run = (low < 0) ? 0 : low;
+        end
       SINK_WAIT_VALID:
         if (moved) begin
           out_ready_next = 1'b0;
@@ -683,6 +728,7 @@ module colmar_attn_tb;
 
   always @(posedge clk) begin : kwb_sink
     bit moved;
+    int low;
 
     if (kwb_epoch != epoch) begin
       kwb_epoch = epoch;
@@ -716,8 +762,14 @@ module colmar_attn_tb;
         if (kwb_free()) begin
           kwb_ready_next = 1'b1;
           kwb_low_run = 0;
-        end else
-          kwb_ready_next = random_ready(kwb_random, kwb_low_run, 8);
+        end else if (kwb_low_run > 0) begin
+          kwb_low_run--;
+          kwb_ready_next = 1'b0;
+        end else begin
+          low = random_low_run(kwb_random, 8);
+          kwb_ready_next = low < 0;
+          kwb_low_run = (low < 0) ? 0 : low;
+        end
       SINK_WAIT_VALID:
         if (moved) begin
           kwb_ready_next = 1'b0;
@@ -947,6 +999,7 @@ module colmar_attn_tb;
 
   // STEP PERIODS
   int stall_snapshot [0:MAX_STEPS - 1];
+  int token_snapshot [0:MAX_STEPS - 1];
   bit snapshots_done = 1'b0;
 
   // The snapshot is taken early in the drain, where no output beat is refused and the
@@ -958,18 +1011,53 @@ module colmar_attn_tb;
       wait (out_count > OUT_STEP_BEATS * s);
       reg_read(REG_STALL_CYCLES, value);
       stall_snapshot[s] = value;
+      reg_read(REG_TOKENS, value);
+      token_snapshot[s] = value;
     end
     snapshots_done = 1'b1;
   endtask
 
-  // A step runs on its schedule when its inputs came without gaps and early enough
-  // for its rotation and its first half to be ready at the end of the previous step.
+  // TOKENS counts the tokens that left the feeder. Every token of a step must have left
+  // by the step's first output beat. The reading lands about 130 cycles after that beat,
+  // when the next step's first token may just have left too, so one more is allowed
+  // there, and the count after the last step must be exact.
+  task automatic check_step_tokens(input string what);
+    logic [31:0] value;
+    int          taken;
+    int          tokens;
+    int          fed;
+
+    taken = 0;
+    tokens = 0;
+    for (int s = 0; s < step_total; s++) begin
+      taken += kv_tokens_in[s];
+      tokens += step_length[s];
+      $display("step %0d: L %0d, tokens in %0d, TOKENS %0d at the first output beat, expected %0d",
+               s, step_length[s], kv_tokens_in[s], token_snapshot[s], tokens);
+      if (kv_tokens_in[s] != step_length[s])
+        fail($sformatf("%s: step %0d of %0d tokens took %0d K beats at the fill port",
+                       what, s, step_length[s], kv_tokens_in[s]));
+      if (token_snapshot[s] < tokens || token_snapshot[s] > tokens + (s + 1 < step_total))
+        fail($sformatf("%s: TOKENS read %0d at the first output beat of step %0d, expected %0d",
+                       what, token_snapshot[s], s, tokens));
+    end
+
+    reg_read(REG_TOKENS, value);
+    fed = value;
+    $display("%s: tokens in %0d, fed %0d, expected %0d", what, taken, fed, token_total);
+    if (taken != token_total || fed != taken)
+      fail($sformatf("%s: %0d tokens in and %0d fed, expected %0d", what, taken, fed, token_total));
+    $display("%s: KV source idle %0d cycles, KV refused %0d, output refused %0d (at most %0d in a row), writeback refused %0d (at most %0d in a row), stalled %0d",
+             what, kv_idle_cycles, kv_refused_cycles, out_refused_cycles, out_longest_refusal,
+             kwb_refused_cycles, kwb_longest_refusal, stall_snapshot[step_total - 1]);
+  endtask
+
+  // A step runs on its schedule when its rotation and its first half are ready at the
+  // end of the previous step. Fill gaps later in the step only add stall cycles.
   // The first writeback beat marks the end of the rotation, because the rotation of
   // a step may wait for that of the previous one.
   function automatic bit step_on_time(input int s);
     if (s < 2)
-      return 1'b0;
-    if (stall_mix && !step_clean[s])
       return 1'b0;
     if (kwb_first_cycle[s] < 0 || kwb_first_cycle[s] + DRAIN_MARGIN > out_first_cycle[s - 1])
       return 1'b0;
@@ -1027,7 +1115,10 @@ module colmar_attn_tb;
     token_cycles = real'(measured[long_step] - measured[short_step])
                  / real'(step_length[long_step] - step_length[short_step]);
     $display("token cost from steps %0d and %0d: %0.3f cycles", long_step, short_step, token_cycles);
-    if (figures) begin
+    if (figures && stall_mix) begin
+      $display("FIGURE unstalled_token_cycles %0.3f", token_cycles);
+      $display("FIGURE unstalled_step_overhead_cycles %0d", measured[long_step] - TOKEN_BEATS * step_length[long_step]);
+    end else if (figures) begin
       $display("FIGURE token_cycles %0.3f", token_cycles);
       $display("FIGURE step_overhead_cycles %0d", measured[long_step] - TOKEN_BEATS * step_length[long_step]);
     end
@@ -1180,6 +1271,42 @@ module colmar_attn_tb;
 
     check_case_registers("stalls");
     check_step_periods(1'b0);
+    check_step_tokens("stalls");
+  endtask
+
+  // TEST: STALL INJECTION
+  // Every step's KV fill has random gaps and both sinks refuse at random, while the
+  // queries come at full rate and no step waits for the previous output.
+  task automatic test_stall_injection();
+    load_case("workload");
+    for (int s = 0; s < MAX_STEPS; s++) begin
+      step_clean[s] = 1'b0;
+      step_q_wait[s] = 1'b0;
+      step_kv_wait[s] = 1'b0;
+    end
+    stall_mix = 1'b1;
+    injection = 1'b1;
+    out_mode = SINK_RANDOM;
+    kwb_mode = SINK_RANDOM;
+    power_on();
+    wait_clk_side("stall_injection");
+    arm_watchdog(8 * case_cycles(), "stall_injection");
+
+    start_traffic();
+    fork
+      take_stall_snapshots();
+    join_none
+    wait_traffic_done("stall_injection");
+    wait (snapshots_done);
+
+    check_case_registers("stall_injection");
+    check_step_periods(1'b1);
+    check_step_tokens("stall_injection");
+
+    // A sink low for 100 cycles fills the skid buffer and stalls the block.
+    if (kv_idle_cycles == 0 || out_longest_refusal < 100 || kwb_longest_refusal < 100)
+      fail($sformatf("stall_injection: too little injected, KV source idle %0d cycles, output and writeback refused at most %0d and %0d cycles in a row",
+                     kv_idle_cycles, out_longest_refusal, kwb_longest_refusal));
   endtask
 
   // TEST: SINKS THAT WAIT FOR VALID
@@ -1937,6 +2064,7 @@ module colmar_attn_tb;
     case (test_name)
       "workload":    test_workload();
       "stalls":      test_stalls();
+      "stall_injection": test_stall_injection();
       "sink_waits":  test_sink_waits();
       "limits":      test_case_plain("limits");
       "errors":      test_case_plain("errors");
