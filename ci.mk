@@ -5,7 +5,7 @@
 CI_THREADS := 4
 CI_LANES := layout rtl tile top
 CI_LANE_layout := synth-tile flow-tile views-tile flow-top layout-top
-CI_LANE_rtl := lists-check model reset-x bench-tile bench-top mutants-tile mutants-top
+CI_LANE_rtl := lists-check model reset-x bench-top mutants-top bench-tile mutants-tile
 CI_LANE_tile := check-tile slack-tile layout-tile early-tile equivalence-tile scan-shift-tile
 CI_LANE_top := synth-top check-top slack-top equivalence-top views-top clock-tree flat-timing \
   scan-shift-top slvt-share early-top floorplan-figures
@@ -34,6 +34,13 @@ CI_NEEDS_flat-timing := views-tile views-top
 CI_AFTER_layout-top := layout-tile
 CI_AFTER_scan-shift-top := scan-shift-tile
 CI_AFTER_floorplan-figures := check-tile check-top
+
+# The sign-off command picks the cell models of a bench or mutant run by the level's
+# netlist and routed layout where they exist, so no such run may overlap their
+# writing. The top's runs follow its synthesis and end minutes before its routing,
+# and the tile's follow its flow.
+CI_AFTER_bench-top := synth-top
+CI_AFTER_bench-tile := flow-tile
 
 # CONTENT SUMS
 # Only the build steps refresh content sums, and no two of them share a sum. Every
