@@ -199,14 +199,18 @@ module attn_rot_input (
   end
 
   // EMAX TABLE
-  logic       store;
-  logic [7:0] table_q [2][9];
+  // Each entry is a register of its own behind its own clock gate, read through a
+  // packed copy, because the sign-off reading maps no memory written under
+  // several clocks.
+  logic                 store;
+  logic [1:0][8:0][7:0] table_all;
 
   assign store = tree_valid && tree_last;
 
   for (genvar b = 0; b < 2; b++) begin : g_buf
     for (genvar v = 0; v < 9; v++) begin : g_vec
-      logic entry_clk;
+      logic       entry_clk;
+      logic [7:0] table_q;
 
       attn_icg u_icg (
         .clk         (clk),
@@ -216,8 +220,10 @@ module attn_rot_input (
       );
 
       always_ff @(posedge entry_clk) begin
-        table_q[b][v] <= vec_max;
+        table_q <= vec_max;
       end
+
+      assign table_all[b][v] = table_q;
     end
 
     // An abort clears the count in the same edge as a store of the dropped step,
@@ -233,6 +239,6 @@ module attn_rot_input (
     end
   end
 
-  assign rd_emax = table_q[rd_buf][rd_vec];
+  assign rd_emax = table_all[rd_buf][rd_vec];
 
 endmodule

@@ -373,12 +373,16 @@ module attn_rotate
   end
 
   // SCORE FACTORS
-  logic [31:0] factor_q [2][8];
-  logic        qf_clk;
+  // Each entry is a register of its own behind its own clock gate, read through a
+  // packed copy, because the sign-off reading maps no memory written under
+  // several clocks.
+  logic [1:0][7:0][31:0] factor_all;
+  logic                  qf_clk;
 
   for (genvar s = 0; s < 2; s++) begin : g_factor_buf
     for (genvar h = 0; h < 8; h++) begin : g_factor_head
-      logic entry_clk;
+      logic        entry_clk;
+      logic [31:0] factor_q;
 
       attn_icg u_icg (
         .clk         (clk),
@@ -388,8 +392,10 @@ module attn_rotate
       );
 
       always_ff @(posedge entry_clk) begin
-        factor_q[s][h] <= factor;
+        factor_q <= factor;
       end
+
+      assign factor_all[s][h] = factor_q;
     end
   end
 
@@ -401,7 +407,7 @@ module attn_rotate
   );
 
   always_ff @(posedge qf_clk) begin
-    qrd_qf <= factor_q[head_buf][head_d1];
+    qrd_qf <= factor_all[head_buf][head_d1];
   end
 
   // ROTATION TIME
