@@ -59,7 +59,12 @@ the simulator. The runs of ``design.json`` are:
        ``ROT_CYCLES`` and the cycle figure
    * - ``+test=stalls +seed=1``, ``+seed=2``
      - random input gaps and random sink back-pressure, with steps that wait
-       for the previous output; the output is unchanged and no beat is lost
+       for the previous output; the output is unchanged, no beat is lost and
+       every step's tokens are counted at the fill port and in ``TOKENS``
+   * - ``+test=stall_injection +seed=1``
+     - random gaps in every step's KV fill and random back-pressure on both
+       output ports; the output is bit-exact, no token is lost or repeated,
+       and a token costs ``TOKEN_BEATS`` unstalled cycles
    * - ``+test=sink_waits +seed=1``
      - sinks that raise ready only after valid, which must not deadlock
    * - ``+test=limits``
@@ -76,6 +81,175 @@ the simulator. The runs of ``design.json`` are:
    * - ``+test=reset_cross +seed=1``
      - resets of either and both domains across the register crossing, from
        a random start state
+
+Stall injection
+~~~~~~~~~~~~~~~
+
+The ``stall_injection`` run replays the workload case (steps of 128, 256,
+128 and 256 tokens) with stalls from both sides of the block:
+
+* Before each KV beat the source waits 1 to 8 cycles with probability
+  84/1024, or 16 to 127 cycles with probability 16/1024. The gaps are kept
+  short enough that a step's first half is normally filled before the
+  previous step ends, so that the step can run on its schedule.
+* Once the first 40 beats of a step have been taken, the output sink holds
+  ``out_tready`` low for 101 to 700 cycles with probability 20/1024 a
+  cycle, or for 1 to 8 cycles with probability 180/1024. The writeback sink
+  does the same at every beat, with 8/1024 and 192/1024.
+* The queries come at full rate, and no step waits for the previous output.
+
+The run checks every output and writeback beat against the case bit for
+bit, and ``STATUS``, ``STEPS`` and ``TOKENS`` at the end. For the tokens, the
+bench counts the K beats of each step taken at the fill port, which must be
+L, and reads ``TOKENS`` (tokens whose last V beat the feeder has read) at each
+step's first output beat. The reading must lie between the tokens of the
+steps so far and one more (none more after the last step), because it lands
+about 130 cycles after that beat, when the next step's first token may just
+have left the feeder. After the run it must equal the tokens taken, exactly.
+
+The figure is the cost of a token in cycles in which the tile pipelines were
+not stalled. ``STALL_CYCLES`` counts the cycles in which the stall flops beside
+the tiles are set. The bench reads it at each step's first output beat, where
+no beat has been refused yet, and takes the unstalled cycles between the first
+output beats of two steps. A step whose rotation and first half were ready
+before the previous step's first output beat must take exactly
+``TOKEN_BEATS`` x L + 151 of them. The cost of a token is the difference of
+two such steps of different lengths over their difference in length, and it
+must be ``TOKEN_BEATS`` (Colmar-ATTN specification, Throughput), 8 at 16
+lanes. The run fails when no two such steps were measured, and when the
+injection was too weak: no KV gap, or neither sink refused for 100 cycles in
+a row.
+
+Verilator, which runs the bench in the sign-off command, had made each sink's
+low-run counter local to its always block, because the counter was passed by
+reference into a function. Every low run then ended after one cycle, and the
+output port of this run was refused for 31 cycles instead of 4,037. The sinks
+now keep the counter themselves, and Verilator and the simulator give the same
+refusals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+   * - ``make stall-injection``
+     - the run on the RTL in the simulator, seed ``STALL_SEED`` (1)
+   * - ``make stall-injection-netlist``
+     - the same run on the hand-off netlists of both levels
+       (``views/attn_tile.v`` in every tile and ``views/colmar_attn.v``),
+       with the kit's cell models without delays and the testbench's SRAM
+       models, from an unknown start; ``STALL_NETLIST_attn_tile`` and
+       ``STALL_NETLIST_colmar_attn`` name other netlists
+
+Each prints the run's figures and one ``PASS`` or ``FAIL`` line with its
+runtime. Neither is a CI step. We ran both from commit f0ea9f4, the netlist
+run on the routed netlists of the build that the results below come from
+(commit 11a20b3, whose RTL is that of f0ea9f4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Beats bit-exact
+     - Tokens in, fed
+     - Unstalled cycles a token
+     - Stall cycles
+     - Runtime
+   * - RTL, seed 1
+     - 256 of 256, 36 of 36
+     - 768, 768
+     - 8.000
+     - 4,145
+     - 2 s
+   * - RTL, seed 2
+     - 256 of 256, 36 of 36
+     - 768, 768
+     - 8.000
+     - 2,391
+     - 1 s
+   * - RTL, seed 3
+     - 256 of 256, 36 of 36
+     - 768, 768
+     - 8.000
+     - 1,331
+     - 1 s
+   * - netlists, seeds 1 to 3
+     - 256 of 256, 36 of 36
+     - 768, 768
+     - 8.000
+     - as on the RTL
+     - 5, 5 and 4 s
+   * - Verilator in the sign-off bench check, seed 1
+     - 256 of 256, 36 of 36
+     - 768, 768
+     - 8.000
+     - 4,145
+     - 0.6 s
+
+The simulator took the whole netlist: the top's 91,111 cells and eight tiles
+of 40,192 (412,647 cells, or 858,293 instances with fillers, decaps and
+taps), in 5.9 s on 3 threads and 1.1 GB. Each netlist run gave the same cycle
+counts as its RTL run (seed 1: last output beat in cycle 12,011, 4,037
+refused output cycles, 4,145 stall cycles). The sign-off command's own
+gate-level check, in Verilator from random starts, was not run.
+
+Each check of the run was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - cost of a token
+     - 7 cycles expected instead of ``TOKEN_BEATS``
+     - FAIL, a token costs 8.000 cycles, expected 7
+   * - tokens fed
+     - a copy of the feeder that skips the V read of one token of step 0
+     - FAIL, ``TOKENS`` reads 127 at step 0's first output beat and 767 at
+       the end (all 256 output beats differ)
+   * - tokens fed
+     - a copy of the feeder that reads one V token of step 0 twice
+     - FAIL, ``TOKENS`` reads 129 at step 0 (inside the allowance), 769 at
+       step 3 and at the end
+   * - injection
+     - the former sinks, in Verilator
+     - FAIL, refused at most 3 and 2 cycles in a row
+   * - netlist run
+     - the tile netlist with the output buffer of ``res_data[5]`` replaced
+       by an inverter
+     - FAIL, 256 of 256 output beats differ
+
+32 lanes
+~~~~~~~~
+
+``LANES`` is a constant of ``attn_pkg``, which the simulator cannot set from
+its command line (its parameter options reach the top's parameters only),
+and the RTL has no define for it. ``make bench-32`` therefore writes a copy
+of ``rtl/attn_pkg.sv`` with ``LANES`` = 32 into the build folder and runs the
+``workload`` test with that copy in place of the package. The bench takes
+``TOKEN_BEATS`` and ``LANES`` from the same package, so it expects 4 cycles a
+token and 32 in the ``LANES`` register. It is not a CI step.
+
+The cases do not depend on ``LANES``. The model has no lane parameter, the
+ports carry whole tokens, and the tile's arithmetic is per token, so the width
+of the broadcast changes only the schedule: a step takes 4L + 151 cycles
+instead of 8L + 151.
+
+From commit f0ea9f4 the run passed in 1 s: 256 of 256 output beats and 36
+writeback beats bit-exact, 4.000 cycles a token from steps 3 and 2 (1,175 and
+663 cycles), ``LANES`` read as 32 and 4,563 cycles for the case against
+7,620 at 16 lanes. Step 1 took 1,230 cycles against its 1,175: its rotation
+could only start after step 0's and took 718 cycles (1,024 are allowed),
+longer than step 0's 663, so back-to-back short steps at 32 lanes wait on the
+rotation.
+
+We also ran ``stall_injection`` at 32 lanes, outside the target. The output
+and the token counts were exact, but the run failed its figure: step 2's
+first half was filled 39 cycles after step 1's first output beat, so only
+step 3 counted as on time, although step 2 took exactly its 663 unstalled
+cycles. At 32 lanes the tiles take a token every 4 cycles, faster than the
+injected fill gaps deliver.
 
 Unit benches
 ------------
