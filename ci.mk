@@ -7,11 +7,13 @@ CI_LANES := layout rtl tile top
 CI_LANE_layout := synth-tile flow-tile views-tile flow-top layout-top
 CI_LANE_rtl := lists-check model reset-x bench-top mutants-top bench-tile mutants-tile
 CI_LANE_tile := check-tile slack-tile layout-tile early-tile equivalence-tile scan-shift-tile
-CI_LANE_top := synth-top check-top slack-top equivalence-top views-top clock-tree flat-timing \
-  scan-shift-top slvt-share early-top floorplan-figures
+CI_LANE_top := synth-top early-top check-top slack-top equivalence-top views-top clock-tree \
+  flat-timing scan-shift-top slvt-share floorplan-figures
 
 # The top's layout check starts its constraint audit, about 20 minutes on one core,
 # only once all six timing sessions have ended. Six sign-off jobs start them together.
+# The top's early run goes first in its lane, so that its own timing sessions end
+# before these start.
 CI_VARS_layout-top := LAYOUT_JOBS=6
 
 # INPUTS
