@@ -45,7 +45,7 @@ CI_AFTER_bench-top := synth-top
 CI_AFTER_bench-tile := flow-tile
 
 # CONTENT SUMS
-# Only the build steps refresh content sums, and no two of them share a sum. Every
+# Only the build steps refresh content sums, never two on one sum at a time. Every
 # other step takes the sums as they stand, because two makes that rewrite one sum
 # at once can each read the other's half-written file and rebuild a stage. make -o
 # can't keep a sum, since its phony prerequisite still remakes what depends on it.
