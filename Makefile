@@ -245,6 +245,7 @@ equivalence: equivalence-tile equivalence-top
 # SIGN-OFF
 # Each run writes to a folder of its own. The top finds the tile's whole run there.
 LAYOUT_CHECKS ?= sdc,constrained,exceptions,placement,macros,grid,routing,slack
+LAYOUT_JOBS ?= $(THREADS)
 
 define signoff_rules
 bench-$(2):
@@ -263,7 +264,7 @@ early-$(2): $(BUILD)/$(1)/synth.v
 # Both read the last layout stage, which is the ECO where the level has one.
 layout-$(2): $(BUILD)/$(1)/$(call last_stage,$(1)).odb $(BUILD)/$(1)/$(1).gds
 	signoff run signoff/$(1).toml -D build=$(BUILD) -D stage=$(call last_stage,$(1)) --only $(LAYOUT_CHECKS) \
-	  -j $(THREADS) --out $(BUILD)/signoff/$(1).layout
+	  -j $(LAYOUT_JOBS) --out $(BUILD)/signoff/$(1).layout
 
 signoff-$(2): $(BUILD)/$(1)/$(call last_stage,$(1)).odb $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/synth.v
 	signoff run signoff/$(1).toml -D build=$(BUILD) -D stage=$(call last_stage,$(1)) -j $(THREADS) --out $(BUILD)/signoff/$(1)
@@ -402,6 +403,47 @@ TEST ?= workload
 sim:
 	@mkdir -p $(BUILD)/sim
 	$(call run_simulation,-f tb/bench.f,colmar_attn_tb,+test=$(TEST),$(BUILD)/sim/$(TEST).log)
+
+# Stall injection on the workload case, on the RTL and on the hand-off netlists
+# of both levels. Outside CI.
+STALL_SEED ?= 1
+STALL_NETLIST_$(TILE) ?= $(call view_netlist,$(TILE))
+STALL_NETLIST_$(TOP) ?= $(call view_netlist,$(TOP))
+STALL_LINES := grep -hE '^(stall_injection: |FIGURE unstalled_token_cycles|BENCH FAIL)'
+# $(call stall_verdict,WHAT,LOG)
+stall_verdict = $(STALL_LINES) $(2) || true; \
+  echo "$$(test $$status = 0 && echo PASS || echo FAIL) stall_injection on $(1), seed $(STALL_SEED), $$(( $$(date +%s) - start )) s"; \
+  exit $$status
+
+.PHONY: stall-injection stall-injection-netlist bench-32
+stall-injection:
+	@mkdir -p $(BUILD)/sim
+	@start=$$(date +%s); status=0; \
+	( $(call run_simulation,-f tb/bench.f,colmar_attn_tb,+test=stall_injection +seed=$(STALL_SEED),$(BUILD)/sim/stall_injection.log) ) \
+	  > /dev/null || status=1; \
+	$(call stall_verdict,the RTL,$(BUILD)/sim/stall_injection.log)
+
+stall-injection-netlist: $(CELL_MODELS) $(STALL_NETLIST_$(TILE)) $(STALL_NETLIST_$(TOP))
+	@mkdir -p $(BUILD)/sim
+	@start=$$(date +%s); status=0; \
+	( $(call run_netlist_simulation,$(CELL_MODELS) $(RAM_MODELS) $(STALL_NETLIST_$(TILE)) $(STALL_NETLIST_$(TOP)) \
+	  rtl/attn_pkg.sv tb/attn_stream_check.sv tb/colmar_attn_tb.sv,colmar_attn_tb,+test=stall_injection +seed=$(STALL_SEED), \
+	  $(BUILD)/sim/stall_injection_netlist.log,) ) > /dev/null || status=1; \
+	$(call stall_verdict,the netlists,$(BUILD)/sim/stall_injection_netlist.log)
+
+# The workload at 32 lanes on the RTL, from a copy of the package with LANES = 32.
+# Outside CI.
+bench-32:
+	@mkdir -p $(BUILD)/lanes32
+	@sed -E 's/^(\s*localparam int LANES\s*=\s*)16;/\132;/' rtl/attn_pkg.sv > $(BUILD)/lanes32/attn_pkg.sv
+	@grep -qE '^\s*localparam int LANES\s*=\s*32;' $(BUILD)/lanes32/attn_pkg.sv || { echo "FAIL bench-32: LANES not found in rtl/attn_pkg.sv"; exit 1; }
+	@sed 's#^rtl/attn_pkg.sv$$#$(BUILD)/lanes32/attn_pkg.sv#' tb/bench.f > $(BUILD)/lanes32/bench.f
+	@start=$$(date +%s); status=0; \
+	( $(call run_simulation,-f $(BUILD)/lanes32/bench.f,colmar_attn_tb,+test=workload,$(BUILD)/lanes32/workload.log) ) \
+	  > /dev/null || status=1; \
+	grep -hE '^(workload: |token cost|FIGURE (token_cycles|lanes|cycles) |BENCH FAIL)' $(BUILD)/lanes32/workload.log || true; \
+	echo "$$(test $$status = 0 && echo PASS || echo FAIL) workload at 32 lanes, $$(( $$(date +%s) - start )) s"; \
+	exit $$status
 
 # SIGN-OFF OF EVERY LEVEL
 # Outside CI. The tile is signed off first, since the top's levels check reads

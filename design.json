@@ -83,6 +83,7 @@
       "+test=workload",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
+      "+test=stall_injection +seed=1",
       "+test=sink_waits +seed=1",
       "+test=limits",
       "+test=errors",
