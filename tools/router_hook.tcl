@@ -22,12 +22,13 @@ proc repair_settings {} {
 }
 
 proc repair_design_all {} {
-  repair_design -case_ports
+  global slew_margin
+  repair_design -case_ports -slew_margin $slew_margin
 }
 
 proc repair_routed {} {
-  global setup_margin eco_hold_margin platform_dir max_signal_layer
+  global setup_margin eco_hold_margin platform_dir max_signal_layer slew_margin
   repair_routed_timing -rounds 3 -setup_margin $setup_margin -hold_margin $eco_hold_margin \
-    -design_args -case_ports -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -design_args [list -case_ports -slew_margin $slew_margin] -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args [list -top_routing_layer $max_signal_layer]
 }
