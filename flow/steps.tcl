@@ -17,8 +17,9 @@ proc repair_settings {} {}
 # Slew and load repair of every net, the test enables included, which case
 # analysis would otherwise keep out of it.
 proc repair_design_all {} {
+  global slew_margin
   unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design
+  repair_design -slew_margin $slew_margin
   read_mode func
 }
 

@@ -1,7 +1,7 @@
 # FLOORPLAN
 set site asap7sc7p5t
 set core_utilization 0.68
-set core_aspect [expr {90.0 / 98.0}]      ;# height over width
+set core_aspect [expr {85.3 / 101.9}]     ;# height over width, the long edge facing the spine
 set core_margin 1.08
 set pin_layer M5
 set pin_edge_margin 2.0
@@ -43,6 +43,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 
 # TIMING
 set setup_margin 0
+set slew_margin 0
 
 # CLOCK TREE
 # The tree is built of LVT buffers, because RVT ones gave 255 ps of late

@@ -1,6 +1,7 @@
 source [file dirname [file normalize [info script]]]/../load.tcl
 source $flow_dir/timing.tcl
 source $flow_dir/colmar_attn/interface.tcl
+source $flow_dir/colmar_attn/sram_lead.tcl
 
 # PORT BUFFERS
 # They are kept through every later repair, which could otherwise take out
@@ -16,7 +17,7 @@ detailed_placement
 # buffered with the analysis lifted, and the constraints are read again below.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 
 # SRAM LEAD
@@ -52,7 +53,7 @@ set_propagated_clock [all_clocks]
 # for and which crowded the spine with some 20,000 buffers.
 repair_settings
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 foreach mode $hold_modes {
   read_mode $mode
@@ -84,31 +85,6 @@ report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack >>
 report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack >> $::env(REPORT_DIR)/cts.rpt
 
 # SRAM LEAD FIGURES
-# The lead is the mean clock arrival at the registers that drive an SRAM's
-# inputs, less the arrival at its clock pin, at the slow corner.
-set report [open $::env(REPORT_DIR)/sram_lead.rpt w]
-puts $report [format "%-36s %10s %10s %9s %6s" sram clock_ps inputs_ps lead_ps regs]
-foreach sram $srams {
-  set name [get_full_name $sram]
-  set clock_arrival [get_property [get_pins $name/clk] arrival_max_rise]
-  set input_pins [get_pins -of_objects $sram -filter "direction == input && name != clk"]
-  set registers [get_fanin -to $input_pins -startpoints_only -only_cells]
-  set total 0.0
-  set count 0
-  foreach clock_pin [get_pins -quiet -of_objects $registers -filter "is_register_clock == 1"] {
-    set arrival [get_property $clock_pin arrival_max_rise]
-    if {$arrival ne "" && $arrival ne "INF"} {
-      set total [expr {$total + $arrival}]
-      incr count
-    }
-  }
-  if {$count == 0} {
-    puts $report [format "%-36s %10.1f %10s %9s %6d" $name $clock_arrival - - 0]
-    continue
-  }
-  set mean [expr {$total / $count}]
-  puts $report [format "%-36s %10.1f %10.1f %9.1f %6d" $name $clock_arrival $mean [expr {$mean - $clock_arrival}] $count]
-}
-close $report
+write_sram_leads $::env(REPORT_DIR)/sram_lead_cts.rpt $srams
 
 source $flow_dir/save.tcl

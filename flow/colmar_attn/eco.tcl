@@ -1,6 +1,7 @@
 source [file dirname [file normalize [info script]]]/../load.tcl
 source $flow_dir/timing.tcl
 source $flow_dir/colmar_attn/interface.tcl
+source $flow_dir/colmar_attn/sram_lead.tcl
 
 # TIMING BEFORE
 read_spef [file rootname $::env(ODB_IN)].spef
@@ -27,9 +28,16 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# The setup repair can leave a new buffer weak for a long net, so slew is
+# repaired after it, and hold last.
 foreach mode $hold_modes {
   read_mode $mode
   repair_timing -setup -setup_margin $setup_margin
+}
+repair_design_all
+foreach mode $hold_modes {
+  read_mode $mode
   repair_timing -hold -hold_margin $eco_hold_margin
 }
 join_interface_column
@@ -59,3 +67,4 @@ close $report
 report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack >> $::env(REPORT_DIR)/eco.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack >> $::env(REPORT_DIR)/eco.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT_DIR)/eco.rpt
+write_sram_leads $::env(REPORT_DIR)/sram_lead.rpt [get_cells -hierarchical -filter "ref_name =~ $sram_pattern"]

@@ -1,6 +1,7 @@
 source [file dirname [file normalize [info script]]]/../load.tcl
 source $flow_dir/timing.tcl
 source $flow_dir/colmar_attn/interface.tcl
+source $flow_dir/colmar_attn/sram_lead.tcl
 
 # GLOBAL ROUTE
 foreach {layer adjustment} $route_adjustments {
@@ -18,6 +19,13 @@ estimate_parasitics -global_routing
 set report [open $::env(REPORT_DIR)/global_route.rpt w]
 mode_summaries $report before_repair
 close $report
+
+# SRAM LEAD TRIM
+set srams [get_cells -hierarchical -filter "ref_name =~ $sram_pattern"]
+write_sram_leads $::env(REPORT_DIR)/sram_lead_global_route.rpt $srams
+set trim_log [open $::env(REPORT_DIR)/sram_lead_trim.rpt w]
+trim_sram_leads $srams {*}$sram_lead_trim $sram_lead_buffers $trim_log
+close $trim_log
 global_route -start_incremental
 repair_design_all
 repair_timing -setup -setup_margin $setup_margin

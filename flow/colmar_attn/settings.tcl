@@ -1,6 +1,6 @@
 # FLOORPLAN
 set site asap7sc7p5t
-set die_aspect 1.5                        ;# width over height, below 1.6 to give the spine its tracks
+set die_aspect 1.6                        ;# width over height
 set core_margin 1.08
 set interface_column 40.0
 set tile_master attn_tile
@@ -85,21 +85,27 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 
 # TIMING
 set setup_margin 0
+# Slew is repaired 10% inside the limit, because sign-off's extraction read
+# up to 7% more slew on long nets than the router's own.
+set slew_margin 10
 
 # GLOBAL ROUTE
 set report_spine_cuts 1
 set route_adjustments {M2 0.3 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
 # CLOCK TREE
-# The tree is built of LVT buffers, as in the tile. The SRAMs are built 55 ps
-# ahead of their input registers, because routing and repair took 5 to 10 ps
-# off the lead, and 40 to 60 ps is planned.
+# The tree is built of LVT buffers, as in the tile. The SRAMs are built 51 ps
+# ahead of their input registers, which global routing moved to 58 to 61 ps
+# where 55 was asked, and 40 to 60 ps is planned. Leads outside 42 to 58 ps
+# on global routes are trimmed there. Routing moved them by 5 ps either way.
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 40
 set clock_leads 1                        ;# SRAM clock pins built ahead by pin latencies
-set sram_lead 55.0
+set sram_lead 51.0
 set sram_pattern fakeram*
+set sram_lead_trim {42 58}
+set sram_lead_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set hold_margin 5
 set eco_hold_margin 10                   ;# the last incremental route took up to 6 ps of hold
 set hold_modes {shift func}

@@ -1,0 +1,136 @@
+# SRAM LEAD
+# The lead of an SRAM is the mean late clock arrival at the registers that
+# drive its inputs, less the late arrival at its clock pin.
+
+proc sram_lead {sram} {
+  set name [get_full_name $sram]
+  set clock_arrival [get_property [get_pins $name/clk] arrival_max_rise]
+  set input_pins [get_pins -of_objects $sram -filter "direction == input && name != clk"]
+  set registers [get_fanin -to $input_pins -startpoints_only -only_cells]
+  set total 0.0
+  set count 0
+  foreach clock_pin [get_pins -quiet -of_objects $registers -filter "is_register_clock == 1"] {
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {$arrival ne "" && $arrival ne "INF"} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0 || $clock_arrival eq "" || $clock_arrival eq "INF"} {
+    return [list $clock_arrival "" "" $count]
+  }
+  set mean [expr {$total / $count}]
+  return [list $clock_arrival $mean [expr {$mean - $clock_arrival}] $count]
+}
+
+proc write_sram_leads {file srams} {
+  set report [open $file w]
+  puts $report [format "%-36s %10s %10s %9s %6s" sram clock_ps inputs_ps lead_ps regs]
+  foreach sram $srams {
+    lassign [sram_lead $sram] clock_arrival mean lead count
+    if {$lead eq ""} {
+      puts $report [format "%-36s %10s %10s %9s %6d" [get_full_name $sram] $clock_arrival - - $count]
+    } else {
+      puts $report [format "%-36s %10.1f %10.1f %9.1f %6d" [get_full_name $sram] $clock_arrival $mean $lead $count]
+    }
+  }
+  close $report
+}
+
+# LEAD TRIM
+# Routing moves a lead by up to 15 ps either way from what the tree builder
+# built, which is most of the 40 to 60 ps window, so the leads are trimmed
+# on global routes. An SRAM whose lead is too short takes its clock from the
+# input of its leaf buffer, one stage earlier. One whose lead is too long
+# gets a buffer at its clock pin, of the size that brings the lead nearest
+# the middle of the window, and the buffer stays only where it does. A
+# buffer at the pin delays it by 17 ps at least, against its 25 fF.
+proc clock_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+
+proc input_net {inst} {
+  foreach other [$inst getITerms] {
+    if {[$other isInputSignal] && [$other getNet] ne "NULL"} {
+      return [$other getNet]
+    }
+  }
+  return ""
+}
+
+proc trim_sram_leads {srams low high cells log} {
+  global block
+  set middle [expr {($low + $high) / 2.0}]
+  set dbu [$block getDefUnits]
+  set serial 0
+  foreach sram $srams {
+    set name [get_full_name $sram]
+    set iterm [[$block findInst $name] findITerm clk]
+    for {set step 0} {$step < 5} {incr step} {
+      set lead [lindex [sram_lead $sram] 2]
+      if {$lead eq ""} {
+        puts $log "$name: no lead figure"
+        break
+      }
+      if {$lead >= $low && $lead <= $high} {
+        puts $log [format "%s: lead %.1f ps kept" $name $lead]
+        break
+      }
+      set driver [clock_driver $iterm]
+      if {$lead < $low} {
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [string match sram_lead_* [$driver getName]]} {
+          puts $log [format "%s: lead %.1f ps, left with no earlier tap" $name $lead]
+          break
+        }
+        set net [$iterm getNet]
+        set upper [input_net $driver]
+        global_route -start_incremental
+        $iterm disconnect
+        $iterm connect $upper
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        puts $log [format "%s: lead %.1f ps, clock moved from %s to %s" $name $lead [$net getName] [$upper getName]]
+        continue
+      }
+      set box [$iterm getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      incr serial
+      global_route -start_incremental
+      insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list [get_pins $name/clk]] \
+        -location $location -buffer_name sram_lead_$serial -net_name sram_lead_net_$serial]
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      set buffer [clock_driver $iterm]
+      set best ""
+      set best_lead ""
+      foreach cell $cells {
+        replace_cell [get_cells [$buffer getName]] $cell
+        set trial [lindex [sram_lead $sram] 2]
+        if {$best eq "" || abs($trial - $middle) < abs($best_lead - $middle)} {
+          set best $cell
+          set best_lead $trial
+        }
+      }
+      if {abs($best_lead - $middle) >= abs($lead - $middle)} {
+        set feed [input_net $buffer]
+        set own_net [$iterm getNet]
+        global_route -start_incremental
+        $iterm disconnect
+        $iterm connect $feed
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $own_net
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        puts $log [format "%s: lead %.1f ps, no buffer size brings it nearer %.0f ps" $name $lead $middle]
+        break
+      }
+      replace_cell [get_cells [$buffer getName]] $best
+      puts $log [format "%s: lead %.1f ps, buffer %s of %s added for %.1f ps" $name $lead [$buffer getName] $best $best_lead]
+    }
+  }
+}
