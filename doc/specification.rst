@@ -299,6 +299,20 @@ cycles and 128 accumulators, 150 cycles in all, and a step of one token gives
 it TOKEN_BEATS + 31 + 119 cycles. With a gap of 112, back-to-back steps of
 one token at 32 lanes overran the drain.
 
+The V lag is fixed by the feeder and cannot grow. The feeder issues every V
+beat 0 exactly ``V_LAG`` unstalled cycles after its token's K beat 0, and a
+stall freezes the feeder, the broadcast stages and every tile pipeline at the
+same edge, so a tile always sees a lag of ``V_LAG`` and the broadcast cannot
+outrun its weight queue. The tile therefore has no flow control toward the
+broadcast, and no status bit reports a lag. The queue holds the weights of
+four tokens whose V beats have not started, beside the register of the token
+being accumulated. A tile takes lags from 21 + TOKEN_BEATS to
+19 + 5 x TOKEN_BEATS cycles, 29 to 59 at 16 lanes and 25 to 39 at 32. A
+shorter lag brings a token's V beat 0 before its weight, and a longer one
+makes a fifth weight overwrite the oldest in the queue, so in either case the
+step's results are wrong. Both are design errors of the top, which the tile's
+assertions report in simulation.
+
 Stall
 -----
 

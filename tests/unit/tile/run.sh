@@ -37,18 +37,29 @@ python3 tests/unit/tile/gen_vectors.py --out "$out/wrong" --corrupt 700 >/dev/nu
 python3 tests/unit/tile/gen_vectors.py --out "$out/single_tokens" --plan single_tokens >/dev/null || exit 1
 
 # BUILDS
-# LANES = 16 is built from a copy of the package with that one constant changed.
-mkdir -p "$out/lanes16"
-sed 's/\(localparam int LANES *= \)32;/\116;/' rtl/attn_pkg.sv >"$out/lanes16/attn_pkg.sv"
-sed "s|^rtl/attn_pkg.sv|$out/lanes16/attn_pkg.sv|" tests/unit/tile/tile_tb.f >"$out/lanes16/tile_tb.f"
-for lanes in 32 16; do
+# The package's width is built as it stands, and the other width from a copy of
+# the package with that one constant changed.
+lanes=$(sed -n 's/^ *localparam int LANES *= *\([0-9]*\);.*/\1/p' rtl/attn_pkg.sv)
+case "$lanes" in
+  16) other=32 ;;
+  32) other=16 ;;
+  *) echo "FAIL  builds: rtl/attn_pkg.sv sets no LANES of 16 or 32"; exit 1 ;;
+esac
+mkdir -p "$out/lanes$other"
+sed "s/\(localparam int LANES *= \)$lanes;/\1$other;/" rtl/attn_pkg.sv >"$out/lanes$other/attn_pkg.sv"
+if cmp -s rtl/attn_pkg.sv "$out/lanes$other/attn_pkg.sv"; then
+  echo "FAIL  builds: the copy of the package for $other lanes is unchanged"
+  exit 1
+fi
+sed "s|^rtl/attn_pkg.sv|$out/lanes$other/attn_pkg.sv|" tests/unit/tile/tile_tb.f >"$out/lanes$other/tile_tb.f"
+for width in $lanes $other; do
   list=tests/unit/tile/tile_tb.f
-  if [ "$lanes" = 16 ]; then
-    list=$out/lanes16/tile_tb.f
+  if [ "$width" = "$other" ]; then
+    list=$out/lanes$other/tile_tb.f
   fi
   verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Wno-SPECIFYIGN --top-module tile_tb -Mdir "$out/obj$lanes" -o tile_tb -f "$list" "$cells" \
-    >"$out/build$lanes.log" 2>&1 || { tail -20 "$out/build$lanes.log"; exit 1; }
+    -Wno-SPECIFYIGN --top-module tile_tb -Mdir "$out/obj$width" -o tile_tb -f "$list" "$cells" \
+    >"$out/build$width.log" 2>&1 || { tail -20 "$out/build$width.log"; exit 1; }
 done
 bench32=$out/obj32/tile_tb
 bench16=$out/obj16/tile_tb
@@ -65,8 +76,17 @@ run lanes16_no_stall "$bench16" +vectors="$out/mixed" +stall=0
 run lanes16_stall30 "$bench16" +vectors="$out/mixed" +stall=30 +late_load=1 +verilator+seed+10
 
 # Steps of one token at the least gap: the result stream needs 150 cycles a
-# step against 147, so the drain meets the next step after a few steps.
+# step, and the schedule gives it TOKEN_BEATS + 150.
 run lanes32_single_tokens "$bench32" +vectors="$out/single_tokens" +stall=0
+
+# V LAG
+# The ends of the range that the tile takes. At 32 lanes the shortest lag also
+# shortens the step period of this schedule below the drain, so that run adds
+# to the step gap.
+run lanes16_v_lag29 "$bench16" +vectors="$out/mixed" +stall=20 +vlag=29 +verilator+seed+11
+run lanes16_v_lag59 "$bench16" +vectors="$out/mixed" +stall=20 +vlag=59 +verilator+seed+12
+run lanes32_v_lag25 "$bench32" +vectors="$out/mixed" +stall=20 +vlag=25 +gap=7 +verilator+seed+13
+run lanes32_v_lag39 "$bench32" +vectors="$out/mixed" +stall=20 +vlag=39 +verilator+seed+14
 
 # CHECKS OF THE CHECKERS
 # expect_fail NAME MESSAGE BINARY PLUSARGS..: a bad input that must fail with MESSAGE
@@ -90,8 +110,10 @@ expect_fail() {
 }
 
 expect_fail wrong_expected "MISMATCH" "$bench32" +vectors="$out/wrong" +stall=20
-expect_fail short_v_lag "before its weight" "$bench32" +vectors="$out/mixed" +stall=20 +vlag=24
-expect_fail long_v_lag "queue overflow" "$bench32" +vectors="$out/mixed" +stall=20 +vlag=44
+expect_fail short_v_lag "before its weight" "$bench16" +vectors="$out/mixed" +stall=20 +vlag=28
+expect_fail long_v_lag "queue overflow" "$bench16" +vectors="$out/mixed" +stall=20 +vlag=60
+expect_fail lanes32_short_v_lag "before its weight" "$bench32" +vectors="$out/mixed" +stall=20 +vlag=24 +gap=8
+expect_fail lanes32_long_v_lag "queue overflow" "$bench32" +vectors="$out/mixed" +stall=20 +vlag=40
 expect_fail short_step_gap "flushed or drained" "$bench32" +vectors="$out/mixed" +stall=20 +gap=-20
 
 if [ -n "$misses" ]; then
