@@ -5,6 +5,7 @@ set sram_lead_min 40.0
 set sram_lead_max 60.0
 set stage_offset_limit 20.0
 set tile_master attn_tile
+set tile_count 8
 
 set failures 0
 proc result {name passed detail} {
@@ -177,7 +178,19 @@ foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ fakeram*"] {
 # BROADCAST AND STALL STAGES
 # The top's registers that drive a tile's broadcast and stall pins must be
 # clocked within 20 ps of the tile's registers that capture them.
-foreach tile [get_cells -quiet -filter "ref_name == $tile_master" *] {
+# Flat reading names each tile's module after its instance (attn_tile_u_tile_1),
+# so a filter on the master's name alone finds the first tile.
+set tiles {}
+foreach cell [get_cells -quiet *] {
+  set ref [get_property $cell ref_name]
+  if {$ref eq $tile_master || [string match ${tile_master}_* $ref]} {
+    lappend tiles $cell
+  }
+}
+if {[llength $tiles] != $tile_count} {
+  give_up "found [llength $tiles] instances of $tile_master, expected $tile_count"
+}
+foreach tile $tiles {
   set name [get_full_name $tile]
   set pins [get_pins -quiet [list $name/stall $name/bc_*]]
   set stages [get_fanin -to $pins -startpoints_only -only_cells]
