@@ -58,8 +58,24 @@ proc load_design {} {
   set ::clock_tree_built 1
 }
 
-# Worst setup and hold slack at every data port, in ps; "none" where no path is timed.
-proc port_figures {channel} {
+# Port delays as the session holds them, from its own write_sdc: {port {clock min max}}.
+proc port_delays {file} {
+  write_sdc $file
+  set delays {}
+  set channel [open $file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^set_(?:input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -(min|max) .*\[get_ports \{(\S+)\}\]$} $line -> value clock side port]} {
+      dict set delays $port clock $clock
+      dict set delays $port $side [format %.1f $value]
+    }
+  }
+  close $channel
+  return $delays
+}
+
+# Every data port: direction, worst setup and hold slack in ps ("none" where no
+# path is timed), and the clock and delays of its budget ("none" without one).
+proc port_figures {channel {delays {}}} {
   set sources {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -73,7 +89,7 @@ proc port_figures {channel} {
     if {$name in $sources} {
       continue
     }
-    set figures {}
+    set figures [list [get_property $port direction]]
     foreach property {slack_max slack_min} {
       set slack [get_property $port $property]
       if {$slack eq "" || [string is double -strict $slack] == 0 || abs($slack) > 1e20} {
@@ -81,6 +97,9 @@ proc port_figures {channel} {
       } else {
         lappend figures [format %.3f $slack]
       }
+    }
+    foreach key {clock min max} {
+      lappend figures [expr {[dict exists $delays $name $key] ? [dict get $delays $name $key] : "none"}]
     }
     puts $channel "port $name [join $figures { }]"
     incr count
@@ -109,19 +128,20 @@ if {$step eq "measure"} {
       puts $channel [format "reference %s %s %s %.3f %.3f %.3f" $name $clock [get_full_name $pin] \
         [mean_clock_arrival $clock] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
     }
-    set count [port_figures $channel]
+    set count [port_figures $channel [port_delays $figures_dir/${mode}_$corner.sdc]]
     close $channel
     puts "measured $mode at $corner: $count ports"
   }
   exit 0
 }
 
-# Reads one figures file into a dict: references {name {clock pin mean early late}}, ports {name {setup hold}}.
+# Reads one figures file into a dict: references {name {clock pin mean early late}}, ports {name {setup hold}},
+# budgets {name {direction clock min max}}.
 proc read_figures {file} {
   if {![file exists $file]} {
     error "$file is missing"
   }
-  set figures [dict create references {} ports {}]
+  set figures [dict create references {} ports {} budgets {}]
   set channel [open $file]
   foreach line [split [read $channel] \n] {
     if {$line eq ""} {
@@ -129,8 +149,9 @@ proc read_figures {file} {
     }
     if {[regexp {^reference (\w+) (\w+) (\S+) (\S+) (\S+) (\S+)$} $line -> name clock pin mean early late]} {
       dict set figures references $name [list $clock $pin $mean $early $late]
-    } elseif {[regexp {^port (\S+) (\S+) (\S+)$} $line -> port setup hold]} {
+    } elseif {[regexp {^port (\S+) (input|output) (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> port direction setup hold clock min max]} {
       dict set figures ports $port [list $setup $hold]
+      dict set figures budgets $port [list $direction $clock $min $max]
     } else {
       error "$file: cannot read '$line'"
     }
@@ -254,6 +275,54 @@ if {$step eq "write"} {
     puts -nonewline $channel $text
     close $channel
     puts "wrote $sdc_dir/[file tail $sdc]"
+
+    # Port table for the integration notes, one row a bus and budget.
+    set groups {}
+    set first [lindex $corners 0]
+    dict for {port budget} [dict get $by_corner $first budgets] {
+      set base $port
+      set index ""
+      regexp {^(.*)\[([0-9]+)\]$} $port -> base index
+      dict lappend groups [list $base {*}$budget] [list $port $index]
+    }
+    set rows {}
+    dict for {key members} $groups {
+      lassign $key base direction clock min max
+      set indices [lsort -dictionary [lmap member $members {lindex $member 1}]]
+      if {[lindex $indices 0] eq ""} {
+        set label $base
+      } elseif {[llength $indices] == 1} {
+        set label "$base\[[lindex $indices 0]\]"
+      } else {
+        set label "$base\[[lindex $indices 0]:[lindex $indices end]\]"
+      }
+      set row [list "``$label``" [llength $members] $direction $clock \
+        [expr {$max eq "none" ? "none" : "$min to $max"}]]
+      foreach side {0 1} {
+        foreach corner $corners {
+          lappend row [one_decimal [worst [lmap member $members {
+            lindex [dict get $by_corner $corner ports [lindex $member 0]] $side}]]]
+        }
+      }
+      lappend rows $row
+    }
+    set channel [open $figures_dir/ports_$mode.rst w]
+    puts $channel ".. list-table::"
+    puts $channel "   :header-rows: 1"
+    puts $channel ""
+    set header [list Ports Count Direction Clock "Delay (ps)"]
+    foreach side {setup hold} {
+      foreach corner $corners {
+        lappend header "$side $corner"
+      }
+    }
+    foreach row [concat [list $header] [lsort -index 0 $rows]] {
+      puts $channel "   * - [lindex $row 0]"
+      foreach cell [lrange $row 1 end] {
+        puts $channel "     - $cell"
+      }
+    }
+    close $channel
   }
   exit 0
 }
