@@ -235,3 +235,171 @@ Exceptions
 
 The crossing bound is kept in shift mode too, so that both modes close the
 same paths. No chain crosses between the clocks.
+
+Delivered constraints
+---------------------
+
+The files in ``constraints/`` find their port reference on the layout they
+are read with, through the sign-off helper, and a chip flow has no such
+helper. The views step therefore writes a copy of each level's function and
+shift SDC into ``build/LEVEL/views/`` with the reference written out. For
+each corner it reads the routed database (the ECO stage) with its extracted
+SPEF and the drivers in place, reads the project SDC and notes the register
+clock pin that the helper picked. The copy keeps every other line as it is.
+Its port reference section lists, for each corner and clock, the mean
+arrival at the level's registers, the early and late arrival at the chosen
+pin and the pin's full name, and the worst port slack. Where the pin differs
+by corner, the copy selects it with the Tcl variable ``sdc_corner`` (SS, TT
+or FF), which must be set before the file is read. No line of the copy
+sources another file.
+
+The same step then reads each copy at each corner and compares the setup
+and hold slack of every data port with the slack that the project SDC gave
+it there. A gap over 0.01 ps or a port that is timed in one file only fails
+the step. On the e9 databases (commit 11a20b3, views step of commit
+8358304) all twelve comparisons pass with no gap. A copy of the top's
+function SDC that names the TT pin at SS failed by 24.8 ps at
+``kwb_data[19]``, although both pins lie within 0.5 ps of the mean, because
+clock reconvergence pessimism removal credits a different shared path.
+
+.. list-table:: Port reference on the e9 databases, ps
+   :header-rows: 1
+
+   * - Level
+     - Corner
+     - Mean arrival
+     - Reference pin (``clk``)
+   * - top
+     - SS
+     - 430.5
+     - ``u_rotate.u_xform.n2_data[346]$_DFF_P_/CLK``
+   * - top
+     - TT
+     - 329.7
+     - ``u_norm.g_lane[7].u_lane.s2_part[1][16]$_DFFE_PP_/CLK``
+   * - top
+     - FF
+     - 273.4
+     - ``u_rotate.ready[0]$_DFF_P_/CLK``
+   * - tile
+     - SS
+     - 182.2
+     - ``u_query.g_slot[5].slot_bytes[3]$_DFF_P_/CLK``
+   * - tile
+     - TT
+     - 134.4
+     - ``u_score.u_fmul_qf.m1_lo[5]$_DFF_P_/CLK``
+   * - tile
+     - FF
+     - 108.6
+     - ``u_query.g_slot[6].slot_bytes[37]$_DFF_P_/CLK``
+
+The top's ``cfg_clk`` reference is ``u_regs.u_cfg.cfg_rdata[24]$_DFF_P_/CLK``
+at every corner (mean 133.1, 98.7 and 80.5 ps).
+
+Flat against hierarchical timing
+--------------------------------
+
+On the e9 build the flat check missed setup by 17.3 ps at SS in function
+mode, while the top timed with the tile's views met by 3.3 ps and the tile
+alone by 15.8 ps. We reran the cases by hand on the e9 views, one corner a
+session, to separate the causes.
+
+.. list-table:: Worst setup slack at SS, function mode
+   :header-rows: 1
+
+   * - Run
+     - Timer
+     - Parasitics
+     - Port reference
+     - Worst setup
+   * - top sign-off, tile by its timing view
+     - sign-off (OpenSTA)
+     - sign-off extraction
+     - top register
+     - +3.3 ps
+   * - tile sign-off
+     - sign-off (OpenSTA)
+     - sign-off extraction
+     - tile register
+     - +15.8 ps
+   * - flat check of commit 11a20b3
+     - router
+     - flow SPEF
+     - register nearest the flat mean, in tile 0
+     - -17.3 ps
+   * - flat check of commit 79b106a
+     - router
+     - flow SPEF
+     - delivered SDC
+     - -17.3 ps
+   * - flat, the router's joint switching off
+     - router
+     - flow SPEF
+     - register in tile 0
+     - -8.5 ps
+   * - flat
+     - OpenSTA
+     - flow SPEF
+     - register in tile 3
+     - +9.2 ps
+   * - flat
+     - OpenSTA
+     - sign-off extraction
+     - delivered SDC
+     - +3.6 ps
+
+The worst flat paths run inside the tiles, through the carry chains of the
+accumulator (``u_accum.carry_q`` to ``u_accum.g_position[5].position``).
+The top's timing never sees them, because the tile's view holds only its
+boundary arcs. The worst is ``u_tile_6/u_accum.carry_q[13][1]`` to
+``u_tile_6/u_accum.g_position[5].position[13][45]``, with the launch clock
+at 440.8 ps (late) and the capture clock at 377.7 ps (early).
+
+* Joint switching. The router adds delay where several inputs of a gate
+  carry one launch. On this path it does so at four full adders and
+  majority gates in the flat session that it leaves alone in the tile's own
+  session (8.9 to 11.2 ps each), so the path reads +22.2 ps in the tile and
+  -17.3 ps flat on the same netlist and SPEF. Over the 6,136 accumulator
+  endpoints of tile 6, 53 lose more than 5 ps flat and the worst loses
+  40.7 ps. OpenSTA, which sign-off uses, has no such term, and reads the
+  path at +41.9 ps alone and +42.0 ps flat.
+* Clock arrival. From the tile's root buffer the launch and capture clocks
+  arrive at the same times flat as alone (140.4 and 114.7 ps).
+* Clock reconvergence pessimism removal is on in every run. Flat it credits
+  37.4 ps on this path, the derates of the shared tree down to the tile's
+  root buffer, so the top's longer insertion costs nothing.
+* Derates are the same in every run, 5% on cells and nets.
+* Parasitics. ``read_spef -path`` gives the tile's nets the same
+  capacitance flat as alone. Sign-off extracts afresh, and its SPEF makes
+  the tile 6.7 ps better than the flow's (+15.8 against +9.1 ps, both in
+  OpenSTA). The top's worst port path reads +3.3 ps in sign-off and +1.7 ps
+  in the router on the flow's SPEF.
+* Port reference. The project SDC, read flat, takes the register nearest
+  the mean over all registers, which the tiles' registers dominate (flat
+  mean 413.2 ps, the top's own 430.5 ps at SS). It then picks a register in
+  tile 0, whose late arrival is 16.8 ps earlier than the top's reference.
+  ``kwb_data[30]`` drops from +16.1 to -8.5 ps and ``kv_tdata[151]`` rises
+  from +1.7 to +18.5 ps. With the delivered SDC the flat port slacks equal
+  the top's (``kv_tdata[151]`` +1.7 ps in both).
+* Timing view against netlist. On the boundary paths the tile's SS and FF
+  views agree with its netlist within 0.7 ps (stall setup +134.2 ps through
+  the view and +133.5 ps flat, broadcast +126.0 and +125.5 ps, stall hold at
+  FF +53.5 and +53.9 ps).
+
+With the sign-off's timer and extraction and the delivered SDC, flat timing
+meets by +3.6 ps on ``kv_tdata[151]``, within 0.2 ps of the hierarchical
+sign-off, and the tiles' own paths meet by +15.9 ps, as the tile's sign-off
+does. Hold agrees too (+16.4 ps at SS in both).
+
+We fixed the port reference: the flat check now reads the delivered SDCs.
+The rest of the miss is the router's joint switching in the flat context.
+To make the router's flat figure meet as well, the tile flow must close the
+accumulator with about 45 ps of setup margin over its own reading. In the
+tile's setup repairs (``flow/attn_tile/cts.tcl`` and ``flow/eco.tcl``), the
+setup uncertainty on the clock pins of the ``u_accum.g_position*`` registers
+would be raised from 22 to 67 ps before ``repair_timing -setup`` and the SDC
+read again after it, so that the views and reports keep the project's 22 ps.
+The simpler choice is a ``setup_margin`` of 45 ps for the whole tile, which
+costs area where no path needs it. Neither has been run. Until one has,
+``flat-timing`` stays a listed miss at SS in function mode.
