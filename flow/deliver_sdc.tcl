@@ -310,7 +310,7 @@ if {$step eq "write"} {
     puts $channel ".. list-table::"
     puts $channel "   :header-rows: 1"
     puts $channel ""
-    set header [list Ports Count Direction Clock "Delay (ps)"]
+    set header [list Ports Count Direction Clock "Budget, min to max (ps)"]
     foreach side {setup hold} {
       foreach corner $corners {
         lappend header "$side $corner"
