@@ -393,13 +393,35 @@ sign-off, and the tiles' own paths meet by +15.9 ps, as the tile's sign-off
 does. Hold agrees too (+16.4 ps at SS in both).
 
 We fixed the port reference: the flat check now reads the delivered SDCs.
-The rest of the miss is the router's joint switching in the flat context.
-To make the router's flat figure meet as well, the tile flow must close the
-accumulator with about 45 ps of setup margin over its own reading. In the
-tile's setup repairs (``flow/attn_tile/cts.tcl`` and ``flow/eco.tcl``), the
-setup uncertainty on the clock pins of the ``u_accum.g_position*`` registers
-would be raised from 22 to 67 ps before ``repair_timing -setup`` and the SDC
-read again after it, so that the views and reports keep the project's 22 ps.
-The simpler choice is a ``setup_margin`` of 45 ps for the whole tile, which
-costs area where no path needs it. Neither has been run. Until one has,
-``flat-timing`` stays a listed miss at SS in function mode.
+The rest of the miss is the router's joint switching in the flat context,
+and the tile flow must leave the margin for it. We tried a ``setup_margin``
+of 45 ps in the tile's settings (``flow/attn_tile/settings.tcl``, used by
+the setup repairs of ``flow/attn_tile/cts.tcl`` and ``flow/eco.tcl``) on
+the tile flow of commit dbd1b28, and timed the new tile flat under the e9
+top's netlist and SPEF with the flat check of the same commit.
+
+.. list-table:: Tile flow of commit dbd1b28 under the e9 top, function mode
+   :header-rows: 1
+
+   * - Tile setup margin
+     - Tile alone, SS setup
+     - Flat, SS setup
+     - Flat, FF hold
+     - Tile utilization
+   * - 0 (as committed)
+     - +6.1 ps
+     - -26.0 ps, ``u_tile_2/u_accum.carry_q[11][1]`` to ``g_position[5].position[11][45]``
+     - +8.0 ps
+     - 73.8%
+   * - 45 ps
+     - +47.3 ps
+     - +1.7 ps, ``kv_tdata[151]`` to ``u_fill.port_beat[151]`` (tiles +47.4 ps)
+     - +8.1 ps
+     - 74.1%
+
+With the margin the flat worst path is the top's own port path, at the
+figure that the top reads through the tile's views, and the tiles no longer
+lose anything flat. The recommended fix is therefore ``set setup_margin
+45`` in the tile's settings, for 0.3 points of utilization. It has not yet
+run through the top's flow or sign-off, and ``flat-timing`` stays a listed
+miss until a build with it does.
