@@ -280,7 +280,9 @@ Unit benches
      - ``attn_tile``
      - ``tests/unit/tile/run.sh [SEEDS]``
      - the 130 result words a step against the model, at the schedule's
-       least gaps and with late query loads
+       least gaps and with late query loads, at 16 and 32 lanes; both ends
+       of the V lag range of the Colmar-ATTN specification (Schedule), and
+       a miss one cycle beyond each end
 
 Own checks
 ----------
@@ -469,6 +471,111 @@ Each check was seen to fail on a bad input:
    * - ``clock-tree``
      - the tile's placed netlist, before its tree
      - FAIL, no clock tree yet (a clock gate's net drives 736 sinks)
+
+RTL change after the freeze
+---------------------------
+
+The RTL was frozen at 138de2c. Commit 1d94c62 writes every entry of the
+score factors (``u_rotate.g_factor_buf[s].g_factor_head[h].factor_q``) and
+of the emax table (``u_rotate.u_input.g_buf[b].g_vec[v].table_q``) as a
+register of its own, behind its own clock gate as before, and reads them
+through a packed copy. As arrays, both stayed memories in the sign-off
+command's reading, because each entry is written under its own gated clock,
+and the top's rtl check and the proof of the mutant check stopped there.
+After the change no array of either level stays a memory in either reading.
+The other 81 arrays of the flattened top, the tiles' weight queues among
+them, were mapped to flops before and still are.
+
+We proved the new top equal to the frozen RTL with the equivalence checker.
+The top is synthesized from the new RTL, and the reference is the RTL of
+138de2c. The ``-o`` options keep make from synthesizing the old RTL in its
+place:
+
+.. code-block:: sh
+
+   git archive 138de2c rtl | tar -x -C OLD
+   make BUILD=B THREADS=4 synth-top
+   make BUILD=B THREADS=4 -o B/colmar_attn/synth.sum -o B/colmar_attn/synth.v \
+     RTL_colmar_attn="OLD/rtl/attn_pkg.sv ... OLD/rtl/top/colmar_attn.sv" \
+     equivalence-synth-top
+
+The file list is that of ``design.json`` with each path under ``OLD``. The
+result was ``EQUIVALENT (exit 0)`` in 74 s, over 3,801 compare points (459
+outputs and 3,159 pins of the tiles and SRAMs), with registers free and the
+reference's unknown (an emax read past entry 8) taken as any value. The same
+run against a copy of the old RTL that reads the factor of the other step
+buffer did not pass (``INCONCLUSIVE (exit 2)``, after 14 minutes). The new
+netlist keeps 17,017 flops, and its cells went from 73,561 to 73,503.
+
+Sign-off groups on the new RTL, run from commit e014df1 (RTL of 1d94c62) in
+a build of our own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top
+     - Tile
+   * - rtl
+     - PASS, 7 of 7 items in 481 s: 359 outputs, 3,159 macro inputs and
+       16,808 of 17,017 next states proved, no difference in 64 random runs
+       of 20,000 cycles
+     - PASS, 6 of 6 items in 269 s: 34 outputs and 9,098 of 9,235 next
+       states proved, no difference in 64 random runs of 20,000 cycles
+   * - bench
+     - PASS, 11 of 11 runs
+     - PASS, 10 of 10 runs
+   * - coverage
+     - lines 99.42% (2,064 of 2,076), branches 99.08% (965 of 974)
+     - lines 98.75% (630 of 638), branches 98.27% (227 of 231)
+   * - mutants
+     - PASS, 26 of 30 (86.7%) and 1 proved equivalent; control 16 of 20
+       (80%) and 2 proved equivalent
+     - PASS, 27 of 30 (90%); control 19 of 20 (95%) and 2 proved
+       equivalent
+
+The new RTL has not been laid out, so the rtl check compared it with the
+routed netlists of the frozen RTL (``eco.def`` of both levels). The
+equivalence proof above covers the change itself.
+
+The top's mutant proof now runs. It found mutant 15 (``sig_exp`` in
+``attn_quant_scale``) equivalent, and mutant 30, drawn in its place, was
+caught.
+We wrote each remaining survivor into a copy of the RTL by hand and ran the
+unit bench of its unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Fate
+   * - 4
+     - ``token_done`` of tile 4 without ``advance && vvalid``
+     - survives the tile unit bench (21 runs). No input of the schedule can
+       catch it: ``v_index`` stands at a token's last beat only while that
+       beat is in the pin registers, because a token's V beats come on
+       consecutive unstalled cycles, and every user of ``token_done`` also
+       requires ``advance``.
+   * - 7
+     - bit 3 of ``exp_step[1]`` stuck at 0 in normalizer lane 7
+     - caught by the normalizer's unit bench (``tests/unit/outctl``, stream
+       run of seed 1): beat 117 gives ``0xffd0`` in lane 7 where the
+       saturated ``0xff7f`` is due. The top bench does not catch it, so its
+       cases give lane 7 no output whose exponent reaches 8 or 255 in the
+       rounding step.
+   * - 19
+     - factor write of ``attn_quant`` without ``scale_done``
+     - survives the rotation unit bench (20 runs). We know of no input
+       that catches it: the early writes go to the entry of the step being
+       rotated, which the query read does not take before the last write,
+       at ``scale_done``, puts the right value there.
+   * - 27
+     - bit 1 of ``load_index`` stuck at 0 in tile 6
+     - survives the tile unit bench. No input of the schedule can catch it:
+       the tile takes ``qf`` again at load beat 2, and the feeder holds
+       ``qf`` on the scale lines for the whole load, as the tile ports of
+       the Colmar-ATTN specification (Internal contracts) require.
 
 CI
 --
