@@ -380,8 +380,11 @@ at 440.8 ps (late) and the capture clock at 377.7 ps (early).
   mean 413.2 ps, the top's own 430.5 ps at SS). It then picks a register in
   tile 0, whose late arrival is 16.8 ps earlier than the top's reference.
   ``kwb_data[30]`` drops from +16.1 to -8.5 ps and ``kv_tdata[151]`` rises
-  from +1.7 to +18.5 ps. With the delivered SDC the flat port slacks equal
-  the top's (``kv_tdata[151]`` +1.7 ps in both).
+  from +1.7 to +18.5 ps. At FF the reference fell in tile 7, and the e9
+  check's flat hold of +1.8 ps was the input path from ``kv_tdata`` to
+  ``u_fill.port_beat[154]``. With the delivered SDC the flat port slacks
+  equal the top's (``kv_tdata[151]`` +1.7 ps at SS in both, port hold
+  +10.9 ps at FF), and flat hold at FF is +7.8 ps inside the tiles.
 * Timing view against netlist. On the boundary paths the tile's SS and FF
   views agree with its netlist within 0.7 ps (stall setup +134.2 ps through
   the view and +133.5 ps flat, broadcast +126.0 and +125.5 ps, stall hold at
