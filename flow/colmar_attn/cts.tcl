@@ -30,6 +30,14 @@ set sram_clock_pins [get_pins -of_objects $srams -filter "name == clk"]
 set_clock_latency $sram_lead [get_clocks clk]
 set_clock_latency 0 $sram_clock_pins
 
+# BROADCAST STAGES
+# The tiles' pins are balanced by the tile's latest flop, and the flops that
+# capture the broadcast sit near the pins, earlier. The stages and stall
+# flops that feed the tiles are built ahead by as much.
+set tile_inputs [get_pins -quiet {u_tile_*/bc_* u_tile_*/stall}]
+set stage_clock_pins [get_pins -of_objects [get_fanin -to $tile_inputs -startpoints_only -only_cells] -filter "is_register_clock == 1"]
+set_clock_latency [expr {$sram_lead - $stage_lead}] $stage_clock_pins
+
 # CLOCK TREE
 # The tile clock pins are balanced by the insertion delay of the tile's own
 # tree, which its timing view carries.
@@ -38,6 +46,7 @@ build_clock_tree
 join_interface_column
 odb::dbBoolProperty_create $block clock_tree_built 1
 unset_clock_latency $sram_clock_pins
+unset_clock_latency $stage_clock_pins
 unset_clock_latency [get_clocks clk]
 
 # CONSTRAINTS AFTER THE TREE

@@ -15,6 +15,7 @@ close $report
 # single repair of the whole routed top and one incremental route had ended
 # with 41,000 routing violations.
 remove_fillers
+set setup_margin $eco_setup_margin
 repair_routed
 
 # Both modes are then repaired with common commands. Only the cells that

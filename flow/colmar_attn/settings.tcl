@@ -104,10 +104,12 @@ set clock_max_skew 40
 set clock_leads 1                        ;# SRAM clock pins built ahead by pin latencies
 set sram_lead 51.0
 set sram_pattern fakeram*
+set stage_lead 20.0                       ;# broadcast stages built ahead, for the tiles' capture flops near their pins
 set sram_lead_trim {42 58}
 set sram_lead_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set hold_margin 5
 set eco_hold_margin 10                   ;# the last incremental route took up to 6 ps of hold
+set eco_setup_margin 15                  ;# and up to 26 ps of setup on the port paths
 set hold_modes {shift func}
 
 # ROUTE
