@@ -135,7 +135,7 @@ synth: synth-tile synth-top
 # It reads the database of the stage before (the netlist for the first) and writes
 # its own database and DEF.
 STAGES := floorplan scan_swap global_place scan_stitch place cts global_route route eco
-NON_STAGE_SCRIPTS := abstract check_floorplan picture
+NON_STAGE_SCRIPTS := abstract check_floorplan deliver_sdc picture
 stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl flow/$(2).tcl))
 flow_stages = $(foreach stage,$(STAGES),$(if $(call stage_script,$(1),$(stage)),$(stage)))
 flow_helpers = $(filter-out $(foreach name,$(STAGES) $(NON_STAGE_SCRIPTS),flow/$(name).tcl flow/$(1)/$(name).tcl), \
@@ -182,10 +182,12 @@ flow: flow-tile flow-top
 # HAND-OFF VIEWS
 # One session a corner, because a session with several corners gives every view
 # the slow clock-to-output. The views are written from the constraints without drivers.
+# The delivered SDCs name their port reference, and each must time every port as the
+# project's SDC does.
 define views_rules
 $(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/$(call last_stage,$(1)).odb FORCE
-	$$(call fingerprint,$(BUILD)/$(1)/$(call last_stage,$(1)).odb flow/abstract.tcl $(call flow_helpers,$(1)) $(ROUTER_HOOK_FILE) \
-	  $(wildcard constraints/$(1).*.sdc), \
+	$$(call fingerprint,$(BUILD)/$(1)/$(call last_stage,$(1)).odb flow/abstract.tcl flow/deliver_sdc.tcl $(call flow_helpers,$(1)) \
+	  $(ROUTER_HOOK_FILE) $(wildcard constraints/$(1).*.sdc), \
 	  $(foreach corner,$(CORNERS),$(call view_libs,$(1),$(corner))) $(ROUTER_VERSION) $(THREADS))
 
 $(call view_files,$(1)) &: $(BUILD)/$(1)/views.sum
@@ -196,7 +198,12 @@ $(call view_files,$(1)) &: $(BUILD)/$(1)/views.sum
 	  LIB_OUT=$(call view_lib,$(1),$(corner)) \
 	  $(if $(filter SS,$(corner)),NETLIST_OUT=$(call view_netlist,$(1)) SPEF_OUT=$(call view_spef,$(1))) \
 	  $$(call run_router,flow/abstract.tcl,$(BUILD)/$(1)/logs/abstract_$(corner).log) && ) true
-	@cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/views/
+	@$(foreach step,measure write check,$(foreach corner,$(if $(filter write,$(step)),ALL,$(CORNERS)), \
+	  $(call layout_env,$(1)) LIB_FILES="$(call view_libs,$(1),$(corner))" STEP=$(step) CORNER=$(corner) CORNERS="$(CORNERS)" \
+	  ODB_IN=$(BUILD)/$(1)/$(call last_stage,$(1)).odb SPEF_FILE=$(BUILD)/$(1)/$(call last_stage,$(1)).spef \
+	  SDC_FILES="constraints/$(1).func.sdc constraints/$(1).shift.sdc" FIGURES_DIR=$(BUILD)/$(1)/sdc SDC_DIR=$(BUILD)/$(1)/views \
+	  $$(call run_router,flow/deliver_sdc.tcl,$(BUILD)/$(1)/logs/deliver_sdc_$(step)_$(corner).log) && \
+	  $(if $(filter check,$(step)),grep -hE '^(PASS|FAIL) ' $(BUILD)/$(1)/logs/deliver_sdc_$(step)_$(corner).log &&))) true
 	@touch $(call view_files,$(1))
 
 views-$(2): $(call view_files,$(1))
@@ -386,16 +393,23 @@ clock-tree: $(FLAT_INPUTS)
 	  $(call run_router,checks/clock_tree.tcl,$(CHECKS)/clock_tree.log)
 	@grep -E '^(PASS|FAIL) ' $(CHECKS)/clock_tree.log
 
-# Flat timing over the top and its tiles, one corner a session, in both modes.
+# Flat timing over the top and its tiles, from the delivered views and SDCs, one
+# corner and mode a session. The logs are read back, and a missing section or a
+# line that does not parse fails the check.
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+FLAT_LOGS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(CHECKS)/flat_timing_$(mode)_$(corner).log))
+
 flat-timing: $(FLAT_INPUTS)
 	@mkdir -p $(CHECKS)
-	@status=0; for corner in SS FF; do \
+	@rm -f $(FLAT_LOGS)
+	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 	  ( DESIGN=$(TOP) CORNER=$$corner NETLISTS="$(FLAT_NETLISTS)" LEF_FILES="$(CELL_LEFS) $(RAM_LEFS)" \
 	    LIB_FILES="$$(if [ $$corner = SS ]; then echo '$(call cell_libs,SS)'; else echo '$(call cell_libs,FF)'; fi) $(RAM_LIBS)" \
-	    SDC_FILES="constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc" SPEF_FILES="$(FLAT_SPEF)" TILE_MASTER=$(TILE) \
-	    $(call run_router,checks/flat_timing.tcl,$(CHECKS)/flat_timing_$$corner.log) ) > /dev/null || status=1; \
-	  grep -hE '^(PASS|FAIL) ' $(CHECKS)/flat_timing_$$corner.log; \
-	done; exit $$status
+	    SDC_FILE=$(BUILD)/$(TOP)/views/$(TOP).$$mode.sdc SPEF_FILES="$(FLAT_SPEF)" TILE_MASTER=$(TILE) \
+	    $(call run_router,checks/flat_timing.tcl,$(CHECKS)/flat_timing_$${mode}_$$corner.log) ) > /dev/null || true; \
+	done; done
+	@LOGS="$(FLAT_LOGS)" tclsh checks/flat_timing.tcl
 
 # SIMULATION
 # A quick run of one test in the simulator, outside sign-off.
