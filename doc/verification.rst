@@ -561,9 +561,14 @@ unit bench of its unit:
      - bit 3 of ``exp_step[1]`` stuck at 0 in normalizer lane 7
      - caught by the normalizer's unit bench (``tests/unit/outctl``, stream
        run of seed 1): beat 117 gives ``0xffd0`` in lane 7 where the
-       saturated ``0xff7f`` is due. The top bench does not catch it, so its
-       cases give lane 7 no output whose exponent reaches 8 or 255 in the
-       rounding step.
+       saturated ``0xff7f`` is due, from a synthetic step with M - m = 163.
+       No input of the top can catch it. The stuck bit changes the range
+       checks only where ``exp_step[1]`` is 8 or 255, and a tile's results
+       keep it between 62 and 164, because S lies in [1, 2^17], M - m in
+       [-24, 15] and the accumulators below 2^45 in magnitude. The model
+       gave 93 to 144 over the committed cases and 63 to 146 over extreme
+       steps (1 to 65,536 tokens, largest and smallest V scales), and a copy
+       with the bit stuck in all eight lanes passed the top's cases.
    * - 19
      - factor write of ``attn_quant`` without ``scale_done``
      - survives the rotation unit bench (20 runs). We know of no input
