@@ -66,8 +66,11 @@ view_lef = $(BUILD)/$(1)/views/$(1).lef
 view_lib = $(BUILD)/$(1)/views/$(1)_$(2).lib
 view_netlist = $(BUILD)/$(1)/views/$(1).v
 view_spef = $(BUILD)/$(1)/views/$(1).spef
+# The tile's views add the mean clock arrival at its input capture registers,
+# against which the top clocks the stages that feed them.
+view_capture = $(BUILD)/$(1)/views/$(1)_capture.rpt
 view_files = $(call view_lef,$(1)) $(foreach corner,$(CORNERS),$(call view_lib,$(1),$(corner))) \
-  $(call view_netlist,$(1)) $(call view_spef,$(1))
+  $(call view_netlist,$(1)) $(call view_spef,$(1)) $(if $(filter $(TILE),$(1)),$(call view_capture,$(1)))
 TILE_LEF := $(call view_lef,$(TILE))
 tile_lib = $(call view_lib,$(TILE),$(1))
 TILE_GDS := $(BUILD)/$(TILE)/$(TILE).gds
@@ -83,7 +86,7 @@ LIB_FILES_$(TOP) := $(call cell_libs,SS) $(RAM_LIBS) $(call tile_lib,SS)
 # have one view, which serves both corners.
 FAST_LIB_FILES_$(TILE) := $(call cell_libs,FF)
 FAST_LIB_FILES_$(TOP) := $(call cell_libs,FF) $(RAM_LIBS) $(call tile_lib,FF)
-BUILT_VIEWS_$(TOP) := $(TILE_LEF) $(call tile_lib,SS) $(call tile_lib,FF)
+BUILT_VIEWS_$(TOP) := $(TILE_LEF) $(call tile_lib,SS) $(call tile_lib,FF) $(call view_capture,$(TILE))
 # A view of a level reads one corner of every library below it.
 view_libs = $(call cell_libs,$(2)) $(if $(filter $(TOP),$(1)),$(RAM_LIBS) $(call tile_lib,$(2)))
 GDS_FILES_$(TILE) := $(CELL_GDS)
@@ -148,7 +151,7 @@ predecessor = $(if $(filter $(1),$(word 2,$(2))),$(firstword $(2)),$(if $(word 3
 # $(call layout_env,LEVEL) gives the variables that every flow script reads.
 layout_env = DESIGN=$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=$(SDC_$(1)) \
   LEF_FILES="$(LEF_FILES_$(1))" LIB_FILES="$(LIB_FILES_$(1))" FAST_LIB_FILES="$(FAST_LIB_FILES_$(1))" \
-  REPORT_DIR=$(BUILD)/$(1)/reports
+  REPORT_DIR=$(BUILD)/$(1)/reports $(if $(filter $(TOP),$(1)),TILE_CAPTURE=$(call view_capture,$(TILE)))
 
 # $(call stage_rules,LEVEL,STAGE,INPUT)
 define stage_rules
@@ -196,7 +199,8 @@ $(call view_files,$(1)) &: $(BUILD)/$(1)/views.sum
 	@$(foreach corner,$(CORNERS),$(call layout_env,$(1)) LIB_FILES="$(call view_libs,$(1),$(corner))" FAST_LIB_FILES= \
 	  TIMING_VIEWS=1 ODB_IN=$(BUILD)/$(1)/$(call last_stage,$(1)).odb LEF_OUT=$(call view_lef,$(1)) \
 	  LIB_OUT=$(call view_lib,$(1),$(corner)) \
-	  $(if $(filter SS,$(corner)),NETLIST_OUT=$(call view_netlist,$(1)) SPEF_OUT=$(call view_spef,$(1))) \
+	  $(if $(filter SS,$(corner)),NETLIST_OUT=$(call view_netlist,$(1)) SPEF_OUT=$(call view_spef,$(1)) \
+    $(if $(filter $(TILE),$(1)),CAPTURE_OUT=$(call view_capture,$(1)))) \
 	  $$(call run_router,flow/abstract.tcl,$(BUILD)/$(1)/logs/abstract_$(corner).log) && ) true
 	@$(foreach step,measure write check,$(foreach corner,$(if $(filter write,$(step)),ALL,$(CORNERS)), \
 	  $(call layout_env,$(1)) LIB_FILES="$(call view_libs,$(1),$(corner))" STEP=$(step) CORNER=$(corner) CORNERS="$(CORNERS)" \

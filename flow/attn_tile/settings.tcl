@@ -42,7 +42,10 @@ set place_density 0.76
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 
 # TIMING
-set setup_margin 0
+# Setup is repaired 45 ps inside the clock, because the router times the tile's
+# accumulator up to 41 ps later inside the flat top than in the tile's own
+# session (constraints notes, flat against hierarchical timing).
+set setup_margin 45
 set slew_margin 0
 
 # CLOCK TREE

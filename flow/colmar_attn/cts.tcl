@@ -33,7 +33,8 @@ set_clock_latency 0 $sram_clock_pins
 # BROADCAST STAGES
 # The tiles' pins are balanced by the tile's latest flop, and the flops that
 # capture the broadcast sit near the pins, earlier. The stages and stall
-# flops that feed the tiles are built ahead by as much.
+# flops that feed the tiles are built ahead, and the global route stage
+# delays them to the tiles' capture arrival.
 set tile_inputs [get_pins -quiet {u_tile_*/bc_* u_tile_*/stall}]
 set stage_clock_pins [get_pins -of_objects [get_fanin -to $tile_inputs -startpoints_only -only_cells] -filter "is_register_clock == 1"]
 set_clock_latency [expr {$sram_lead - $stage_lead}] $stage_clock_pins

@@ -2,6 +2,7 @@ source [file dirname [file normalize [info script]]]/../load.tcl
 source $flow_dir/timing.tcl
 source $flow_dir/colmar_attn/interface.tcl
 source $flow_dir/colmar_attn/sram_lead.tcl
+source $flow_dir/colmar_attn/stage_offset.tcl
 
 # TIMING BEFORE
 read_spef [file rootname $::env(ODB_IN)].spef
@@ -51,6 +52,10 @@ foreach inst $fixed {
 global_route -end_incremental
 detailed_route -top_routing_layer $max_signal_layer -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
 
+# The port paths lost up to 40 ps in that route, so the rounds on extracted
+# wires run once more and keep only what gains.
+repair_routed
+
 # FILL
 filler_placement $fill_cells
 global_connect
@@ -69,3 +74,5 @@ report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack >>
 report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack >> $::env(REPORT_DIR)/eco.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT_DIR)/eco.rpt
 write_sram_leads $::env(REPORT_DIR)/sram_lead.rpt [get_cells -hierarchical -filter "ref_name =~ $sram_pattern"]
+write_stage_offsets $::env(REPORT_DIR)/stage_offset.rpt [get_cells -filter "ref_name == $tile_master"] \
+  [read_capture_arrival $::env(TILE_CAPTURE)]

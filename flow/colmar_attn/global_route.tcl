@@ -2,6 +2,7 @@ source [file dirname [file normalize [info script]]]/../load.tcl
 source $flow_dir/timing.tcl
 source $flow_dir/colmar_attn/interface.tcl
 source $flow_dir/colmar_attn/sram_lead.tcl
+source $flow_dir/colmar_attn/stage_offset.tcl
 
 # GLOBAL ROUTE
 foreach {layer adjustment} $route_adjustments {
@@ -24,7 +25,15 @@ close $report
 set srams [get_cells -hierarchical -filter "ref_name =~ $sram_pattern"]
 write_sram_leads $::env(REPORT_DIR)/sram_lead_global_route.rpt $srams
 set trim_log [open $::env(REPORT_DIR)/sram_lead_trim.rpt w]
-trim_sram_leads $srams {*}$sram_lead_trim $sram_lead_buffers $trim_log
+trim_sram_leads $srams {*}$sram_lead_trim $sram_lead_window $trim_buffers $trim_log
+close $trim_log
+
+# STAGE OFFSET TRIM
+set tiles [get_cells -filter "ref_name == $tile_master"]
+set capture_arrival [read_capture_arrival $::env(TILE_CAPTURE)]
+write_stage_offsets $::env(REPORT_DIR)/stage_offset_global_route.rpt $tiles $capture_arrival
+set trim_log [open $::env(REPORT_DIR)/stage_offset_trim.rpt w]
+trim_stage_offsets $tiles $capture_arrival {*}$stage_offset_trim $trim_buffers $trim_log
 close $trim_log
 global_route -start_incremental
 repair_design_all

@@ -94,19 +94,24 @@ set report_spine_cuts 1
 set route_adjustments {M2 0.3 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
 # CLOCK TREE
-# The tree is built of LVT buffers, as in the tile. The SRAMs are built 51 ps
-# ahead of their input registers, which global routing moved to 58 to 61 ps
-# where 55 was asked, and 40 to 60 ps is planned. Leads outside 42 to 58 ps
-# on global routes are trimmed there. Routing moved them by 5 ps either way.
+# The tree is built of LVT buffers, as in the tile. The SRAMs are built 54 ps
+# ahead of their input registers, and the broadcast stages 40 ps ahead of the
+# rest, because the tree lands 15 ps either side of what is asked. Both are
+# then trimmed on global routes with a buffer at the clock pins, whose short
+# net routing does not move, for 40 to 60 ps and 20 ps.
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_max_skew 40
 set clock_leads 1                        ;# SRAM clock pins built ahead by pin latencies
-set sram_lead 51.0
+set sram_lead 54.0
 set sram_pattern fakeram*
-set stage_lead 20.0                       ;# broadcast stages built ahead, for the tiles' capture flops near their pins
-set sram_lead_trim {42 58}
-set sram_lead_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set stage_lead 40.0
+# Detailed routing made the trimmed stages 10 to 15 ps earlier, and a leaf
+# net's earliest stage lies 10 ps before its mean, so that trim aims late.
+set stage_offset_trim {12.0 6.0}          ;# target and limit of a leaf net's mean offset
+set sram_lead_window {40 60}
+set sram_lead_trim {44 56}                ;# leads outside are trimmed
+set trim_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set hold_margin 5
 set eco_hold_margin 10                   ;# the last incremental route took up to 6 ps of hold
 set eco_setup_margin 15                  ;# and up to 26 ps of setup on the port paths

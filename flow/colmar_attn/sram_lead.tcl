@@ -41,9 +41,12 @@ proc write_sram_leads {file srams} {
 # Routing moves a lead by up to 15 ps either way from what the tree builder
 # built, which is most of the 40 to 60 ps window, so the leads are trimmed
 # on global routes. An SRAM whose lead is too short takes its clock from the
-# input of its leaf buffer, one stage earlier. One whose lead is too long
-# gets a buffer at its clock pin, of the size that brings the lead nearest
-# the middle of the window, and the buffer stays only where it does. A
+# input of its leaf buffer, one stage earlier, once at most, since the wire
+# to a higher net is routed far from its estimate. One whose lead is too long
+# gets a buffer at its clock pin, of the size that leaves the lead deepest
+# inside the window, and the buffer stays only where that is deeper than
+# before. A buffer moves a lead by 17 ps at least, so a lead just inside
+# the window's top is often best left alone. A
 # buffer at the pin delays it by 17 ps at least, against its 25 fF.
 proc clock_driver {iterm} {
   foreach other [[$iterm getNet] getITerms] {
@@ -63,15 +66,21 @@ proc input_net {inst} {
   return ""
 }
 
-proc trim_sram_leads {srams low high cells log} {
+# Margin of a lead inside the window, negative outside it.
+proc window_margin {lead window} {
+  lassign $window low high
+  return [expr {min($lead - $low, $high - $lead)}]
+}
+
+proc trim_sram_leads {srams low high window cells log} {
   global block
-  set middle [expr {($low + $high) / 2.0}]
   set dbu [$block getDefUnits]
   set serial 0
   foreach sram $srams {
     set name [get_full_name $sram]
     set iterm [[$block findInst $name] findITerm clk]
-    for {set step 0} {$step < 5} {incr step} {
+    set moved 0
+    for {set step 0} {$step < 4} {incr step} {
       set lead [lindex [sram_lead $sram] 2]
       if {$lead eq ""} {
         puts $log "$name: no lead figure"
@@ -83,7 +92,7 @@ proc trim_sram_leads {srams low high cells log} {
       }
       set driver [clock_driver $iterm]
       if {$lead < $low} {
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [string match sram_lead_* [$driver getName]]} {
+        if {$moved || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [string match sram_lead_* [$driver getName]]} {
           puts $log [format "%s: lead %.1f ps, left with no earlier tap" $name $lead]
           break
         }
@@ -95,6 +104,7 @@ proc trim_sram_leads {srams low high cells log} {
         global_route -end_incremental
         estimate_parasitics -global_routing
         puts $log [format "%s: lead %.1f ps, clock moved from %s to %s" $name $lead [$net getName] [$upper getName]]
+        set moved 1
         continue
       }
       set box [$iterm getBBox]
@@ -111,12 +121,12 @@ proc trim_sram_leads {srams low high cells log} {
       foreach cell $cells {
         replace_cell [get_cells [$buffer getName]] $cell
         set trial [lindex [sram_lead $sram] 2]
-        if {$best eq "" || abs($trial - $middle) < abs($best_lead - $middle)} {
+        if {$best eq "" || [window_margin $trial $window] > [window_margin $best_lead $window]} {
           set best $cell
           set best_lead $trial
         }
       }
-      if {abs($best_lead - $middle) >= abs($lead - $middle)} {
+      if {[window_margin $best_lead $window] <= [window_margin $lead $window]} {
         set feed [input_net $buffer]
         set own_net [$iterm getNet]
         global_route -start_incremental
@@ -126,7 +136,7 @@ proc trim_sram_leads {srams low high cells log} {
         odb::dbNet_destroy $own_net
         global_route -end_incremental
         estimate_parasitics -global_routing
-        puts $log [format "%s: lead %.1f ps, no buffer size brings it nearer %.0f ps" $name $lead $middle]
+        puts $log [format "%s: lead %.1f ps, no buffer size leaves it deeper in the window" $name $lead]
         break
       }
       replace_cell [get_cells [$buffer getName]] $best
