@@ -142,9 +142,11 @@ refusals.
        ``STALL_NETLIST_colmar_attn`` name other netlists
 
 Each prints the run's figures and one ``PASS`` or ``FAIL`` line with its
-runtime. Neither is a CI step. We ran both from commit f0ea9f4, the netlist
-run on the routed netlists of the build that the results below come from
-(commit 11a20b3, whose RTL is that of f0ea9f4):
+runtime. Neither is a CI step. We ran both from commit f2a5038 with
+``THREADS=3``, the netlist run on the routed netlists of the f2a5038 build
+(both levels laid out from f2a5038, RTL of 1d94c62, which is also the RTL of
+f2a5038). Seed 1 is the targets' own run, and seeds 2 and 3 were given as
+``STALL_SEED``:
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +162,7 @@ run on the routed netlists of the build that the results below come from
      - 768, 768
      - 8.000
      - 4,145
-     - 2 s
+     - 1 s
    * - RTL, seed 2
      - 256 of 256, 36 of 36
      - 768, 768
@@ -173,24 +175,33 @@ run on the routed netlists of the build that the results below come from
      - 8.000
      - 1,331
      - 1 s
-   * - netlists, seeds 1 to 3
+   * - netlists, seed 1
+     - 256 of 256, 36 of 36
+     - 768, 768
+     - 8.000
+     - 4,145
+     - 4 s
+   * - netlists, seeds 2 and 3
      - 256 of 256, 36 of 36
      - 768, 768
      - 8.000
      - as on the RTL
-     - 5, 5 and 4 s
-   * - Verilator in the sign-off bench check, seed 1
+     - 5 and 6 s
+   * - Verilator in the sign-off bench check, seed 1 (commit f0ea9f4)
      - 256 of 256, 36 of 36
      - 768, 768
      - 8.000
      - 4,145
      - 0.6 s
 
-The simulator took the whole netlist: the top's 91,111 cells and eight tiles
-of 40,192 (412,647 cells, or 858,293 instances with fillers, decaps and
-taps), in 5.9 s on 3 threads and 1.1 GB. Each netlist run gave the same cycle
-counts as its RTL run (seed 1: last output beat in cycle 12,011, 4,037
-refused output cycles, 4,145 stall cycles). The sign-off command's own
+The simulator took the whole netlist: the top's 92,809 cells and SRAMs and
+eight tiles of 40,412 (416,105 in all, or 866,472 instances with fillers,
+decaps and taps), in 5.1 s on 3 threads and 1.1 GB when seed 1 was run a
+second time. Each netlist run gave the same cycle counts as its RTL run
+(seed 1: last output beat in cycle 12,011, 4,037 refused output cycles,
+4,145 stall cycles). Seed 1 took its token cost from steps 3 and 2, whose
+2,199 and 1,175 unstalled cycles are exactly their schedule. The Verilator
+row was not run again on this build, and the sign-off command's own
 gate-level check, in Verilator from random starts, was not run.
 
 Each check of the run was seen to fail on a bad input:
@@ -236,20 +247,21 @@ ports carry whole tokens, and the tile's arithmetic is per token, so the width
 of the broadcast changes only the schedule: a step takes 4L + 151 cycles
 instead of 8L + 151.
 
-From commit f0ea9f4 the run passed in 1 s: 256 of 256 output beats and 36
-writeback beats bit-exact, 4.000 cycles a token from steps 3 and 2 (1,175 and
-663 cycles), ``LANES`` read as 32 and 4,563 cycles for the case against
-7,620 at 16 lanes. Step 1 took 1,230 cycles against its 1,175: its rotation
+From commit f2a5038 (``make bench-32``, ``THREADS=3``) the run passed in
+1 s: 256 of 256 output beats and 36 writeback beats bit-exact, 4.000 cycles a
+token from steps 3 and 2 (1,175 and 663 cycles), ``LANES`` read as 32 and
+4,563 cycles for the case against 7,620 at 16 lanes (``make sim``, same
+commit). Step 1 took 1,230 cycles against its 1,175: its rotation
 could only start after step 0's and took 718 cycles (1,024 are allowed),
 longer than step 0's 663, so back-to-back short steps at 32 lanes wait on the
 rotation.
 
-We also ran ``stall_injection`` at 32 lanes, outside the target. The output
-and the token counts were exact, but the run failed its figure: step 2's
-first half was filled 39 cycles after step 1's first output beat, so only
-step 3 counted as on time, although step 2 took exactly its 663 unstalled
-cycles. At 32 lanes the tiles take a token every 4 cycles, faster than the
-injected fill gaps deliver.
+From commit f0ea9f4 we also ran ``stall_injection`` at 32 lanes, outside
+the target. The output and the token counts were exact, but the run failed
+its figure: step 2's first half was filled 39 cycles after step 1's first
+output beat, so only step 3 counted as on time, although step 2 took
+exactly its 663 unstalled cycles. At 32 lanes the tiles take a token every
+4 cycles, faster than the injected fill gaps deliver.
 
 Unit benches
 ------------
