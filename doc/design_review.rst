@@ -240,7 +240,8 @@ review. Each row is handled as above.
      - At 1.6:1 the spine was 108.5 um tall; three spine cuts reached 67 to
        75% of their tracks and global route overflowed by 6,728 tracks.
      - medium
-     - The die is 1.5:1 (469.64 x 313.20 um), which gives a 128 um spine
-       with every cut under 60%. This departs from the requirements'
-       "about 1.6:1" and stays open.
-     - the top's global route and cut table (floorplan notes)
+     - The tile is 104.00 x 87.48 um at the same area, wider than tall with
+       its pins on the long edge, so the die reaches 1.6:1 (488.21 x 305.37
+       um) with the 128 um spine, 18 um longer. Every cut stays under 60%.
+     - the top's global route and cut table (floorplan notes, top closure
+       record)

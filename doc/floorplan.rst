@@ -19,8 +19,10 @@ Outline
 
 The outline is sized for 68% utilization of the synthesized cells and their
 scan twins. Every ``DFFHQNx1`` (1.080 x 0.270 um) becomes an ``SDFHx1``
-(1.350 x 0.270 um), so each flop grows by 0.073 um2. We keep the starting
-aspect of 98 by 90 um and round the core to whole rows and sites.
+(1.350 x 0.270 um), so each flop grows by 0.073 um2. The core is 101.9 by
+85.3 um in aspect, wider than tall, so that the pin edge, which faces the
+spine, is the long one and the top reaches about 1.6:1 (see Die below). The
+core is rounded to whole rows and sites.
 
 .. list-table::
    :header-rows: 1
@@ -34,11 +36,11 @@ aspect of 98 by 90 um and round the core to whole rows and sites.
    * - scan growth, 9,235 x 0.073
      - 673.2 um2
    * - core for 68%
-     - 8,685.0 um2, rounded to 331 rows of 1,800 sites (97.20 x 89.37 um)
+     - 8,685.0 um2, rounded to 316 rows of 1,886 sites (101.84 x 85.32 um, 8,689.3 um2)
    * - core margin
      - 1.08 um (four rows) on every side
    * - die
-     - 99.36 x 91.53 um
+     - 104.00 x 87.48 um (9,098 um2, limit 9,150 um2)
 
 The tile routes on M2 to M5 and leaves M1 to the cell pins. The clock is
 estimated on M5, because the platform's clock wire figure is for a far
@@ -101,20 +103,26 @@ Die
    * - Item
      - Value
    * - core width: column, four tiles, three channels
-     - 40 + 4 x 99.36 + 3 x 10 = 467.44 um
+     - 40 + 4 x 104.00 + 3 x 10 = 486.02 um, 486.05 um on the site grid
    * - die width
-     - 469.64 um
-   * - die height at 1.5:1
-     - 313.20 um (1,152 rows)
+     - 488.21 um
+   * - die height at 1.6:1
+     - 305.37 um (1,123 rows)
+   * - die area
+     - 149,088 um2 (limit 151,000 um2)
    * - spine height: core height less two tiles
-     - 127.98 um, above the least of 96 um that the SRAMs and strips need
+     - 128.25 um, above the least of 96 um that the SRAMs and strips need
    * - SRAM row
-     - 84 um tall, centred, with a strip of 21.99 um above and below
+     - 84 um tall, centred, with a strip of 22.1 um above and below
 
-We take the die to 1.5:1 and not to the 1.6:1 of the requirements, because
-the spine sets the height. At 1.6:1 the spine is 108.5 um tall, the cuts at
-``u_stage_1``, ``u_stage_2`` and ``u_vbank_1`` reach 75%, 73% and 67%, and
-global route leaves 6,728 tracks of overflow in the spine.
+The die reaches 1.6:1 from the tile's shape. A first attempt kept the tile
+at 99.36 x 91.53 um and took 1.6:1 from a shorter die: the spine was then
+108.5 um tall, the cuts at ``u_stage_1``, ``u_stage_2`` and ``u_vbank_1``
+reached 75%, 73% and 67%, and global route left 6,728 tracks of overflow in
+the spine. The second attempt widens the tile to 104.00 x 87.48 um at the
+same area and utilization, which keeps the spine 128 um tall and makes it
+18 um longer. Its busiest cut is 54.6% of the M6 tracks (54.2% at 1.5:1),
+and it routes with no violation (top closure record).
 
 The north row is placed R0 at the core's north edge and the south row MX at
 its south edge, so every tile's pins face the spine. The channels between
@@ -345,11 +353,32 @@ The top's tree starts at the west-edge ``clk`` pin at the spine's height. It
 is estimated and routed on M6 and M7, whose lower resistance lets it reach
 the east tiles in 12 levels, where M4 and M5 took 15. The tile clock pins are
 balanced by the tile's own insertion delay, which its timing view carries,
-so that the tile flops and the top's flops meet. Each SRAM clock pin is
-built 55 ps ahead of the mean of its input registers, by a pin latency that
-the tree builder turns into a lead and that is removed afterwards. The
-broadcast stages and stall flops sit beside their tiles' pins and are
-balanced with the tiles' flops. The test enables are buffered by a repair
+so that the tile flops and the top's flops meet.
+
+The SRAM clock pins and the broadcast stages are built ahead of the rest
+by pin latencies, which the tree builder turns into leads and which are
+removed afterwards: 54 ps for the SRAMs and 40 ps for the stages. The tree
+lands up to 15 ps either side of what is asked, so both are trimmed on
+global routes, where the wire estimates are close to the routed ones.
+
+* An SRAM lead is the mean arrival at the registers that drive its inputs
+  less the arrival at its clock pin. The plan's window is 40 to 60 ps: the
+  lower end covers the macro's 55 ps derated hold and 8 ps of uncertainty
+  with a flop's clock-to-output at FF, and the upper end keeps the same
+  margin for the read path. A lead outside 44 to 56 ps is trimmed. A long
+  one gets a buffer at the SRAM's clock pin, of the size that leaves it
+  deepest inside the window. A short one takes its clock from the input of
+  its leaf buffer. Against the pin's 25 fF, a buffer delays by 17 ps at
+  least, so a lead just under 60 ps is often best left alone.
+* A stage's target is the arrival at its tile's clock pin plus the mean
+  arrival at the tile's capture registers, which the tile's views give
+  (``attn_tile_capture.rpt``, 174.5 ps at SS). The stages are trimmed a leaf
+  net at a time with a buffer ahead of their clock pins, or by one move to
+  an earlier net, to a mean offset of 12 +- 6 ps, because detailed routing
+  made them 10 to 15 ps earlier and the earliest stage of a net lies about
+  10 ps before its mean. The limit is 20 ps.
+
+The test enables are buffered by a repair
 with their case analysis lifted, because repair leaves a constant net alone.
 The leaf buffers of the interface column's registers join its group and
 stand among them, so that their pins see 33 ps of slew at TT at most.
@@ -358,7 +387,9 @@ Results
 -------
 
 Both levels ran from floorplan to global route at the SS corner with 5% OCV
-and the constraints' uncertainty, on 4 threads. The tile's timing view for
+and the constraints' uncertainty, on 4 threads, on the 1.5:1 outline of an
+earlier commit (the first synthesis record); the 1.6:1 figures are in the
+top closure record. The tile's timing view for
 the top came from its global-routed placement, and the SRAMs have a typical
 view only, so the top's figures are estimates.
 
@@ -406,7 +437,6 @@ retire decision, which had missed the placement limit by 7.5 ps.
 Open items
 ----------
 
-* The die is 1.5:1 where the requirements ask for about 1.6:1.
 * The top's routed figures, its sign-off and its open misses are in the top
   back-end run record. Global route leaves 567 tracks above the derated
   capacity and none above the real tracks, and detailed routing closes with

@@ -1,0 +1,179 @@
+Top closure on the 1.6:1 outline
+================================
+
+We reshaped the tile so that the top reaches about 1.6:1, rewrote two
+register arrays of the top's RTL so that sign-off can read them, and worked
+the clock plan and the remaining sign-off misses at their causes. The final
+layouts are those of commit f2a5038 (tile and top), built with
+``make flow-top views-top`` on 4 threads; the RTL is that of commit 1d94c62.
+Every run below ran the top from floorplan to the ECO stage and its views.
+
+Outline
+-------
+
+The first attempt at 1.6:1 had kept the tile at 99.36 x 91.53 um and
+shortened the die, which left the spine 108.5 um tall and overflowed by
+6,728 tracks (design review row L7). The second attempt widens the tile at
+the same area and utilization and puts its pin field on the long edge, which
+faces the spine. The spine keeps its 128 um height and gains 18 um of length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.5:1 (commit 11a20b3)
+     - 1.6:1 (commit f2a5038)
+   * - tile die
+     - 99.36 x 91.53 um, 9,094 um2
+     - 104.00 x 87.48 um, 9,098 um2
+   * - top die
+     - 469.64 x 313.20 um, 147,091 um2
+     - 488.21 x 305.37 um, 149,088 um2
+   * - aspect
+     - 1.50
+     - 1.60
+   * - spine height
+     - 127.98 um
+     - 128.25 um
+   * - busiest spine cut, M6 tracks used
+     - 54.2%
+     - 54.6% (first run on this outline)
+   * - first global route, tracks over the derated capacity
+     - 59 spine, 176 elsewhere
+     - 40 spine, 192 elsewhere (first run on this outline)
+   * - routing violations after the ECO
+     - 0
+     - 0
+
+The wider spine did not ease its busiest cut, which lies across the
+staging bank ``u_stage_1`` beside the rotation unit, but the outline routes
+clean and meets timing, so the second attempt stands and no third was made.
+
+Slew
+----
+
+The nine pins over 320 ps at SS were the inputs of eleven buffers on one
+net, ``net1173``, in the interface column. A BUFx2 that setup repair had
+added drove them over a box of 35 by 55 um. The router's own figure for
+that net was under the limit, and sign-off's extraction read up to 7% more.
+Design repair now keeps 10% of every slew limit in hand (``slew_margin``),
+and the ECO repairs slew after its setup repair and before hold, so that a
+buffer added for setup is sized for its net. No slew pin is over its limit
+in sign-off since.
+
+Clock plan
+----------
+
+Our flat clock check had found only tile 0 among the tiles, because flat
+reading names each tile's module after its instance (``attn_tile_u_tile_1``)
+and the check filtered on the master's name. With all eight measured, six
+tiles had broadcast stages 26 to 38 ps late against their capture
+registers on the first 1.6:1 run. The check now finds the tiles by their
+module names and fails unless it finds all eight; the flat timing check had
+the same filter and was mended the same way.
+
+The stages are built 40 ps ahead by pin latencies and then delayed on
+global routes, one leaf net at a time, to the tile's clock pin arrival plus
+the mean arrival at its capture registers (174.5 ps, written by the tile's
+views). The SRAM leads are built 54 ps ahead and trimmed on global routes
+too. The tree lands up to 15 ps either side of what is asked, and that
+varies from run to run, so neither figure can be set once for all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - SRAM leads in 40-60 ps (flat)
+     - Tiles with stages within 20 ps (flat)
+     - ECO func SS setup
+   * - 11a20b3
+     - lead by pin latency only
+     - 7 of 13
+     - not measured (tile 0 alone: 24.0 ps)
+     - +2.2 ps
+   * - A3
+     - 1.6:1, leads trimmed on global routes to 42-58 ps
+     - 12 of 13
+     - 2 of 8
+     - +6.1 ps
+   * - B
+     - RTL of 1d94c62, stages built 20 ps ahead
+     - 13 of 13
+     - 1 of 8
+     - +3.1 ps
+   * - D
+     - tile margin 45 ps, stages trimmed to the tile's capture arrival
+     - 11 of 13
+     - 2 of 8
+     - +8.6 ps
+   * - F
+     - stage trim aimed at +12 ps, leads built 58 ps ahead
+     - 8 of 13
+     - 8 of 8
+     - +4.3 ps
+   * - G (final)
+     - leads built 54 ps ahead, each kept at its deepest in the window
+     - 10 of 13
+     - 8 of 8
+     - +8.9 ps
+
+A buffer at an SRAM's clock pin delays it by 17 ps at least against the
+pin's 25 fF, so a lead between 57 and 61 ps on global routes has no good
+trim: unbuffered, detailed routing takes it over 60 ps, and buffered, under
+41 ps. In the final run ``u_rotate.u_stage_0`` to ``u_stage_2`` stood at
+57.8, 57.9 and 55.3 ps on global routes and ended at 61.9 to 62.5 ps. They
+stay listed under ``clock-tree``.
+
+Flat timing
+-----------
+
+The flat miss of 17.3 ps at SS (e9 build) lay inside the tiles'
+accumulators, where the router adds delay for gates whose inputs switch
+together at more gates in the flat session than in the tile's own. The
+sign-off timer has no such term and read the same path at +42.0 ps flat.
+The project SDC read flat also took a tile register as its port reference.
+The views now deliver SDCs with the reference written out, flat timing
+reads them, and the tile is repaired 45 ps inside the clock (tile alone
++47.3 ps at SS). Flat timing then meets at SS and FF in both modes. The
+constraints notes (flat against hierarchical timing) give the figures.
+
+Port paths
+----------
+
+The ECO's incremental route after its hold repair took up to 40 ps from the
+``kv_tdata`` port paths (run C: -23.8 ps). The ECO now repairs to 15 ps of
+setup margin on extracted wires, and runs those rounds once more after the
+incremental route, keeping only rounds that gain.
+
+Final run
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ECO, func SS setup WNS, TNS
+     - +8.9 ps, 0
+   * - ECO, shift SS setup
+     - +175.3 ps
+   * - ECO, hold FF, both modes
+     - +10.2 ps
+   * - cells (tiles and SRAMs counted once each, no fill or taps)
+     - 92,817
+   * - clock cells, hold buffers
+     - 933, 7,034
+   * - trim buffers, SRAM leads and stages
+     - 8 and 72
+   * - flat insertion, skew (``make clock-tree``)
+     - 536.1 ps, 112.3 ps
+   * - flat stage offsets, worst of eight tiles
+     - 15.7 ps
+   * - flat setup, worst over the design, func SS
+     - +9.6 ps
+   * - flat hold, worst, FF
+     - +8.1 ps
+
+Not checked here: the spine cut table was read on the first 1.6:1 run, not
+on the final one.
