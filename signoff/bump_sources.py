@@ -5,13 +5,13 @@ import math
 import sys
 
 # BUMP PLAN
-# A 50 um checkerboard of VDD and VSS bumps over the die, the first at
-# (25, 25) on VDD. A bump's 16 um pad joins the M9 straps of its rail that
-# run under it, so each bump feeds each of those straps at points 2 um
-# apart along the pad's length.
+# A 50 um checkerboard of VDD and VSS bumps over the die, 10 by 6 on the
+# 488 by 305 um die, the first at (25, 25) on VDD. A bump's 16 um pad joins
+# the M9 straps of its rail that run under it, so each bump feeds each of
+# those straps at points 2 um apart along the pad's length.
 PITCH = 50.0
 FIRST = 25.0
-COLUMNS = 9
+COLUMNS = 10
 ROWS = 6
 PAD = 16.0
 STEP = 2.0

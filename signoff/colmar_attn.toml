@@ -103,6 +103,8 @@ sources.VDD = [
   ["M9", 280.88, 68.0], ["M9", 280.88, 70.0], ["M9", 280.88, 72.0], ["M9", 280.88, 74.0], ["M9", 280.88, 76.0], ["M9", 280.88, 78.0], ["M9", 280.88, 80.0], ["M9", 280.88, 82.0],
   ["M9", 370.88, 68.0], ["M9", 370.88, 70.0], ["M9", 370.88, 72.0], ["M9", 370.88, 74.0], ["M9", 370.88, 76.0], ["M9", 370.88, 78.0], ["M9", 370.88, 80.0], ["M9", 370.88, 82.0],
   ["M9", 376.88, 68.0], ["M9", 376.88, 70.0], ["M9", 376.88, 72.0], ["M9", 376.88, 74.0], ["M9", 376.88, 76.0], ["M9", 376.88, 78.0], ["M9", 376.88, 80.0], ["M9", 376.88, 82.0],
+  ["M9", 472.88, 68.0], ["M9", 472.88, 70.0], ["M9", 472.88, 72.0], ["M9", 472.88, 74.0], ["M9", 472.88, 76.0], ["M9", 472.88, 78.0], ["M9", 472.88, 80.0], ["M9", 472.88, 82.0],
+  ["M9", 478.88, 68.0], ["M9", 478.88, 70.0], ["M9", 478.88, 72.0], ["M9", 478.88, 74.0], ["M9", 478.88, 76.0], ["M9", 478.88, 78.0], ["M9", 478.88, 80.0], ["M9", 478.88, 82.0],
   ["M9", 22.88, 118.0], ["M9", 22.88, 120.0], ["M9", 22.88, 122.0], ["M9", 22.88, 124.0], ["M9", 22.88, 126.0], ["M9", 22.88, 128.0], ["M9", 22.88, 130.0], ["M9", 22.88, 132.0],
   ["M9", 28.88, 118.0], ["M9", 28.88, 120.0], ["M9", 28.88, 122.0], ["M9", 28.88, 124.0], ["M9", 28.88, 126.0], ["M9", 28.88, 128.0], ["M9", 28.88, 130.0], ["M9", 28.88, 132.0],
   ["M9", 118.88, 118.0], ["M9", 118.88, 120.0], ["M9", 118.88, 122.0], ["M9", 118.88, 124.0], ["M9", 118.88, 126.0], ["M9", 118.88, 128.0], ["M9", 118.88, 130.0], ["M9", 118.88, 132.0],
@@ -124,6 +126,8 @@ sources.VDD = [
   ["M9", 280.88, 168.0], ["M9", 280.88, 170.0], ["M9", 280.88, 172.0], ["M9", 280.88, 174.0], ["M9", 280.88, 176.0], ["M9", 280.88, 178.0], ["M9", 280.88, 180.0], ["M9", 280.88, 182.0],
   ["M9", 370.88, 168.0], ["M9", 370.88, 170.0], ["M9", 370.88, 172.0], ["M9", 370.88, 174.0], ["M9", 370.88, 176.0], ["M9", 370.88, 178.0], ["M9", 370.88, 180.0], ["M9", 370.88, 182.0],
   ["M9", 376.88, 168.0], ["M9", 376.88, 170.0], ["M9", 376.88, 172.0], ["M9", 376.88, 174.0], ["M9", 376.88, 176.0], ["M9", 376.88, 178.0], ["M9", 376.88, 180.0], ["M9", 376.88, 182.0],
+  ["M9", 472.88, 168.0], ["M9", 472.88, 170.0], ["M9", 472.88, 172.0], ["M9", 472.88, 174.0], ["M9", 472.88, 176.0], ["M9", 472.88, 178.0], ["M9", 472.88, 180.0], ["M9", 472.88, 182.0],
+  ["M9", 478.88, 168.0], ["M9", 478.88, 170.0], ["M9", 478.88, 172.0], ["M9", 478.88, 174.0], ["M9", 478.88, 176.0], ["M9", 478.88, 178.0], ["M9", 478.88, 180.0], ["M9", 478.88, 182.0],
   ["M9", 22.88, 218.0], ["M9", 22.88, 220.0], ["M9", 22.88, 222.0], ["M9", 22.88, 224.0], ["M9", 22.88, 226.0], ["M9", 22.88, 228.0], ["M9", 22.88, 230.0], ["M9", 22.88, 232.0],
   ["M9", 28.88, 218.0], ["M9", 28.88, 220.0], ["M9", 28.88, 222.0], ["M9", 28.88, 224.0], ["M9", 28.88, 226.0], ["M9", 28.88, 228.0], ["M9", 28.88, 230.0], ["M9", 28.88, 232.0],
   ["M9", 118.88, 218.0], ["M9", 118.88, 220.0], ["M9", 118.88, 222.0], ["M9", 118.88, 224.0], ["M9", 118.88, 226.0], ["M9", 118.88, 228.0], ["M9", 118.88, 230.0], ["M9", 118.88, 232.0],
@@ -145,6 +149,8 @@ sources.VDD = [
   ["M9", 280.88, 268.0], ["M9", 280.88, 270.0], ["M9", 280.88, 272.0], ["M9", 280.88, 274.0], ["M9", 280.88, 276.0], ["M9", 280.88, 278.0], ["M9", 280.88, 280.0], ["M9", 280.88, 282.0],
   ["M9", 370.88, 268.0], ["M9", 370.88, 270.0], ["M9", 370.88, 272.0], ["M9", 370.88, 274.0], ["M9", 370.88, 276.0], ["M9", 370.88, 278.0], ["M9", 370.88, 280.0], ["M9", 370.88, 282.0],
   ["M9", 376.88, 268.0], ["M9", 376.88, 270.0], ["M9", 376.88, 272.0], ["M9", 376.88, 274.0], ["M9", 376.88, 276.0], ["M9", 376.88, 278.0], ["M9", 376.88, 280.0], ["M9", 376.88, 282.0],
+  ["M9", 472.88, 268.0], ["M9", 472.88, 270.0], ["M9", 472.88, 272.0], ["M9", 472.88, 274.0], ["M9", 472.88, 276.0], ["M9", 472.88, 278.0], ["M9", 472.88, 280.0], ["M9", 472.88, 282.0],
+  ["M9", 478.88, 268.0], ["M9", 478.88, 270.0], ["M9", 478.88, 272.0], ["M9", 478.88, 274.0], ["M9", 478.88, 276.0], ["M9", 478.88, 278.0], ["M9", 478.88, 280.0], ["M9", 478.88, 282.0],
 ]
 sources.VSS = [
   ["M9", 68.08, 18.0], ["M9", 68.08, 20.0], ["M9", 68.08, 22.0], ["M9", 68.08, 24.0], ["M9", 68.08, 26.0], ["M9", 68.08, 28.0], ["M9", 68.08, 30.0], ["M9", 68.08, 32.0],
@@ -158,6 +164,9 @@ sources.VSS = [
   ["M9", 368.08, 18.0], ["M9", 368.08, 20.0], ["M9", 368.08, 22.0], ["M9", 368.08, 24.0], ["M9", 368.08, 26.0], ["M9", 368.08, 28.0], ["M9", 368.08, 30.0], ["M9", 368.08, 32.0],
   ["M9", 374.08, 18.0], ["M9", 374.08, 20.0], ["M9", 374.08, 22.0], ["M9", 374.08, 24.0], ["M9", 374.08, 26.0], ["M9", 374.08, 28.0], ["M9", 374.08, 30.0], ["M9", 374.08, 32.0],
   ["M9", 380.08, 18.0], ["M9", 380.08, 20.0], ["M9", 380.08, 22.0], ["M9", 380.08, 24.0], ["M9", 380.08, 26.0], ["M9", 380.08, 28.0], ["M9", 380.08, 30.0], ["M9", 380.08, 32.0],
+  ["M9", 470.08, 18.0], ["M9", 470.08, 20.0], ["M9", 470.08, 22.0], ["M9", 470.08, 24.0], ["M9", 470.08, 26.0], ["M9", 470.08, 28.0], ["M9", 470.08, 30.0], ["M9", 470.08, 32.0],
+  ["M9", 476.08, 18.0], ["M9", 476.08, 20.0], ["M9", 476.08, 22.0], ["M9", 476.08, 24.0], ["M9", 476.08, 26.0], ["M9", 476.08, 28.0], ["M9", 476.08, 30.0], ["M9", 476.08, 32.0],
+  ["M9", 482.08, 18.0], ["M9", 482.08, 20.0], ["M9", 482.08, 22.0], ["M9", 482.08, 24.0], ["M9", 482.08, 26.0], ["M9", 482.08, 28.0], ["M9", 482.08, 30.0], ["M9", 482.08, 32.0],
   ["M9", 20.08, 68.0], ["M9", 20.08, 70.0], ["M9", 20.08, 72.0], ["M9", 20.08, 74.0], ["M9", 20.08, 76.0], ["M9", 20.08, 78.0], ["M9", 20.08, 80.0], ["M9", 20.08, 82.0],
   ["M9", 26.08, 68.0], ["M9", 26.08, 70.0], ["M9", 26.08, 72.0], ["M9", 26.08, 74.0], ["M9", 26.08, 76.0], ["M9", 26.08, 78.0], ["M9", 26.08, 80.0], ["M9", 26.08, 82.0],
   ["M9", 32.08, 68.0], ["M9", 32.08, 70.0], ["M9", 32.08, 72.0], ["M9", 32.08, 74.0], ["M9", 32.08, 76.0], ["M9", 32.08, 78.0], ["M9", 32.08, 80.0], ["M9", 32.08, 82.0],
@@ -182,6 +191,9 @@ sources.VSS = [
   ["M9", 368.08, 118.0], ["M9", 368.08, 120.0], ["M9", 368.08, 122.0], ["M9", 368.08, 124.0], ["M9", 368.08, 126.0], ["M9", 368.08, 128.0], ["M9", 368.08, 130.0], ["M9", 368.08, 132.0],
   ["M9", 374.08, 118.0], ["M9", 374.08, 120.0], ["M9", 374.08, 122.0], ["M9", 374.08, 124.0], ["M9", 374.08, 126.0], ["M9", 374.08, 128.0], ["M9", 374.08, 130.0], ["M9", 374.08, 132.0],
   ["M9", 380.08, 118.0], ["M9", 380.08, 120.0], ["M9", 380.08, 122.0], ["M9", 380.08, 124.0], ["M9", 380.08, 126.0], ["M9", 380.08, 128.0], ["M9", 380.08, 130.0], ["M9", 380.08, 132.0],
+  ["M9", 470.08, 118.0], ["M9", 470.08, 120.0], ["M9", 470.08, 122.0], ["M9", 470.08, 124.0], ["M9", 470.08, 126.0], ["M9", 470.08, 128.0], ["M9", 470.08, 130.0], ["M9", 470.08, 132.0],
+  ["M9", 476.08, 118.0], ["M9", 476.08, 120.0], ["M9", 476.08, 122.0], ["M9", 476.08, 124.0], ["M9", 476.08, 126.0], ["M9", 476.08, 128.0], ["M9", 476.08, 130.0], ["M9", 476.08, 132.0],
+  ["M9", 482.08, 118.0], ["M9", 482.08, 120.0], ["M9", 482.08, 122.0], ["M9", 482.08, 124.0], ["M9", 482.08, 126.0], ["M9", 482.08, 128.0], ["M9", 482.08, 130.0], ["M9", 482.08, 132.0],
   ["M9", 20.08, 168.0], ["M9", 20.08, 170.0], ["M9", 20.08, 172.0], ["M9", 20.08, 174.0], ["M9", 20.08, 176.0], ["M9", 20.08, 178.0], ["M9", 20.08, 180.0], ["M9", 20.08, 182.0],
   ["M9", 26.08, 168.0], ["M9", 26.08, 170.0], ["M9", 26.08, 172.0], ["M9", 26.08, 174.0], ["M9", 26.08, 176.0], ["M9", 26.08, 178.0], ["M9", 26.08, 180.0], ["M9", 26.08, 182.0],
   ["M9", 32.08, 168.0], ["M9", 32.08, 170.0], ["M9", 32.08, 172.0], ["M9", 32.08, 174.0], ["M9", 32.08, 176.0], ["M9", 32.08, 178.0], ["M9", 32.08, 180.0], ["M9", 32.08, 182.0],
@@ -206,6 +218,9 @@ sources.VSS = [
   ["M9", 368.08, 218.0], ["M9", 368.08, 220.0], ["M9", 368.08, 222.0], ["M9", 368.08, 224.0], ["M9", 368.08, 226.0], ["M9", 368.08, 228.0], ["M9", 368.08, 230.0], ["M9", 368.08, 232.0],
   ["M9", 374.08, 218.0], ["M9", 374.08, 220.0], ["M9", 374.08, 222.0], ["M9", 374.08, 224.0], ["M9", 374.08, 226.0], ["M9", 374.08, 228.0], ["M9", 374.08, 230.0], ["M9", 374.08, 232.0],
   ["M9", 380.08, 218.0], ["M9", 380.08, 220.0], ["M9", 380.08, 222.0], ["M9", 380.08, 224.0], ["M9", 380.08, 226.0], ["M9", 380.08, 228.0], ["M9", 380.08, 230.0], ["M9", 380.08, 232.0],
+  ["M9", 470.08, 218.0], ["M9", 470.08, 220.0], ["M9", 470.08, 222.0], ["M9", 470.08, 224.0], ["M9", 470.08, 226.0], ["M9", 470.08, 228.0], ["M9", 470.08, 230.0], ["M9", 470.08, 232.0],
+  ["M9", 476.08, 218.0], ["M9", 476.08, 220.0], ["M9", 476.08, 222.0], ["M9", 476.08, 224.0], ["M9", 476.08, 226.0], ["M9", 476.08, 228.0], ["M9", 476.08, 230.0], ["M9", 476.08, 232.0],
+  ["M9", 482.08, 218.0], ["M9", 482.08, 220.0], ["M9", 482.08, 222.0], ["M9", 482.08, 224.0], ["M9", 482.08, 226.0], ["M9", 482.08, 228.0], ["M9", 482.08, 230.0], ["M9", 482.08, 232.0],
   ["M9", 20.08, 268.0], ["M9", 20.08, 270.0], ["M9", 20.08, 272.0], ["M9", 20.08, 274.0], ["M9", 20.08, 276.0], ["M9", 20.08, 278.0], ["M9", 20.08, 280.0], ["M9", 20.08, 282.0],
   ["M9", 26.08, 268.0], ["M9", 26.08, 270.0], ["M9", 26.08, 272.0], ["M9", 26.08, 274.0], ["M9", 26.08, 276.0], ["M9", 26.08, 278.0], ["M9", 26.08, 280.0], ["M9", 26.08, 282.0],
   ["M9", 32.08, 268.0], ["M9", 32.08, 270.0], ["M9", 32.08, 272.0], ["M9", 32.08, 274.0], ["M9", 32.08, 276.0], ["M9", 32.08, 278.0], ["M9", 32.08, 280.0], ["M9", 32.08, 282.0],
