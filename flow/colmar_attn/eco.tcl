@@ -74,5 +74,6 @@ report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack >>
 report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack >> $::env(REPORT_DIR)/eco.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT_DIR)/eco.rpt
 write_sram_leads $::env(REPORT_DIR)/sram_lead.rpt [get_cells -hierarchical -filter "ref_name =~ $sram_pattern"]
+write_offsets $::env(REPORT_DIR)/port_skew.rpt [port_register_targets clk]
 write_stage_offsets $::env(REPORT_DIR)/stage_offset.rpt [get_cells -filter "ref_name == $tile_master"] \
   [read_capture_arrival $::env(TILE_CAPTURE)]

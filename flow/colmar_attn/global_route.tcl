@@ -35,6 +35,13 @@ write_stage_offsets $::env(REPORT_DIR)/stage_offset_global_route.rpt $tiles $cap
 set trim_log [open $::env(REPORT_DIR)/stage_offset_trim.rpt w]
 trim_stage_offsets $tiles $capture_arrival {*}$stage_offset_trim $trim_buffers $trim_log
 close $trim_log
+
+# PORT REGISTER TRIM
+set port_targets [port_register_targets clk]
+write_offsets $::env(REPORT_DIR)/port_skew_global_route.rpt $port_targets
+set trim_log [open $::env(REPORT_DIR)/port_skew_trim.rpt w]
+trim_clock_groups $port_targets 0.0 $port_skew_trim $trim_buffers port_clock $trim_log
+close $trim_log
 global_route -start_incremental
 repair_design_all
 repair_timing -setup -setup_margin $setup_margin

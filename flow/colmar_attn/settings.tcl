@@ -109,6 +109,7 @@ set stage_lead 40.0
 # Detailed routing made the trimmed stages 10 to 15 ps earlier, and a leaf
 # net's earliest stage lies 10 ps before its mean, so that trim aims late.
 set stage_offset_trim {12.0 6.0}          ;# target and limit of a leaf net's mean offset
+set port_skew_trim 12.0                   ;# mean offset of a leaf net's port registers, for a limit of 37 ps
 set sram_lead_window {40 60}
 set sram_lead_trim {44 56}                ;# leads outside are trimmed
 set trim_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx2_ASAP7_75t_R}

@@ -54,9 +54,57 @@ proc mean_offset {targets pins} {
 # first takes its clock from the input of its leaf buffer, one stage earlier,
 # once at most, since a second move reached as far as 60 ps.
 proc trim_stage_offsets {tiles capture_arrival target limit cells log} {
+  trim_clock_groups [stage_targets $tiles $capture_arrival] $target $limit $cells stage_clock $log
+}
+
+# PORT REGISTERS
+# The registers next to the data ports must be clocked within 5% of the
+# period of their mean, which the tree builder left 48 ps wide at SS. Each
+# is aimed at the mean of all of them.
+proc port_register_targets {clock_name} {
+  set inputs {}
+  set outputs {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[string match {*clk*} $name] || [string match {*rst_n*} $name] || [string match scan_* $name]} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set registers [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+    [get_fanin -to $outputs -startpoints_only -only_cells]]
+  set arrivals {}
+  foreach pin [get_pins -quiet -of_objects $registers -filter "is_register_clock == 1"] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_macro] || [string match fakeram* [get_property $cell ref_name]]
+        || [string match attn_tile* [get_property $cell ref_name]]} {
+      continue
+    }
+    if {$clock_name ni [lmap clock [get_property $pin clocks] { get_name $clock }]} {
+      continue
+    }
+    set arrival [late_arrival $pin]
+    if {$arrival ne ""} {
+      dict set arrivals [get_full_name $pin] $arrival
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set targets {}
+  foreach pin [dict keys $arrivals] {
+    dict set targets $pin $mean
+  }
+  return $targets
+}
+
+# Trims the leaf nets of the clock pins in targets, a dict of pin name to
+# target arrival, to a mean offset within limit of target.
+proc trim_clock_groups {targets target limit cells prefix log} {
   global block
   set serial 0
-  set targets [stage_targets $tiles $capture_arrival]
   set groups {}
   dict for {pin pin_target} $targets {
     dict lappend groups [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
@@ -73,7 +121,7 @@ proc trim_stage_offsets {tiles capture_arrival target limit cells log} {
       set driver [clock_driver [lindex $iterms 0]]
       if {$mean > $target + $limit} {
         if {$moved || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
-            || [string match stage_clock_* [$driver getName]]} {
+            || [string match ${prefix}_* [$driver getName]]} {
           puts $log [format "%s: mean offset %.1f ps, left with no earlier tap" $net $mean]
           break
         }
@@ -101,7 +149,7 @@ proc trim_stage_offsets {tiles capture_arrival target limit cells log} {
       incr serial
       global_route -start_incremental
       insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $pins] -location $location \
-        -buffer_name stage_clock_$serial -net_name stage_clock_net_$serial
+        -buffer_name ${prefix}_$serial -net_name ${prefix}_net_$serial
       global_route -end_incremental
       estimate_parasitics -global_routing
       set buffer [clock_driver [lindex $iterms 0]]
@@ -137,12 +185,15 @@ proc trim_stage_offsets {tiles capture_arrival target limit cells log} {
   }
 }
 
-proc write_stage_offsets {file tiles capture_arrival} {
-  set targets [stage_targets $tiles $capture_arrival]
+proc write_offsets {file targets} {
   set report [open $file w]
   puts $report [format "%-60s %9s %9s" pin target_ps offset_ps]
   dict for {pin target} $targets {
     puts $report [format "%-60s %9.1f %9.1f" $pin $target [expr {[late_arrival [get_pins $pin]] - $target}]]
   }
   close $report
+}
+
+proc write_stage_offsets {file tiles capture_arrival} {
+  write_offsets $file [stage_targets $tiles $capture_arrival]
 }
