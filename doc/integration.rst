@@ -142,11 +142,14 @@ Inside, M7 straps of 0.288 um every 10.8 um join the grid to the tiles' M6
 straps (0.288 um every 5.4 um), which are the tiles' supply pins. The
 SRAMs join the grid on M4 and M5.
 
-The IR analysis assumed that each rail is fed from its own bumps on a 50 um
-checkerboard, 9 columns by 6 rows, with the first VDD bump at (25, 25) um
+The IR analysis assumes that each rail is fed from its own bumps on a 50 um
+checkerboard, 10 columns by 6 rows, with the first VDD bump at (25, 25) um
 and 16 um pads. Each pad feeds the M9 straps of its rail under it at points
 2 um apart along its length (``signoff/bump_sources.py`` prints them). A
-bump plan with fewer or farther bumps needs the analysis again.
+bump plan with fewer or farther bumps needs the analysis again. The top's
+sign-off run of the f2a5038 build was started on the earlier plan of 9
+columns, which left the east 63 um of the die without bumps, so its drop
+belongs to that plan and the 10-column plan needs a run of its own.
 
 .. list-table:: Static IR drop and power
    :header-rows: 1
