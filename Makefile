@@ -475,6 +475,16 @@ signoff: all
 	@status=0; for check in $(OWN_CHECKS); do echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; \
 	  exit $$status
 
+# RELEASE
+# The sign-off command's release bars at both levels, on what make signoff built.
+# The tile goes first, since the top's levels check reads its report.
+.PHONY: release
+release:
+	signoff run signoff/$(TILE).toml -D build=$(BUILD) -D stage=$(call last_stage,$(TILE)) --release -j $(THREADS) \
+	  --out $(BUILD)/signoff/$(TILE)
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -D stage=$(call last_stage,$(TOP)) --release -j $(THREADS) \
+	  --out $(BUILD)/signoff/$(TOP)
+
 # CI
 # The steps run side by side in the lanes of ci.mk. Every step runs, whatever the
 # others gave, except that a step fails unrun where a step that builds its inputs

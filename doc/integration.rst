@@ -777,6 +777,47 @@ Both runs refused the output for 4,037 cycles and stalled the tiles for
 and 3 also passed on both. ``make bench-32`` ran the workload at 32 lanes
 on the RTL and passed in 1 s, at 4.000 cycles a token.
 
+Release build
+-------------
+
+The release build is commit 8b7f6fa. It differs from the f2a5038 build
+above in one step of the top's flow: the registers next to the data ports
+are trimmed on global routes to the mean clock arrival of all of them, as
+the stages are, because sign-off read 47.9 ps of port skew at SS against
+37.0 ps on the f2a5038 layout. The tile is byte-identical. The figures that
+changed, from ``make clock-tree`` and ``make flat-timing`` on the release
+build's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - f2a5038 build
+     - release build (8b7f6fa)
+   * - flat ``clk`` insertion, skew
+     - 536.1 ps, 112.3 ps
+     - 539.2 ps, 114.1 ps
+   * - SRAM leads
+     - 43.1 to 62.5 ps
+     - 43.1 to 62.2 ps (three rotation staging SRAMs over 60 ps)
+   * - stage offsets, worst of eight tiles
+     - 15.7 ps
+     - 16.2 ps
+   * - flat setup, func SS, whole design
+     - +9.6 ps
+     - +0.7 ps
+   * - flat hold, FF, whole design
+     - +8.1 ps
+     - +8.1 ps
+   * - flat stall and broadcast paths, worst setup (SS) and hold (FF)
+     - +139.9 ps, +49.5 ps
+     - +139.2 ps, +49.2 ps
+
+The port table above is that of the f2a5038 build. The release build's
+own port table is written by its views step (``build/colmar_attn/sdc/``),
+and sign-off's clock check holds its port skew (top sign-off of the release
+build).
+
 Status
 ------
 
