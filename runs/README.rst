@@ -184,3 +184,47 @@ does not give. Each row names its record.
      - 0
      - 91,132
      - top_backend.rst
+   * - top-closure-A3
+     - 36e94ef
+     - top, 1.6:1 from the wider tile, slew margin, SRAM lead trim
+     - ECO, sign-off slack and electrical
+     - +10.1 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 40 spine, 192 elsewhere (first global route)
+     - 0
+     - -
+     - top_closure.rst
+   * - top-closure-D
+     - 4d91189 and later edits
+     - top, tile repaired 45 ps inside the clock, stage trim
+     - ECO, flat checks
+     - +8.6 (flow)
+     - 0
+     - +10.5 (flow)
+     - -
+     - 0
+     - -
+     - top_closure.rst
+   * - top-closure-G
+     - f2a5038
+     - top, SRAM leads kept deepest in the window
+     - ECO, whole sign-off (stopped before its end)
+     - +8.9 (flow)
+     - 0
+     - +10.2 (flow)
+     - -
+     - 0
+     - 92,817
+     - top_closure.rst
+   * - release-1.0
+     - 8b7f6fa
+     - both levels, port registers trimmed
+     - ECO, release sign-off
+     - +9.3 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - -
+     - 0
+     - 94,507
+     - top_closure.rst

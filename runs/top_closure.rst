@@ -3,9 +3,9 @@ Top closure on the 1.6:1 outline
 
 We reshaped the tile so that the top reaches about 1.6:1, rewrote two
 register arrays of the top's RTL so that sign-off can read them, and worked
-the clock plan and the remaining sign-off misses at their causes. The final
-layouts are those of commit f2a5038 (tile and top), built with
-``make flow-top views-top`` on 4 threads; the RTL is that of commit 1d94c62.
+the clock plan and the remaining sign-off misses at their causes. The release
+layouts are those of commit 8b7f6fa, built with ``make flow-top views-top``
+on 4 threads; the RTL is that of commit 1d94c62.
 Every run below ran the top from floorplan to the ECO stage and its views.
 
 Outline
@@ -112,11 +112,16 @@ varies from run to run, so neither figure can be set once for all.
      - 8 of 13
      - 8 of 8
      - +4.3 ps
-   * - G (final)
+   * - G
      - leads built 54 ps ahead, each kept at its deepest in the window
      - 10 of 13
      - 8 of 8
      - +8.9 ps
+   * - H (release, 8b7f6fa)
+     - port registers trimmed too (see below)
+     - 10 of 13
+     - 8 of 8
+     - +0.5 ps
 
 A buffer at an SRAM's clock pin delays it by 17 ps at least against the
 pin's 25 fF, so a lead between 57 and 61 ps on global routes has no good
@@ -146,6 +151,21 @@ The ECO's incremental route after its hold repair took up to 40 ps from the
 setup margin on extracted wires, and runs those rounds once more after the
 incremental route, keeping only rounds that gain.
 
+Port skew and IR drop
+---------------------
+
+The whole sign-off of run G passed slack, electrical, LVS, routing, rtl,
+bench, coverage and gatesim, and failed two checks. Port skew read 47.9 ps
+at SS against 37.0 ps (5% of the period): the output skid registers
+``u_out.entry`` were the latest sinks of the design, 48 ps after the mean
+of the 2,432 port registers. The global route stage now trims the port
+registers' leaf nets to that mean, as it does the stages (nine buffers and
+five moves in run H). IR drop read 2.70% (VDD) and 2.85% (VSS) at the scale
+SRAM on the east edge, because the bump plan still had the nine columns of
+the 470 um die and its last column ended 63 um short of the 488 um edge.
+It now has ten. That run was stopped during its DRC check, so it gave no
+DRC verdict; the release run's DRC stands for the final layout.
+
 Final run
 ---------
 
@@ -155,25 +175,49 @@ Final run
    * - Figure
      - Value
    * - ECO, func SS setup WNS, TNS
-     - +8.9 ps, 0
+     - +0.5 ps, 0
    * - ECO, shift SS setup
-     - +175.3 ps
+     - +233.1 ps
    * - ECO, hold FF, both modes
-     - +10.2 ps
+     - +10.1 ps
    * - cells (tiles and SRAMs counted once each, no fill or taps)
-     - 92,817
+     - 94,507
    * - clock cells, hold buffers
-     - 933, 7,034
-   * - trim buffers, SRAM leads and stages
-     - 8 and 72
+     - 933, 7,576
+   * - trim buffers, SRAM leads, stages and port registers
+     - 8, 72 and 9
    * - flat insertion, skew (``make clock-tree``)
-     - 536.1 ps, 112.3 ps
+     - 539.2 ps, 114.1 ps
+   * - SRAM leads, flat
+     - 43.1 to 62.2 ps, three over 60 ps
    * - flat stage offsets, worst of eight tiles
-     - 15.7 ps
+     - 16.2 ps
    * - flat setup, worst over the design, func SS
-     - +9.6 ps
+     - +0.7 ps
    * - flat hold, worst, FF
      - +8.1 ps
 
 Not checked here: the spine cut table was read on the first 1.6:1 run, not
 on the final one.
+
+Release run
+-----------
+
+``signoff run --release`` of commit 8b7f6fa gave SIGNOFF PASS for the tile
+(28 checks, setup +53.3 ps, hold +8.0 ps, IR 0.48%) and SIGNOFF FAIL for the
+top: 25 checks passed (slack with setup +9.3 ps and hold +5.9 ps, DRC, LVS,
+electrical, routing, rtl, mutants, equiv, gatesim, goals). Its clock check
+failed:
+
+::
+
+   fail port_skew/func/SS/clk: 0.051321 ns (at most 0.037035),
+        u_out.entry[1][105]$_DFFE_PP_/CLK at 0.5098, mean 0.4585
+   fail slew/func/TT: 111.7 ps (at most 60), u_fill.port_beat[518]$_DFFE_PP_/CLK
+
+The port-register trim made the skew no better than run G's 47.9 ps, and
+its moves of leaf nets to earlier taps left long clock wires at TT. Its
+power, IR and levels checks stopped with "there is no file
+build/signoff/attn_tile/report.json", because the tile's release run had
+been started beside it and had emptied that folder; the record check then
+missed the power figure. These four are not judged on the release layout.
