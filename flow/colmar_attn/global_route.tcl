@@ -40,7 +40,7 @@ close $trim_log
 set port_targets [port_register_targets clk]
 write_offsets $::env(REPORT_DIR)/port_skew_global_route.rpt $port_targets
 set trim_log [open $::env(REPORT_DIR)/port_skew_trim.rpt w]
-trim_clock_groups $port_targets 0.0 $port_skew_trim $trim_buffers port_clock $trim_log
+trim_clock_groups $port_targets 0.0 $port_skew_trim $trim_buffers port_clock $trim_log 0
 close $trim_log
 global_route -start_incremental
 repair_design_all

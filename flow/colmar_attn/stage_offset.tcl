@@ -59,8 +59,10 @@ proc trim_stage_offsets {tiles capture_arrival target limit cells log} {
 
 # PORT REGISTERS
 # The registers next to the data ports must be clocked within 5% of the
-# period of their mean, which the tree builder left 48 ps wide at SS. Each
-# is aimed at the mean of all of them.
+# period of the clock's mean arrival, the mean over all of its registers,
+# from which the port budgets count. Each is aimed at that mean. (Commit
+# 8b7f6fa aimed them at their own mean, 22 ps after the clock's in its
+# sign-off run.)
 proc port_register_targets {clock_name} {
   set inputs {}
   set outputs {}
@@ -77,6 +79,7 @@ proc port_register_targets {clock_name} {
   }
   set registers [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
     [get_fanin -to $outputs -startpoints_only -only_cells]]
+  set mean [clock_mean_arrival $clock_name]
   set arrivals {}
   foreach pin [get_pins -quiet -of_objects $registers -filter "is_register_clock == 1"] {
     set cell [get_property $pin instance]
@@ -92,7 +95,6 @@ proc port_register_targets {clock_name} {
       dict set arrivals [get_full_name $pin] $arrival
     }
   }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
   set targets {}
   foreach pin [dict keys $arrivals] {
     dict set targets $pin $mean
@@ -100,9 +102,33 @@ proc port_register_targets {clock_name} {
   return $targets
 }
 
+# Mean late arrival at the clock pins of the clock's registers, macros and
+# tiles left out.
+proc clock_mean_arrival {clock_name} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock_name] -filter "is_register_clock == 1"] {
+    set cell [get_property $pin instance]
+    if {[get_property $cell is_macro] || [string match fakeram* [get_property $cell ref_name]]
+        || [string match attn_tile* [get_property $cell ref_name]]} {
+      continue
+    }
+    set arrival [late_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "no clock arrives at the registers of $clock_name"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
 # Trims the leaf nets of the clock pins in targets, a dict of pin name to
-# target arrival, to a mean offset within limit of target.
-proc trim_clock_groups {targets target limit cells prefix log} {
+# target arrival, to a mean offset within limit of target. With moves 0 a
+# late group is left as it is: a leaf net moved to an earlier tap loads
+# that tap's net, and in commit 8b7f6fa five such moves on the port
+# registers left 192 clock pins at 111.7 ps of slew at TT.
+proc trim_clock_groups {targets target limit cells prefix log {moves 1}} {
   global block
   set serial 0
   set groups {}
@@ -120,7 +146,7 @@ proc trim_clock_groups {targets target limit cells prefix log} {
       }
       set driver [clock_driver [lindex $iterms 0]]
       if {$mean > $target + $limit} {
-        if {$moved || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+        if {!$moves || $moved || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
             || [string match ${prefix}_* [$driver getName]]} {
           puts $log [format "%s: mean offset %.1f ps, left with no earlier tap" $net $mean]
           break
