@@ -31,6 +31,17 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# SRAM LEAD TRIM
+# Routing moved the leads of the staging SRAMs by 2 to 8 ps from their
+# figures on global routes (one of them from 56.1 to 61.1 ps in the run
+# before this trim), so a lead outside the trim band on extracted wires is
+# trimmed here with a buffer at its clock pin, before the repairs.
+set srams [get_cells -hierarchical -filter "ref_name =~ $sram_pattern"]
+write_sram_leads $::env(REPORT_DIR)/sram_lead_route.rpt $srams
+set trim_log [open $::env(REPORT_DIR)/sram_lead_eco_trim.rpt w]
+trim_sram_leads $srams {*}$sram_lead_trim $sram_lead_window $trim_buffers $trim_log 1
+close $trim_log
+
 # The setup repair can leave a new buffer weak for a long net, so slew is
 # repaired after it, and hold last.
 foreach mode $hold_modes {

@@ -72,10 +72,14 @@ proc window_margin {lead window} {
   return [expr {min($lead - $low, $high - $lead)}]
 }
 
-proc trim_sram_leads {srams low high window cells log} {
+# With routed 1 the layout is routed and extracted: a lead is only trimmed
+# by a buffer, no clock pin moves to another net, and the caller's
+# incremental route routes the new nets.
+proc trim_sram_leads {srams low high window cells log {routed 0}} {
   global block
   set dbu [$block getDefUnits]
   set serial 0
+  set prefix [expr {$routed ? "sram_lead_eco" : "sram_lead"}]
   foreach sram $srams {
     set name [get_full_name $sram]
     set iterm [[$block findInst $name] findITerm clk]
@@ -92,7 +96,7 @@ proc trim_sram_leads {srams low high window cells log} {
       }
       set driver [clock_driver $iterm]
       if {$lead < $low} {
-        if {$moved || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [string match sram_lead_* [$driver getName]]} {
+        if {$routed || $moved || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [string match sram_lead_* [$driver getName]]} {
           puts $log [format "%s: lead %.1f ps, left with no earlier tap" $name $lead]
           break
         }
@@ -110,11 +114,15 @@ proc trim_sram_leads {srams low high window cells log} {
       set box [$iterm getBBox]
       set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
       incr serial
-      global_route -start_incremental
+      if {!$routed} {
+        global_route -start_incremental
+      }
       insert_buffer -buffer_cell [lindex $cells 0] -load_pins [list [get_pins $name/clk]] \
-        -location $location -buffer_name sram_lead_$serial -net_name sram_lead_net_$serial]
-      global_route -end_incremental
-      estimate_parasitics -global_routing
+        -location $location -buffer_name ${prefix}_$serial -net_name ${prefix}_net_$serial
+      if {!$routed} {
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+      }
       set buffer [clock_driver $iterm]
       set best ""
       set best_lead ""
@@ -129,13 +137,17 @@ proc trim_sram_leads {srams low high window cells log} {
       if {[window_margin $best_lead $window] <= [window_margin $lead $window]} {
         set feed [input_net $buffer]
         set own_net [$iterm getNet]
-        global_route -start_incremental
+        if {!$routed} {
+          global_route -start_incremental
+        }
         $iterm disconnect
         $iterm connect $feed
         odb::dbInst_destroy $buffer
         odb::dbNet_destroy $own_net
-        global_route -end_incremental
-        estimate_parasitics -global_routing
+        if {!$routed} {
+          global_route -end_incremental
+          estimate_parasitics -global_routing
+        }
         puts $log [format "%s: lead %.1f ps, no buffer size leaves it deeper in the window" $name $lead]
         break
       }
