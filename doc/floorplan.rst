@@ -369,7 +369,10 @@ global routes, where the wire estimates are close to the routed ones.
   one gets a buffer at the SRAM's clock pin, of the size that leaves it
   deepest inside the window. A short one takes its clock from the input of
   its leaf buffer. Against the pin's 25 fF, a buffer delays by 17 ps at
-  least, so a lead just under 60 ps is often best left alone.
+  least, so a lead just under 60 ps is often best left alone there.
+  Detailed routing moves a staging SRAM's lead by 2 to 8 ps, so the ECO
+  stage reads the leads again on extracted wires and buffers any lead still
+  over 56 ps before its repairs.
 * A stage's target is the arrival at its tile's clock pin plus the mean
   arrival at the tile's capture registers, which the tile's views give
   (``attn_tile_capture.rpt``, 174.5 ps at SS). The stages are trimmed a leaf
@@ -381,7 +384,17 @@ global routes, where the wire estimates are close to the routed ones.
 The test enables are buffered by a repair
 with their case analysis lifted, because repair leaves a constant net alone.
 The leaf buffers of the interface column's registers join its group and
-stand among them, so that their pins see 33 ps of slew at TT at most.
+stand among them, so that their pins see 33 ps of slew at TT at most. A
+clock buffer higher in the tree joins the group where the tree builder
+placed it, because moving it to the middle of its loads lengthens its input
+wire and makes its whole subtree late.
+
+The registers next to the data ports must be clocked within 37.0 ps (5% of
+the period) of the clock's mean arrival over all its registers, at every
+corner. On global routes, a leaf net whose port registers lie more than
+12 ps early on average gets a buffer ahead of them. A late leaf net is left
+alone, because moving it to an earlier net loads that net and slows its
+clock edges.
 
 Results
 -------

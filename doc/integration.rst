@@ -6,12 +6,16 @@ eight placed copies of the hardened tile ``attn_tile``. The chip sees only
 the top. These notes give what the chip needs beyond the port list of the
 Colmar-ATTN interface document.
 
-Every figure here comes from the f2a5038 build: both levels laid out from
-commit f2a5038 with the RTL of commit 1d94c62, their hand-off views, the
-flat checks run on those views (``make clock-tree`` and ``make
-flat-timing``) and the tile's whole sign-off run. The top's sign-off run of
-the same build was still running when these notes were written, so the
-top's IR drop and power are left to that run and marked as such.
+Every figure here comes from the ee88c78 build unless it names another
+build. Both levels of that build were laid out from commit ee88c78 with the
+RTL of commit 1d94c62, and the figures are taken from its hand-off views,
+from the flat checks run on those views (``make clock-tree`` and ``make
+flat-timing``) and from the scan, reset and simulation runs named in each
+section. The tile's layout is the same as in the earlier builds. Only the
+top's flow changed, as the section Changes from the f2a5038 build explains.
+The Power section still holds the figures of the f2a5038 build, because the
+top's release sign-off run, which measures the top's IR drop and power, had
+not ended when these notes were written.
 
 Views
 -----
@@ -39,7 +43,7 @@ fast clock-to-output.
      - ``colmar_attn_SS.lib``, ``_TT.lib``, ``_FF.lib``
    * - scan netlist, after the ECO
      - ``attn_tile.v`` (40,412 cells)
-     - ``colmar_attn.v`` (92,809 cells and SRAMs)
+     - ``colmar_attn.v`` (92,540 cells and 13 SRAMs)
    * - parasitics, extracted after the ECO
      - ``attn_tile.spef``
      - ``colmar_attn.spef``
@@ -51,7 +55,9 @@ fast clock-to-output.
      - none
 
 The cell counts leave out fillers, decaps and taps. With them the top's
-netlist holds 297,080 instances and the tile's 71,174.
+netlist holds 297,027 instances and the tile's 71,174. SLVT cells make up
+9.2% of the tile's cells (3,705 of 40,412) and 14.4% of the top's (13,361
+of 92,540).
 
 The delivered SDCs stand alone. Their port delays count from the clock pin
 of the register nearest the mean clock arrival, and that pin is written out
@@ -61,7 +67,7 @@ so a flow sets ``sdc_corner`` to ``SS``, ``TT`` or ``FF`` before it reads
 the file. A flow that times the block as a macro, where the pin is hidden,
 adds the mean arrival of the table below to each budget instead.
 
-.. list-table:: Mean clock arrival at the registers, ps (f2a5038 build, delivered SDCs)
+.. list-table:: Mean clock arrival at the registers, ps (ee88c78 build, delivered SDCs)
    :header-rows: 1
 
    * - Level, clock
@@ -69,19 +75,19 @@ adds the mean arrival of the table below to each budget instead.
      - TT
      - FF
    * - top, ``clk``
-     - 454.8
-     - 344.4
-     - 282.5
+     - 450.9
+     - 341.3
+     - 280.1
    * - top, ``cfg_clk``
-     - 144.6
-     - 105.7
-     - 84.7
+     - 145.1
+     - 106.0
+     - 85.1
    * - tile, ``clk``
      - 184.2
      - 136.5
      - 110.7
 
-The reference pins arrive early and late at 423.8 and 485.8 ps for the
+The reference pins arrive early and late at 419.9 and 482.0 ps for the
 top's ``clk`` at SS, and at 168.4 and 199.9 ps for the tile's. The views
 step checked each delivered SDC against the project's at every corner and
 in both modes (``deliver_sdc_check_*.log``). All 1,405 ports of the top and
@@ -102,7 +108,7 @@ with the clock on M6 and M7, and leaves M8 and M9 to the supplies. The tile
 routes signals on M2 to M5 with its clock on M4 and M5, below its own M6
 supply pins.
 
-.. list-table:: Top pins (f2a5038 build, ``colmar_attn.lef``)
+.. list-table:: Top pins (ee88c78 build, ``colmar_attn.lef``)
    :header-rows: 1
 
    * - Ports
@@ -184,7 +190,7 @@ Clocks
   asynchronous, and the block crosses between them itself.
 * Insertion delay and skew are measured flat over the top and its tiles at
   SS with 5% derates, from the ``clk`` port to every flop and SRAM (``make
-  clock-tree`` on the f2a5038 build):
+  clock-tree`` on the ee88c78 build):
 
 .. list-table::
    :header-rows: 1
@@ -196,32 +202,29 @@ Clocks
      - Limit
    * - ``clk``
      - 90,798
-     - 536.1 ps
-     - 112.3 ps
+     - 506.6 ps
+     - 78.2 ps
      - 650 ps, 120 ps
    * - ``cfg_clk``
      - 125
-     - 158.4 ps
-     - 10.2 ps
+     - 163.7 ps
+     - 13.8 ps
      - 650 ps, 120 ps
 
-The latest ``clk`` sink is an output register (``u_out.entry[1][105]``) and
-the earliest a rotation SRAM (423.8 ps). For balancing against its
-neighbours the chip should take the mean arrival of the Views section,
-which the port budgets count from.
+The latest ``clk`` sink is a KV input register (``u_fill.port_beat[82]``)
+and the earliest a KV store SRAM (``u_kv_store.u_kbank_0``, 428.4 ps). For
+balancing against its neighbours the chip should take the mean arrival of
+the Views section, which the port budgets count from.
 
 Inside the block, the tile's views give the mean clock arrival at the 170
 registers behind its broadcast and stall pins: 174.5 ps at SS
 (``attn_tile_capture.rpt``). The top builds each tile's broadcast and stall
-stages to that arrival. Flat, every tile's stages lie within 15.7 ps of the
-mean of its own capture registers (limit 20 ps), the worst being tiles 1
-and 7 (15.7 ps late) and tile 5 (14.5 ps early).
+stages to that arrival. Flat, every tile's stages lie within 16.0 ps of the
+mean of its own capture registers (limit 20 ps), the worst being tile 5
+(16.0 ps early) and tile 7 (15.2 ps late).
 
-The SRAM clocks are built ahead of their input registers. Ten of the 13
-SRAMs lead by 43.1 to 54.8 ps, inside the planned 40 to 60 ps. The first
-three rotation SRAMs (``u_rotate.u_stage_0`` to ``_2``) lead by 61.9 to
-62.5 ps, and ``make clock-tree`` fails them. Flat timing, which includes
-the paths into and out of those SRAMs, meets at both corners.
+The SRAM clocks are built ahead of their input registers. All 13 SRAMs lead
+by 42.9 to 54.1 ps, inside the planned 40 to 60 ps.
 
 Resets
 ------
@@ -232,11 +235,12 @@ Resets
   in both their assertion and their release.
 * Both reset pins are asynchronous. In function mode only the wire to the
   first synchronizer stage is bounded (740.7 ps for ``rst_n``, 4 ns for
-  ``cfg_rst_n``), and hold is not checked. The bounds are met by 329.3 and
-  3,865.0 ps at SS.
+  ``cfg_rst_n``), and hold is not checked. The bounds are met by 321.2 and
+  3,869.6 ps at SS.
 
-``make reset-x`` found no control output unknown in the 556 ``clk`` and 38
-``cfg_clk`` cycles after resets of 64 and 8 cycles.
+On the ee88c78 build, ``make reset-x`` found no control output unknown in
+the 556 ``clk`` and 38 ``cfg_clk`` cycles after resets of 64 ``clk`` and 8
+``cfg_clk`` cycles.
 
 Scan
 ----
@@ -246,7 +250,7 @@ Shift runs at 100 MHz with ``scan_en`` and ``scan_mode`` both 1.
 ``SDFH`` with only an inverting output, so each chain inverts once a flop,
 and a pattern comes out inverted when its chain has an odd length.
 
-.. list-table:: Scan chains (f2a5038 build, ``scan_chains.rpt`` of both levels)
+.. list-table:: Scan chains (ee88c78 build, ``scan_chains.rpt`` of both levels)
    :header-rows: 1
 
    * - Chains
@@ -266,9 +270,11 @@ and a pattern comes out inverted when its chain has an odd length.
      - 923 or 924 (tile chains 0, 2, 4, 6, 8: 923)
      - ``scan_in[20:99]``, ``scan_out[20:99]``
 
-The block has 100 chains and 90,897 scan flops. ``make scan-shift-top``
-shifted a pattern through all 100 chains on the placed netlists (1,180
-shifts at 10 ns), and ``make scan-shift-tile`` through the tile's ten.
+The block has 100 chains and 90,897 scan flops. On the placed netlists of
+the ee88c78 build, ``make scan-shift-top`` shifted a pattern through all 100
+chains (125 to 924 flops), and every chain returned it after 1,180 shifts at
+10 ns. ``make scan-shift-tile`` did the same for the tile's ten chains of
+923 and 924 flops.
 
 Port timing
 -----------
@@ -276,18 +282,18 @@ Port timing
 The views step writes this table into ``build/colmar_attn/sdc/ports_func.rst``
 from the delivered function-mode SDC, with the router's timing on the
 flow's extracted SPEF. Each row is one bus or pin with one budget, and gives
-its worst slack in ps. The worst port setup is ``kv_tdata`` at SS (+9.6 ps,
-``kv_tdata[38]``), and the worst port hold is ``kv_tdata`` at FF (+10.6
-ps).
+its worst slack in ps. The worst port setup is ``kv_tdata`` at SS (+3.0 ps,
+``kv_tdata[19]``), and the worst port hold is ``kv_tdata`` at FF (+10.3 ps,
+``kv_tdata[189]``).
 
 In shift mode every port budget is 4 ns. The worst port setup slack there
-is 5,454.1 ps (``cfg_req``) and the reset bound 3,119.4 ps (``rst_n``),
+is 5,453.5 ps (``cfg_req``) and the reset bound 3,112.2 ps (``rst_n``),
 both at SS, and port hold is the same as in function mode. The tile's
 tables are written beside it in ``build/attn_tile/sdc/``. Its worst port
 setup is ``stall`` at SS (+116.1 ps) and its worst hold ``scan_in`` at FF
 (+13.1 ps).
 
-.. list-table:: Port slack in function mode, ps (f2a5038 build)
+.. list-table:: Port slack in function mode, ps (ee88c78 build)
    :header-rows: 1
 
    * - Ports
@@ -306,53 +312,53 @@ setup is ``stall`` at SS (+116.1 ps) and its worst hold ``scan_in`` at FF
      - output
      - cfg_clk
      - 0.0 to 4000.0
-     - 5568.0
-     - 5708.5
-     - 5786.8
-     - 326.8
-     - 218.9
-     - 156.0
+     - 5625.4
+     - 5749.4
+     - 5819.8
+     - 261.2
+     - 175.7
+     - 129.1
    * - ``cfg_addr[0:15]``
      - 16
      - input
      - cfg_clk
      - 0.0 to 4000.0
-     - 5818.3
-     - 5869.7
-     - 5895.8
-     - 52.0
-     - 28.4
-     - 17.5
+     - 5803.3
+     - 5861.9
+     - 5893.3
+     - 44.4
+     - 23.4
+     - 13.4
    * - ``cfg_rdata[0:31]``
      - 32
      - output
      - cfg_clk
      - 0.0 to 4000.0
-     - 5579.5
-     - 5705.0
-     - 5774.3
-     - 160.6
-     - 107.2
-     - 77.1
+     - 5589.7
+     - 5718.0
+     - 5787.7
+     - 159.0
+     - 107.8
+     - 78.8
    * - ``cfg_req``
      - 1
      - input
      - cfg_clk
      - 0.0 to 4000.0
-     - 5454.1
-     - 5624.4
-     - 5717.9
-     - 93.3
-     - 58.7
-     - 41.0
+     - 5453.5
+     - 5624.2
+     - 5717.4
+     - 100.3
+     - 63.5
+     - 44.4
    * - ``cfg_rst_n``
      - 1
      - input
      - none
      - none
-     - 3865.0
-     - 3911.4
-     - 3933.7
+     - 3869.6
+     - 3914.7
+     - 3936.2
      - none
      - none
      - none
@@ -361,218 +367,218 @@ setup is ``stall`` at SS (+116.1 ps) and its worst hold ``scan_in`` at FF
      - input
      - cfg_clk
      - 0.0 to 4000.0
-     - 5803.5
-     - 5861.4
-     - 5892.1
-     - 44.8
-     - 23.6
-     - 13.3
+     - 5801.1
+     - 5860.5
+     - 5890.6
+     - 41.3
+     - 23.1
+     - 12.2
    * - ``cfg_we``
      - 1
      - input
      - cfg_clk
      - 0.0 to 4000.0
-     - 5805.0
-     - 5863.3
-     - 5893.6
-     - 61.1
-     - 37.0
-     - 22.0
+     - 5804.3
+     - 5858.5
+     - 5887.0
+     - 73.4
+     - 44.6
+     - 29.8
    * - ``kv_tdata[0:511]``
      - 512
      - input
      - clk
      - 0.0 to 400.0
-     - 9.6
-     - 111.1
-     - 158.6
-     - 39.1
-     - 20.1
-     - 10.6
+     - 3.0
+     - 107.2
+     - 161.4
+     - 44.6
+     - 21.6
+     - 10.3
    * - ``kv_tlast``
      - 1
      - input
      - clk
      - 0.0 to 400.0
-     - 35.9
-     - 129.8
-     - 178.3
-     - 83.0
-     - 42.9
-     - 20.1
+     - 47.1
+     - 136.3
+     - 182.3
+     - 78.6
+     - 39.4
+     - 20.2
    * - ``kv_tready``
      - 1
      - output
      - clk
      - 0.0 to 400.0
-     - 100.9
-     - 142.1
+     - 78.6
+     - 154.2
      - 177.6
-     - 139.4
-     - 85.3
-     - 65.4
+     - 113.4
+     - 95.8
+     - 65.3
    * - ``kv_tuser[0:17]``
      - 18
      - input
      - clk
      - 0.0 to 400.0
-     - 20.3
-     - 117.0
-     - 168.0
-     - 71.7
-     - 33.9
-     - 13.3
+     - 22.0
+     - 118.0
+     - 167.3
+     - 55.1
+     - 28.1
+     - 15.4
    * - ``kv_tvalid``
      - 1
      - input
      - clk
      - 0.0 to 400.0
-     - 18.2
-     - 109.0
-     - 153.1
-     - 58.1
-     - 33.4
-     - 18.7
+     - 24.2
+     - 115.4
+     - 161.2
+     - 59.2
+     - 36.4
+     - 22.6
    * - ``kwb_data[0:63]``
      - 64
      - output
      - clk
      - 0.0 to 330.0
-     - 33.0
-     - 122.6
-     - 186.6
-     - 130.4
-     - 68.6
-     - 46.3
+     - 7.6
+     - 142.3
+     - 195.8
+     - 107.2
+     - 89.9
+     - 55.6
    * - ``kwb_last``
      - 1
      - output
      - clk
      - 0.0 to 330.0
-     - 75.5
-     - 155.9
-     - 218.3
-     - 221.6
-     - 127.9
-     - 89.9
+     - 45.2
+     - 170.9
+     - 222.8
+     - 177.3
+     - 131.5
+     - 84.6
    * - ``kwb_ready``
      - 1
      - input
      - clk
      - 0.0 to 330.0
-     - 16.7
-     - 128.8
-     - 185.3
-     - 66.8
-     - 38.2
-     - 24.0
+     - 26.7
+     - 135.4
+     - 190.4
+     - 92.4
+     - 52.5
+     - 31.6
    * - ``kwb_valid``
      - 1
      - output
      - clk
      - 0.0 to 330.0
-     - 133.7
-     - 186.8
-     - 234.7
-     - 181.1
-     - 105.1
-     - 77.6
+     - 68.8
+     - 180.7
+     - 225.9
+     - 176.2
+     - 130.2
+     - 84.6
    * - ``out_tdata[0:255]``
      - 256
      - output
      - clk
      - 0.0 to 330.0
-     - 12.3
-     - 99.3
-     - 154.9
-     - 142.4
-     - 84.8
-     - 64.6
+     - 9.9
+     - 134.7
+     - 177.9
+     - 116.4
+     - 87.6
+     - 51.3
    * - ``out_tlast``
      - 1
      - output
      - clk
      - 0.0 to 330.0
-     - 85.6
-     - 161.8
-     - 211.6
-     - 196.8
-     - 119.8
-     - 87.6
+     - 89.0
+     - 186.7
+     - 221.8
+     - 96.2
+     - 80.2
+     - 49.9
    * - ``out_tready``
      - 1
      - input
      - clk
      - 0.0 to 330.0
-     - 20.2
-     - 121.9
-     - 173.7
-     - 35.1
-     - 21.4
-     - 13.3
+     - 21.9
+     - 124.9
+     - 175.6
+     - 64.0
+     - 39.1
+     - 26.3
    * - ``out_tvalid``
      - 1
      - output
      - clk
      - 0.0 to 330.0
-     - 48.8
-     - 138.5
-     - 201.5
-     - 222.7
-     - 138.7
-     - 101.7
+     - 108.5
+     - 203.6
+     - 237.5
+     - 137.6
+     - 111.4
+     - 75.6
    * - ``q_tdata[0:255]``
      - 256
      - input
      - clk
      - 0.0 to 300.0
-     - 99.2
-     - 210.1
-     - 262.7
-     - 51.3
-     - 23.9
-     - 10.7
+     - 110.6
+     - 217.2
+     - 269.1
+     - 50.1
+     - 23.0
+     - 10.4
    * - ``q_tlast``
      - 1
      - input
      - clk
      - 0.0 to 300.0
-     - 102.7
-     - 205.6
-     - 256.9
-     - 92.8
-     - 54.3
-     - 31.7
+     - 115.3
+     - 210.3
+     - 257.9
+     - 85.7
+     - 51.5
+     - 32.6
    * - ``q_tready``
      - 1
      - output
      - clk
      - 0.0 to 300.0
-     - 113.0
-     - 194.9
-     - 254.1
-     - 208.4
-     - 122.0
-     - 84.3
+     - 88.1
+     - 206.6
+     - 255.3
+     - 182.7
+     - 132.2
+     - 83.3
    * - ``q_tvalid``
      - 1
      - input
      - clk
      - 0.0 to 300.0
-     - 64.9
-     - 180.3
-     - 238.6
-     - 113.6
-     - 66.3
-     - 35.2
+     - 68.8
+     - 179.8
+     - 236.1
+     - 101.1
+     - 53.5
+     - 27.4
    * - ``rst_n``
      - 1
      - input
      - none
      - none
-     - 329.3
-     - 472.0
-     - 550.4
+     - 321.2
+     - 466.3
+     - 545.5
      - none
      - none
      - none
@@ -592,23 +598,23 @@ setup is ``stall`` at SS (+116.1 ps) and its worst hold ``scan_in`` at FF
      - input
      - cfg_clk
      - 0.0 to 4000.0
-     - 5849.4
-     - 5888.6
-     - 5912.6
-     - 44.8
-     - 25.2
-     - 13.2
+     - 5830.0
+     - 5877.6
+     - 5904.3
+     - 59.3
+     - 33.9
+     - 18.9
    * - ``scan_in[1:99]``
      - 99
      - input
      - clk
      - 0.0 to 296.3
-     - 87.2
-     - 189.9
-     - 241.5
-     - 58.0
-     - 31.5
-     - 14.7
+     - 91.6
+     - 195.1
+     - 247.9
+     - 54.9
+     - 31.0
+     - 12.8
    * - ``scan_mode``
      - 1
      - input
@@ -625,37 +631,37 @@ setup is ``stall`` at SS (+116.1 ps) and its worst hold ``scan_in`` at FF
      - output
      - cfg_clk
      - 0.0 to 4000.0
-     - 5773.5
-     - 5833.8
-     - 5867.4
-     - 162.6
-     - 112.4
-     - 84.4
+     - 5668.6
+     - 5749.4
+     - 5789.6
+     - 263.8
+     - 195.9
+     - 153.2
    * - ``scan_out[1:99]``
      - 99
      - output
      - clk
      - 0.0 to 296.3
-     - 69.5
-     - 160.9
-     - 217.5
-     - 123.2
-     - 80.3
-     - 52.5
+     - 29.5
+     - 150.3
+     - 197.7
+     - 123.7
+     - 83.9
+     - 52.6
 
 Flat timing
 -----------
 
 ``make flat-timing`` times the top and its eight tiles flat from the views
 and delivered SDCs of both levels, one corner and mode a session, in the
-router. On the f2a5038 build it met setup and hold in both modes at SS and
+router. On the ee88c78 build it met setup and hold in both modes at SS and
 FF. Clock arrivals below are the clock network delay at the launch and
 capture registers. The worst setup paths in function mode are port paths,
 the same as in the port table, and every worst hold path lies inside one
 tile and ends at a scan input. The eight tiles give the same hold slack to
 0.01 ps.
 
-.. list-table:: Worst flat paths (f2a5038 build)
+.. list-table:: Worst flat paths (ee88c78 build)
    :header-rows: 1
 
    * - Mode, corner, check
@@ -664,27 +670,27 @@ tile and ends at a scan input. The eight tiles give the same hold slack to
      - To
      - Launch, capture clock
    * - func SS setup
-     - +9.6 ps
-     - ``kv_tdata[38]``
-     - ``u_fill.port_beat[38]``
-     - port, 430.2 ps
+     - +3.0 ps
+     - ``kv_tdata[19]``
+     - ``u_fill.port_beat[19]``
+     - port, 431.3 ps
    * - func SS hold
      - +20.6 ps
      - ``u_tile_5/u_weight.w3_mv[7]``
      - ``u_tile_5/u_weight.w4_lo[1]`` (scan input)
-     - 412.9, 475.9 ps
+     - 412.1, 475.1 ps
    * - func FF setup
-     - +153.1 ps
+     - +161.2 ps
      - ``kv_tvalid``
-     - ``u_fill.port_wr``
-     - port, 279.4 ps
+     - ``u_fill.port_valid[1]``
+     - port, 271.7 ps
    * - func FF hold
      - +8.1 ps
-     - ``u_tile_2/u_softmax.x2_slope_lo[9]``
-     - ``u_tile_2/u_softmax.x1_frac[2]`` (scan input)
-     - 264.1, 303.8 ps
+     - ``u_tile_0/u_softmax.x2_slope_lo[9]``
+     - ``u_tile_0/u_softmax.x1_frac[2]`` (scan input)
+     - 258.2, 297.2 ps
    * - shift SS setup
-     - +175.3 ps
+     - +255.2 ps
      - ``u_regs.u_cfg.addr_q[2]``
      - ``u_regs.u_clk.cross_rdata[1]``
      - crossing bound, latency not counted
@@ -692,23 +698,23 @@ tile and ends at a scan input. The eight tiles give the same hold slack to
      - +20.6 ps
      - ``u_tile_5/u_weight.w3_mv[7]``
      - ``u_tile_5/u_weight.w4_lo[1]`` (scan input)
-     - 412.9, 475.9 ps
+     - 412.1, 475.1 ps
    * - shift FF setup
-     - +418.0 ps
+     - +462.3 ps
      - ``u_regs.u_cfg.addr_q[2]``
      - ``u_regs.u_clk.cross_rdata[1]``
      - crossing bound, latency not counted
    * - shift FF hold
      - +8.1 ps
-     - ``u_tile_2/u_softmax.x2_slope_lo[9]``
-     - ``u_tile_2/u_softmax.x1_frac[2]`` (scan input)
-     - 264.1, 303.8 ps
+     - ``u_tile_0/u_softmax.x2_slope_lo[9]``
+     - ``u_tile_0/u_softmax.x1_frac[2]`` (scan input)
+     - 258.2, 297.2 ps
 
 The check also reports the paths from the top's broadcast and stall stages
 (``u_bcast``) into the tiles' capture registers, over all eight tiles. They
 meet with no exception:
 
-.. list-table:: Stall and broadcast paths, worst slack in ps (f2a5038 build)
+.. list-table:: Stall and broadcast paths, worst slack in ps (ee88c78 build)
    :header-rows: 1
 
    * - Mode, corner
@@ -717,30 +723,30 @@ meet with no exception:
      - Stall hold
      - Broadcast hold
    * - func SS
-     - 228.7
-     - 139.9
-     - 132.8
-     - 122.8
+     - 227.1
+     - 141.4
+     - 130.1
+     - 121.4
    * - func FF
-     - 473.0
-     - 423.4
-     - 49.5
-     - 53.1
+     - 472.2
+     - 419.9
+     - 48.8
+     - 52.0
    * - shift SS
-     - 9,488.0
-     - 9,399.2
-     - 132.8
-     - 122.8
+     - 9,486.4
+     - 9,400.7
+     - 130.1
+     - 121.4
    * - shift FF
-     - 9,732.3
-     - 9,682.7
-     - 49.5
-     - 53.1
+     - 9,731.5
+     - 9,679.2
+     - 48.8
+     - 52.0
 
-The worst broadcast setup is ``u_bcast.g_column[0].v[23]`` into tile 0 at
-SS, and the worst stall hold ``u_bcast.g_column[2].stall_pins[0]`` into
+The worst broadcast setup is ``u_bcast.g_column[0].qload[0]`` into tile 0
+at SS, and the worst stall hold ``u_bcast.g_column[2].stall_pins[0]`` into
 tile 2 at FF. The flow's own timing of the top after its ECO, on its
-extracted wires, read +8.9 ps of setup at SS and +10.2 ps of hold at FF in
+extracted wires, read +3.0 ps of setup at SS and +10.3 ps of hold at FF in
 function mode (``eco.rpt``).
 
 Stall injection
@@ -749,11 +755,11 @@ Stall injection
 The ``stall_injection`` test replays the workload case with random gaps at
 the KV source and random refusals at both output sinks, checks every beat
 bit for bit and counts the tokens fed (Colmar-ATTN verification plan, Stall
-injection). We ran it from commit f2a5038 with ``THREADS=3``, on the RTL
-(``make stall-injection``) and on the routed netlists of both levels from
-``build/*/views/`` (``make stall-injection-netlist``):
+injection). On the ee88c78 build we ran it with ``THREADS=4`` and seed 1,
+on the RTL (``make stall-injection``) and on the routed netlists of both
+levels from ``build/*/views/`` (``make stall-injection-netlist``):
 
-.. list-table:: Stall injection (f2a5038 build)
+.. list-table:: Stall injection (ee88c78 build, seed 1)
    :header-rows: 1
 
    * - Run
@@ -761,62 +767,82 @@ injection). We ran it from commit f2a5038 with ``THREADS=3``, on the RTL
      - Tokens in, fed
      - Unstalled cycles a token
      - Runtime
-   * - RTL, seed 1
+   * - RTL
      - 256 of 256, 36 of 36
      - 768, 768
      - 8.000
      - 1 s
-   * - netlists, seed 1
+   * - netlists
      - 256 of 256, 36 of 36
      - 768, 768
      - 8.000
-     - 4 s (5 s when repeated)
+     - 6 s
 
-Both runs refused the output for 4,037 cycles and stalled the tiles for
-4,145, and the last output beat left in the same cycle (12,011). Seeds 2
-and 3 also passed on both. ``make bench-32`` ran the workload at 32 lanes
-on the RTL and passed in 1 s, at 4.000 cycles a token.
+Both runs gave the same counts. The KV source was idle for 2,055 cycles and
+refused for 3,888, the output was refused for 4,037 cycles (at most 685 in a
+row) and the writeback for 348 (at most 219 in a row). The tiles were
+stalled for 4,145 cycles, and the last output beat left in cycle 12,011.
+Seeds 2 and 3 were not rerun on the ee88c78 build. They passed on the RTL
+and on the netlists of the f2a5038 build only.
 
-Release build
--------------
+``make bench-32`` ran the workload at 32 lanes on the RTL of the ee88c78
+build with ``THREADS=4``. It passed in 1 s and took 4,563 cycles, at 4.000
+cycles a token.
 
-The release build is commit 8b7f6fa. It differs from the f2a5038 build
-above in one step of the top's flow: the registers next to the data ports
-are trimmed on global routes to the mean clock arrival of all of them, as
-the stages are, because sign-off read 47.9 ps of port skew at SS against
-37.0 ps on the f2a5038 layout. The tile is byte-identical. The figures that
-changed, from ``make clock-tree`` and ``make flat-timing`` on the release
-build's views:
+Changes from the f2a5038 build
+------------------------------
 
-.. list-table::
+The ee88c78 build differs from the f2a5038 build in two steps of the top's
+flow. The tile is laid out as before.
+
+* Interface column. A clock buffer that drives other clock buffers now
+  joins the column where the tree builder placed it. Before, it was moved
+  to the middle of its loads, which lengthened its input wire by up to
+  40 um and made the port registers up to 44 ps late. The port registers
+  are then trimmed on global routes towards the clock's mean arrival over
+  all registers, and only early leaf nets are delayed.
+* ECO stage. Before its repairs, the ECO stage now trims the clock lead of
+  an SRAM on the extracted wires, with a buffer at the SRAM's clock pin.
+  This took ``u_rotate.u_stage_2`` from 61.1 to 42.9 ps, so all 13 SRAM
+  leads now lie within the planned 40 to 60 ps.
+
+Sign-off's port skew at SS fell from 47.9 ps on the f2a5038 build to
+25.8 ps, against a limit of 37.0 ps. The 25.8 ps was measured by
+``signoff run --only clocks,slack,electrical`` on the build of commit
+12c53c6, whose top flow is that of ee88c78 without the ECO change. It has
+not yet been measured on the ee88c78 build itself. The other figures that
+changed come from ``make clock-tree`` and ``make flat-timing`` on the views
+of each build:
+
+.. list-table:: Figures that changed
    :header-rows: 1
 
    * - Figure
      - f2a5038 build
-     - release build (8b7f6fa)
+     - ee88c78 build
+   * - port skew at SS, sign-off (limit 37.0 ps)
+     - 47.9 ps
+     - 25.8 ps (12c53c6 build)
    * - flat ``clk`` insertion, skew
      - 536.1 ps, 112.3 ps
-     - 539.2 ps, 114.1 ps
-   * - SRAM leads
+     - 506.6 ps, 78.2 ps
+   * - flat ``cfg_clk`` insertion, skew
+     - 158.4 ps, 10.2 ps
+     - 163.7 ps, 13.8 ps
+   * - SRAM leads (limits 40 to 60 ps)
      - 43.1 to 62.5 ps
-     - 43.1 to 62.2 ps (three rotation staging SRAMs over 60 ps)
+     - 42.9 to 54.1 ps
    * - stage offsets, worst of eight tiles
      - 15.7 ps
-     - 16.2 ps
+     - 16.0 ps
    * - flat setup, func SS, whole design
      - +9.6 ps
-     - +0.7 ps
-   * - flat hold, FF, whole design
-     - +8.1 ps
-     - +8.1 ps
+     - +3.0 ps
    * - flat stall and broadcast paths, worst setup (SS) and hold (FF)
      - +139.9 ps, +49.5 ps
-     - +139.2 ps, +49.2 ps
+     - +141.4 ps, +48.8 ps
 
-The port table above is that of the f2a5038 build. The release build's
-own port table is written by its views step (``build/colmar_attn/sdc/``),
-and sign-off's clock check holds its port skew (top sign-off of the release
-build).
+Flat hold over the whole design is +8.1 ps at FF on both builds.
 
 Status
 ------

@@ -122,6 +122,16 @@ varies from run to run, so neither figure can be set once for all.
      - 10 of 13
      - 8 of 8
      - +0.5 ps
+   * - I (12c53c6)
+     - clock buffers join the interface column in place; port registers aimed at the clock's mean
+     - 12 of 13 (router's figure; flat not run)
+     - not measured flat
+     - +0.4 ps
+   * - J (ee88c78)
+     - SRAM leads trimmed again on extracted wires in the ECO
+     - 13 of 13
+     - 8 of 8
+     - +3.0 ps
 
 A buffer at an SRAM's clock pin delays it by 17 ps at least against the
 pin's 25 fF, so a lead between 57 and 61 ps on global routes has no good
@@ -200,8 +210,8 @@ Final run
 Not checked here: the spine cut table was read on the first 1.6:1 run, not
 on the final one.
 
-Release run
------------
+Release run of 8b7f6fa
+----------------------
 
 ``signoff run --release`` of commit 8b7f6fa gave SIGNOFF PASS for the tile
 (28 checks, setup +53.3 ps, hold +8.0 ps, IR 0.48%) and SIGNOFF FAIL for the
@@ -221,3 +231,81 @@ power, IR and levels checks stopped with "there is no file
 build/signoff/attn_tile/report.json", because the tile's release run had
 been started beside it and had emptied that folder; the record check then
 missed the power figure. These four are not judged on the release layout.
+
+Port skew: the interface column's clock buffers (run I)
+-------------------------------------------------------
+
+Sign-off holds each of the 2,432 port registers within 37.0 ps of the
+clock's mean arrival over all 16,892 register clock pins, not of the port
+registers' own mean. In the 8b7f6fa release run the port registers' mean
+stood 22 ps after the clock's, and the trim of that commit had aimed them at
+their own mean. We read the clock path of the latest register,
+``u_out.entry[1][105]``, at the tree stage and after the ECO, from the
+stage databases: the buffer ``clkbuf_10_14_0_clk`` had moved 42 um, from
+(45.0, 91.5) to (21.6, 56.4) um, and its input wire added 29 ps. Our
+interface column step (``join_interface_column``) had put it in the column's
+group at the middle of its loads, because all its loads were column
+members; each call took one more level of the tree into the column
+(23 buffers at the tree stage, two more on global routes), and the tree
+builder's balance was lost behind them.
+
+The step now lets a clock buffer that drives other clock buffers join the
+column where the tree builder put it. The port-register trim aims at the
+clock's mean and only delays early leaf nets (two buffers in this run); it
+moves no leaf net to an earlier tap, which had caused the slew at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 8b7f6fa (release run)
+     - run I, commit 12c53c6
+   * - port registers against the clock's mean, router, after the ECO
+     - -20.6 to +32.0 ps (against their own mean)
+     - -8.0 to +24.2 ps
+   * - sign-off port skew, SS / TT / FF
+     - 51.3 / 40.5 / 33.8 ps
+     - 25.8 / 22.6 / 20.1 ps (limit 37.0)
+   * - sign-off clock-pin slew at TT
+     - 111.7 ps, 192 pins over
+     - 47.3 ps, none over (limit 60)
+   * - sign-off setup, hold
+     - +9.3 ps, +5.9 ps
+     - +5.8 ps, +6.9 ps
+   * - ECO func SS setup, hold FF
+     - +0.5 ps, +10.1 ps
+     - +0.4 ps, +10.3 ps
+
+Run I's sign-off figures are from ``signoff run --only
+clocks,slack,electrical`` on its build, in a folder of its own.
+
+SRAM leads on extracted wires (run J)
+-------------------------------------
+
+Run I left ``u_rotate.u_stage_2`` at 61.1 ps: 56.1 ps on global routes,
+where no buffer size brought it deeper into the window, and 5 ps more after
+detailed routing. The ECO stage now reads the leads on extracted wires
+before its repairs and trims any outside 44 to 56 ps with a buffer at the
+clock pin, which its incremental route routes. It added one buffer,
+to ``u_stage_2`` (61.1 ps, 45.6 ps with the buffer before routing, 42.9 ps
+routed and extracted).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flat, ``make clock-tree``, ``make flat-timing``)
+     - run J, commit ee88c78
+   * - SRAM leads
+     - 42.9 to 54.1 ps, 13 of 13 inside 40 to 60 ps
+   * - stage offsets, worst of eight tiles
+     - 16.0 ps (``u_tile_5``)
+   * - insertion, skew of ``clk``
+     - 506.6 ps, 78.2 ps
+   * - flat setup, whole design, func SS
+     - +3.0 ps
+   * - flat hold, whole design, FF
+     - +8.1 ps
+   * - stall and broadcast paths, setup SS / hold FF
+     - +141.4 ps / +48.8 ps
+   * - ECO func SS setup, hold FF
+     - +3.0 ps, +10.3 ps
