@@ -477,9 +477,11 @@ signoff: all
 
 # RELEASE
 # The sign-off command's release bars at both levels, on what make signoff built.
-# The tile goes first, since the top's levels check reads its report.
+# The tile goes first, since the top's levels check reads its report. The GDS
+# and views are brought up to date first, because a release run of commit
+# ee88c78's layout read a GDS that an earlier layout had left.
 .PHONY: release
-release:
+release: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).gds) views
 	signoff run signoff/$(TILE).toml -D build=$(BUILD) -D stage=$(call last_stage,$(TILE)) --release -j $(THREADS) \
 	  --out $(BUILD)/signoff/$(TILE)
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -D stage=$(call last_stage,$(TOP)) --release -j $(THREADS) \
