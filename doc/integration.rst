@@ -13,9 +13,8 @@ from the flat checks run on those views (``make clock-tree`` and ``make
 flat-timing``) and from the scan, reset and simulation runs named in each
 section. The tile's layout is the same as in the earlier builds. Only the
 top's flow changed, as the section Changes from the f2a5038 build explains.
-The Power section still holds the figures of the f2a5038 build, because the
-top's release sign-off run, which measures the top's IR drop and power, had
-not ended when these notes were written.
+The IR drop and power figures come from the release sign-off runs of the
+same build.
 
 Views
 -----
@@ -152,10 +151,8 @@ The IR analysis assumes that each rail is fed from its own bumps on a 50 um
 checkerboard, 10 columns by 6 rows, with the first VDD bump at (25, 25) um
 and 16 um pads. Each pad feeds the M9 straps of its rail under it at points
 2 um apart along its length (``signoff/bump_sources.py`` prints them). A
-bump plan with fewer or farther bumps needs the analysis again. The top's
-sign-off run of the f2a5038 build was started on the earlier plan of 9
-columns, which left the east 63 um of the die without bumps, so its drop
-belongs to that plan and the 10-column plan needs a run of its own.
+bump plan with fewer or farther bumps needs the analysis again. The figures
+below are from the release runs of the ee88c78 build, on this plan.
 
 .. list-table:: Static IR drop and power
    :header-rows: 1
@@ -171,17 +168,17 @@ belongs to that plan and the 10-column plan needs a run of its own.
      - 0.44% (3.08 mV)
      - 0.5%
      - 27.75 mW
-     - tile sign-off, f2a5038 build
+     - tile release run
    * - top, each tile's own power counted
-     - from the top's sign-off run
-     - from the top's sign-off run
+     - 2.45% (17.2 mV, at ``u_tile_2``)
+     - 2.34% (16.4 mV, at ``u_tile_0``)
      - 2.5%
-     - from the top's sign-off run
-     - top sign-off, f2a5038 build
+     - 355.4 mW, with the eight tiles
+     - top release run
 
-The top's static drop on this plan, with each tile's own power counted, and
-its power on the workload are to be filled in from the top's sign-off run of
-the f2a5038 build, which had not ended when these notes were written.
+The worst drop lies in the north tile row (y = 259 um). It leaves
+0.05% of the top's share, so a chip bump plan with fewer or farther bumps
+over the tiles must be analysed again.
 
 Clocks
 ------
@@ -807,10 +804,8 @@ flow. The tile is laid out as before.
   leads now lie within the planned 40 to 60 ps.
 
 Sign-off's port skew at SS fell from 47.9 ps on the f2a5038 build to
-25.8 ps, against a limit of 37.0 ps. The 25.8 ps was measured by
-``signoff run --only clocks,slack,electrical`` on the build of commit
-12c53c6, whose top flow is that of ee88c78 without the ECO change. It has
-not yet been measured on the ee88c78 build itself. The other figures that
+25.8 ps on the ee88c78 build (its release run), against a limit of 37.0 ps.
+The other figures that
 changed come from ``make clock-tree`` and ``make flat-timing`` on the views
 of each build:
 
@@ -847,5 +842,5 @@ Flat hold over the whole design is +8.1 ps at FF on both builds.
 Status
 ------
 
-The block is not signed off. The README's status section and
-``signoff/pending`` list what is open.
+Both levels give SIGNOFF PASS with the release bars on the ee88c78 build.
+The README's status section lists what stays open.

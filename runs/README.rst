@@ -217,7 +217,7 @@ does not give. Each row names its record.
      - 0
      - 92,817
      - top_closure.rst
-   * - release-1.0
+   * - release-trial
      - 8b7f6fa
      - both levels, port registers trimmed
      - ECO, release sign-off
@@ -227,4 +227,26 @@ does not give. Each row names its record.
      - -
      - 0
      - 94,507
+     - top_closure.rst
+   * - top-closure-I
+     - 12c53c6
+     - top, clock buffers join the interface column in place
+     - ECO, sign-off clocks, slack, electrical
+     - +5.8 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - -
+     - -
+     - -
+     - top_closure.rst
+   * - release-1.0
+     - ee88c78
+     - both levels, SRAM leads trimmed again in the ECO
+     - ECO, release sign-off
+     - +8.3 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - -
+     - 0
+     - 92,540 (netlist)
      - top_closure.rst

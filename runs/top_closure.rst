@@ -4,7 +4,7 @@ Top closure on the 1.6:1 outline
 We reshaped the tile so that the top reaches about 1.6:1, rewrote two
 register arrays of the top's RTL so that sign-off can read them, and worked
 the clock plan and the remaining sign-off misses at their causes. The release
-layouts are those of commit 8b7f6fa, built with ``make flow-top views-top``
+layouts are those of commit ee88c78, built with ``make flow-top views-top``
 on 4 threads; the RTL is that of commit 1d94c62.
 Every run below ran the top from floorplan to the ECO stage and its views.
 
@@ -309,3 +309,45 @@ routed and extracted).
      - +141.4 ps / +48.8 ps
    * - ECO func SS setup, hold FF
      - +3.0 ps, +10.3 ps
+
+Release run of ee88c78
+----------------------
+
+The first release run of this layout failed LVS, because ``make release``
+did not depend on the GDS and the top's GDS was still the one of the
+8b7f6fa layout:
+
+::
+
+   fail gds/cells: 118567 cells differ between the GDS and the database
+
+The target now brings both GDS files and the views up to date before it
+runs. We stopped that run, wrote the GDS again, and ran the top's release
+again after the tile's, which had passed.
+
+Both release runs passed, the tile's first. Excerpts of the two reports
+(``build/signoff/*/report.json``):
+
+::
+
+   SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+   PASS  clocks   port_skew/func/SS/clk: 0.025781 ns (at most 0.037035),
+                  u_fill.port_beat[82]$_DFFE_PP_/CLK at 0.4797, mean 0.4539
+   PASS  clocks   slew/func/TT: 47.289 ps (at most 60); 0 of 17017 pins over
+   PASS  slack    setup/func/SS: 0.00832 ns, kv_tdata[19] to u_fill.port_beat[19]$_DFFE_PP_/D
+   PASS  slack    hold/func/FF: 0.007016 ns, q_tdata[183] to u_rotate.u_input.in_data[183]$_DFF_P_/D
+   PASS  ir       drop/VDD: 2.4516 % (at most 2.5), 17.2 mV at u_tile_2
+   PASS  ir       drop/VSS: 2.3371 % (at most 2.5), 16.4 mV at u_tile_0
+   PASS  power    total: 355.4 mW on the run test=workload, mode func, corner TT
+   PASS  drc      deck: ran 258 rules
+   PASS  lvs      opens: 0 of 97862 nets open
+   SIGNOFF PASS colmar_attn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's run took 99 minutes. Its mutant check ended after 83 minutes and
+its DRC, over 304 windows, after 99. Its record check compared the 23 figures
+that the ``--record`` run of the same build had written.
+
+Not checked on this build: the stall-injection seeds 2 and 3, which ran on
+the f2a5038 build only, and the spine cut table, read on the first 1.6:1
+run.
