@@ -257,6 +257,9 @@ equivalence: equivalence-tile equivalence-top
 # Each run writes to a folder of its own. The top finds the tile's whole run there.
 LAYOUT_CHECKS ?= sdc,constrained,exceptions,placement,macros,grid,routing,slack
 LAYOUT_JOBS ?= $(THREADS)
+# Whole sign-off runs judge a finished build, so their job count changes no layout.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 define signoff_rules
 bench-$(2):
@@ -278,7 +281,8 @@ layout-$(2): $(BUILD)/$(1)/$(call last_stage,$(1)).odb $(BUILD)/$(1)/$(1).gds
 	  -j $(LAYOUT_JOBS) --out $(BUILD)/signoff/$(1).layout
 
 signoff-$(2): $(BUILD)/$(1)/$(call last_stage,$(1)).odb $(BUILD)/$(1)/$(1).gds $(BUILD)/$(1)/synth.v
-	signoff run signoff/$(1).toml -D build=$(BUILD) -D stage=$(call last_stage,$(1)) -j $(THREADS) --out $(BUILD)/signoff/$(1)
+	signoff run signoff/$(1).toml -D build=$(BUILD) -D stage=$(call last_stage,$(1)) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/$(1)
 endef
 $(eval $(call signoff_rules,$(TILE),tile))
 $(eval $(call signoff_rules,$(TOP),top))
@@ -375,6 +379,15 @@ last_db = $(BUILD)/$(1)/$(call last_stage,$(1)).odb
 slvt-share: $(foreach level,$(LEVELS),$(call last_db,$(level)))
 	@$(PYTHON) checks/slvt_share.py $(foreach level,$(LEVELS),$(level)=$(call last_def,$(level)))
 
+# Cells, flops, area and power of the top by unit, from its last stage and the
+# instance table of its sign-off power check. POWER_TABLE may name another run's.
+POWER_TABLE ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+
+.PHONY: unit-table
+unit-table:
+	@$(PYTHON) checks/unit_table.py $(call last_def,$(TOP)) --lef $(CELL_LEFS) $(RAM_LEFS) $(TILE_LEF) \
+	  --power $(POWER_TABLE)
+
 # The floorplan check measures the tile utilization and the channels, and its
 # logs are read afresh.
 floorplan-figures:
@@ -464,28 +477,56 @@ bench-32:
 	exit $$status
 
 # SIGN-OFF OF EVERY LEVEL
-# Outside CI. The tile is signed off first, since the top's levels check reads
-# its report. The own checks follow, and each prints its PASS and FAIL lines
+# Outside CI. The tile is built first. Its sign-off and equivalence then run
+# beside the top's build, which only needs the tile's views, and the top's
+# sign-off beside its equivalence and the own checks. The top's run goes after
+# the tile's, since its levels, power and IR checks read the tile's report.
+# Only the build steps refresh content sums: the steps beside them take the sums
+# as they stand (CI_SUMS_KEPT, as in CI), because two makes that rewrite one
+# sum at once can rebuild a stage. Each own check prints its PASS and FAIL lines
 # whatever the others gave.
 OWN_CHECKS := reset-x scan-shift-tile scan-shift-top slvt-share floorplan-figures clock-tree flat-timing
+SIGNOFF_LOG := $(BUILD)/signoff/make_signoff
 
-signoff: all
-	$(MAKE) signoff-tile
-	$(MAKE) signoff-top
-	@status=0; for check in $(OWN_CHECKS); do echo "== $$check"; $(MAKE) --no-print-directory $$check || status=1; done; \
-	  exit $$status
+.PHONY: signoff-beside-top-build signoff-top-build signoff-tile-side signoff-beside-top signoff-top-side own-checks
+signoff:
+	@mkdir -p $(SIGNOFF_LOG)
+	@rm -f $(SIGNOFF_LOG)/*.status
+	$(MAKE) --no-print-directory synth-tile flow-tile views-tile $(TILE_GDS)
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-beside-top-build
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-beside-top
+	@status=0; for step in tile-side top-side own-checks; do \
+	  echo "== $$step: $$(cat $(SIGNOFF_LOG)/$$step.status)"; \
+	  test "$$(cat $(SIGNOFF_LOG)/$$step.status)" = 0 || status=1; done; exit $$status
+
+signoff-beside-top-build: signoff-top-build signoff-tile-side
+signoff-beside-top: signoff-top-side own-checks
+
+signoff-top-build:
+	$(MAKE) --no-print-directory synth-top flow-top views-top $(BUILD)/$(TOP)/$(TOP).gds
+
+signoff-tile-side:
+	@status=0; $(MAKE) --no-print-directory CI_SUMS_KEPT=1 signoff-tile || status=1; \
+	  $(MAKE) --no-print-directory CI_SUMS_KEPT=1 equivalence-tile || status=1; \
+	  echo $$status > $(SIGNOFF_LOG)/tile-side.status
+
+signoff-top-side:
+	@status=0; $(MAKE) --no-print-directory CI_SUMS_KEPT=1 signoff-top || status=1; \
+	  echo $$status > $(SIGNOFF_LOG)/top-side.status
+
+own-checks:
+	@status=0; $(MAKE) --no-print-directory CI_SUMS_KEPT=1 equivalence-top || status=1; \
+	  for check in $(OWN_CHECKS); do echo "== $$check"; \
+	  $(MAKE) --no-print-directory CI_SUMS_KEPT=1 $$check || status=1; done; \
+	  echo $$status > $(SIGNOFF_LOG)/own-checks.status
 
 # RELEASE
-# The sign-off command's release bars at both levels, on what make signoff built.
-# The tile goes first, since the top's levels check reads its report. The GDS
-# and views are brought up to date first, because a release run of commit
-# ee88c78's layout read a GDS that an earlier layout had left.
+# The whole sign-off of every level with the sign-off command's release bars, on
+# a build that make signoff brings up to date, so that GDS, views and sign-off
+# come from one build.
 .PHONY: release
-release: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(level).gds) views
-	signoff run signoff/$(TILE).toml -D build=$(BUILD) -D stage=$(call last_stage,$(TILE)) --release -j $(THREADS) \
-	  --out $(BUILD)/signoff/$(TILE)
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -D stage=$(call last_stage,$(TOP)) --release -j $(THREADS) \
-	  --out $(BUILD)/signoff/$(TOP)
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # CI
 # The steps run side by side in the lanes of ci.mk. Every step runs, whatever the
