@@ -6,6 +6,7 @@ module attn_sram_256x128 (
   input  logic [7:0]   addr,
   input  logic [127:0] wdata,
   input  logic         capture,     // take the macro output into rdata this cycle
+  input  logic         test_enable, // scan_en
   output logic [127:0] rdata
 );
 
@@ -21,10 +22,17 @@ module attn_sram_256x128 (
   );
 
   // READ CAPTURE
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      rdata <= macro_out;
-    end
+  logic capture_clk;
+
+  attn_icg u_capture_icg (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rdata <= macro_out;
   end
 
 endmodule

@@ -3,6 +3,7 @@ module attn_kv_store (
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 stall_next,
+  input  logic                 scan_en,
 
   // READ REQUESTS
   input  logic [3:0]           k_read_bank,         // planned K read, one-hot
@@ -81,95 +82,104 @@ module attn_kv_store (
 
   // K BANKS
   attn_sram_256x128 u_kbank_0 (
-    .clk     (clk),
-    .ce      (k_ce[0]),
-    .we      (k_write_done[0]),
-    .addr    (k_addr[0]),
-    .wdata   (k_write_data[0]),
-    .capture (k_capture[0]),
-    .rdata   (k_word[0])
+    .clk         (clk),
+    .ce          (k_ce[0]),
+    .we          (k_write_done[0]),
+    .addr        (k_addr[0]),
+    .wdata       (k_write_data[0]),
+    .capture     (k_capture[0]),
+    .test_enable (scan_en),
+    .rdata       (k_word[0])
   );
 
   attn_sram_256x128 u_kbank_1 (
-    .clk     (clk),
-    .ce      (k_ce[1]),
-    .we      (k_write_done[1]),
-    .addr    (k_addr[1]),
-    .wdata   (k_write_data[1]),
-    .capture (k_capture[1]),
-    .rdata   (k_word[1])
+    .clk         (clk),
+    .ce          (k_ce[1]),
+    .we          (k_write_done[1]),
+    .addr        (k_addr[1]),
+    .wdata       (k_write_data[1]),
+    .capture     (k_capture[1]),
+    .test_enable (scan_en),
+    .rdata       (k_word[1])
   );
 
   attn_sram_256x128 u_kbank_2 (
-    .clk     (clk),
-    .ce      (k_ce[2]),
-    .we      (k_write_done[2]),
-    .addr    (k_addr[2]),
-    .wdata   (k_write_data[2]),
-    .capture (k_capture[2]),
-    .rdata   (k_word[2])
+    .clk         (clk),
+    .ce          (k_ce[2]),
+    .we          (k_write_done[2]),
+    .addr        (k_addr[2]),
+    .wdata       (k_write_data[2]),
+    .capture     (k_capture[2]),
+    .test_enable (scan_en),
+    .rdata       (k_word[2])
   );
 
   attn_sram_256x128 u_kbank_3 (
-    .clk     (clk),
-    .ce      (k_ce[3]),
-    .we      (k_write_done[3]),
-    .addr    (k_addr[3]),
-    .wdata   (k_write_data[3]),
-    .capture (k_capture[3]),
-    .rdata   (k_word[3])
+    .clk         (clk),
+    .ce          (k_ce[3]),
+    .we          (k_write_done[3]),
+    .addr        (k_addr[3]),
+    .wdata       (k_write_data[3]),
+    .capture     (k_capture[3]),
+    .test_enable (scan_en),
+    .rdata       (k_word[3])
   );
 
   // V BANKS
   attn_sram_256x128 u_vbank_0 (
-    .clk     (clk),
-    .ce      (v_ce[0]),
-    .we      (v_write_done[0]),
-    .addr    (v_addr[0]),
-    .wdata   (v_write_data[0]),
-    .capture (v_capture[0]),
-    .rdata   (v_word[0])
+    .clk         (clk),
+    .ce          (v_ce[0]),
+    .we          (v_write_done[0]),
+    .addr        (v_addr[0]),
+    .wdata       (v_write_data[0]),
+    .capture     (v_capture[0]),
+    .test_enable (scan_en),
+    .rdata       (v_word[0])
   );
 
   attn_sram_256x128 u_vbank_1 (
-    .clk     (clk),
-    .ce      (v_ce[1]),
-    .we      (v_write_done[1]),
-    .addr    (v_addr[1]),
-    .wdata   (v_write_data[1]),
-    .capture (v_capture[1]),
-    .rdata   (v_word[1])
+    .clk         (clk),
+    .ce          (v_ce[1]),
+    .we          (v_write_done[1]),
+    .addr        (v_addr[1]),
+    .wdata       (v_write_data[1]),
+    .capture     (v_capture[1]),
+    .test_enable (scan_en),
+    .rdata       (v_word[1])
   );
 
   attn_sram_256x128 u_vbank_2 (
-    .clk     (clk),
-    .ce      (v_ce[2]),
-    .we      (v_write_done[2]),
-    .addr    (v_addr[2]),
-    .wdata   (v_write_data[2]),
-    .capture (v_capture[2]),
-    .rdata   (v_word[2])
+    .clk         (clk),
+    .ce          (v_ce[2]),
+    .we          (v_write_done[2]),
+    .addr        (v_addr[2]),
+    .wdata       (v_write_data[2]),
+    .capture     (v_capture[2]),
+    .test_enable (scan_en),
+    .rdata       (v_word[2])
   );
 
   attn_sram_256x128 u_vbank_3 (
-    .clk     (clk),
-    .ce      (v_ce[3]),
-    .we      (v_write_done[3]),
-    .addr    (v_addr[3]),
-    .wdata   (v_write_data[3]),
-    .capture (v_capture[3]),
-    .rdata   (v_word[3])
+    .clk         (clk),
+    .ce          (v_ce[3]),
+    .we          (v_write_done[3]),
+    .addr        (v_addr[3]),
+    .wdata       (v_write_data[3]),
+    .capture     (v_capture[3]),
+    .test_enable (scan_en),
+    .rdata       (v_word[3])
   );
 
   // SCALE SRAM
   attn_sram_256x32 u_scale (
-    .clk     (clk),
-    .ce      (scale_issue | scale_write_valid),
-    .we      (scale_write_done),
-    .addr    (scale_issue ? scale_read_addr : scale_write_addr),
-    .wdata   (scale_write_data),
-    .capture (scale_capture),
-    .rdata   (scale_read_data)
+    .clk         (clk),
+    .ce          (scale_issue | scale_write_valid),
+    .we          (scale_write_done),
+    .addr        (scale_issue ? scale_read_addr : scale_write_addr),
+    .wdata       (scale_write_data),
+    .capture     (scale_capture),
+    .test_enable (scan_en),
+    .rdata       (scale_read_data)
   );
 
   // READ MERGE

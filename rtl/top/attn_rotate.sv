@@ -267,43 +267,47 @@ module attn_rotate
 
   // STAGING SRAMS
   attn_sram_256x128 u_stage_0 (
-    .clk     (clk),
-    .ce      (ce[0]),
-    .we      (we[0]),
-    .addr    (addr[0]),
-    .wdata   (wdata[0]),
-    .capture (bank_rdata_valid[0]),
-    .rdata   (bank_rdata[0])
+    .clk         (clk),
+    .ce          (ce[0]),
+    .we          (we[0]),
+    .addr        (addr[0]),
+    .wdata       (wdata[0]),
+    .capture     (bank_rdata_valid[0]),
+    .test_enable (scan_en),
+    .rdata       (bank_rdata[0])
   );
 
   attn_sram_256x128 u_stage_1 (
-    .clk     (clk),
-    .ce      (ce[1]),
-    .we      (we[1]),
-    .addr    (addr[1]),
-    .wdata   (wdata[1]),
-    .capture (bank_rdata_valid[1]),
-    .rdata   (bank_rdata[1])
+    .clk         (clk),
+    .ce          (ce[1]),
+    .we          (we[1]),
+    .addr        (addr[1]),
+    .wdata       (wdata[1]),
+    .capture     (bank_rdata_valid[1]),
+    .test_enable (scan_en),
+    .rdata       (bank_rdata[1])
   );
 
   attn_sram_256x128 u_stage_2 (
-    .clk     (clk),
-    .ce      (ce[2]),
-    .we      (we[2]),
-    .addr    (addr[2]),
-    .wdata   (wdata[2]),
-    .capture (bank_rdata_valid[2]),
-    .rdata   (bank_rdata[2])
+    .clk         (clk),
+    .ce          (ce[2]),
+    .we          (we[2]),
+    .addr        (addr[2]),
+    .wdata       (wdata[2]),
+    .capture     (bank_rdata_valid[2]),
+    .test_enable (scan_en),
+    .rdata       (bank_rdata[2])
   );
 
   attn_sram_256x128 u_stage_3 (
-    .clk     (clk),
-    .ce      (ce[3]),
-    .we      (we[3]),
-    .addr    (addr[3]),
-    .wdata   (wdata[3]),
-    .capture (bank_rdata_valid[3]),
-    .rdata   (bank_rdata[3])
+    .clk         (clk),
+    .ce          (ce[3]),
+    .we          (we[3]),
+    .addr        (addr[3]),
+    .wdata       (wdata[3]),
+    .capture     (bank_rdata_valid[3]),
+    .test_enable (scan_en),
+    .rdata       (bank_rdata[3])
   );
 
   // QUERY READ DATA

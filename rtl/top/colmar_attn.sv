@@ -153,6 +153,7 @@ module colmar_attn
     .clk               (clk),
     .rst_n             (rst_sync_n),
     .stall_next        (stall_next),
+    .scan_en           (scan_en),
     .k_read_bank       (k_read_bank),
     .k_read_addr       (k_read_addr),
     .v_read_bank       (v_read_bank),
