@@ -1,4 +1,6 @@
 rtl/attn_pkg.sv
+rtl/lib/attn_icg.sv
+tb/model_icg.sv
 rtl/lib/attn_sram_256x128.sv
 rtl/lib/attn_sram_256x32.sv
 tests/unit/kv/fakeram_256x128.v

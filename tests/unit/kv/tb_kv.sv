@@ -141,6 +141,7 @@ module tb_kv;
     .clk                  (clk),
     .rst_n                (rst_n),
     .stall_next           (stall_next),
+    .scan_en              (1'b0),
     .k_read_bank          (k_read_bank),
     .k_read_addr          (k_read_addr),
     .v_read_bank          (v_read_bank),
