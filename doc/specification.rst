@@ -375,9 +375,12 @@ The macros have no write mask: every write is a whole word.
 
 * KV ping-pong. Compute reads one half while the fill writes the other. The
   K half and the V half are released separately, V later than K. A bank is
-  read one cycle in four, so each bank has a two-word write queue and the
-  fill sustains 0.75 beats a cycle against the 0.5 that scoring needs.
-  ``kv_tready`` falls when a queue or the free half is full.
+  read one cycle in four. A fill beat is held in one of two write entries
+  until each of its four words has been written in a cycle in which that
+  bank does not read, the older entry first, so the fill sustains 0.75 beats
+  a cycle against the 0.5 that scoring needs. ``kv_tready`` falls when both
+  port buffer entries are held, because the next write entry still has
+  words for a reading bank or the free half is not released.
 * Scale SRAM. Fixed slots in a frame of eight cycles: the K scale word is read
   in slot 0 and the V scale word in slot 4, writes take the other slots, and
   each word is held in a register until both its tokens have used it. Both

@@ -1,7 +1,8 @@
-// KV fill port with half bookkeeping, bank write queues and scale word assembly.
+// KV fill port with half bookkeeping, bank write entries and scale word assembly.
 module attn_fill (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // FILL PORT
   input  logic               kv_tvalid,
@@ -29,7 +30,7 @@ module attn_fill (
   input  logic [3:0]         k_read_bank,
   input  logic [3:0]         v_read_bank,
 
-  // WRITE QUEUE HEADS
+  // BANK WRITES
   output logic [3:0]         k_write_valid,
   output logic [3:0][7:0]    k_write_addr,
   output logic [3:0][127:0]  k_write_data,
@@ -91,61 +92,25 @@ module attn_fill (
     end
   end
 
-  // CURRENT BEAT
-  logic [511:0] head_data;
-  logic [17:0]  head_user;
-  logic         head_last;
-  logic         head_nonfinite;
-  logic         beat_valid;
+  // HEAD BEAT
+  // The beat at the head of the port buffer is classified in place.
   logic [511:0] beat_data;
+  logic [17:0]  beat_user;
+  logic         beat_valid;
   logic [15:0]  beat_scale;        // after the non-finite replacement
   logic         beat_nonfinite;
   logic         beat_is_v;
   logic         beat_end;
   logic         beat_last;
   logic         beat_retire;
-  logic         beat_load;
 
-  assign {head_last, head_user, head_data} = port_beat[port_rd];
-  assign head_nonfinite = &head_user[14:10];
-  assign beat_load = port_valid[port_rd] && (!beat_valid || beat_retire);
-  assign port_pop = beat_load;
-
-  // The beat data is held in two copies. The copy that is not current follows
-  // the port head and becomes current on a load, so the 512 data flops are
-  // enabled from a register and never wait for the retire decision.
-  logic [1:0][511:0] beat_copy;
-  logic              beat_side;    // copy holding the current beat
-
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < 2; c++) begin
-      if (beat_side != c[0]) begin
-        beat_copy[c] <= head_data;
-      end
-    end
-  end
-
-  assign beat_data = beat_copy[beat_side];
-
-  always_ff @(posedge clk) begin
-    if (beat_load) begin
-      beat_scale <= head_nonfinite ? {head_user[15], FP16_MAX} : head_user[15:0];
-      beat_nonfinite <= head_nonfinite;
-      beat_is_v <= head_user[16];
-      beat_end <= head_user[17];
-      beat_last <= head_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      beat_valid <= 1'b0;
-      beat_side <= 1'b0;
-    end else begin
-      beat_valid <= beat_load || (beat_valid && !beat_retire);
-      beat_side <= beat_side ^ beat_load;
-    end
-  end
+  assign {beat_last, beat_user, beat_data} = port_beat[port_rd];
+  assign beat_valid = port_valid[port_rd];
+  assign beat_nonfinite = &beat_user[14:10];
+  assign beat_scale = beat_nonfinite ? {beat_user[15], FP16_MAX} : beat_user[15:0];
+  assign beat_is_v = beat_user[16];
+  assign beat_end = beat_user[17];
+  assign port_pop = beat_retire;
 
   // HALF STATE
   logic        fill_half;
@@ -222,9 +187,8 @@ module attn_fill (
     end
   end
 
-  // QUEUE ROOM AND RETIRE
-  logic [3:0] k_room;
-  logic [3:0] v_room;
+  // COMMIT AND RETIRE
+  logic       entry_ready;
   logic       scale_room;
   logic       k_part_free;
   logic       v_part_free;
@@ -236,8 +200,8 @@ module attn_fill (
   assign k_part_free = !k_full[fill_half] && !close_pending[fill_half];
   assign v_part_free = !v_full[fill_half] && !close_pending[fill_half];
 
-  assign k_go = take_k && (&k_room) && k_part_free && (!scale_need || scale_room);
-  assign v_go = take_v && !flush && (&v_room) && v_part_free && (!scale_need || scale_room);
+  assign k_go = take_k && entry_ready && k_part_free && (!scale_need || scale_room);
+  assign v_go = take_v && !flush && entry_ready && v_part_free && (!scale_need || scale_room);
   assign flush_go = flush && scale_room;
   assign scale_push = scale_need && (k_go || v_go || flush_go);
 
@@ -288,10 +252,21 @@ module attn_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((k_go && !k_count[0]) || (v_go && !v_count[0])) begin
-      pending_scale <= beat_scale;
-    end
+  // PENDING SCALE
+  logic pending_load;
+  logic pending_clk;
+
+  assign pending_load = (k_go && !k_count[0]) || (v_go && !v_count[0]);
+
+  attn_icg u_pending_icg (
+    .clk         (clk),
+    .enable      (pending_load),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_scale <= beat_scale;
   end
 
   // HALF RECORDS
@@ -302,48 +277,103 @@ module attn_fill (
     end
   end
 
-  // WRITE QUEUES
-  logic [3:0][1:0] k_holds;
-  logic [3:0][1:0] v_holds;
-  logic [1:0]      scale_holds;
+  // WRITE ENTRIES
+  // A committed beat stays in one of two entries until each of its four bank
+  // words is written. Commits alternate between the entries, so entry_next is
+  // also the older one while both hold words, and it goes first at every bank.
+  logic [1:0][511:0] entry_data;
+  logic [1:0][3:0]   entry_left;     // bank words still to write
+  logic [1:0]        entry_is_v;
+  logic [1:0][7:0]   entry_addr;
+  logic              entry_next;     // entry of the next commit
+  logic [1:0]        entry_done;     // every word left is sure to be written this cycle
+  logic [1:0]        entry_follow;
+  logic [1:0]        entry_commit;
+  logic [1:0]        data_clk;
+  logic [1:0]        meta_clk;
+  logic [3:0]        write_entry;    // entry that a bank writes from
+  logic [3:0]        written;
 
-  for (genvar b = 0; b < 4; b++) begin : g_queue
-    attn_kv_queue #(.WIDTH(128)) u_kqueue (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .push         (k_go),
-      .push_addr    ({fill_half, k_count[6:0]}),
-      .push_data    (beat_data[128*b +: 128]),
-      .read_planned (k_read_bank[b]),
-      .write_done   (k_write_done[b]),
-      .room         (k_room[b]),
-      .head_valid   (k_write_valid[b]),
-      .head_addr    (k_write_addr[b]),
-      .head_data    (k_write_data[b]),
-      .holds_half   (k_holds[b])
+  // A word is sure to be written when its bank has no read planned, because a
+  // stall only takes reads away. The next entry then follows a beat at the
+  // port head from registers alone, without waiting for the commit decision.
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic [511:0] data;
+    logic         is_v;
+    logic [7:0]   addr;
+
+    assign entry_done[e] = (entry_left[e] & (entry_is_v[e] ? v_read_bank : k_read_bank)) == 4'd0;
+    assign entry_follow[e] = beat_valid && entry_next == e[0] && entry_done[e];
+    assign entry_commit[e] = (k_go || v_go) && entry_next == e[0];
+
+    attn_icg u_data_icg (
+      .clk         (clk),
+      .enable      (entry_follow[e]),
+      .test_enable (scan_en),
+      .gated_clk   (data_clk[e])
     );
 
-    attn_kv_queue #(.WIDTH(128)) u_vqueue (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .push         (v_go),
-      .push_addr    ({fill_half, v_count[6:0]}),
-      .push_data    (beat_data[128*b +: 128]),
-      .read_planned (v_read_bank[b]),
-      .write_done   (v_write_done[b]),
-      .room         (v_room[b]),
-      .head_valid   (v_write_valid[b]),
-      .head_addr    (v_write_addr[b]),
-      .head_data    (v_write_data[b]),
-      .holds_half   (v_holds[b])
+    always_ff @(posedge data_clk[e]) begin
+      data <= beat_data;
+    end
+
+    attn_icg u_meta_icg (
+      .clk         (clk),
+      .enable      (entry_commit[e]),
+      .test_enable (scan_en),
+      .gated_clk   (meta_clk[e])
     );
+
+    always_ff @(posedge meta_clk[e]) begin
+      is_v <= v_go;
+      addr <= {fill_half, v_go ? v_count[6:0] : k_count[6:0]};
+    end
+
+    assign entry_data[e] = data;
+    assign entry_is_v[e] = is_v;
+    assign entry_addr[e] = addr;
   end
+
+  assign entry_ready = entry_done[entry_next];
+
+  // WRITE SELECT
+  for (genvar b = 0; b < 4; b++) begin : g_write
+    assign write_entry[b] = entry_left[entry_next][b] ? entry_next : !entry_next;
+    assign k_write_valid[b] = entry_left[write_entry[b]][b] && !entry_is_v[write_entry[b]];
+    assign v_write_valid[b] = entry_left[write_entry[b]][b] && entry_is_v[write_entry[b]];
+    assign k_write_addr[b] = entry_addr[write_entry[b]];
+    assign v_write_addr[b] = entry_addr[write_entry[b]];
+    assign k_write_data[b] = entry_data[write_entry[b]][128*b +: 128];
+    assign v_write_data[b] = entry_data[write_entry[b]][128*b +: 128];
+    assign written[b] = k_write_done[b] || v_write_done[b];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_left <= '0;
+      entry_next <= 1'b0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (written[b]) begin
+          entry_left[write_entry[b]][b] <= 1'b0;
+        end
+      end
+      if (k_go || v_go) begin
+        entry_left[entry_next] <= 4'hf;
+        entry_next <= !entry_next;
+      end
+    end
+  end
+
+  // SCALE QUEUE
+  logic [1:0] scale_holds;
 
   // A scale word is pushed at most every second beat, so the scale queue
   // needs no look at the read plan to keep up.
   attn_kv_queue #(.WIDTH(32)) u_squeue (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .push         (scale_push),
     .push_addr    (scale_addr),
     .push_data    (scale_word),
@@ -357,13 +387,13 @@ module attn_fill (
   );
 
   // FULL FLAGS
-  // A closed half is marked full only once every queued write of it has
-  // reached its SRAM.
+  // A closed half is marked full only once every word of it has reached its
+  // SRAM.
   logic [1:0] queued;
 
   for (genvar h = 0; h < 2; h++) begin : g_full
-    assign queued[h] = k_holds[0][h] || k_holds[1][h] || k_holds[2][h] || k_holds[3][h]
-                    || v_holds[0][h] || v_holds[1][h] || v_holds[2][h] || v_holds[3][h]
+    assign queued[h] = (entry_left[0] != 4'd0 && entry_addr[0][7] == h[0])
+                    || (entry_left[1] != 4'd0 && entry_addr[1][7] == h[0])
                     || scale_holds[h];
 
     always_ff @(posedge clk) begin
@@ -439,6 +469,61 @@ module attn_fill (
         else $error("scale word written in a half that compute has not released");
       assert (!((k_release & ~k_full) != 2'b00 || (v_release & ~v_full) != 2'b00))
         else $error("release of a half that is not full");
+      for (int b = 0; b < 4; b++) begin
+        assert ((!k_write_valid[b] || k_read_bank[b] || k_write_done[b]) && (!v_write_valid[b] || v_read_bank[b] || v_write_done[b]))
+          else $error("bank %0d word not written while its bank is free", b);
+      end
+    end
+  end
+
+  // ENTRY CHECKS
+  // A shadow of the words written since each commit, kept apart from
+  // entry_left, so that a write or a reuse of an entry is checked against
+  // what the banks really took.
+  bit [1:0]      check_holds;      // entry holds a committed beat
+  bit [1:0][3:0] check_written;
+  bit [1:0][3:0] written_now;
+
+  always_comb begin
+    written_now = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (written[b]) begin
+        written_now[write_entry[b]][b] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_holds <= '0;
+      check_written <= '0;
+    end else begin
+      check_written <= check_written | written_now;
+      for (int e = 0; e < 2; e++) begin
+        if (entry_commit[e]) begin
+          check_holds[e] <= 1'b1;
+          check_written[e] <= '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
+      for (int b = 0; b < 4; b++) begin
+        assert (!written[b] || (check_holds[write_entry[b]] && !check_written[write_entry[b]][b]))
+          else $error("bank %0d written twice for one beat", b);
+        assert (!(k_write_done[b] && v_write_done[b]))
+          else $error("K and V bank %0d written from one entry", b);
+      end
+      for (int e = 0; e < 2; e++) begin
+        assert (!((entry_follow[e] || entry_commit[e]) && check_holds[e] && (check_written[e] | written_now[e]) != 4'hf))
+          else $error("entry %0d reused before all its words are written", e);
+        for (int h = 0; h < 2; h++) begin
+          assert (!(entry_left[e] != 4'd0 && entry_addr[e][7] == h[0] && (entry_is_v[e] ? v_full[h] : k_full[h])))
+            else $error("half %0d marked full with a word of entry %0d still to write", h, e);
+        end
+      end
     end
   end
 

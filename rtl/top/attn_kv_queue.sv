@@ -4,6 +4,7 @@ module attn_kv_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [7:0]       push_addr,
   input  logic [WIDTH-1:0] push_data,
@@ -29,13 +30,26 @@ module attn_kv_queue #(
   // ENTRIES
   // A free entry follows the push bus, and so does a head that is sure to be
   // written this cycle, so the data enables need no handshake term.
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (!valid[e] || (rd_ptr == e[0] && !read_planned)) begin
-        addr[e] <= push_addr;
-        data[e] <= push_data;
-      end
+  logic [1:0] entry_clk;
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic [7:0]       entry_addr;
+    logic [WIDTH-1:0] entry_data;
+
+    attn_icg u_entry_icg (
+      .clk         (clk),
+      .enable      (!valid[e] || (rd_ptr == e[0] && !read_planned)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry_addr <= push_addr;
+      entry_data <= push_data;
     end
+
+    assign addr[e] = entry_addr;
+    assign data[e] = entry_data;
   end
 
   // POINTERS

@@ -226,6 +226,8 @@ module attn_kv_store (
         else $error("two banks of one kind read in a cycle");
       assert (!(scale_issue && scale_write_done))
         else $error("scale SRAM read and write in one cycle");
+      assert ((k_write_done & k_read) == 4'd0 && (v_write_done & v_read) == 4'd0)
+        else $error("bank written in a cycle in which it reads");
     end
   end
 

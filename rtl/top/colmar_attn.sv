@@ -116,6 +116,7 @@ module colmar_attn
   attn_fill u_fill (
     .clk                  (clk),
     .rst_n                (rst_sync_n),
+    .scan_en              (scan_en),
     .kv_tvalid            (kv_tvalid),
     .kv_tready            (kv_tready),
     .kv_tdata             (kv_tdata),

@@ -105,6 +105,7 @@ module tb_kv;
   attn_fill u_fill (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (1'b0),
     .kv_tvalid            (kv_tvalid),
     .kv_tready            (kv_tready),
     .kv_tdata             (kv_tdata),
