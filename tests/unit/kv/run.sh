@@ -24,7 +24,7 @@ done
 
 # EXACT STEP PERIOD WITHOUT STALL CAUSES
 if "$out/obj/Vtb_kv" +seed=1 +ideal=1 >"$out/ideal.log" 2>&1; then
-  grep -h "exact period\|^PASS" "$out/ideal.log"
+  grep -h "exact period\|fill rate\|^PASS" "$out/ideal.log"
 else
   grep -h "MISMATCH\|FAIL" "$out/ideal.log" | head -20
   status=1

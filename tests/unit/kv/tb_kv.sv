@@ -697,6 +697,28 @@ module tb_kv;
     end
   end
 
+  // FILL RATE
+  // Beats taken while the source presents a beat, both halves' parts are
+  // free and the K and V banks both read, after 16 such cycles in a row so
+  // that the buffers have filled up.
+  localparam int RATE_SETTLE = 16;
+  int rate_run = 0;
+  int rate_cycles = 0;
+  int rate_beats = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && kv_tvalid && u_fill.k_part_free && u_fill.v_part_free && !stall_next
+        && k_read_bank != '0 && v_read_bank != '0) begin
+      rate_run++;
+      if (rate_run > RATE_SETTLE) begin
+        rate_cycles++;
+        rate_beats += int'(kv_tready);
+      end
+    end else begin
+      rate_run = 0;
+    end
+  end
+
   // RUN
   initial begin
     int lengths [$];
@@ -757,6 +779,13 @@ module tb_kv;
     $display("seed %0d: %0d steps checked for the exact period of TL + %0d cycles", seed, exact_steps, STEP_ADD);
     $display("seed %0d: errors empty %0d misplaced %0d framing %0d short %0d nonfinite %0d",
              seed, exp_empty, exp_misplaced, exp_framing, exp_short, exp_nonfinite);
+    if (rate_cycles > 0) begin
+      $display("seed %0d: fill rate %0.3f beats a cycle over %0d cycles with both banks reading",
+               seed, real'(rate_beats) / real'(rate_cycles), rate_cycles);
+    end
+    if (ideal != 0 && (rate_cycles < 1000 || 4 * rate_beats < 3 * rate_cycles - 8)) begin
+      fail($sformatf("fill rate %0d beats in %0d cycles, expected at least 0.75 a cycle", rate_beats, rate_cycles));
+    end
     if (errors == 0) begin
       $display("PASS seed %0d", seed);
       $finish;
