@@ -42,10 +42,17 @@ module attn_kwb (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (key_commit) begin
-      scale <= key_scale;
-    end
+  logic scale_clk;
+
+  attn_icg u_scale_icg (
+    .clk         (clk),
+    .enable      (key_commit),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    scale <= key_scale;
   end
 
   // PORT

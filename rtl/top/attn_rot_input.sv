@@ -186,16 +186,22 @@ module attn_rot_input (
   logic [7:0] beat_max;
   logic [7:0] run_max;
   logic [7:0] vec_max;
+  logic       run_clk;
 
   assign half_max[0] = (tree_max[0] > tree_max[1]) ? tree_max[0] : tree_max[1];
   assign half_max[1] = (tree_max[2] > tree_max[3]) ? tree_max[2] : tree_max[3];
   assign beat_max    = (half_max[0] > half_max[1]) ? half_max[0] : half_max[1];
   assign vec_max     = (tree_first || beat_max > run_max) ? beat_max : run_max;
 
-  always_ff @(posedge clk) begin
-    if (tree_valid) begin
-      run_max <= vec_max;
-    end
+  attn_icg u_run_icg (
+    .clk         (clk),
+    .enable      (tree_valid),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
+  always_ff @(posedge run_clk) begin
+    run_max <= vec_max;
   end
 
   // EMAX TABLE

@@ -231,13 +231,36 @@ module attn_rot_xform (
 
   always_ff @(posedge clk) begin
     if (go_p1) begin
-      emax_q     <= emax;
       phase_slot <= p1_slot;
     end
     if (go_p2) begin
-      peak_emax  <= emax;
       phase_slot <= p2_slot;
     end
+  end
+
+  logic p1_clk;
+  logic p2_clk;
+
+  attn_icg u_p1_icg (
+    .clk         (clk),
+    .enable      (go_p1),
+    .test_enable (scan_en),
+    .gated_clk   (p1_clk)
+  );
+
+  always_ff @(posedge p1_clk) begin
+    emax_q <= emax;
+  end
+
+  attn_icg u_p2_icg (
+    .clk         (clk),
+    .enable      (go_p2),
+    .test_enable (scan_en),
+    .gated_clk   (p2_clk)
+  );
+
+  always_ff @(posedge p2_clk) begin
+    peak_emax <= emax;
   end
 
   // READ FLIGHT
@@ -402,27 +425,6 @@ module attn_rot_xform (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (land) begin
-      n0_item <= flight_item[1];
-      n0_half <= flight_half[1];
-    end
-    if (n0_advance) begin
-      r1_item <= n0_item;
-      r1_half <= n0_half;
-    end
-    if (r1_advance) begin
-      n1_item <= r1_item;
-      n1_half <= r1_half;
-    end
-    if (n1_advance && n1_half) begin
-      r2_item <= n1_item;
-    end
-    if (r2_advance) begin
-      n2_item <= r2_item;
-    end
-  end
-
   // DATA REGISTERS
   logic [7:0][22:0]  level2;
   logic [15:0][23:0] stage_b;
@@ -441,6 +443,8 @@ module attn_rot_xform (
   );
 
   always_ff @(posedge n0_clk) begin
+    n0_item  <= flight_item[1];
+    n0_half  <= flight_half[1];
     n0_data  <= land_data;
     n0_neg   <= land_neg;
     n0_carry <= land_carry;
@@ -470,6 +474,8 @@ module attn_rot_xform (
   );
 
   always_ff @(posedge r1_clk) begin
+    r1_item <= n0_item;
+    r1_half <= n0_half;
     r1_data <= level0;
   end
 
@@ -493,6 +499,8 @@ module attn_rot_xform (
   );
 
   always_ff @(posedge n1_clk) begin
+    n1_item <= r1_item;
+    n1_half <= r1_half;
     n1_data <= level1;
   end
 
@@ -525,6 +533,7 @@ module attn_rot_xform (
   );
 
   always_ff @(posedge r2_clk) begin
+    r2_item <= n1_item;
     r2_data <= level2;
   end
 
@@ -542,6 +551,7 @@ module attn_rot_xform (
   );
 
   always_ff @(posedge n2_clk) begin
+    n2_item <= r2_item;
     n2_data <= stage_b;
   end
 
@@ -582,13 +592,36 @@ module attn_rot_xform (
     assign key[n] = {n2_data[n][22:0] ^ {23{n2_data[n][23]}}, n2_data[n][23]};
   end
 
+  logic pair_clk;
+  logic half_clk;
+  logic running_clk;
+
+  attn_icg u_pair_icg (
+    .clk         (clk),
+    .enable      (peak_in),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  attn_icg u_half_icg (
+    .clk         (clk),
+    .enable      (pair_valid),
+    .test_enable (scan_en),
+    .gated_clk   (half_clk)
+  );
+
+  attn_icg u_running_icg (
+    .clk         (clk),
+    .enable      (half_valid),
+    .test_enable (scan_en),
+    .gated_clk   (running_clk)
+  );
+
   for (genvar i = 0; i < 8; i++) begin : g_key_pair
     assign key_pair[i] = (key[2*i] > key[2*i+1]) ? key[2*i] : key[2*i+1];
 
-    always_ff @(posedge clk) begin
-      if (peak_in) begin
-        pair_q[i] <= key_pair[i];
-      end
+    always_ff @(posedge pair_clk) begin
+      pair_q[i] <= key_pair[i];
     end
   end
 
@@ -599,10 +632,8 @@ module attn_rot_xform (
   for (genvar i = 0; i < 2; i++) begin : g_key_half
     assign key_half[i] = (key_quad[2*i] > key_quad[2*i+1]) ? key_quad[2*i] : key_quad[2*i+1];
 
-    always_ff @(posedge clk) begin
-      if (pair_valid) begin
-        half_q[i] <= key_half[i];
-      end
+    always_ff @(posedge half_clk) begin
+      half_q[i] <= key_half[i];
     end
   end
 
@@ -625,18 +656,18 @@ module attn_rot_xform (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (peak_in) begin
-      pair_first <= n2_item.index == 3'd0;
-      pair_last  <= n2_item.index == 3'd7;
-    end
-    if (pair_valid) begin
-      half_first <= pair_first;
-      half_last  <= pair_last;
-    end
-    if (half_valid) begin
-      running <= merged;
-    end
+  always_ff @(posedge pair_clk) begin
+    pair_first <= n2_item.index == 3'd0;
+    pair_last  <= n2_item.index == 3'd7;
+  end
+
+  always_ff @(posedge half_clk) begin
+    half_first <= pair_first;
+    half_last  <= pair_last;
+  end
+
+  always_ff @(posedge running_clk) begin
+    running <= merged;
   end
 
   assign peak_key = running;

@@ -420,19 +420,31 @@ module attn_rotate
   logic [31:0] since_start [2];
   logic [31:0] since_end;
   logic [31:0] rotated_for;
+  logic        rot_cycles_clk;
   logic        scale_sat_step;
 
   assign rotated_for = (since_end < since_start[rot_buf]) ? since_end : since_start[rot_buf];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      since_end  <= '0;
-      rot_cycles <= '0;
+      since_end <= '0;
     end else begin
       since_end <= step_done ? 32'd1 : since_end + 32'd1;
-      if (step_done) begin
-        rot_cycles <= rotated_for;
-      end
+    end
+  end
+
+  attn_icg u_rot_cycles_icg (
+    .clk         (clk),
+    .enable      (!rst_n || step_done),
+    .test_enable (scan_en),
+    .gated_clk   (rot_cycles_clk)
+  );
+
+  always_ff @(posedge rot_cycles_clk) begin
+    if (!rst_n) begin
+      rot_cycles <= '0;
+    end else begin
+      rot_cycles <= rotated_for;
     end
   end
 
