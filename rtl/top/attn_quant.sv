@@ -97,20 +97,45 @@ module attn_quant (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (peak_take) begin
-      peak_abs  <= peak_key[23:1] + {22'd0, peak_key[0]};
-      norm_emax <= peak_emax;
-    end
-    if (norm_state == N_SHIFT) begin
-      peak_norm  <= peak_abs << lead;
-      norm_shift <= lead;
-      norm_zero  <= peak_abs == 23'd0;
-    end
-    if (norm_state == N_START) begin
-      recip_shift <= norm_shift;
-      scale_vec   <= norm_vec;
-    end
+  logic peak_clk;
+  logic shift_clk;
+  logic start_clk;
+
+  attn_icg u_peak_icg (
+    .clk         (clk),
+    .enable      (peak_take),
+    .test_enable (scan_en),
+    .gated_clk   (peak_clk)
+  );
+
+  attn_icg u_shift_icg (
+    .clk         (clk),
+    .enable      (norm_state == N_SHIFT),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  attn_icg u_start_icg (
+    .clk         (clk),
+    .enable      (norm_state == N_START),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
+    peak_abs  <= peak_key[23:1] + {22'd0, peak_key[0]};
+    norm_emax <= peak_emax;
+  end
+
+  always_ff @(posedge shift_clk) begin
+    peak_norm  <= peak_abs << lead;
+    norm_shift <= lead;
+    norm_zero  <= peak_abs == 23'd0;
+  end
+
+  always_ff @(posedge start_clk) begin
+    recip_shift <= norm_shift;
+    scale_vec   <= norm_vec;
   end
 
   // RECIPROCAL
@@ -118,6 +143,7 @@ module attn_quant (
     .clk      (clk),
     .rst_n    (rst_n),
     .clear    (clear),
+    .scan_en  (scan_en),
     .start    (norm_state == N_START),
     .divisor  (peak_norm[22:7]),
     .busy     (recip_busy),
@@ -147,6 +173,7 @@ module attn_quant (
     .clk       (clk),
     .rst_n     (rst_n),
     .clear     (clear),
+    .scan_en   (scan_en),
     .start     (norm_state == N_START),
     .peak_norm (peak_norm),
     .shift     (norm_shift),
@@ -165,10 +192,17 @@ module attn_quant (
   assign factor      = scale_factor;
   assign scale_sat   = scale_done && scale_saturated;
 
-  always_ff @(posedge clk) begin
-    if (scale_done && scale_vec == 4'd8) begin
-      key_scale <= scale_value;
-    end
+  logic key_scale_clk;
+
+  attn_icg u_key_scale_icg (
+    .clk         (clk),
+    .enable      (scale_done && scale_vec == 4'd8),
+    .test_enable (scan_en),
+    .gated_clk   (key_scale_clk)
+  );
+
+  always_ff @(posedge key_scale_clk) begin
+    key_scale <= scale_value;
   end
 
   always_ff @(posedge clk) begin
@@ -233,11 +267,18 @@ module attn_quant (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (open) begin
-      vec_recip <= recip_value;
-      vec_shift <= recip_shift;
-    end
+  logic open_clk;
+
+  attn_icg u_open_icg (
+    .clk         (clk),
+    .enable      (open),
+    .test_enable (scan_en),
+    .gated_clk   (open_clk)
+  );
+
+  always_ff @(posedge open_clk) begin
+    vec_recip <= recip_value;
+    vec_shift <= recip_shift;
   end
 
   // READ FLIGHT
@@ -399,14 +440,33 @@ module attn_quant (
   assign cw_go    = pending_valid && bank_free[{1'b0, pending_meta.half}];
   assign stall    = complete && !out_meta.unit.key && pending_valid && !cw_go;
 
-  always_ff @(posedge clk) begin
-    if (s_valid[4] && !stall && out_meta.group != 2'd3) begin
-      assembly[out_meta.group] <= codes;
+  for (genvar g = 0; g < 3; g++) begin : g_assembly
+    logic group_clk;
+
+    attn_icg u_icg (
+      .clk         (clk),
+      .enable      (s_valid[4] && !stall && out_meta.group == 2'(g)),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      assembly[g] <= codes;
     end
-    if (complete && !stall && !out_meta.unit.key) begin
-      pending_word <= {codes, assembly[2], assembly[1], assembly[0]};
-      pending_meta <= out_meta.unit;
-    end
+  end
+
+  logic pending_clk;
+
+  attn_icg u_pending_icg (
+    .clk         (clk),
+    .enable      (complete && !stall && !out_meta.unit.key),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_word <= {codes, assembly[2], assembly[1], assembly[0]};
+    pending_meta <= out_meta.unit;
   end
 
   always_ff @(posedge clk) begin

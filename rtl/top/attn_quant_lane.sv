@@ -27,7 +27,9 @@ module attn_quant_lane (
   end
 
   // S2 PARTIAL PRODUCTS
-  logic signed [23:0] prod [3];
+  // A 17-bit signed value times a 6-bit chunk lies in [-2^22, 2^22), so 23 bits
+  // hold each partial product exactly.
+  logic signed [22:0] prod [3];
 
   for (genvar c = 0; c < 3; c++) begin : g_chunk
     always_ff @(posedge clk_q) begin

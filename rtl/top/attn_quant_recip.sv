@@ -3,6 +3,7 @@ module attn_quant_recip (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [15:0] divisor,        // Ah, in [2^15, 2^16)
   output logic        busy,
@@ -33,14 +34,45 @@ module attn_quant_recip (
 
   assign trial = {remainder, 1'b0} - {2'b00, divisor_q};
 
-  always_ff @(posedge clk) begin
+  logic divisor_clk;
+  logic remainder_clk;
+  logic quotient_clk;
+
+  attn_icg u_divisor_icg (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (divisor_clk)
+  );
+
+  attn_icg u_remainder_icg (
+    .clk         (clk),
+    .enable      (start || busy),
+    .test_enable (scan_en),
+    .gated_clk   (remainder_clk)
+  );
+
+  attn_icg u_quotient_icg (
+    .clk         (clk),
+    .enable      (!start && busy),
+    .test_enable (scan_en),
+    .gated_clk   (quotient_clk)
+  );
+
+  always_ff @(posedge divisor_clk) begin
+    divisor_q <= divisor;
+  end
+
+  always_ff @(posedge remainder_clk) begin
     if (start) begin
-      divisor_q <= divisor;
       remainder <= 17'h0_4000;
-    end else if (busy) begin
+    end else begin
       remainder <= trial[17] ? {remainder[15:0], 1'b0} : trial[16:0];
-      quotient  <= {quotient[16:0], !trial[17]};
     end
+  end
+
+  always_ff @(posedge quotient_clk) begin
+    quotient <= {quotient[16:0], !trial[17]};
   end
 
 endmodule
