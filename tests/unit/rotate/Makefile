@@ -4,7 +4,8 @@ SHELL := /bin/bash
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 THREADS ?= 4
 PYTHON ?= python3
-OUT ?= $(ROOT)/build/rotate_rtl/unit
+BUILD ?= $(ROOT)/build
+OUT ?= $(BUILD)/rotate_rtl/unit
 SEEDS ?= 1 2 3 4
 
 include $(ROOT)/tools/tools.mk

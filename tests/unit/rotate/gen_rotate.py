@@ -49,11 +49,18 @@ def random_vector(rng, kind):
     if kind == "constant":
         value = bf16(rng.randint(0, 1), rng.randint(100, 150), rng.randint(0, 127))
         return [value] * DIM
+    if kind == "peak":
+        # every |F| at 65280 with the signs of one Walsh row, so that output j
+        # reaches the largest |y| of 128 x 65280
+        row = rng.randrange(DIM)
+        sign = rng.randint(0, 1)
+        exponent = rng.randint(100, 150)
+        return [bf16(sign ^ (bin(i & row).count("1") & 1), exponent, 127) for i in range(DIM)]
     centre = rng.randint(110, 140)
     return [bf16(rng.randint(0, 1), centre + rng.randint(-6, 3), rng.randint(0, 127)) for _ in range(DIM)]
 
 
-KINDS = ["normal"] * 6 + ["wide", "wide", "sparse", "zero", "big", "tiny", "nonfinite", "constant"]
+KINDS = ["normal"] * 6 + ["wide", "wide", "sparse", "zero", "big", "tiny", "nonfinite", "constant", "peak"]
 
 
 def random_step(rng, plain):

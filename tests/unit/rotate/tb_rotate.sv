@@ -358,6 +358,17 @@ module tb_rotate;
     end
   end
 
+  // FACTOR STORE
+  // An entry of the factor store may be written only at scale_done of its own
+  // rotation. The query read takes an entry after the last write, so an early
+  // write is invisible at the ports.
+  factor_after_scale: assert property (@(posedge clk) disable iff (!rst_n)
+                                       dut.factor_we |-> dut.u_quant.scale_done)
+    else begin
+      $display("MISMATCH factor entry %0d written before scale_done", dut.factor_head);
+      errors = errors + 1;
+    end
+
   // STATUS
   logic [7:0] status;
 
