@@ -131,8 +131,10 @@ The transform is unnormalized, in natural (Sylvester) order:
 
 It is built from seven butterfly stages. Stage k pairs elements i and
 i XOR 2^k and replaces (a, b) with (a + b, a - b). The stages commute.
-Every |y_j| is below 2^23, so each element is an exact integer of 24 bits,
-kept in a 32-bit slot. The rotated vector's value is y x 2^(emax - 142).
+After k stages every magnitude is at most 2^k x 65280, so the results of
+stages 0 to 3 fit in 21 bits and those of stage 6 in 24 bits. Every |y_j| is
+below 2^23, so each element is an exact integer of 24 bits, kept in a 32-bit
+slot. The rotated vector's value is y x 2^(emax - 142).
 
 Quantization
 ~~~~~~~~~~~~
@@ -146,11 +148,13 @@ Q = 7. Codes are two's complement.
 3. Ah = floor(A' / 2^7), in [2^15, 2^16). R = floor(2^32 / Ah), in
    (2^16, 2^17].
 4. For each j, yh = floor(y_j x 2^s / 2^7) (arithmetic), and the code is
-   RNE(yh x Q x R / 2^32), saturated to [-Q, Q].
+   RNE(yh x Q x R / 2^32), saturated to [-Q, Q]. Because |y_j| x 2^s is
+   below 2^23, yh lies in [-2^16, 2^16) and fits in 17 bits.
 5. The FP16 scale is the exact value A x 2^(emax - 142) / Q rounded to FP16
-   (RNE, 11 significant bits). FP16 subnormals are kept: a result below
-   2^-14 is rounded to a multiple of 2^-24. A result above 65504 becomes
-   65504 and sets ``scale_sat``.
+   (RNE, 11 significant bits). The quotient floor(A' / Q) is below
+   2^23 / 7, so it fits in 21 bits for both values of Q. FP16 subnormals
+   are kept: a result below 2^-14 is rounded to a multiple of 2^-24. A
+   result above 65504 becomes 65504 and sets ``scale_sat``.
 
 For a query the quantizer also forms the FP32 score factor
 qf = fmul32(h2f(scale), C), where C = 0x3A8293EE, the FP32 value nearest to
@@ -389,7 +393,10 @@ The macros have no write mask: every write is a whole word.
   (quantization), and writes the quantized queries into the same step
   buffer, where the feeder reads them for the query load. Two step buffers
   let the next step's query stream arrive while the current step's queries
-  wait.
+  wait. The unit is idle for most of a step, so its wide register groups
+  that are written under an enable are placed behind clock gates, each
+  enabled by exactly its write condition. Registers that load every cycle,
+  the port registers and most flops with a reset stay on the free clock.
 
 Throughput
 ----------
