@@ -12,8 +12,20 @@ module attn_sram_256x32 (
 
   logic [31:0] macro_out;
 
+  // MACRO CLOCK
+  // The macro's clock pin draws its power on every edge, so it is clocked
+  // only in cycles that access it.
+  logic macro_clk;
+
+  attn_icg u_macro_icg (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
