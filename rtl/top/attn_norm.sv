@@ -4,6 +4,7 @@ module attn_norm
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 stall_next,
   input  logic [HEADS-1:0]     res_valid,
   input  logic [32*HEADS-1:0]  res_data,      // tile h at [32h+31:32h]
@@ -23,6 +24,7 @@ module attn_norm
     attn_norm_lane u_lane (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
       .stall_next     (stall_next),
       .res_valid      (res_valid[h]),
       .res_data       (res_data[32*h +: 32]),

@@ -2,6 +2,7 @@
 module attn_norm_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        stall_next,
   input  logic        res_valid,
   input  logic [31:0] res_data,
@@ -58,10 +59,17 @@ module attn_norm_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && res_valid) begin
-      in_data <= res_data;
-    end
+  logic in_clk;
+
+  attn_icg u_in_icg (
+    .clk         (clk),
+    .enable      (!stall && res_valid),
+    .test_enable (scan_en),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_data <= res_data;
   end
 
   assign header_arrival = !stall && res_valid && beat_kind == BEAT_SUM;
@@ -81,6 +89,7 @@ module attn_norm_lane (
   attn_norm_recip u_recip (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .stall    (stall),
     .start    (take_sum),
     .divisor  ({1'b1, in_data[22:8]}),
@@ -120,17 +129,42 @@ module attn_norm_lane (
   // ae + M - m - se + 102, with ae and se biased FP32 exponents.
   assign max_diff = {{2{in_data[31]}}, in_data[31:16]} - {{2{in_data[15]}}, in_data[15:0]};
 
-  always_ff @(posedge clk) begin
-    if (take_sum) begin
-      sum_exp <= in_data[30:23];
-    end
-    if (take_max) begin
-      pending_offset <= max_diff - {10'd0, sum_exp} + 18'd102;
-    end
-    if (params_load) begin
-      active_offset <= pending_offset;
-      active_recip <= recip;
-    end
+  logic sum_clk;
+  logic max_clk;
+  logic params_clk;
+
+  attn_icg u_sum_icg (
+    .clk         (clk),
+    .enable      (take_sum),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  attn_icg u_max_icg (
+    .clk         (clk),
+    .enable      (take_max),
+    .test_enable (scan_en),
+    .gated_clk   (max_clk)
+  );
+
+  attn_icg u_params_icg (
+    .clk         (clk),
+    .enable      (params_load),
+    .test_enable (scan_en),
+    .gated_clk   (params_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_exp <= in_data[30:23];
+  end
+
+  always_ff @(posedge max_clk) begin
+    pending_offset <= max_diff - {10'd0, sum_exp} + 18'd102;
+  end
+
+  always_ff @(posedge params_clk) begin
+    active_offset <= pending_offset;
+    active_recip <= recip;
   end
 
   // STAGE 1: ACCUMULATOR MANTISSA
@@ -158,14 +192,21 @@ module attn_norm_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_acc) begin
-      s1_last <= in_last;
-      s1_zero <= acc_exp == 8'd0;
-      s1_sign <= acc_sign;
-      s1_aq <= acc_rounded[16] ? 15'd0 : acc_rounded[14:0];
-      s1_exp <= {10'd0, acc_exp} + active_offset + {17'd0, acc_rounded[16]};
-    end
+  logic s1_clk;
+
+  attn_icg u_s1_icg (
+    .clk         (clk),
+    .enable      (take_acc),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_last <= in_last;
+    s1_zero <= acc_exp == 8'd0;
+    s1_sign <= acc_sign;
+    s1_aq <= acc_rounded[16] ? 15'd0 : acc_rounded[14:0];
+    s1_exp <= {10'd0, acc_exp} + active_offset + {17'd0, acc_rounded[16]};
   end
 
   // STAGE 2: PARTIAL PRODUCTS
@@ -189,17 +230,24 @@ module attn_norm_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && s1_valid) begin
-      s2_last <= s1_last;
-      s2_zero <= s1_zero;
-      s2_sign <= s1_sign;
-      s2_exp <= s1_exp;
-      for (int k = 0; k < 4; k++) begin
-        s2_part[k] <= aq * active_recip[4*k +: 4];
-      end
-      s2_top <= active_recip[17] ? {aq, 1'b0} : {1'b0, aq};
+  logic s2_clk;
+
+  attn_icg u_s2_icg (
+    .clk         (clk),
+    .enable      (!stall && s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_last <= s1_last;
+    s2_zero <= s1_zero;
+    s2_sign <= s1_sign;
+    s2_exp <= s1_exp;
+    for (int k = 0; k < 4; k++) begin
+      s2_part[k] <= aq * active_recip[4*k +: 4];
     end
+    s2_top <= active_recip[17] ? {aq, 1'b0} : {1'b0, aq};
   end
 
   // STAGE 3: PRODUCT AND EXPONENT RANGE
@@ -235,17 +283,24 @@ module attn_norm_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && s2_valid) begin
-      s3_last <= s2_last;
-      s3_zero <= s2_zero;
-      s3_sign <= s2_sign;
-      s3_exp <= s2_exp[7:0];
-      s3_product <= product;
-      for (int k = 0; k < 3; k++) begin
-        s3_over[k] <= !exp_step[k][17] && exp_step[k][16:0] >= 17'd255;
-        s3_under[k] <= exp_step[k][17] || exp_step[k][16:0] == 17'd0;
-      end
+  logic s3_clk;
+
+  attn_icg u_s3_icg (
+    .clk         (clk),
+    .enable      (!stall && s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
+    s3_last <= s2_last;
+    s3_zero <= s2_zero;
+    s3_sign <= s2_sign;
+    s3_exp <= s2_exp[7:0];
+    s3_product <= product;
+    for (int k = 0; k < 3; k++) begin
+      s3_over[k] <= !exp_step[k][17] && exp_step[k][16:0] >= 17'd255;
+      s3_under[k] <= exp_step[k][17] || exp_step[k][16:0] == 17'd0;
     end
   end
 
@@ -287,11 +342,18 @@ module attn_norm_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && s3_valid) begin
-      norm_data <= bf16;
-      norm_last <= s3_last;
-    end
+  logic out_clk;
+
+  attn_icg u_out_icg (
+    .clk         (clk),
+    .enable      (!stall && s3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    norm_data <= bf16;
+    norm_last <= s3_last;
   end
 
   // PIPELINE CHECKS

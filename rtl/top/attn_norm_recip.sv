@@ -2,6 +2,7 @@
 module attn_norm_recip (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        stall,
   input  logic        start,
   input  logic [15:0] divisor,        // sq, in [2^15, 2^16)
@@ -37,16 +38,34 @@ module attn_norm_recip (
   assign divisor_min = divisor[14:0] == 15'd0;
   assign trial = {1'b0, remainder, 1'b0} - {2'b01, divisor_q};
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (start) begin
-        divisor_q <= divisor[14:0];
-        remainder <= {!divisor_min, 15'd0};
-        quotient <= {17'd0, divisor_min};
-      end else if (busy) begin
-        remainder <= trial[17] ? {remainder[14:0], 1'b0} : trial[15:0];
-        quotient <= {quotient[16:0], ~trial[17]};
-      end
+  logic divisor_clk;
+  logic step_clk;
+
+  attn_icg u_divisor_icg (
+    .clk         (clk),
+    .enable      (!stall && start),
+    .test_enable (scan_en),
+    .gated_clk   (divisor_clk)
+  );
+
+  attn_icg u_step_icg (
+    .clk         (clk),
+    .enable      (!stall && (start || busy)),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge divisor_clk) begin
+    divisor_q <= divisor[14:0];
+  end
+
+  always_ff @(posedge step_clk) begin
+    if (start) begin
+      remainder <= {!divisor_min, 15'd0};
+      quotient <= {17'd0, divisor_min};
+    end else begin
+      remainder <= trial[17] ? {remainder[14:0], 1'b0} : trial[15:0];
+      quotient <= {quotient[16:0], ~trial[17]};
     end
   end
 

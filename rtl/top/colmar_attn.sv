@@ -518,6 +518,7 @@ module colmar_attn
   attn_norm u_norm (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .scan_en    (scan_en),
     .stall_next (stall_next),
     .res_valid  (res_valid),
     .res_data   (res_data),

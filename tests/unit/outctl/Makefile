@@ -5,11 +5,13 @@ PYTHON    ?= python3
 VERILATOR ?= verilator
 SBY       ?= sby
 SEEDS     ?= 1 2 3
+THREADS   ?= 3
 
-VERILATOR_FLAGS := --binary --timing -j 4 --timescale 1ps/10fs -Wno-fatal -Wno-lint -Wno-style
+VERILATOR_FLAGS := --binary --timing -j $(THREADS) --timescale 1ps/10fs -Wno-fatal -Wno-lint -Wno-style
 
-STREAM_RTL := $(addprefix $(ROOT)/rtl/, attn_pkg.sv top/attn_norm_recip.sv top/attn_norm_lane.sv \
-                top/attn_norm.sv top/attn_out.sv)
+STREAM_RTL := $(addprefix $(ROOT)/rtl/, attn_pkg.sv lib/attn_icg.sv top/attn_norm_recip.sv \
+                top/attn_norm_lane.sv top/attn_norm.sv top/attn_out.sv)
+ICG_MODEL  := $(ROOT)/tb/model_icg.sv
 REGS_RTL   := $(addprefix $(ROOT)/rtl/, attn_pkg.sv lib/attn_sync.sv top/attn_reset_sync.sv \
                 top/attn_regs_cfg.sv top/attn_regs_clk.sv top/attn_regs.sv)
 
@@ -19,8 +21,8 @@ all: lint stream regs formal misses
 
 # LINT
 lint:
-	cd $(ROOT) && $(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module attn_norm $(STREAM_RTL)
-	cd $(ROOT) && $(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module attn_out $(STREAM_RTL)
+	cd $(ROOT) && $(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module attn_norm $(STREAM_RTL) -v $(ICG_MODEL)
+	cd $(ROOT) && $(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module attn_out $(STREAM_RTL) -v $(ICG_MODEL)
 	cd $(ROOT) && $(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module attn_regs $(REGS_RTL)
 	cd $(ROOT) && $(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module attn_reset_sync $(REGS_RTL)
 
@@ -28,7 +30,8 @@ lint:
 $(BUILD)/stream_%/out.hex: $(HERE)/gen_stream.py $(ROOT)/model/attn_model.py
 	$(PYTHON) $(HERE)/gen_stream.py --out $(BUILD)/stream_$* --seed $* --steps 60
 
-$(BUILD)/vl_stream/tb: $(STREAM_RTL) $(HERE)/tb_outctl_stream.sv $(HERE)/stream.f
+$(BUILD)/vl_stream/tb: $(STREAM_RTL) $(ICG_MODEL) $(HERE)/tb_outctl_stream.sv $(HERE)/stream.f
+	mkdir -p $(BUILD)
 	cd $(ROOT) && $(VERILATOR) $(VERILATOR_FLAGS) --top-module tb_outctl_stream \
 	  -f tests/unit/outctl/stream.f --Mdir $(BUILD)/vl_stream -o tb
 
@@ -42,6 +45,7 @@ stream: $(BUILD)/vl_stream/tb $(foreach seed,$(SEEDS),$(BUILD)/stream_$(seed)/ou
 
 # REGISTER PORT
 $(BUILD)/vl_regs/tb: $(REGS_RTL) $(HERE)/tb_outctl_regs.sv $(HERE)/regs.f
+	mkdir -p $(BUILD)
 	cd $(ROOT) && $(VERILATOR) $(VERILATOR_FLAGS) --top-module tb_outctl_regs \
 	  -f tests/unit/outctl/regs.f --Mdir $(BUILD)/vl_regs -o tb
 

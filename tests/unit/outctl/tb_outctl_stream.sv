@@ -65,6 +65,7 @@ module tb_outctl_stream;
   attn_norm u_norm (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .stall_next (stall_next),
     .res_valid  (res_valid),
     .res_data   (res_data),
