@@ -4,6 +4,7 @@ module attn_out
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 stall_next,
   input  logic                 norm_valid,
   input  logic [16*HEADS-1:0]  norm_data,
@@ -48,10 +49,17 @@ module attn_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && norm_valid && !half_full) begin
-      half_data <= norm_data;
-    end
+  logic half_clk;
+
+  attn_icg u_half_icg (
+    .clk         (clk),
+    .enable      (!stall && norm_valid && !half_full),
+    .test_enable (scan_en),
+    .gated_clk   (half_clk)
+  );
+
+  always_ff @(posedge half_clk) begin
+    half_data <= norm_data;
   end
 
   assign push_beat[256] = norm_last;
@@ -93,25 +101,57 @@ module attn_out
                                      : entry_valid[i-1] && !entry_valid[i]);
     end
 
-    if (i < SKID_DEPTH - 1) begin : g_shift
+    logic [256:0] beat;
+
+    // Entry 0 drives the port and keeps the ungated clock.
+    if (i == 0) begin : g_port
       logic load_above;
 
       assign load_above = pop && !load_new;
 
       always_ff @(posedge clk) begin
         if (load_new) begin
-          entry[i] <= push_beat;
+          beat <= push_beat;
         end else if (load_above) begin
-          entry[i] <= entry[i+1];
+          beat <= entry[i+1];
+        end
+      end
+    end else if (i < SKID_DEPTH - 1) begin : g_shift
+      logic load_above;
+      logic entry_clk;
+
+      assign load_above = pop && !load_new;
+
+      attn_icg u_entry_icg (
+        .clk         (clk),
+        .enable      (load_new || load_above),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (load_new) begin
+          beat <= push_beat;
+        end else begin
+          beat <= entry[i+1];
         end
       end
     end else begin : g_top
-      always_ff @(posedge clk) begin
-        if (load_new) begin
-          entry[i] <= push_beat;
-        end
+      logic entry_clk;
+
+      attn_icg u_entry_icg (
+        .clk         (clk),
+        .enable      (load_new),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        beat <= push_beat;
       end
     end
+
+    assign entry[i] = beat;
   end
 
   assign out_tvalid = entry_valid[0];

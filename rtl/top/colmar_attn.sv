@@ -532,6 +532,7 @@ module colmar_attn
   attn_out u_out (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .scan_en    (scan_en),
     .stall_next (stall_next),
     .norm_valid (norm_valid),
     .norm_data  (norm_data),

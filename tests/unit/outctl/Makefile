@@ -37,7 +37,7 @@ $(BUILD)/vl_stream/tb: $(STREAM_RTL) $(ICG_MODEL) $(HERE)/tb_outctl_stream.sv $(
 
 stream: $(BUILD)/vl_stream/tb $(foreach seed,$(SEEDS),$(BUILD)/stream_$(seed)/out.hex)
 	for seed in $(SEEDS); do \
-	  for delay in 0 1; do \
+	  for delay in 0 1 2; do \
 	    $(BUILD)/vl_stream/tb +data=$(BUILD)/stream_$$seed +hold_delay=$$delay \
 	      +verilator+seed+$$seed +verilator+rand+reset+2 || exit 1; \
 	  done; \
@@ -60,12 +60,34 @@ formal:
 	cd $(HERE)/formal && $(SBY) -f --prefix $(BUILD)/formal/skid skid.sby hold_2_cycles hold_3_cycles hold_4_cycles
 
 # Each check must fail on a wrong expectation: a flipped output bit, a wrong ID, and a
-# freeze that comes too late for the skid buffer.
+# freeze that comes too late for the skid buffer. The clock gates are checked on broken
+# copies: skid entries whose gate misses the shift must fail the beat order proof, and a
+# lane whose stage 3 gate misses the stall must fail the stream.
+BROKEN := $(BUILD)/broken
+
 misses: $(BUILD)/vl_stream/tb $(BUILD)/vl_regs/tb $(BUILD)/stream_1/out.hex
 	! $(BUILD)/vl_stream/tb +data=$(BUILD)/stream_1 +bad_expect
 	! $(BUILD)/vl_regs/tb +bad_expect
 	mkdir -p $(BUILD)/formal
 	cd $(HERE)/formal && ! $(SBY) -f --prefix $(BUILD)/formal/skid skid.sby hold_8_cycles
+	rm -rf $(BROKEN)
+	mkdir -p $(BROKEN)/rtl/top $(BROKEN)/rtl/lib $(BROKEN)/tb $(BROKEN)/tests/unit/outctl/formal
+	cp $(ROOT)/rtl/attn_pkg.sv $(BROKEN)/rtl/
+	cp $(ROOT)/rtl/lib/attn_icg.sv $(BROKEN)/rtl/lib/
+	cp $(ICG_MODEL) $(BROKEN)/tb/
+	cp $(HERE)/formal/skid.sby $(HERE)/formal/attn_out_skid.sv $(BROKEN)/tests/unit/outctl/formal/
+	sed 's/(load_new || load_above)/(load_new)/' $(ROOT)/rtl/top/attn_out.sv > $(BROKEN)/rtl/top/attn_out.sv
+	! cmp -s $(ROOT)/rtl/top/attn_out.sv $(BROKEN)/rtl/top/attn_out.sv
+	cd $(BROKEN)/tests/unit/outctl/formal && ! $(SBY) -f --prefix $(BROKEN)/skid skid.sby hold_4_cycles \
+	  > $(BROKEN)/skid.log
+	grep -q 'failed assertion .* at attn_out_skid\.sv' $(BROKEN)/skid.log
+	sed 's/(!stall && s2_valid),/(s2_valid),/' $(ROOT)/rtl/top/attn_norm_lane.sv > $(BROKEN)/rtl/top/attn_norm_lane.sv
+	! cmp -s $(ROOT)/rtl/top/attn_norm_lane.sv $(BROKEN)/rtl/top/attn_norm_lane.sv
+	sed 's|^rtl/top/attn_norm_lane.sv|$(BROKEN)/rtl/top/attn_norm_lane.sv|' $(HERE)/stream.f > $(BROKEN)/stream.f
+	cd $(ROOT) && $(VERILATOR) $(VERILATOR_FLAGS) --top-module tb_outctl_stream \
+	  -f $(BROKEN)/stream.f --Mdir $(BROKEN)/vl_stream -o tb
+	! $(BROKEN)/vl_stream/tb +data=$(BUILD)/stream_1 +hold_delay=0 +verilator+seed+1 > $(BROKEN)/stream.log
+	grep -q 'beat [0-9]*: got' $(BROKEN)/stream.log
 
 clean:
 	rm -rf $(BUILD)

@@ -79,6 +79,7 @@ module tb_outctl_stream;
   attn_out u_out (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (1'b0),
     .stall_next (stall_next),
     .norm_valid (norm_valid),
     .norm_data  (norm_data),
