@@ -248,6 +248,20 @@ For head h and each accumulator value a:
 
 The output stays in the rotated basis.
 
+Each lane computes r with a restoring divider of 17 iterations, once a step
+after the S word, and starts using the new r and exponent offset when the
+division ends. The accumulators pass through an input register and four
+stages: aq and the exponent, the partial products of aq x r, their sum with
+the exponent range checks, and BF16 rounding into the output register. The
+product takes two stages because a whole 16 x 18 product in one stage misses
+the clock.
+
+The data registers of a lane (input word, step parameters, each stage, the
+output and the divider's data) are behind clock gates whose enables are the
+groups' load conditions, the stall included. The flops with a synchronous
+reset (valid, beat kind, division count) and the stall flop stay on the free
+clock.
+
 Accuracy
 ~~~~~~~~
 
