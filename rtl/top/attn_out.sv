@@ -101,9 +101,10 @@ module attn_out
                                      : entry_valid[i-1] && !entry_valid[i]);
     end
 
+    // Each entry keeps its own register, because the entries run on different clocks.
     logic [256:0] beat;
 
-    // Entry 0 drives the port and keeps the ungated clock.
+    // Entry 0 drives the port and keeps the free clock.
     if (i == 0) begin : g_port
       logic load_above;
 
