@@ -116,6 +116,10 @@ expect_fail lanes32_short_v_lag "before its weight" "$bench32" +vectors="$out/mi
 expect_fail lanes32_long_v_lag "queue overflow" "$bench32" +vectors="$out/mixed" +stall=20 +vlag=40
 expect_fail short_step_gap "flushed or drained" "$bench32" +vectors="$out/mixed" +stall=20 +gap=-20
 
+# A query load two beats short leaves the tile's load count at 6 of 8, so
+# the tile must report the step's first K beat.
+expect_fail short_query_load "before the query load is complete" "$bench16" +vectors="$out/mixed" +stall=20 +load_beats=6
+
 if [ -n "$misses" ]; then
   echo "misses:$misses"
 fi

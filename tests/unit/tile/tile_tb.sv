@@ -27,6 +27,7 @@ module tile_tb;
   int garbage;
   int verbose;
   int v_lag;
+  int load_beats;
 
   initial begin
     if (!$value$plusargs("vectors=%s", vector_dir)) vector_dir = "tests/unit/tile/vectors";
@@ -36,6 +37,7 @@ module tile_tb;
     if (!$value$plusargs("garbage=%d", garbage)) garbage = 1;
     if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
     if (!$value$plusargs("vlag=%d", v_lag)) v_lag = V_LAG;
+    if (!$value$plusargs("load_beats=%d", load_beats)) load_beats = QLOAD_BEATS;
 
     $readmemh({vector_dir, "/meta.hex"}, meta);
     $readmemh({vector_dir, "/query.hex"}, query);
@@ -103,7 +105,7 @@ module tile_tb;
       int part;
 
       offset = tick - load_start[s] - TILE_SLOT * QLOAD_BEATS;
-      if (offset >= 0 && offset < QLOAD_BEATS) begin
+      if (offset >= 0 && offset < load_beats) begin
         beat.qload  = 1'b1;
         beat.k      = query[s][8 * LANES * offset +: BEAT_BITS];
         beat.v      = query[s][8 * LANES * offset + BEAT_BITS +: BEAT_BITS];
