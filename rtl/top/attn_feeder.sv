@@ -5,6 +5,7 @@ module attn_feeder
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           stall_next,
+  input  logic                           scan_en,
 
   // QUERY READ PORT
   output logic                           qrd_req,
@@ -288,8 +289,18 @@ module attn_feeder
 
   // SEQUENCING
   // The bank plans and the gap flag are registers of their own, because they
-  // reach the fill and the stall flops from far along the spine.
-  always_ff @(posedge clk) begin
+  // reach the fill and the stall flops from far along the spine. The gate
+  // also opens under reset, so that a reset during a stall still clears them.
+  logic sequence_clk;
+
+  attn_icg u_sequence_icg (
+    .clk         (clk),
+    .enable      (!rst_n || advance),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (!rst_n) begin
       state <= STEP_WAIT;
       q_count <= '0;
@@ -309,7 +320,7 @@ module attn_feeder
       k_read_bank <= '0;
       v_read_bank <= '0;
       gap_out <= 1'b1;
-    end else if (advance) begin
+    end else begin
       state <= state_n;
       q_count <= q_count_n;
       gap <= gap_n;
@@ -448,17 +459,24 @@ module attn_feeder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      tag1_kbeat <= k_beat;
-      tag1_kfirst <= k_first;
-      tag1_klast <= k_token_last && k_end;
-      tag1_keven <= !k_token[0];
-      tag1_vbeat <= v_beat;
-      tag1_vlast <= v_token_last && v_end;
-      tag1_qhead <= qrd_head;
-      tag1_qlast <= q_count == QLOAD_LAST;
-    end
+  logic tag1_clk;
+
+  attn_icg u_tag1_icg (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (tag1_clk)
+  );
+
+  always_ff @(posedge tag1_clk) begin
+    tag1_kbeat <= k_beat;
+    tag1_kfirst <= k_first;
+    tag1_klast <= k_token_last && k_end;
+    tag1_keven <= !k_token[0];
+    tag1_vbeat <= v_beat;
+    tag1_vlast <= v_token_last && v_end;
+    tag1_qhead <= qrd_head;
+    tag1_qlast <= q_count == QLOAD_LAST;
   end
 
   always_ff @(posedge clk) begin
@@ -475,17 +493,24 @@ module attn_feeder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      tag2_kbeat <= tag1_kbeat;
-      tag2_kfirst <= tag1_kfirst;
-      tag2_klast <= tag1_klast;
-      tag2_keven <= tag1_keven;
-      tag2_vbeat <= tag1_vbeat;
-      tag2_vlast <= tag1_vlast;
-      tag2_qhead <= tag1_qhead;
-      tag2_qlast <= tag1_qlast;
-    end
+  logic tag2_clk;
+
+  attn_icg u_tag2_icg (
+    .clk         (clk),
+    .enable      (!stall),
+    .test_enable (scan_en),
+    .gated_clk   (tag2_clk)
+  );
+
+  always_ff @(posedge tag2_clk) begin
+    tag2_kbeat <= tag1_kbeat;
+    tag2_kfirst <= tag1_kfirst;
+    tag2_klast <= tag1_klast;
+    tag2_keven <= tag1_keven;
+    tag2_vbeat <= tag1_vbeat;
+    tag2_vlast <= tag1_vlast;
+    tag2_qhead <= tag1_qhead;
+    tag2_qlast <= tag1_qlast;
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_merge
@@ -499,18 +524,31 @@ module attn_feeder
   logic [15:0] k_odd_scale;
   logic [31:0] v_word;
   logic        tag2_kbeat_first;
+  logic        k_odd_clk;
+  logic        v_word_clk;
 
   assign tag2_kbeat_first = tag2_kbeat == '0;
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (tag2_kvalid && tag2_kbeat_first && tag2_keven) begin
-        k_odd_scale <= scale_read_data[31:16];
-      end
-      if (tag2_vword) begin
-        v_word <= scale_read_data;
-      end
-    end
+  attn_icg u_k_odd_icg (
+    .clk         (clk),
+    .enable      (!stall && tag2_kvalid && tag2_kbeat_first && tag2_keven),
+    .test_enable (scan_en),
+    .gated_clk   (k_odd_clk)
+  );
+
+  always_ff @(posedge k_odd_clk) begin
+    k_odd_scale <= scale_read_data[31:16];
+  end
+
+  attn_icg u_v_word_icg (
+    .clk         (clk),
+    .enable      (!stall && tag2_vword),
+    .test_enable (scan_en),
+    .gated_clk   (v_word_clk)
+  );
+
+  always_ff @(posedge v_word_clk) begin
+    v_word <= scale_read_data;
   end
 
   // BEAT SLICES
@@ -548,24 +586,46 @@ module attn_feeder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall) begin
-      if (tag2_qvalid) begin
-        feed_k <= qrd_data[BEAT_BITS-1:0];
-        feed_v <= qrd_data[2*BEAT_BITS-1:BEAT_BITS];
-        {feed_vscale, feed_kscale} <= qrd_qf;
-      end else begin
-        if (tag2_kvalid) begin
-          feed_k <= k_slice;
-        end
-        if (tag2_vvalid) begin
-          feed_v <= v_slice;
-        end
-        if (tag2_kvalid && tag2_kbeat_first) begin
-          feed_kscale <= tag2_keven ? scale_read_data[15:0] : k_odd_scale;
-          feed_vscale <= tag2_keven ? v_word[15:0] : v_word[31:16];
-        end
-      end
+  // FEED DATA
+  logic feed_k_clk;
+  logic feed_v_clk;
+  logic feed_scale_clk;
+
+  attn_icg u_feed_k_icg (
+    .clk         (clk),
+    .enable      (!stall && (tag2_qvalid || tag2_kvalid)),
+    .test_enable (scan_en),
+    .gated_clk   (feed_k_clk)
+  );
+
+  attn_icg u_feed_v_icg (
+    .clk         (clk),
+    .enable      (!stall && (tag2_qvalid || tag2_vvalid)),
+    .test_enable (scan_en),
+    .gated_clk   (feed_v_clk)
+  );
+
+  attn_icg u_feed_scale_icg (
+    .clk         (clk),
+    .enable      (!stall && (tag2_qvalid || (tag2_kvalid && tag2_kbeat_first))),
+    .test_enable (scan_en),
+    .gated_clk   (feed_scale_clk)
+  );
+
+  always_ff @(posedge feed_k_clk) begin
+    feed_k <= tag2_qvalid ? qrd_data[BEAT_BITS-1:0] : k_slice;
+  end
+
+  always_ff @(posedge feed_v_clk) begin
+    feed_v <= tag2_qvalid ? qrd_data[2*BEAT_BITS-1:BEAT_BITS] : v_slice;
+  end
+
+  always_ff @(posedge feed_scale_clk) begin
+    if (tag2_qvalid) begin
+      {feed_vscale, feed_kscale} <= qrd_qf;
+    end else begin
+      feed_kscale <= tag2_keven ? scale_read_data[15:0] : k_odd_scale;
+      feed_vscale <= tag2_keven ? v_word[15:0] : v_word[31:16];
     end
   end
 

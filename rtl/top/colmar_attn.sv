@@ -235,6 +235,7 @@ module colmar_attn
     .clk             (clk),
     .rst_n           (rst_sync_n),
     .stall_next      (stall_next),
+    .scan_en         (scan_en),
     .qrd_req         (qrd_req),
     .qrd_head        (qrd_head),
     .qrd_beat        (qrd_beat),
