@@ -95,6 +95,29 @@ proc trim_sram_leads {srams low high window cells log {routed 0}} {
         break
       }
       set driver [clock_driver $iterm]
+
+      # An SRAM's clock comes through its own clock gate, so a short lead has
+      # no earlier tap once routed. A lead buffer that the trim on global
+      # routes put at the pin is then taken out where its own delay brings
+      # the lead deeper into the window.
+      if {$lead < $low && $routed && $driver ne "" && [string match sram_lead_* [$driver getName]]} {
+        set feed [input_net $driver]
+        set feed_pin [get_pins [$driver getName]/A]
+        set delay [expr {[get_property [get_pins $name/clk] arrival_max_rise] - [get_property $feed_pin arrival_max_rise]}]
+        set after [expr {$lead + $delay}]
+        if {[window_margin $after $window] > [window_margin $lead $window]} {
+          set own_net [$iterm getNet]
+          $iterm disconnect
+          $iterm connect $feed
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $own_net
+          puts $log [format "%s: lead %.1f ps, lead buffer taken out for about %.1f ps" $name $lead $after]
+        } else {
+          puts $log [format "%s: lead %.1f ps, lead buffer kept, since about %.1f ps without it" $name $lead $after]
+        }
+        break
+      }
+
       if {$lead < $low} {
         if {$routed || $moved || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [string match sram_lead_* [$driver getName]]} {
           puts $log [format "%s: lead %.1f ps, left with no earlier tap" $name $lead]
