@@ -25,7 +25,15 @@ close $report
 set srams [get_cells -hierarchical -filter "ref_name =~ $sram_pattern"]
 write_sram_leads $::env(REPORT_DIR)/sram_lead_global_route.rpt $srams
 set trim_log [open $::env(REPORT_DIR)/sram_lead_trim.rpt w]
-trim_sram_leads $srams {*}$sram_lead_trim $sram_lead_window $trim_buffers $trim_log
+set route_trim {}
+set route_window {}
+foreach bound $sram_lead_trim {
+  lappend route_trim [expr {$bound + $sram_lead_route_shift}]
+}
+foreach bound $sram_lead_window {
+  lappend route_window [expr {$bound + $sram_lead_route_shift}]
+}
+trim_sram_leads $srams {*}$route_trim $route_window $trim_buffers $trim_log
 close $trim_log
 
 # STAGE OFFSET TRIM

@@ -112,6 +112,10 @@ set stage_offset_trim {12.0 6.0}          ;# target and limit of a leaf net's me
 set port_skew_trim 12.0                   ;# mean offset of a leaf net's port registers, for a limit of 37 ps
 set sram_lead_window {40 60}
 set sram_lead_trim {44 56}                ;# leads outside are trimmed
+# Behind their clock gates, the KV store's SRAM leads lost 4 to 10 ps (6 on
+# average) from global to detailed routes, so the trim on global routes aims
+# that much later and the ECO trims what is left.
+set sram_lead_route_shift 5.0
 set trim_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set hold_margin 5
 set eco_hold_margin 10                   ;# the last incremental route took up to 6 ps of hold

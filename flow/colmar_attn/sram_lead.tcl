@@ -66,6 +66,40 @@ proc input_net {inst} {
   return ""
 }
 
+# A lead buffer's clock is taken one stage earlier where that leaves the
+# lead deeper in the window, or beyond it, where the next round adds a buffer
+# at the pin: from the input of the buffer that drives it, or,
+# where the SRAM's own clock gate drives it, the gate takes its clock from
+# the input of its leaf buffer. The gain is that buffer's delay and wire as
+# timed now.
+proc earlier_tap {sram buffer lead window log} {
+  set name [get_full_name $sram]
+  set tap [$buffer findITerm A]
+  set driver [clock_driver $tap]
+  if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+    set tap [$driver findITerm CLK]
+    set driver [clock_driver $tap]
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    puts $log "$name: no buffer ahead of the lead buffer"
+    return 0
+  }
+  set tap_pin [get_pins [[$tap getInst] getName]/[[$tap getMTerm] getName]]
+  set gain [expr {[get_property $tap_pin arrival_max_rise] - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+  set after [expr {$lead + $gain}]
+  if {[window_margin $after $window] <= [window_margin $lead $window] && $after <= [lindex $window 1]} {
+    puts $log [format "%s: lead %.1f ps, about %.1f ps one stage earlier" $name $lead $after]
+    return 0
+  }
+  set net [$tap getNet]
+  set upper [input_net $driver]
+  $tap disconnect
+  $tap connect $upper
+  puts $log [format "%s: lead %.1f ps, %s moved from %s to %s for about %.1f ps" \
+    $name $lead [[$tap getInst] getName] [$net getName] [$upper getName] $after]
+  return 1
+}
+
 # Margin of a lead inside the window, negative outside it.
 proc window_margin {lead window} {
   lassign $window low high
@@ -98,22 +132,39 @@ proc trim_sram_leads {srams low high window cells log {routed 0}} {
 
       # An SRAM's clock comes through its own clock gate, so a short lead has
       # no earlier tap once routed. A lead buffer that the trim on global
-      # routes put at the pin is then taken out where its own delay brings
-      # the lead deeper into the window.
+      # routes put at the pin is then resized to the size that leaves the
+      # lead deepest in the window, or taken out where its own delay does.
       if {$lead < $low && $routed && $driver ne "" && [string match sram_lead_* [$driver getName]]} {
-        set feed [input_net $driver]
-        set feed_pin [get_pins [$driver getName]/A]
+        set buffer_name [$driver getName]
+        set original [[$driver getMaster] getName]
+        set best $original
+        set best_lead $lead
+        foreach cell $cells {
+          replace_cell [get_cells $buffer_name] $cell
+          set trial [lindex [sram_lead $sram] 2]
+          if {[window_margin $trial $window] > [window_margin $best_lead $window]} {
+            set best $cell
+            set best_lead $trial
+          }
+        }
+        replace_cell [get_cells $buffer_name] $best
+        set feed_pin [get_pins $buffer_name/A]
         set delay [expr {[get_property [get_pins $name/clk] arrival_max_rise] - [get_property $feed_pin arrival_max_rise]}]
-        set after [expr {$lead + $delay}]
-        if {[window_margin $after $window] > [window_margin $lead $window]} {
+        set after [expr {$best_lead + $delay}]
+        if {[window_margin $after $window] > [window_margin $best_lead $window]} {
+          set feed [input_net $driver]
           set own_net [$iterm getNet]
           $iterm disconnect
           $iterm connect $feed
           odb::dbInst_destroy $driver
           odb::dbNet_destroy $own_net
           puts $log [format "%s: lead %.1f ps, lead buffer taken out for about %.1f ps" $name $lead $after]
+        } elseif {[window_margin $best_lead $window] < 0 && [earlier_tap $sram $driver $best_lead $window $log]} {
+          continue
+        } elseif {$best ne $original} {
+          puts $log [format "%s: lead %.1f ps, lead buffer %s from %s to %s for %.1f ps" $name $lead $buffer_name $original $best $best_lead]
         } else {
-          puts $log [format "%s: lead %.1f ps, lead buffer kept, since about %.1f ps without it" $name $lead $after]
+          puts $log [format "%s: lead %.1f ps, no size of the lead buffer leaves it deeper in the window" $name $lead]
         }
         break
       }
