@@ -276,25 +276,30 @@ Unit benches
    * - ``tests/unit/kv``
      - fill, KV store, feeder, broadcast and stall
      - ``tests/unit/kv/run.sh [SEEDS]``
-     - the beats at the tile pins for random fills and stalls, and the exact
-       step period without stall causes
+     - the beats at the tile pins for random fills and stalls, the exact
+       step period without stall causes, and a fill rate of at least 0.75
+       beats a cycle while both K and V banks read
    * - ``tests/unit/outctl``
      - normalizer, output port and register port
      - ``make -C tests/unit/outctl``
-     - the output stream against the model, the register port against a
-       model of its events, and a formal proof of the skid buffer
+     - the output stream against the model at hold delays 0 to 2, the
+       register port against a model of its events, a formal proof of the
+       skid buffer with its gated clocks (beat order at the port), and
+       misses on two broken clock-gate enables
    * - ``tests/unit/rotate``
      - rotation and quantizers
      - ``make -C tests/unit/rotate``
      - the quantized queries and key against the model in five load modes,
-       and a miss on a corrupted case
+       vectors that reach the largest |y|, the factor store written only at
+       ``scale_done``, and a miss on a corrupted case
    * - ``tests/unit/tile``
      - ``attn_tile``
      - ``tests/unit/tile/run.sh [SEEDS]``
      - the 130 result words a step against the model, at the schedule's
        least gaps and with late query loads, at 16 and 32 lanes; both ends
-       of the V lag range of the Colmar-ATTN specification (Schedule), and
-       a miss one cycle beyond each end
+       of the V lag range of the Colmar-ATTN specification (Schedule), a
+       miss one cycle beyond each end, and a query load two beats short,
+       which the tile's own check must report
 
 Own checks
 ----------
@@ -564,11 +569,14 @@ unit bench of its unit:
      - Fate
    * - 4
      - ``token_done`` of tile 4 without ``advance && vvalid``
-     - survives the tile unit bench (21 runs). No input of the schedule can
-       catch it: ``v_index`` stands at a token's last beat only while that
-       beat is in the pin registers, because a token's V beats come on
-       consecutive unstalled cycles, and every user of ``token_done`` also
-       requires ``advance``.
+     - survives the tile unit bench (22 runs), and the contract allows it.
+       The specification gives the tile at its ports and in the schedule,
+       and ``token_done`` is internal to the tile. ``v_index`` stands at a
+       token's last beat only while that beat is in the pin registers,
+       because a token's V beats come on consecutive unstalled cycles, and
+       every user of ``token_done`` also requires ``advance``. An assertion
+       that ``token_done`` implies ``advance && vvalid`` would restate the
+       RTL line, so none was added.
    * - 7
      - bit 3 of ``exp_step[1]`` stuck at 0 in normalizer lane 7
      - caught by the normalizer's unit bench (``tests/unit/outctl``, stream
@@ -583,16 +591,77 @@ unit bench of its unit:
        with the bit stuck in all eight lanes passed the top's cases.
    * - 19
      - factor write of ``attn_quant`` without ``scale_done``
-     - survives the rotation unit bench (20 runs). We know of no input
-       that catches it: the early writes go to the entry of the step being
-       rotated, which the query read does not take before the last write,
-       at ``scale_done``, puts the right value there.
+     - caught by the rotation unit bench since release 1.1. The contract of
+       the factor store is that an entry is written only at ``scale_done`` of
+       its rotation, and the bench asserts it (``factor_after_scale``). On a
+       copy with the mutant, every one of the five load modes fails (seed 1:
+       2,000 to 7,028 assertion failures a mode); the bench without the
+       assertion passed all 25 runs of that copy.
    * - 27
      - bit 1 of ``load_index`` stuck at 0 in tile 6
-     - survives the tile unit bench. No input of the schedule can catch it:
-       the tile takes ``qf`` again at load beat 2, and the feeder holds
-       ``qf`` on the scale lines for the whole load, as the tile ports of
-       the Colmar-ATTN specification (Internal contracts) require.
+     - the contract allows it: the tile takes ``qf`` again at load beats 2,
+       4 and 6 from lines that carry the same value, as the tile ports of the
+       Colmar-ATTN specification (Internal contracts) require, and the count
+       ends at 0 after every whole load. The stuck bit does blind the tile's
+       own check of a short query load for loads short by an even number of
+       beats, and the tile unit bench's run ``short_query_load`` (a load two
+       beats short, which must fail with that check's message) catches the
+       mutant that way: 21 of 22 runs pass on the mutant copy, 22 of 22 on
+       the RTL.
+
+Release 1.1 changes
+-------------------
+
+The area and power record of release 1.1 (``runs/``) gives the reason for
+each change. Every change is sequential, so no equivalence proof against
+the release 1.0 RTL covers it: a register group moves behind a clock gate
+(``attn_icg``) whose enable is exactly the ``if`` condition that loaded it
+before, stall and reset terms included, or a register loses bits that its
+values never reach, or the fill's write path is rebuilt. Each level's new
+netlist is proved equal to its own RTL by the equivalence checker in CI,
+and the locked testbench, the unit bench of each unit and the model cover
+the change itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Argument
+     - Runs
+   * - SRAM read capture and macro clock behind clock gates
+     - the capture gate's enable is the old capture enable. The macro's gate
+       is enabled by ``ce``, and the macro does nothing on an edge without
+       ``ce`` but drive unknown read data, which no capture takes, because a
+       capture follows a read in the next cycle
+     - locked bench, KV and rotation unit benches, reset-x
+   * - fill write entries
+     - a committed beat's address and kind are fixed at commit, each of its
+       four words is written exactly once in a cycle in which its bank does
+       not read, an entry is reused only when every word left is sure to be
+       written in that cycle, and a half is marked full only when no word
+       of it is left. New assertions check each rule, and each was seen to
+       fire on a broken copy
+     - KV unit bench (8 seeds, exact step period, fill rate 0.750 at 16
+       lanes and 0.749 at 32), locked bench with unchanged workload cycles
+   * - normalizer, output unit and feeder clock gates
+     - exact old enables; flops with a synchronous reset and the stall
+       flops stay on the free clock
+     - output unit bench (stream at hold delays 0 to 2, skid proof with the
+       gated clocks, misses on two broken enables), a side-by-side run of
+       the old and new feeder (12 runs of 300,000 cycles, no difference),
+       locked bench
+   * - rotation and quantizer clock gates and widths
+     - exact old enables; the lane partial products lie in [-2^22, 2^22)
+       and the scale quotient below 2^21, as the Colmar-ATTN specification
+       (Quantization) derives
+     - rotation unit bench (25 runs, with vectors that reach the largest
+       |y|), locked bench with 763 rotation cycles
+
+The equivalence checker was also run on the old RTL against two of the new
+netlists, with the clock gates read as enables. It found no differing
+point, but gave no proof (INCONCLUSIVE for the output unit, whose old skid
+entry 3 has no partner, and NOT-EQUIVALENT with the feeder's eight gates
+left unpaired), so it is not counted as evidence.
 
 CI
 --

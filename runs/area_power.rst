@@ -1,0 +1,157 @@
+Area and power of the top, release 1.1
+======================================
+
+Release 1.0 signs off with a top whose own logic is 73,482 cells by the
+sign-off command's count, against the requirements' estimate of 28,000, and
+with a static drop of 2.45% (VDD) against the top's 2.5% share. We read the
+released routed database by unit before changing any RTL, found what the
+schedule does not use, and took the changes below, each with its estimate
+made before its RTL was written.
+
+Where the area and power were
+-----------------------------
+
+The release 1.0 layouts were rebuilt from commit 4a57a02 on this machine
+(``make flow views gds``, 4 threads; the tile's ECO DEF is the same file in
+every later build). The table is ``make unit-table`` on that build, with the
+instance table of the top's sign-off power check (``--only power,ir``, TT,
+the bench's ``workload`` run, function mode). Cells count every placed cell
+but fill, decap and taps. Layout cells (repair, hold, clock and port
+buffers) sit at the top of the hierarchy and have rows of their own. The
+SRAM macros' own figure is their Liberty power; the sign-off total adds the
+requirements' estimate of 37 mW for them and the tiles' 8 x 27.75 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+     - Power (mW)
+   * - ``u_rotate``
+     - 25,113
+     - 5,988
+     - 4,255.9
+     - 6.59
+   * - ``u_norm``
+     - 17,261
+     - 3,006
+     - 2,609.4
+     - 5.12
+   * - ``u_fill``
+     - 11,974
+     - 4,477
+     - 2,397.3
+     - 8.35
+   * - ``u_out``
+     - 3,977
+     - 1,168
+     - 679.3
+     - 1.99
+   * - ``u_kv_store`` (without macros)
+     - 3,942
+     - 1,065
+     - 658.8
+     - 2.06
+   * - ``u_feeder``
+     - 2,087
+     - 325
+     - 297.1
+     - 0.94
+   * - ``u_bcast``
+     - 1,352
+     - 688
+     - 327.6
+     - 1.63
+   * - ``u_regs``, ``u_reset_sync``, top glue
+     - 5,273
+     - 300
+     - 400.3
+     - 1.19
+   * - repair, hold and port buffers
+     - 20,543
+     - 0
+     - 1,855.9
+     - 5.43
+   * - clock tree
+     - 1,018
+     - 0
+     - 209.8
+     - 13.63
+   * - SRAM macros (13)
+     - 13
+     - 0
+     - 17,204.9
+     - 49.44
+   * - sign-off total with tiles and estimates
+     -
+     - 17,017
+     -
+     - 355.4
+
+Three facts decided the changes:
+
+* The SRAM macros' Liberty charges 1.345 pJ on every clock edge whether the
+  macro is accessed or not, 3.63 mW a macro, 47 mW in all. A K or V bank is
+  accessed in fewer than half of the cycles (a read one cycle in four and
+  the fill's writes), the scale SRAM in about a third, and the staging
+  SRAMs only while a step's rotations run (763 cycles of a step of at least
+  1,175).
+* Of the 17,017 flops, most load under an enable, and ASAP7 has no enable
+  flop, so each costs a hold multiplexer, and each toggles its clock pin in
+  every cycle. The normalizer's 3,006 flops work about 128 cycles a step,
+  the SRAM read-capture flops one cycle after a read.
+* The fill path holds a 512-bit beat in five places: two port buffer
+  entries, two beat copies and eight two-word bank write queues
+  (4,300 data flops), for a stream whose banks are free three cycles in
+  four.
+
+Changes
+-------
+
+Each change names this table as its reason. None changes a port, a beat
+layout, a register, a clock, the function or a throughput figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Estimate before the RTL
+     - Synthesis of the top, cells
+   * - 6e1d9c0
+     - SRAM wrappers: read-capture registers behind a clock gate
+     - 13 x 128 hold multiplexers
+     - 73,503 to 69,283
+   * - 9cf52bd
+     - fill: bank words written straight from two beat entries, the eight
+       bank queues dropped, entries behind clock gates; 0.75 beats a cycle
+       kept
+     - about 4,500 cells and 2,200 flops
+     - 69,283 to 60,830 (alone)
+   * - c8eed4c, 7df4b1b
+     - normalizer lanes and divider, output unit's internal registers
+       behind clock gates
+     - about 2,000 hold multiplexers, and the normalizer's clock power
+     - 69,283 to 64,389 (alone)
+   * - 7946e95, d3e1db2
+     - rotation unit and quantizers: remaining enabled groups behind clock
+       gates, two registers narrowed to the widths the values reach
+     - a few hundred cells
+     - 69,283 to 68,862 (alone)
+   * - d350915
+     - feeder's register groups behind clock gates
+     - about 200 cells
+     - 69,283 to 68,828 (alone)
+   * - 47a3e99
+     - SRAM wrappers: each macro's clock behind a clock gate enabled by its
+       access
+     - about 25 mW of the macros' 47 mW
+     - no change in cells (13 clock gates)
+
+The rejected candidate was the normalizer product in one stage (stage 2
+dropped): it saved a further 900 flops but missed the clock by 59 ps in
+the synthesis estimate. The staging SRAMs keep their four 32-bit slots,
+because their word layout fixes the SRAM count, and the rotation unit's
+transform levels already had the widths that the butterfly reaches.
