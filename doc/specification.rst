@@ -131,8 +131,10 @@ The transform is unnormalized, in natural (Sylvester) order:
 
 It is built from seven butterfly stages. Stage k pairs elements i and
 i XOR 2^k and replaces (a, b) with (a + b, a - b). The stages commute.
-Every |y_j| is below 2^23, so each element is an exact integer of 24 bits,
-kept in a 32-bit slot. The rotated vector's value is y x 2^(emax - 142).
+After k stages every magnitude is at most 2^k x 65280, so the results of
+stages 0 to 3 fit in 21 bits and those of stage 6 in 24 bits. Every |y_j| is
+below 2^23, so each element is an exact integer of 24 bits, kept in a 32-bit
+slot. The rotated vector's value is y x 2^(emax - 142).
 
 Quantization
 ~~~~~~~~~~~~
@@ -146,11 +148,13 @@ Q = 7. Codes are two's complement.
 3. Ah = floor(A' / 2^7), in [2^15, 2^16). R = floor(2^32 / Ah), in
    (2^16, 2^17].
 4. For each j, yh = floor(y_j x 2^s / 2^7) (arithmetic), and the code is
-   RNE(yh x Q x R / 2^32), saturated to [-Q, Q].
+   RNE(yh x Q x R / 2^32), saturated to [-Q, Q]. Because |y_j| x 2^s is
+   below 2^23, yh lies in [-2^16, 2^16) and fits in 17 bits.
 5. The FP16 scale is the exact value A x 2^(emax - 142) / Q rounded to FP16
-   (RNE, 11 significant bits). FP16 subnormals are kept: a result below
-   2^-14 is rounded to a multiple of 2^-24. A result above 65504 becomes
-   65504 and sets ``scale_sat``.
+   (RNE, 11 significant bits). The quotient floor(A' / Q) is below
+   2^23 / 7, so it fits in 21 bits for both values of Q. FP16 subnormals
+   are kept: a result below 2^-14 is rounded to a multiple of 2^-24. A
+   result above 65504 becomes 65504 and sets ``scale_sat``.
 
 For a query the quantizer also forms the FP32 score factor
 qf = fmul32(h2f(scale), C), where C = 0x3A8293EE, the FP32 value nearest to
@@ -247,6 +251,20 @@ For head h and each accumulator value a:
    to +0). a = 0 gives +0.
 
 The output stays in the rotated basis.
+
+Each lane computes r with a restoring divider of 17 iterations, once a step
+after the S word, and starts using the new r and exponent offset when the
+division ends. The accumulators pass through an input register and four
+stages: aq and the exponent, the partial products of aq x r, their sum with
+the exponent range checks, and BF16 rounding into the output register. The
+product takes two stages because a whole 16 x 18 product in one stage misses
+the clock.
+
+The data registers of a lane (input word, step parameters, each stage, the
+output and the divider's data) are behind clock gates whose enables are the
+groups' load conditions, the stall included. The flops with a synchronous
+reset (valid, beat kind, division count) and the stall flop stay on the free
+clock.
 
 Accuracy
 ~~~~~~~~
@@ -375,9 +393,12 @@ The macros have no write mask: every write is a whole word.
 
 * KV ping-pong. Compute reads one half while the fill writes the other. The
   K half and the V half are released separately, V later than K. A bank is
-  read one cycle in four, so each bank has a two-word write queue and the
-  fill sustains 0.75 beats a cycle against the 0.5 that scoring needs.
-  ``kv_tready`` falls when a queue or the free half is full.
+  read one cycle in four. A fill beat is held in one of two write entries
+  until each of its four words has been written in a cycle in which that
+  bank does not read, the older entry first, so the fill sustains 0.75 beats
+  a cycle against the 0.5 that scoring needs. ``kv_tready`` falls when both
+  port buffer entries are held, because the next write entry still has
+  words for a reading bank or the free half is not released.
 * Scale SRAM. Fixed slots in a frame of eight cycles: the K scale word is read
   in slot 0 and the V scale word in slot 4, writes take the other slots, and
   each word is held in a register until both its tokens have used it. Both
@@ -389,7 +410,10 @@ The macros have no write mask: every write is a whole word.
   (quantization), and writes the quantized queries into the same step
   buffer, where the feeder reads them for the query load. Two step buffers
   let the next step's query stream arrive while the current step's queries
-  wait.
+  wait. The unit is idle for most of a step, so its wide register groups
+  that are written under an enable are placed behind clock gates, each
+  enabled by exactly its write condition. Registers that load every cycle,
+  the port registers and most flops with a reset stay on the free clock.
 
 Throughput
 ----------

@@ -6,13 +6,26 @@ module attn_sram_256x128 (
   input  logic [7:0]   addr,
   input  logic [127:0] wdata,
   input  logic         capture,     // take the macro output into rdata this cycle
+  input  logic         test_enable, // scan_en
   output logic [127:0] rdata
 );
 
   logic [127:0] macro_out;
 
+  // MACRO CLOCK
+  // The macro's clock pin draws its power on every edge, so it is clocked
+  // only in cycles that access it.
+  logic macro_clk;
+
+  attn_icg u_macro_icg (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
@@ -21,10 +34,17 @@ module attn_sram_256x128 (
   );
 
   // READ CAPTURE
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      rdata <= macro_out;
-    end
+  logic capture_clk;
+
+  attn_icg u_capture_icg (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rdata <= macro_out;
   end
 
 endmodule

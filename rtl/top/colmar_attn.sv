@@ -116,6 +116,7 @@ module colmar_attn
   attn_fill u_fill (
     .clk                  (clk),
     .rst_n                (rst_sync_n),
+    .scan_en              (scan_en),
     .kv_tvalid            (kv_tvalid),
     .kv_tready            (kv_tready),
     .kv_tdata             (kv_tdata),
@@ -153,6 +154,7 @@ module colmar_attn
     .clk               (clk),
     .rst_n             (rst_sync_n),
     .stall_next        (stall_next),
+    .scan_en           (scan_en),
     .k_read_bank       (k_read_bank),
     .k_read_addr       (k_read_addr),
     .v_read_bank       (v_read_bank),
@@ -234,6 +236,7 @@ module colmar_attn
     .clk             (clk),
     .rst_n           (rst_sync_n),
     .stall_next      (stall_next),
+    .scan_en         (scan_en),
     .qrd_req         (qrd_req),
     .qrd_head        (qrd_head),
     .qrd_beat        (qrd_beat),
@@ -517,6 +520,7 @@ module colmar_attn
   attn_norm u_norm (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .scan_en    (scan_en),
     .stall_next (stall_next),
     .res_valid  (res_valid),
     .res_data   (res_data),
@@ -530,6 +534,7 @@ module colmar_attn
   attn_out u_out (
     .clk        (clk),
     .rst_n      (rst_sync_n),
+    .scan_en    (scan_en),
     .stall_next (stall_next),
     .norm_valid (norm_valid),
     .norm_data  (norm_data),
