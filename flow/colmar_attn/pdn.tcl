@@ -9,7 +9,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+# M7 feeds the tiles' M6 pins, and each tile draws about 40 mA through the
+# crossings, so M7 takes a pair every 5.4 um, twice the first grid's.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
 # M8 and M9 carry the bump current across the die, and their sheet resistance
 # decides the drop, so each is filled to 60% with straps near the rule's
 # maximum width of 2 um. A VSS and VDD pair every 6 um lies under every bump.
