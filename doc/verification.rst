@@ -290,7 +290,9 @@ Unit benches
      - rotation and quantizers
      - ``make -C tests/unit/rotate``
      - the quantized queries and key against the model in five load modes,
-       vectors that reach the largest |y|, the factor store written only at
+       vectors that reach the largest |y|, subnormal and zero FP16 scales of
+       queries and key (66 and 6 in one case, the query scales with their
+       leading one at every bit from 0 to 9), the factor store written only at
        ``scale_done``, and a miss on a corrupted case
    * - ``tests/unit/tile``
      - ``attn_tile``

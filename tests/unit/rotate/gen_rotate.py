@@ -63,10 +63,31 @@ def random_vector(rng, kind):
 KINDS = ["normal"] * 6 + ["wide", "wide", "sparse", "zero", "big", "tiny", "nonfinite", "constant", "peak"]
 
 
-def random_step(rng, plain):
+def small_vector(rng, q):
+    # Offsets from the largest exponent stay within 8, so that F and the peak
+    # are exact and do not depend on emax. emax then places the scale's
+    # leading one at a chosen bit of the FP16 subnormal, or below bit 0 for a
+    # scale that rounds to zero.
+    offsets = [rng.randint(0, 8) for _ in range(DIM)]
+    offsets[rng.randrange(DIM)] = 0
+    signs = [rng.randint(0, 1) for _ in range(DIM)]
+    fractions = [rng.randint(0, 127) for _ in range(DIM)]
+
+    shape = [bf16(signs[i], 127 - offsets[i], fractions[i]) for i in range(DIM)]
+    fixed, _, _ = model.fixed_point(shape)
+    peak = max(abs(v) for v in model.wht(fixed))
+    position = rng.randint(-2, 9)
+    emax = 118 + position - ((peak // q).bit_length() - 1)
+    return [bf16(signs[i], emax - offsets[i], fractions[i]) for i in range(DIM)]
+
+
+def random_step(rng, plain, small=False):
     vectors = []
-    for _ in range(model.HEADS + 1):
-        vectors.append(random_vector(rng, "normal" if plain else rng.choice(KINDS)))
+    for head in range(model.HEADS + 1):
+        if small:
+            vectors.append(small_vector(rng, model.Q_KEY if head == model.HEADS else model.Q_QUERY))
+        else:
+            vectors.append(random_vector(rng, "normal" if plain else rng.choice(KINDS)))
     return vectors
 
 
@@ -88,7 +109,7 @@ def random_word(rng):
 
 # STREAM
 
-def build_stream(rng, steps, errors, plain):
+def build_stream(rng, steps, errors, plain, small=False):
     beats = []
     for _ in range(steps):
         if errors and rng.random() < 0.25:
@@ -105,7 +126,7 @@ def build_stream(rng, steps, errors, plain):
                 beats.extend(bad)
                 extra = rng.randint(1, 9)
                 beats.extend([[int(i == extra - 1), random_word(rng)] for i in range(extra)])
-        beats.extend(step_beats(random_step(rng, plain)))
+        beats.extend(step_beats(random_step(rng, plain, small)))
     return [tuple(b) for b in beats]
 
 
@@ -124,18 +145,24 @@ def main():
     parser.add_argument("--steps", type=int, default=6)
     parser.add_argument("--errors", action="store_true")
     parser.add_argument("--plain", action="store_true", help="normal vectors only")
+    parser.add_argument("--small", action="store_true", help="vectors with subnormal or zero FP16 scales")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
-    stream = build_stream(rng, args.steps, args.errors, args.plain)
+    stream = build_stream(rng, args.steps, args.errors, args.plain, args.small)
     steps, status = model.parse_queries(stream)
 
     loads = []
     factors = []
     writeback = []
+    subnormal = 0
+    zero = 0
     for vectors in steps:
         heads, key, bits = model.quantize_step(vectors)
         status |= bits
+        for scale in [head["scale"] for head in heads] + [key["scale"]]:
+            subnormal += 0 < scale < 0x400
+            zero += scale == 0
         for head in heads:
             codes = head["codes"]
             for j in range(4):
@@ -153,7 +180,8 @@ def main():
     write_hex(os.path.join(args.out, "qf.hex"), factors, 8)
     write_hex(os.path.join(args.out, "kwb.hex"), writeback, 17)
     write_hex(os.path.join(args.out, "meta.hex"), [len(stream), len(steps), status], 8)
-    print("%s: %d beats, %d steps, status 0x%02x" % (args.out, len(stream), len(steps), status))
+    print("%s: %d beats, %d steps, status 0x%02x, %d subnormal and %d zero scales"
+          % (args.out, len(stream), len(steps), status, subnormal, zero))
 
 
 if __name__ == "__main__":
