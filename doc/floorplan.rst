@@ -238,8 +238,12 @@ Power
 
 * M1 and M2 rails, and M5 and M6 straps as in the tile, over the spine,
   the column and the channels.
-* M7 straps of 0.288 um every 10.8 um. M6 and M8 both run east to west, so
-  M7 carries the grid between them.
+* M7 straps of 0.288 um, a VSS and VDD pair every 5.4 um. M6 and M8 both
+  run east to west, so M7 carries the grid between them. Each tile draws
+  about 40 mA through the crossings of these straps with its M6 pins, and
+  with a pair every 10.8 um (release 1.0) the drop at the top row of tiles
+  was 2.42% on VDD. Twice as many straps took it to 1.83% in a trial build,
+  with routing still clean.
 * M8 and M9 straps of 1.8 um, a VSS and VDD pair every 6 um over the whole
   die, 1.0 um apart as their length needs. The top's supply pins are on M9.
   At a pair every 20 um with 1.6 um straps the drop was 5.6% on VDD and 7.0%

@@ -290,7 +290,7 @@ Unit benches
      - rotation and quantizers
      - ``make -C tests/unit/rotate``
      - the quantized queries and key against the model in five load modes,
-       vectors that reach the largest |y|, subnormal and zero FP16 scales of
+       vectors that reach the largest ``|y|``, subnormal and zero FP16 scales of
        queries and key (66 and 6 in one case, the query scales with their
        leading one at every bit from 0 to 9), the factor store written only at
        ``scale_done``, and a miss on a corrupted case
@@ -591,7 +591,16 @@ unit bench of its unit:
        gave 93 to 144 over the committed cases and 63 to 146 over extreme
        steps (1 to 65,536 tokens, largest and smallest V scales), and a copy
        with the bit stuck in all eight lanes passed the top's cases.
-   * - 19
+   * - 12 (release 1.1 draw)
+     - the subnormal branch of the factor decode in ``attn_quant_scale``
+       never taken (``scale[14:10] != 5'd0`` stuck at 1)
+     - survives the locked testbench, whose cases hold no vector with a
+       subnormal FP16 scale, and is caught by the rotation unit bench: a copy
+       with the mutant fails all 24 of its runs (``small`` case, seed 1: 731
+       errors, the first ``qf 330293ee, expected 2f8293ee``). It is a real
+       difference, so it stays a survivor of the top's check, listed in
+       ``signoff/pending``, since the locked cases can't grow.
+   * - 17 (19 in the release 1.0 draw)
      - factor write of ``attn_quant`` without ``scale_done``
      - caught by the rotation unit bench since release 1.1. The contract of
        the factor store is that an entry is written only at ``scale_done`` of
@@ -657,7 +666,13 @@ the change itself:
        and the scale quotient below 2^21, as the Colmar-ATTN specification
        (Quantization) derives
      - rotation unit bench (25 runs, with vectors that reach the largest
-       |y|), locked bench with 763 rotation cycles
+       ``|y|``), locked bench with 763 rotation cycles
+
+On the release 1.1 RTL, the sign-off command's bench, coverage and mutant
+checks of the top (``--only lock,design,bench,coverage,mutants`` on the RTL)
+gave: bench 15 of 15 runs, coverage 99.42% of lines (2,059 of 2,071) and
+99.10% of branches (882 of 890), and mutants 25 of 30 (83.3%, bar 85%) with
+control 16 of 20 (80%). The survivors are in the table above.
 
 The equivalence checker was also run on the old RTL against two of the new
 netlists, with the clock gates read as enables. It found no differing

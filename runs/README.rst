@@ -250,3 +250,58 @@ does not give. Each row names its record.
      - 0
      - 92,540 (netlist)
      - top_closure.rst
+   * - rebuild-1.0
+     - 4a57a02
+     - both levels, release 1.0 rebuilt for the area and power table
+     - ECO, sign-off power and IR
+     - +3.0 (flow)
+     - 0
+     - +10.3 (flow)
+     - -
+     - 0
+     - 92,561 (placed)
+     - area_power.rst
+   * - area-trial-1
+     - 635d03a
+     - top, capture gates, fill write entries, rotation gates
+     - ECO
+     - +17.4 (flow)
+     - 0
+     - +10.1 (flow)
+     - -
+     - -
+     - 59,708 (synthesis)
+     - area_power.rst
+   * - area-trial-2
+     - c021e46
+     - top, all RTL changes with the macro clock gates
+     - ECO, sign-off power and IR
+     - +15.4 (flow)
+     - 0
+     - +10.0 (flow)
+     - -
+     - 0
+     - 53,638 (synthesis)
+     - area_power.rst
+   * - area-trial-3
+     - d19b222, earlier ECO tap rule
+     - top, M7 straps every 5.4 um
+     - ECO, sign-off power and IR
+     - +15.1 (flow)
+     - 0
+     - +10.5 (flow)
+     - -
+     - 0
+     - 53,638 (synthesis)
+     - area_power.rst
+   * - record-1.1
+     - eae97f9
+     - both levels, final flow and RTL
+     - ECO, sign-off record subset
+     - +15.5 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - -
+     - 0
+     - 53,617 (sign-off count)
+     - area_power.rst
