@@ -4,7 +4,8 @@ Design review
 The block plan was reviewed by reading only, against the requirements, in
 three parts: ordinary operation, limits, errors and mode changes, and the
 budgets. A second set of cases came from a later reading of the plan
-(rows S1 to S6). Each row gives the failing case, its severity, the fix now
+(rows S1 to S6), and rows V1 to V4 come from a reading of the release 1.1
+changes by a reviewer who had no part in them. Each row gives the failing case, its severity, the fix now
 in the specification, and the test or run that covers it. The runs are
 those of the top-level testbench (``+test=NAME``) and of the reference
 model's accuracy check.
@@ -245,3 +246,45 @@ review. Each row is handled as above.
        um) with the 128 um spine, 18 um longer. Every cut stays under 60%.
      - the top's global route and cut table (floorplan notes, top closure
        record)
+   * - V1
+     - Release 1.1 puts each SRAM's clock behind its own clock gate, so the
+       lead trim on global routes finds no buffer to step past for a short
+       lead and leaves it ("left with no earlier tap"). In the release 1.1
+       build ``u_rotate.u_stage_3`` stood at 37.5 ps on global routes and
+       ``u_kv_store.u_scale`` was routed at 37.8 ps. The ECO brought the
+       scale SRAM to 40.2 ps, 0.2 ps inside the window, and routing took
+       the stage SRAM back to 47.0 ps.
+     - medium
+     - Open. The ECO steps past the gate only where a lead buffer of the
+       earlier trim sits at the pin. The trim on global routes should step
+       past the gate too, and the ECO should do it without a lead buffer.
+       All 13 leads of the release build lie inside 40 to 60 ps.
+     - ``make clock-tree`` (SRAM leads)
+   * - V2
+     - The trim on global routes aims 5 ps late for the routing loss behind
+       the clock gates, measured as 4 to 10 ps in a trial build. In the
+       release build the KV store's leads lost 7.2 to 11.7 ps (10.5 on
+       average) and the staging SRAMs' between -9.5 and +1.9 ps, so one
+       shift for all 13 can't hold the KV store's leads inside the trim
+       band: two were routed below 40 ps and five below 44 ps.
+     - medium
+     - Open. A shift of about 10 ps for the KV store's SRAMs alone, and
+       none for the staging SRAMs. The ECO trim keeps every lead inside the
+       window in the release build.
+     - ``make clock-tree`` (SRAM leads); the flow's lead reports
+   * - V3
+     - The routed trim's header said that no clock pin moves to another net
+       in the ECO, but the step past a lead buffer's clock gate moves the
+       gate's clock pin (``u_kv_store.u_kbank_1``: about 67.2 ps estimated,
+       62.8 ps measured after routing, and a pin buffer followed).
+     - low
+     - The comment now says so. The move is measured again after the
+       incremental route, as the trim's next round shows.
+     - the ECO's lead trim report
+   * - V4
+     - The specification's table of top units and the floorplan notes still
+       described the fill's bank write queues and its two beat copies,
+       which release 1.1 replaced by two write entries.
+     - low
+     - Both texts now describe the write entries.
+     - reading

@@ -371,12 +371,16 @@ global routes, where the wire estimates are close to the routed ones.
   with a flop's clock-to-output at FF, and the upper end keeps the same
   margin for the read path. A lead outside 44 to 56 ps is trimmed. A long
   one gets a buffer at the SRAM's clock pin, of the size that leaves it
-  deepest inside the window. A short one takes its clock from the input of
-  its leaf buffer. Against the pin's 25 fF, a buffer delays by 17 ps at
-  least, so a lead just under 60 ps is often best left alone there.
-  Detailed routing moves a staging SRAM's lead by 2 to 8 ps, so the ECO
-  stage reads the leads again on extracted wires and buffers any lead still
-  over 56 ps before its repairs.
+  deepest inside the window. Against the pin's 25 fF, a buffer delays by
+  17 ps at least, so a lead just under 60 ps is often best left alone there.
+  Since release 1.1 each SRAM's clock comes through its own clock gate, so
+  a short lead has no buffer to step past on global routes and is left
+  there (design review row V1). Detailed routing took 7 to 12 ps from the KV
+  store's leads in the release 1.1 build, so the trim on global routes aims
+  5 ps late, and the ECO stage reads the leads again on extracted wires
+  before its repairs. It buffers a lead over 56 ps, and it resizes the lead
+  buffer of a lead under 44 ps, or steps past the SRAM's clock gate and
+  buffers the pin.
 * A stage's target is the arrival at its tile's clock pin plus the mean
   arrival at the tile's capture registers, which the tile's views give
   (``attn_tile_capture.rpt``, 174.5 ps at SS). The stages are trimmed a leaf
@@ -447,9 +451,10 @@ view only, so the top's figures are estimates.
 The synthesized netlists had 35,290 cells at the tile and 74,100 at the top.
 The top's figures are those of a run whose tile views came from the routed
 tile. The floorplan check passes on both levels. The top's worst placed
-paths lie in the rotation unit and the normalizer. The fill's beat data is
-held in two copies, so its 512 data flops no longer wait for the beat's
-retire decision, which had missed the placement limit by 7.5 ps.
+paths lie in the rotation unit and the normalizer. In release 1.1 the
+fill's beats wait in two write entries, whose 512 data flops are enabled
+from registers alone, so they never wait for the decision to commit a
+beat.
 
 Open items
 ----------

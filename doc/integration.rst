@@ -6,15 +6,16 @@ eight placed copies of the hardened tile ``attn_tile``. The chip sees only
 the top. These notes give what the chip needs beyond the port list of the
 Colmar-ATTN interface document.
 
-Every figure here comes from the ee88c78 build unless it names another
-build. Both levels of that build were laid out from commit ee88c78 with the
-RTL of commit 1d94c62, and the figures are taken from its hand-off views,
-from the flat checks run on those views (``make clock-tree`` and ``make
-flat-timing``) and from the scan, reset and simulation runs named in each
-section. The tile's layout is the same as in the earlier builds. Only the
-top's flow changed, as the section Changes from the f2a5038 build explains.
-The IR drop and power figures come from the release sign-off runs of the
-same build.
+Every figure here comes from the release 1.1 build of commit eae97f9's flow
+and RTL unless it names another build. Both levels of that build were made
+with ``make flow views gds`` on 4 threads, and the tile's layout is
+byte-identical to release 1.0's (the ee88c78 build). The figures are taken
+from the build's hand-off views and layout reports, from the flat checks run
+on those views (``make clock-tree`` and ``make flat-timing``), from the scan,
+reset and simulation runs named in each section and from the sign-off record
+of the build's top. The top's IR drop and power come from the sign-off power
+run of the same build, and the tile's from the release run of the ee88c78
+build. The section Changes from release 1.0 says what changed in the top.
 
 Views
 -----
@@ -42,7 +43,7 @@ fast clock-to-output.
      - ``colmar_attn_SS.lib``, ``_TT.lib``, ``_FF.lib``
    * - scan netlist, after the ECO
      - ``attn_tile.v`` (40,412 cells)
-     - ``colmar_attn.v`` (92,540 cells and 13 SRAMs)
+     - ``colmar_attn.v`` (74,467 cells and 13 SRAMs)
    * - parasitics, extracted after the ECO
      - ``attn_tile.spef``
      - ``colmar_attn.spef``
@@ -54,9 +55,10 @@ fast clock-to-output.
      - none
 
 The cell counts leave out fillers, decaps and taps. With them the top's
-netlist holds 297,027 instances and the tile's 71,174. SLVT cells make up
-9.2% of the tile's cells (3,705 of 40,412) and 14.4% of the top's (13,361
-of 92,540).
+netlist holds 269,609 instances (the eight tiles and 13 SRAMs included) and
+the tile's 71,174. SLVT cells make up 9.2% of the tile's cells (3,705 of
+40,412) and 21.2% of the top's (15,789 of 74,467), against a limit of 32%
+(``make slvt-share``).
 
 The delivered SDCs stand alone. Their port delays count from the clock pin
 of the register nearest the mean clock arrival, and that pin is written out
@@ -66,7 +68,7 @@ so a flow sets ``sdc_corner`` to ``SS``, ``TT`` or ``FF`` before it reads
 the file. A flow that times the block as a macro, where the pin is hidden,
 adds the mean arrival of the table below to each budget instead.
 
-.. list-table:: Mean clock arrival at the registers, ps (ee88c78 build, delivered SDCs)
+.. list-table:: Mean clock arrival at the registers, ps (release 1.1 build, delivered SDCs)
    :header-rows: 1
 
    * - Level, clock
@@ -74,19 +76,19 @@ adds the mean arrival of the table below to each budget instead.
      - TT
      - FF
    * - top, ``clk``
-     - 450.9
-     - 341.3
-     - 280.1
+     - 447.8
+     - 339.7
+     - 278.5
    * - top, ``cfg_clk``
-     - 145.1
-     - 106.0
-     - 85.1
+     - 172.8
+     - 125.3
+     - 99.6
    * - tile, ``clk``
      - 184.2
      - 136.5
      - 110.7
 
-The reference pins arrive early and late at 419.9 and 482.0 ps for the
+The reference pins arrive early and late at 415.0 and 480.6 ps for the
 top's ``clk`` at SS, and at 168.4 and 199.9 ps for the tile's. The views
 step checked each delivered SDC against the project's at every corner and
 in both modes (``deliver_sdc_check_*.log``). All 1,405 ports of the top and
@@ -107,7 +109,7 @@ with the clock on M6 and M7, and leaves M8 and M9 to the supplies. The tile
 routes signals on M2 to M5 with its clock on M4 and M5, below its own M6
 supply pins.
 
-.. list-table:: Top pins (ee88c78 build, ``colmar_attn.lef``)
+.. list-table:: Top pins (release 1.1 build, ``colmar_attn.lef``)
    :header-rows: 1
 
    * - Ports
@@ -120,7 +122,7 @@ supply pins.
      - west, beside the spine (y 90.6 to 214.8 um)
      - M4, M6
    * - ``out_*``, ``kwb_*``
-     - west, beside the south tile row (y 61.5 to 86.5 um)
+     - west, beside the south tile row (y 50.0 to 86.5 um)
      - M4, M6
    * - ``cfg_*``, ``cfg_clk``, ``cfg_rst_n``, ``scan_en``, ``scan_mode``,
        ``scan_in[0:19]``, ``scan_out[0:19]``
@@ -134,8 +136,8 @@ supply pins.
      - straps over the whole die
      - M9
 
-The tile's 224 signal pins all lie on its south edge on M5, which faces the
-spine in both rows. Its supply pins are its M6 straps.
+The tile's 224 signal pins and its ``clk`` pin all lie on its south edge on
+M5, which faces the spine in both rows. Its supply pins are its M6 straps.
 
 Power
 -----
@@ -143,16 +145,18 @@ Power
 The top's supply pins are the M9 straps, 1.8 um wide with 1.0 um between
 them, a VSS and VDD pair every 6 um over the whole die, the first VSS strap
 centred 2.08 um from the west edge. M8 carries the same straps across them.
-Inside, M7 straps of 0.288 um every 10.8 um join the grid to the tiles' M6
-straps (0.288 um every 5.4 um), which are the tiles' supply pins. The
-SRAMs join the grid on M4 and M5.
+Inside, M7 straps of 0.288 um, a VSS and VDD pair every 5.4 um, join the
+grid to the tiles' M6 straps (0.288 um every 5.4 um), which are the tiles'
+supply pins. The SRAMs join the grid on M4 and M5.
 
 The IR analysis assumes that each rail is fed from its own bumps on a 50 um
 checkerboard, 10 columns by 6 rows, with the first VDD bump at (25, 25) um
 and 16 um pads. Each pad feeds the M9 straps of its rail under it at points
 2 um apart along its length (``signoff/bump_sources.py`` prints them). A
-bump plan with fewer or farther bumps needs the analysis again. The figures
-below are from the release runs of the ee88c78 build, on this plan.
+bump plan with fewer or farther bumps needs the analysis again. The top's
+figures below are from the sign-off power run of the release 1.1 build, on
+this plan. The tile's are those of the ee88c78 build's tile release run,
+whose layout release 1.1 keeps. They were not renewed on this build.
 
 .. list-table:: Static IR drop and power
    :header-rows: 1
@@ -168,17 +172,19 @@ below are from the release runs of the ee88c78 build, on this plan.
      - 0.44% (3.08 mV)
      - 0.5%
      - 27.75 mW
-     - tile release run
+     - tile release run, ee88c78 build
    * - top, each tile's own power counted
-     - 2.45% (17.2 mV, at ``u_tile_2``)
-     - 2.34% (16.4 mV, at ``u_tile_0``)
+     - 1.83% (12.8 mV, at ``u_tile_1``)
+     - 1.74% (12.2 mV, at ``u_tile_0``)
      - 2.5%
-     - 355.4 mW, with the eight tiles
-     - top release run
+     - 297.9 mW, with the eight tiles
+     - top sign-off power run, release 1.1 build
 
-The worst drop lies in the north tile row (y = 259 um). It leaves
-0.05% of the top's share, so a chip bump plan with fewer or farther bumps
-over the tiles must be analysed again.
+Of the 297.9 mW, the top's own cells and SRAMs draw 75.9 mW and each tile
+the 27.75 mW of its own run. The worst drop lies in the north tile row
+(y = 259 um) on both rails. It leaves 0.67% of the top's share, so a chip
+bump plan with fewer or farther bumps over the tiles must be analysed
+again.
 
 Clocks
 ------
@@ -187,7 +193,7 @@ Clocks
   asynchronous, and the block crosses between them itself.
 * Insertion delay and skew are measured flat over the top and its tiles at
   SS with 5% derates, from the ``clk`` port to every flop and SRAM (``make
-  clock-tree`` on the ee88c78 build):
+  clock-tree`` on the release 1.1 build):
 
 .. list-table::
    :header-rows: 1
@@ -198,30 +204,33 @@ Clocks
      - Skew
      - Limit
    * - ``clk``
-     - 90,798
-     - 506.6 ps
-     - 78.2 ps
+     - 88,584
+     - 500.0 ps
+     - 68.5 ps
      - 650 ps, 120 ps
    * - ``cfg_clk``
      - 125
-     - 163.7 ps
-     - 13.8 ps
+     - 192.7 ps
+     - 25.5 ps
      - 650 ps, 120 ps
 
-The latest ``clk`` sink is a KV input register (``u_fill.port_beat[82]``)
-and the earliest a KV store SRAM (``u_kv_store.u_kbank_0``, 428.4 ps). For
-balancing against its neighbours the chip should take the mean arrival of
-the Views section, which the port budgets count from.
+The latest ``clk`` sink is a register of the last normalizer lane
+(``u_norm.g_lane[7].u_lane.s3_product[32]``) and the earliest a KV store
+SRAM (``u_kv_store.u_kbank_3``, 431.5 ps). For balancing against its
+neighbours the chip should take the mean arrival of the Views section,
+which the port budgets count from.
 
 Inside the block, the tile's views give the mean clock arrival at the 170
 registers behind its broadcast and stall pins: 174.5 ps at SS
 (``attn_tile_capture.rpt``). The top builds each tile's broadcast and stall
-stages to that arrival. Flat, every tile's stages lie within 16.0 ps of the
-mean of its own capture registers (limit 20 ps), the worst being tile 5
-(16.0 ps early) and tile 7 (15.2 ps late).
+stages to that arrival. Flat, every tile's stages lie within 18.8 ps of the
+mean of its own capture registers (limit 20 ps), the worst being tile 7
+(18.8 ps late) and tile 1 (14.0 ps early).
 
-The SRAM clocks are built ahead of their input registers. All 13 SRAMs lead
-by 42.9 to 54.1 ps, inside the planned 40 to 60 ps.
+Each SRAM's clock comes through its own clock gate and is built ahead of
+its input registers. All 13 SRAMs lead by 40.2 to 51.9 ps, inside the
+planned 40 to 60 ps. The shortest lead is that of the scale store
+(``u_kv_store.u_scale``).
 
 Resets
 ------
@@ -232,22 +241,23 @@ Resets
   in both their assertion and their release.
 * Both reset pins are asynchronous. In function mode only the wire to the
   first synchronizer stage is bounded (740.7 ps for ``rst_n``, 4 ns for
-  ``cfg_rst_n``), and hold is not checked. The bounds are met by 321.2 and
-  3,869.6 ps at SS.
+  ``cfg_rst_n``), and hold is not checked. The bounds are met by 631.0 and
+  3,847.6 ps at SS.
 
-On the ee88c78 build, ``make reset-x`` found no control output unknown in
-the 556 ``clk`` and 38 ``cfg_clk`` cycles after resets of 64 ``clk`` and 8
-``cfg_clk`` cycles.
+On the release 1.1 build, ``make reset-x`` found no control output unknown
+in the 556 ``clk`` and 38 ``cfg_clk`` cycles after resets of 64 ``clk`` and
+8 ``cfg_clk`` cycles.
 
 Scan
 ----
 
 Shift runs at 100 MHz with ``scan_en`` and ``scan_mode`` both 1.
-``scan_mode`` bypasses the reset synchronizers. Every scan flop is an
-``SDFH`` with only an inverting output, so each chain inverts once a flop,
-and a pattern comes out inverted when its chain has an odd length.
+``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` holds every
+clock gate open. Every scan flop is an ``SDFH`` with only an inverting
+output, so each chain inverts once a flop, and a pattern comes out inverted
+when its chain has an odd length.
 
-.. list-table:: Scan chains (ee88c78 build, ``scan_chains.rpt`` of both levels)
+.. list-table:: Scan chains (release 1.1 build, ``scan_chains.rpt`` of both levels)
    :header-rows: 1
 
    * - Chains
@@ -260,18 +270,18 @@ and a pattern comes out inverted when its chain has an odd length.
      - ``scan_in[0]``, ``scan_out[0]``
    * - 1 to 19
      - ``clk``
-     - 889 (chain 19: 890)
+     - 772 or 773 (even chains and chain 19: 773)
      - ``scan_in[1:19]``, ``scan_out[1:19]``
    * - 20 + 10h to 29 + 10h, through tile h
      - ``clk``
      - 923 or 924 (tile chains 0, 2, 4, 6, 8: 923)
      - ``scan_in[20:99]``, ``scan_out[20:99]``
 
-The block has 100 chains and 90,897 scan flops. On the placed netlists of
-the ee88c78 build, ``make scan-shift-top`` shifted a pattern through all 100
-chains (125 to 924 flops), and every chain returned it after 1,180 shifts at
-10 ns. ``make scan-shift-tile`` did the same for the tile's ten chains of
-923 and 924 flops.
+The block has 100 chains and 88,683 scan flops. On the placed netlists of
+the release 1.1 build, ``make scan-shift-top`` shifted a pattern through
+all 100 chains (125 to 924 flops), and every chain returned it after 1,180
+shifts at 10 ns. ``make scan-shift-tile`` did the same for the tile's ten
+chains of 923 and 924 flops.
 
 Port timing
 -----------
@@ -279,18 +289,19 @@ Port timing
 The views step writes this table into ``build/colmar_attn/sdc/ports_func.rst``
 from the delivered function-mode SDC, with the router's timing on the
 flow's extracted SPEF. Each row is one bus or pin with one budget, and gives
-its worst slack in ps. The worst port setup is ``kv_tdata`` at SS (+3.0 ps,
-``kv_tdata[19]``), and the worst port hold is ``kv_tdata`` at FF (+10.3 ps,
-``kv_tdata[189]``).
+its worst slack in ps. The worst port setup is ``kv_tdata`` at SS (+14.6 ps,
+``kv_tdata[68]``), and the worst port hold is ``cfg_wdata`` at FF (+11.4 ps,
+``cfg_wdata[15]``). On the ``clk`` ports the worst hold is ``kv_tuser`` at
+FF (+12.7 ps).
 
 In shift mode every port budget is 4 ns. The worst port setup slack there
-is 5,453.5 ps (``cfg_req``) and the reset bound 3,112.2 ps (``rst_n``),
-both at SS, and port hold is the same as in function mode. The tile's
-tables are written beside it in ``build/attn_tile/sdc/``. Its worst port
-setup is ``stall`` at SS (+116.1 ps) and its worst hold ``scan_in`` at FF
-(+13.1 ps).
+is 5,387.1 ps (``cfg_req``) and the reset bound 3,264.1 ps (``cfg_rst_n``),
+both at SS, and port hold is the same as in function mode
+(``ports_shift.rst``). The tile's tables are written beside it in
+``build/attn_tile/sdc/``. Its worst port setup is ``stall`` at SS
+(+116.1 ps) and its worst hold ``scan_in`` at FF (+13.1 ps).
 
-.. list-table:: Port slack in function mode, ps (ee88c78 build)
+.. list-table:: Port slack in function mode, ps (release 1.1 build)
    :header-rows: 1
 
    * - Ports
@@ -309,53 +320,53 @@ setup is ``stall`` at SS (+116.1 ps) and its worst hold ``scan_in`` at FF
      - output
      - cfg_clk
      - 0.0 to 4000.0
-     - 5625.4
-     - 5749.4
-     - 5819.8
-     - 261.2
-     - 175.7
-     - 129.1
+     - 5698.4
+     - 5795.8
+     - 5848.4
+     - 199.3
+     - 133.9
+     - 97.4
    * - ``cfg_addr[0:15]``
      - 16
      - input
      - cfg_clk
      - 0.0 to 4000.0
-     - 5803.3
-     - 5861.9
-     - 5893.3
-     - 44.4
-     - 23.4
-     - 13.4
+     - 5789.0
+     - 5848.3
+     - 5879.9
+     - 52.6
+     - 24.9
+     - 11.8
    * - ``cfg_rdata[0:31]``
      - 32
      - output
      - cfg_clk
      - 0.0 to 4000.0
-     - 5589.7
-     - 5718.0
-     - 5787.7
-     - 159.0
-     - 107.8
-     - 78.8
+     - 5668.4
+     - 5774.9
+     - 5832.1
+     - 158.9
+     - 112.6
+     - 82.2
    * - ``cfg_req``
      - 1
      - input
      - cfg_clk
      - 0.0 to 4000.0
-     - 5453.5
-     - 5624.2
-     - 5717.4
-     - 100.3
-     - 63.5
-     - 44.4
+     - 5387.1
+     - 5575.6
+     - 5683.5
+     - 99.7
+     - 64.6
+     - 44.8
    * - ``cfg_rst_n``
      - 1
      - input
      - none
      - none
-     - 3869.6
-     - 3914.7
-     - 3936.2
+     - 3847.6
+     - 3900.4
+     - 3926.1
      - none
      - none
      - none
@@ -364,218 +375,218 @@ setup is ``stall`` at SS (+116.1 ps) and its worst hold ``scan_in`` at FF
      - input
      - cfg_clk
      - 0.0 to 4000.0
-     - 5801.1
-     - 5860.5
-     - 5890.6
-     - 41.3
-     - 23.1
-     - 12.2
+     - 5757.7
+     - 5832.8
+     - 5872.7
+     - 49.4
+     - 23.9
+     - 11.4
    * - ``cfg_we``
      - 1
      - input
      - cfg_clk
      - 0.0 to 4000.0
-     - 5804.3
-     - 5858.5
-     - 5887.0
-     - 73.4
-     - 44.6
-     - 29.8
+     - 5813.2
+     - 5869.9
+     - 5899.8
+     - 65.3
+     - 33.3
+     - 16.3
    * - ``kv_tdata[0:511]``
      - 512
      - input
      - clk
      - 0.0 to 400.0
-     - 3.0
-     - 107.2
-     - 161.4
-     - 44.6
-     - 21.6
-     - 10.3
+     - 14.6
+     - 108.0
+     - 159.2
+     - 73.2
+     - 37.3
+     - 17.8
    * - ``kv_tlast``
      - 1
      - input
      - clk
      - 0.0 to 400.0
-     - 47.1
-     - 136.3
-     - 182.3
-     - 78.6
-     - 39.4
-     - 20.2
+     - 30.3
+     - 120.3
+     - 167.9
+     - 86.3
+     - 48.7
+     - 29.1
    * - ``kv_tready``
      - 1
      - output
      - clk
      - 0.0 to 400.0
-     - 78.6
-     - 154.2
-     - 177.6
-     - 113.4
-     - 95.8
-     - 65.3
+     - 97.5
+     - 160.3
+     - 191.3
+     - 90.7
+     - 77.8
+     - 64.5
    * - ``kv_tuser[0:17]``
      - 18
      - input
      - clk
      - 0.0 to 400.0
-     - 22.0
-     - 118.0
-     - 167.3
-     - 55.1
-     - 28.1
-     - 15.4
+     - 17.5
+     - 112.3
+     - 160.8
+     - 50.8
+     - 25.7
+     - 12.7
    * - ``kv_tvalid``
      - 1
      - input
      - clk
      - 0.0 to 400.0
-     - 24.2
-     - 115.4
-     - 161.2
-     - 59.2
-     - 36.4
-     - 22.6
+     - 21.1
+     - 111.2
+     - 160.0
+     - 63.9
+     - 35.3
+     - 22.8
    * - ``kwb_data[0:63]``
      - 64
      - output
      - clk
      - 0.0 to 330.0
-     - 7.6
-     - 142.3
-     - 195.8
-     - 107.2
-     - 89.9
-     - 55.6
+     - 62.8
+     - 169.5
+     - 222.3
+     - 130.2
+     - 97.8
+     - 73.0
    * - ``kwb_last``
      - 1
      - output
      - clk
      - 0.0 to 330.0
-     - 45.2
-     - 170.9
-     - 222.8
-     - 177.3
-     - 131.5
-     - 84.6
+     - 85.4
+     - 180.2
+     - 228.5
+     - 155.5
+     - 119.0
+     - 91.6
    * - ``kwb_ready``
      - 1
      - input
      - clk
      - 0.0 to 330.0
-     - 26.7
-     - 135.4
-     - 190.4
-     - 92.4
-     - 52.5
-     - 31.6
+     - 24.4
+     - 134.9
+     - 192.5
+     - 41.1
+     - 21.9
+     - 13.7
    * - ``kwb_valid``
      - 1
      - output
      - clk
      - 0.0 to 330.0
-     - 68.8
-     - 180.7
-     - 225.9
-     - 176.2
-     - 130.2
-     - 84.6
+     - 102.1
+     - 186.9
+     - 231.3
+     - 147.3
+     - 114.7
+     - 90.1
    * - ``out_tdata[0:255]``
      - 256
      - output
      - clk
      - 0.0 to 330.0
-     - 9.9
-     - 134.7
-     - 177.9
-     - 116.4
-     - 87.6
-     - 51.3
+     - 68.0
+     - 172.2
+     - 218.1
+     - 118.3
+     - 91.7
+     - 69.4
    * - ``out_tlast``
      - 1
      - output
      - clk
      - 0.0 to 330.0
-     - 89.0
-     - 186.7
-     - 221.8
-     - 96.2
-     - 80.2
-     - 49.9
+     - 84.9
+     - 183.8
+     - 234.2
+     - 125.4
+     - 97.7
+     - 74.9
    * - ``out_tready``
      - 1
      - input
      - clk
      - 0.0 to 330.0
-     - 21.9
-     - 124.9
-     - 175.6
-     - 64.0
-     - 39.1
-     - 26.3
+     - 18.8
+     - 121.1
+     - 176.3
+     - 58.9
+     - 39.6
+     - 27.0
    * - ``out_tvalid``
      - 1
      - output
      - clk
      - 0.0 to 330.0
-     - 108.5
-     - 203.6
-     - 237.5
-     - 137.6
-     - 111.4
-     - 75.6
+     - 85.1
+     - 180.7
+     - 230.0
+     - 151.1
+     - 117.1
+     - 91.1
    * - ``q_tdata[0:255]``
      - 256
      - input
      - clk
      - 0.0 to 300.0
-     - 110.6
-     - 217.2
-     - 269.1
-     - 50.1
-     - 23.0
-     - 10.4
+     - 63.1
+     - 187.7
+     - 251.4
+     - 83.1
+     - 43.6
+     - 22.4
    * - ``q_tlast``
      - 1
      - input
      - clk
      - 0.0 to 300.0
-     - 115.3
-     - 210.3
-     - 257.9
-     - 85.7
-     - 51.5
-     - 32.6
+     - 57.2
+     - 170.4
+     - 226.7
+     - 108.6
+     - 65.0
+     - 37.3
    * - ``q_tready``
      - 1
      - output
      - clk
      - 0.0 to 300.0
-     - 88.1
-     - 206.6
-     - 255.3
-     - 182.7
-     - 132.2
-     - 83.3
+     - 105.5
+     - 214.8
+     - 270.8
+     - 161.0
+     - 113.0
+     - 79.6
    * - ``q_tvalid``
      - 1
      - input
      - clk
      - 0.0 to 300.0
-     - 68.8
-     - 179.8
-     - 236.1
-     - 101.1
-     - 53.5
-     - 27.4
+     - 102.2
+     - 206.3
+     - 261.7
+     - 85.7
+     - 51.5
+     - 31.7
    * - ``rst_n``
      - 1
      - input
      - none
      - none
-     - 321.2
-     - 466.3
-     - 545.5
+     - 631.0
+     - 664.7
+     - 681.5
      - none
      - none
      - none
@@ -595,23 +606,23 @@ setup is ``stall`` at SS (+116.1 ps) and its worst hold ``scan_in`` at FF
      - input
      - cfg_clk
      - 0.0 to 4000.0
-     - 5830.0
-     - 5877.6
-     - 5904.3
-     - 59.3
-     - 33.9
-     - 18.9
+     - 5827.2
+     - 5877.3
+     - 5907.2
+     - 60.1
+     - 30.6
+     - 13.0
    * - ``scan_in[1:99]``
      - 99
      - input
      - clk
      - 0.0 to 296.3
-     - 91.6
-     - 195.1
-     - 247.9
-     - 54.9
-     - 31.0
-     - 12.8
+     - 77.0
+     - 184.5
+     - 246.7
+     - 86.2
+     - 50.3
+     - 25.0
    * - ``scan_mode``
      - 1
      - input
@@ -628,37 +639,37 @@ setup is ``stall`` at SS (+116.1 ps) and its worst hold ``scan_in`` at FF
      - output
      - cfg_clk
      - 0.0 to 4000.0
-     - 5668.6
-     - 5749.4
-     - 5789.6
-     - 263.8
-     - 195.9
-     - 153.2
+     - 5647.6
+     - 5753.6
+     - 5811.2
+     - 259.5
+     - 175.7
+     - 130.5
    * - ``scan_out[1:99]``
      - 99
      - output
      - clk
      - 0.0 to 296.3
-     - 29.5
-     - 150.3
-     - 197.7
-     - 123.7
-     - 83.9
-     - 52.6
+     - 41.8
+     - 154.3
+     - 214.7
+     - 115.6
+     - 86.1
+     - 61.8
 
 Flat timing
 -----------
 
 ``make flat-timing`` times the top and its eight tiles flat from the views
 and delivered SDCs of both levels, one corner and mode a session, in the
-router. On the ee88c78 build it met setup and hold in both modes at SS and
-FF. Clock arrivals below are the clock network delay at the launch and
-capture registers. The worst setup paths in function mode are port paths,
-the same as in the port table, and every worst hold path lies inside one
-tile and ends at a scan input. The eight tiles give the same hold slack to
-0.01 ps.
+router. On the release 1.1 build it met setup and hold in both modes at SS
+and FF (24 items). Clock arrivals below are the clock network delay at the
+launch and capture registers. The worst setup paths in function mode are
+port paths, the same as in the port table, and every worst hold path lies
+inside one tile and ends at a scan input. The eight tiles give the same
+hold slack to 0.01 ps.
 
-.. list-table:: Worst flat paths (ee88c78 build)
+.. list-table:: Worst flat paths (release 1.1 build)
    :header-rows: 1
 
    * - Mode, corner, check
@@ -667,51 +678,51 @@ tile and ends at a scan input. The eight tiles give the same hold slack to
      - To
      - Launch, capture clock
    * - func SS setup
-     - +3.0 ps
-     - ``kv_tdata[19]``
-     - ``u_fill.port_beat[19]``
-     - port, 431.3 ps
+     - +14.6 ps
+     - ``kv_tdata[68]``
+     - ``u_fill.port_beat[599]``
+     - port, 423.0 ps
    * - func SS hold
      - +20.6 ps
-     - ``u_tile_5/u_weight.w3_mv[7]``
-     - ``u_tile_5/u_weight.w4_lo[1]`` (scan input)
-     - 412.1, 475.1 ps
+     - ``u_tile_3/u_weight.w3_mv[7]``
+     - ``u_tile_3/u_weight.w4_lo[1]`` (scan input)
+     - 407.9, 471.3 ps
    * - func FF setup
-     - +161.2 ps
-     - ``kv_tvalid``
-     - ``u_fill.port_valid[1]``
-     - port, 271.7 ps
+     - +159.2 ps
+     - ``kv_tdata[84]``
+     - ``u_fill.port_beat[84]``
+     - port, 271.2 ps
    * - func FF hold
      - +8.1 ps
-     - ``u_tile_0/u_softmax.x2_slope_lo[9]``
-     - ``u_tile_0/u_softmax.x1_frac[2]`` (scan input)
-     - 258.2, 297.2 ps
+     - ``u_tile_7/u_softmax.x2_slope_lo[9]``
+     - ``u_tile_7/u_softmax.x1_frac[2]`` (scan input)
+     - 253.6, 292.9 ps
    * - shift SS setup
-     - +255.2 ps
-     - ``u_regs.u_cfg.addr_q[2]``
-     - ``u_regs.u_clk.cross_rdata[1]``
+     - +344.0 ps
+     - ``u_regs.u_cfg.cross_we``
+     - ``u_regs.u_clk.status[7]``
      - crossing bound, latency not counted
    * - shift SS hold
      - +20.6 ps
-     - ``u_tile_5/u_weight.w3_mv[7]``
-     - ``u_tile_5/u_weight.w4_lo[1]`` (scan input)
-     - 412.1, 475.1 ps
+     - ``u_tile_3/u_weight.w3_mv[7]``
+     - ``u_tile_3/u_weight.w4_lo[1]`` (scan input)
+     - 407.9, 471.3 ps
    * - shift FF setup
-     - +462.3 ps
-     - ``u_regs.u_cfg.addr_q[2]``
-     - ``u_regs.u_clk.cross_rdata[1]``
+     - +510.7 ps
+     - ``u_regs.u_cfg.cross_we``
+     - ``u_regs.u_clk.cross_rdata[15]``
      - crossing bound, latency not counted
    * - shift FF hold
      - +8.1 ps
-     - ``u_tile_0/u_softmax.x2_slope_lo[9]``
-     - ``u_tile_0/u_softmax.x1_frac[2]`` (scan input)
-     - 258.2, 297.2 ps
+     - ``u_tile_7/u_softmax.x2_slope_lo[9]``
+     - ``u_tile_7/u_softmax.x1_frac[2]`` (scan input)
+     - 253.6, 292.9 ps
 
 The check also reports the paths from the top's broadcast and stall stages
 (``u_bcast``) into the tiles' capture registers, over all eight tiles. They
 meet with no exception:
 
-.. list-table:: Stall and broadcast paths, worst slack in ps (ee88c78 build)
+.. list-table:: Stall and broadcast paths, worst slack in ps (release 1.1 build)
    :header-rows: 1
 
    * - Mode, corner
@@ -720,31 +731,33 @@ meet with no exception:
      - Stall hold
      - Broadcast hold
    * - func SS
-     - 227.1
-     - 141.4
-     - 130.1
-     - 121.4
+     - 272.4
+     - 117.2
+     - 122.5
+     - 136.4
    * - func FF
-     - 472.2
-     - 419.9
-     - 48.8
-     - 52.0
+     - 503.3
+     - 429.9
+     - 38.7
+     - 51.4
    * - shift SS
-     - 9,486.4
-     - 9,400.7
-     - 130.1
-     - 121.4
+     - 9,531.7
+     - 9,376.5
+     - 122.5
+     - 136.4
    * - shift FF
-     - 9,731.5
-     - 9,679.2
-     - 48.8
-     - 52.0
+     - 9,762.6
+     - 9,689.2
+     - 38.7
+     - 51.4
 
-The worst broadcast setup is ``u_bcast.g_column[0].qload[0]`` into tile 0
-at SS, and the worst stall hold ``u_bcast.g_column[2].stall_pins[0]`` into
-tile 2 at FF. The flow's own timing of the top after its ECO, on its
-extracted wires, read +3.0 ps of setup at SS and +10.3 ps of hold at FF in
-function mode (``eco.rpt``).
+The worst broadcast setup is ``u_bcast.g_column[0].v[29]`` into tile 0 at
+SS, and the worst stall hold ``u_bcast.g_column[1].stall_pins[1]`` into
+tile 5 at FF. The flow's own timing of the top after its ECO, on its
+extracted wires, read +14.6 ps of setup at SS and +10.5 ps of hold at FF in
+function mode (``eco.rpt``). The sign-off record of the build's top read
++15.5 ps of setup at SS (``kv_tdata[73]``) and +10.3 ps of hold at FF, both
+in function mode.
 
 Stall injection
 ---------------
@@ -752,11 +765,11 @@ Stall injection
 The ``stall_injection`` test replays the workload case with random gaps at
 the KV source and random refusals at both output sinks, checks every beat
 bit for bit and counts the tokens fed (Colmar-ATTN verification plan, Stall
-injection). On the ee88c78 build we ran it with ``THREADS=4`` and seed 1,
-on the RTL (``make stall-injection``) and on the routed netlists of both
-levels from ``build/*/views/`` (``make stall-injection-netlist``):
+injection). On the release 1.1 build we ran it with ``THREADS=4`` and seeds
+1, 2 and 3, on the RTL (``make stall-injection``) and on the routed netlists
+of both levels from ``build/*/views/`` (``make stall-injection-netlist``):
 
-.. list-table:: Stall injection (ee88c78 build, seed 1)
+.. list-table:: Stall injection (release 1.1 build)
    :header-rows: 1
 
    * - Run
@@ -764,83 +777,160 @@ levels from ``build/*/views/`` (``make stall-injection-netlist``):
      - Tokens in, fed
      - Unstalled cycles a token
      - Runtime
-   * - RTL
+   * - RTL, seed 1
      - 256 of 256, 36 of 36
      - 768, 768
      - 8.000
-     - 1 s
-   * - netlists
+     - 2 s
+   * - RTL, seed 2
      - 256 of 256, 36 of 36
      - 768, 768
      - 8.000
-     - 6 s
+     - 2 s
+   * - RTL, seed 3
+     - 256 of 256, 36 of 36
+     - 768, 768
+     - 8.000
+     - 2 s
+   * - netlists, seed 1
+     - 256 of 256, 36 of 36
+     - 768, 768
+     - 8.000
+     - 4 s
+   * - netlists, seed 2
+     - 256 of 256, 36 of 36
+     - 768, 768
+     - 8.000
+     - 5 s
+   * - netlists, seed 3
+     - 256 of 256, 36 of 36
+     - 768, 768
+     - 8.000
+     - 4 s
 
-Both runs gave the same counts. The KV source was idle for 2,055 cycles and
-refused for 3,888, the output was refused for 4,037 cycles (at most 685 in a
-row) and the writeback for 348 (at most 219 in a row). The tiles were
-stalled for 4,145 cycles, and the last output beat left in cycle 12,011.
-Seeds 2 and 3 were not rerun on the ee88c78 build. They passed on the RTL
-and on the netlists of the f2a5038 build only.
+For each seed the RTL and the netlists gave the same counts:
 
-``make bench-32`` ran the workload at 32 lanes on the RTL of the ee88c78
-build with ``THREADS=4``. It passed in 1 s and took 4,563 cycles, at 4.000
-cycles a token.
+.. list-table:: Stalls of each seed, cycles (release 1.1 build)
+   :header-rows: 1
 
-Changes from the f2a5038 build
-------------------------------
+   * - Seed
+     - KV source idle
+     - KV refused
+     - Output refused (longest run)
+     - Writeback refused (longest run)
+     - Tiles stalled
+     - Last output beat
+   * - 1
+     - 2,055
+     - 3,889
+     - 4,037 (685)
+     - 348 (219)
+     - 4,145
+     - 12,011
+   * - 2
+     - 1,969
+     - 3,764
+     - 1,936 (643)
+     - 477 (287)
+     - 2,391
+     - 9,904
+   * - 3
+     - 1,851
+     - 2,819
+     - 720 (318)
+     - 1,059 (398)
+     - 1,331
+     - 8,696
 
-The ee88c78 build differs from the f2a5038 build in two steps of the top's
-flow. The tile is laid out as before.
+``make bench-32`` ran the workload at 32 lanes on the RTL of the release
+1.1 build with ``THREADS=4``. It passed in 1 s and took 4,563 cycles, at
+4.000 cycles a token.
 
-* Interface column. A clock buffer that drives other clock buffers now
-  joins the column where the tree builder placed it. Before, it was moved
-  to the middle of its loads, which lengthened its input wire by up to
-  40 um and made the port registers up to 44 ps late. The port registers
-  are then trimmed on global routes towards the clock's mean arrival over
-  all registers, and only early leaf nets are delayed.
-* ECO stage. Before its repairs, the ECO stage now trims the clock lead of
-  an SRAM on the extracted wires, with a buffer at the SRAM's clock pin.
-  This took ``u_rotate.u_stage_2`` from 61.1 to 42.9 ps, so all 13 SRAM
-  leads now lie within the planned 40 to 60 ps.
+Changes from release 1.0
+------------------------
 
-Sign-off's port skew at SS fell from 47.9 ps on the f2a5038 build to
-25.8 ps on the ee88c78 build (its release run), against a limit of 37.0 ps.
-The other figures that
-changed come from ``make clock-tree`` and ``make flat-timing`` on the views
-of each build:
+Release 1.1 changes only the top. The tile is laid out as in the ee88c78
+build, and its layout is byte-identical to release 1.0's. The top differs
+in its RTL and in two steps of its flow:
+
+* RTL. Register groups in many units are now behind clock gates, among
+  them each SRAM macro's clock, which its own gate enables for an access.
+  The fill unit writes the bank words from two beat entries, and its bank
+  write queues are gone. Ports, budgets, clocks and the outline are those
+  of release 1.0.
+* SRAM leads. Behind their clock gates, the KV store's SRAM leads lost 7
+  to 12 ps from global to detailed routes in this build, so the lead trim
+  on global routes aims 5 ps later, and the ECO stage trims what is left on
+  the extracted wires (design review rows V1 and V2).
+* Power grid. The M7 straps that join the M9 and M8 grid to the tiles' M6
+  straps now come as a VSS and VDD pair every 5.4 um instead of every
+  10.8 um, because the tiles draw their current through the M7 to M6
+  crossings.
+
+Sign-off's port skew at SS was 25.8 ps in release 1.0 (limit 37.0 ps).
+It was not measured on the release 1.1 build, whose sign-off record ran
+without the clock checks, so the table below keeps the release 1.0 figure
+alone. The other figures that changed come from the sign-off power runs,
+the views and reports of each build and from ``make clock-tree``, ``make
+flat-timing`` and ``make slvt-share`` on them:
 
 .. list-table:: Figures that changed
    :header-rows: 1
 
    * - Figure
-     - f2a5038 build
      - ee88c78 build
+     - release 1.1 build
    * - port skew at SS, sign-off (limit 37.0 ps)
-     - 47.9 ps
      - 25.8 ps (12c53c6 build)
+     - not measured
+   * - power at the workload, TT, with the eight tiles
+     - 355.4 mW
+     - 297.9 mW
+   * - static IR drop of the top, VDD and VSS (limit 2.5%)
+     - 2.45%, 2.34%
+     - 1.83%, 1.74%
+   * - top cells, fillers, decaps and taps aside
+     - 92,540
+     - 74,467
+   * - SLVT share of the top's cells
+     - 14.4%
+     - 21.2%
+   * - scan flops, ``clk`` sinks
+     - 90,897, 90,798
+     - 88,683, 88,584
+   * - mean ``clk``, ``cfg_clk`` arrival at SS
+     - 450.9 ps, 145.1 ps
+     - 447.8 ps, 172.8 ps
    * - flat ``clk`` insertion, skew
-     - 536.1 ps, 112.3 ps
      - 506.6 ps, 78.2 ps
+     - 500.0 ps, 68.5 ps
    * - flat ``cfg_clk`` insertion, skew
-     - 158.4 ps, 10.2 ps
      - 163.7 ps, 13.8 ps
+     - 192.7 ps, 25.5 ps
    * - SRAM leads (limits 40 to 60 ps)
-     - 43.1 to 62.5 ps
      - 42.9 to 54.1 ps
+     - 40.2 to 51.9 ps
    * - stage offsets, worst of eight tiles
-     - 15.7 ps
      - 16.0 ps
+     - 18.8 ps
    * - flat setup, func SS, whole design
-     - +9.6 ps
      - +3.0 ps
+     - +14.6 ps
+   * - worst port hold, func FF
+     - +10.3 ps (``kv_tdata``)
+     - +11.4 ps (``cfg_wdata``)
    * - flat stall and broadcast paths, worst setup (SS) and hold (FF)
-     - +139.9 ps, +49.5 ps
      - +141.4 ps, +48.8 ps
+     - +117.2 ps, +38.7 ps
 
 Flat hold over the whole design is +8.1 ps at FF on both builds.
 
 Status
 ------
 
-Both levels give SIGNOFF PASS with the release bars on the ee88c78 build.
-The README's status section lists what stays open.
+The tile gave SIGNOFF PASS with the release bars on the ee88c78 build, and
+release 1.1 keeps its layout. The sign-off record of the release 1.1
+build's top passed its design, bench, size, placement, routing, power,
+slack, constraint and exception checks, and its power run the power and IR
+checks. The README's status section gives the release verdicts and lists
+what stays open.

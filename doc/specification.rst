@@ -484,7 +484,7 @@ Top units:
      - Contents
    * - fill
      - ``attn_fill``
-     - KV fill port, half bookkeeping, bank write queues, scale word assembly, fill errors
+     - KV fill port, half bookkeeping, two bank write entries, scale word assembly, fill errors
    * - KV store
      - ``attn_kv_store``
      - K and V banks, scale SRAM, port arbitration (reads first), capture flops, AND-OR read merge

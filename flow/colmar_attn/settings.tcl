@@ -113,8 +113,9 @@ set port_skew_trim 12.0                   ;# mean offset of a leaf net's port re
 set sram_lead_window {40 60}
 set sram_lead_trim {44 56}                ;# leads outside are trimmed
 # Behind their clock gates, the KV store's SRAM leads lost 4 to 10 ps (6 on
-# average) from global to detailed routes, so the trim on global routes aims
-# that much later and the ECO trims what is left.
+# average) from global to detailed routes in a trial build, and 7 to 12 ps
+# in the release 1.1 build, so the trim on global routes aims later and the
+# ECO trims what is left.
 set sram_lead_route_shift 5.0
 set trim_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set hold_margin 5

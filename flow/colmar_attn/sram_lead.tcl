@@ -106,9 +106,11 @@ proc window_margin {lead window} {
   return [expr {min($lead - $low, $high - $lead)}]
 }
 
-# With routed 1 the layout is routed and extracted: a lead is only trimmed
-# by a buffer, no clock pin moves to another net, and the caller's
-# incremental route routes the new nets.
+# With routed 1 the layout is routed and extracted: a lead is trimmed by a
+# buffer at its pin, or, where a short lead has a lead buffer, by a resize of
+# it or a step past the SRAM's clock gate, which moves the gate's clock pin.
+# The caller's incremental route routes the new nets, and the lead is
+# measured again after it.
 proc trim_sram_leads {srams low high window cells log {routed 0}} {
   global block
   set dbu [$block getDefUnits]
