@@ -249,6 +249,70 @@ def normalizer_carry(rng):
                 return vectors, tokens
 
 
+def tiny_query(rng, bit):
+    # A random query moved down by a power of two until its FP16 scale is
+    # subnormal with the leading one at the given bit.
+    vector = random_query(rng)
+    _, scale, _ = am.quantize(vector, am.Q_QUERY)
+    shift = bit - 24 - ((scale >> 10) - 15)
+    while True:
+        moved = [bf16_of(am.bf16_value(bits) * 2.0 ** shift) for bits in vector]
+        _, scale, _ = am.quantize(moved, am.Q_QUERY)
+        if scale.bit_length() - 1 == bit:
+            return moved
+        shift += bit - (scale.bit_length() - 1)
+
+
+def large_key_token(rng):
+    token = random_token(rng)
+    token["ks"] = fp16_of(rng.choice([-1, 1]) * log_uniform(rng, 12, 15.9))
+    return token
+
+
+def subnormal_factor_check(name, vectors, tokens):
+    # Every query head whose scale is subnormal with the leading one below bit 9
+    # must change its outputs when its factor is off by the scale's missing
+    # normalization shift, 2^(9 - bit). Scores that are too small give the same
+    # softmax weights either way. h2f makes the scale an FP32 normal, so the
+    # shift is added to its exponent field.
+    heads, _, _ = am.quantize_step(vectors)
+    keys = np.array([token["k"] for token in tokens])
+    values = np.array([token["v"] for token in tokens])
+    k_scales = [token["ks"] for token in tokens]
+    v_scales = [token["vs"] for token in tokens]
+    changed = []
+    for head in heads:
+        bit = head["scale"].bit_length() - 1
+        if not 0 <= bit < 9:
+            continue
+        wrong = am.fmul32(am.h2f(head["scale"]) + ((9 - bit) << 23), am.SCORE_FACTOR)
+        outputs = [am.normalize(am.tile_results(head["codes"], qf, keys, k_scales, values, v_scales))
+                   for qf in (head["qf"], wrong)]
+        count = sum(a != b for a, b in zip(*outputs))
+        if count == 0:
+            raise SystemExit("%s: head of scale 0x%04X gives the same outputs with a factor 2^%d too large"
+                             % (name, head["scale"], 9 - bit))
+        changed.append("%d:%d" % (bit, count))
+    print("%s: outputs changed by a subnormal factor off by 2^(9 - bit), as bit:words %s"
+          % (name, " ".join(changed)))
+
+
+def subnormal_queries(rng, name, bits, length):
+    vectors = [tiny_query(rng, bit) for bit in bits]
+    vectors.append(random_query(rng))
+    tokens = [large_key_token(rng) for _ in range(length)]
+    subnormal_factor_check(name, vectors, tokens)
+    return vectors, tokens
+
+
+def small_scales():
+    rng = np.random.default_rng(1005)
+    streams = Streams()
+    streams.step(*subnormal_queries(rng, "small_scales step 0", (8, 7, 6, 5, 4, 3, 2, 1), 24))
+    streams.step(*subnormal_queries(rng, "small_scales step 1", (0, 9, 1, 8, 2, 5, 0, 3), 40))
+    return streams
+
+
 def limits():
     rng = np.random.default_rng(1002)
     streams = Streams()
@@ -334,7 +398,12 @@ def errors():
     return streams
 
 
-CASES = dict(workload=workload, limits=limits, errors=errors, short=short)
+CASES = dict(workload=workload, limits=limits, errors=errors, short=short,
+             small_scales=small_scales)
+
+# The bench reads a case by the name of its test, so a further case for the
+# limits test sits as limits/ under a root of its own.
+FOLDERS = dict(small_scales=Path("small_scales") / "limits")
 
 
 # FILES
@@ -346,8 +415,7 @@ def write_hex(path, words, digits):
             handle.write("%0*x\n" % (digits, word))
 
 
-def write_case(folder, streams):
-    name = folder.name
+def write_case(name, folder, streams):
     out_beats, kwb_beats, status = am.run_streams(streams.q, streams.kv)
     kv_steps, _ = am.parse_kv(streams.kv)
     lengths = [len(step["k_scales"]) for step in kv_steps]
@@ -366,7 +434,7 @@ def write_case(folder, streams):
     write_hex(folder / "kwb.hex", ((last << 64) | data for last, data in kwb_beats), 17)
 
     size = sum(f.stat().st_size for f in folder.iterdir())
-    print("%-9s %7.1f kB  %2d steps  STATUS 0x%02X  L = %s"
+    print("%-12s %7.1f kB  %2d steps  STATUS 0x%02X  L = %s"
           % (name, size / 1024, steps, status, ", ".join(map(str, lengths[:steps]))))
     return size
 
@@ -380,7 +448,7 @@ def main():
     if unknown:
         parser.error("unknown case %s" % ", ".join(sorted(unknown)))
     for name in args.names or CASES:
-        size = write_case(args.out / name, CASES[name]())
+        size = write_case(name, args.out / FOLDERS.get(name, name), CASES[name]())
         if size >= 1.5e6:
             raise SystemExit("%s is %d bytes, above the 1.5 MB limit" % (name, size))
 
