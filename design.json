@@ -86,6 +86,7 @@
       "+test=stall_injection +seed=1",
       "+test=sink_waits +seed=1",
       "+test=limits",
+      "+test=limits +cases=tests/cases/small_scales",
       "+test=errors",
       "+test=regs +seed=1",
       "+test=reset_clk +seed=1",

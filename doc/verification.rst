@@ -69,6 +69,13 @@ the simulator. The runs of ``design.json`` are:
      - sinks that raise ready only after valid, which must not deadlock
    * - ``+test=limits``
      - the limits case, then ``STATUS`` cleared bit by bit
+   * - ``+test=limits +cases=tests/cases/small_scales``
+     - two steps (24 and 40 tokens) whose query heads have subnormal FP16
+       scales with the leading one at bits 0 to 9, against keys with FP16
+       scales of magnitude 2^12 to 2^15.9. The scores are then large enough
+       that a factor decoded as if the scale were normal, 2^(9 - bit) too
+       large, changes 126 to 128 of each such head's 128 outputs, which the
+       model checks when it writes the case
    * - ``+test=errors``
      - the errors case, with the expected ``STATUS`` bits
    * - ``+test=regs +seed=1``
