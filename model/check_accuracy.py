@@ -226,8 +226,8 @@ def main():
                         help="accumulator width; below 46 the lowest fraction bits are dropped")
     args = parser.parse_args()
 
-    names = args.names or sorted(p.name for p in args.cases.iterdir() if p.is_dir()) + [
-        "long", "hazard", "clamp"]
+    names = args.names or sorted(str(p.parent.relative_to(args.cases))
+                                 for p in args.cases.rglob("q.hex")) + ["long", "hazard", "clamp"]
     report = Report()
     for name in names:
         if name == "long":
