@@ -35,8 +35,9 @@ Reference model
 
 The cases are ``workload`` (steps of 128, 256, 128 and 256 tokens),
 ``limits`` (steps of 1, 128, 129 and 200 tokens, extreme scales and a
-dominant token), ``errors`` (fill and query errors between good steps) and
-``short`` (16 and 5 tokens).
+dominant token), ``errors`` (fill and query errors between good steps),
+``short`` (16 and 5 tokens) and ``small_scales/limits`` (subnormal query
+scales against large key scales, run by the ``limits`` test).
 
 Testbench
 ---------
@@ -601,12 +602,15 @@ unit bench of its unit:
    * - 12 (release 1.1 draw)
      - the subnormal branch of the factor decode in ``attn_quant_scale``
        never taken (``scale[14:10] != 5'd0`` stuck at 1)
-     - survives the locked testbench, whose cases hold no vector with a
-       subnormal FP16 scale, and is caught by the rotation unit bench: a copy
-       with the mutant fails all 24 of its runs (``small`` case, seed 1: 731
-       errors, the first ``qf 330293ee, expected 2f8293ee``). It is a real
-       difference, so it stays a survivor of the top's check, listed in
-       ``signoff/pending``, since the locked cases can't grow.
+     - caught by the top's run ``+test=limits +cases=tests/cases/small_scales``
+       (128 of 128 output beats differ on a copy with the mutant). The
+       locked cases hold tiny query heads, but their scores are too small
+       for a factor of two to move the softmax weights, so the mutant
+       survived them. The new case puts query heads with subnormal FP16
+       scales against keys of FP16 scale 2^12 to 2^15.9, and the generator
+       checks that the mutant's factor changes 126 to 128 of each such
+       head's 128 output words. The rotation unit bench catches it too (a
+       copy fails all 24 of its runs).
    * - 17 (19 in the release 1.0 draw)
      - factor write of ``attn_quant`` without ``scale_done``
      - caught by the rotation unit bench since release 1.1. The contract of
@@ -679,7 +683,9 @@ On the release 1.1 RTL, the sign-off command's bench, coverage and mutant
 checks of the top (``--only lock,design,bench,coverage,mutants`` on the RTL)
 gave: bench 15 of 15 runs, coverage 99.42% of lines (2,059 of 2,071) and
 99.10% of branches (882 of 890), and mutants 25 of 30 (83.3%, bar 85%) with
-control 16 of 20 (80%). The survivors are in the table above.
+control 16 of 20 (80%). With the ``small_scales`` run added, the mutant
+check catches 26 of 30 (86.7%), control 16 of 20 (80%), and bench 16 of 16
+with unchanged coverage. The survivors are in the table above.
 
 The equivalence checker was also run on the old RTL against two of the new
 netlists, with the clock gates read as enables. It found no differing

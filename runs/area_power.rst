@@ -155,3 +155,140 @@ dropped): it saved a further 900 flops but missed the clock by 59 ps in
 the synthesis estimate. The staging SRAMs keep their four 32-bit slots,
 because their word layout fixes the SRAM count, and the rotation unit's
 transform levels already had the widths that the butterfly reaches.
+
+Release 1.1 by unit
+-------------------
+
+The same table on the release 1.1 candidate build (commit eae97f9, 4
+threads), with the instance table of its sign-off power run. Its layouts
+are those of the clean release build: its routed DEFs of both levels are
+byte-identical to this build's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+     - Power (mW)
+     - Power in 1.0 (mW)
+   * - ``u_rotate``
+     - 23,264
+     - 5,977
+     - 4,096.9
+     - 4.57
+     - 6.59
+   * - ``u_norm``
+     - 13,282
+     - 3,006
+     - 2,274.7
+     - 0.94
+     - 5.12
+   * - ``u_fill``
+     - 5,176
+     - 2,274
+     - 1,124.2
+     - 3.16
+     - 8.35
+   * - ``u_out``
+     - 3,178
+     - 1,168
+     - 597.3
+     - 0.57
+     - 1.99
+   * - ``u_kv_store`` (without macros)
+     - 1,521
+     - 1,065
+     - 461.4
+     - 0.67
+     - 2.06
+   * - ``u_feeder``
+     - 1,563
+     - 325
+     - 263.6
+     - 0.79
+     - 0.94
+   * - ``u_bcast``
+     - 1,403
+     - 688
+     - 323.7
+     - 1.79
+     - 1.63
+   * - ``u_regs``, ``u_reset_sync``, top glue
+     - 2,520
+     - 300
+     - 279.8
+     - 0.99
+     - 1.19
+   * - repair, hold and port buffers
+     - 21,541
+     - 0
+     - 1,882.4
+     - 4.98
+     - 5.43
+   * - clock tree
+     - 1,019
+     - 0
+     - 201.3
+     - 7.54
+     - 13.63
+   * - SRAM macros (13)
+     - 13
+     - 0
+     - 17,204.9
+     - 12.91
+     - 49.44
+   * - sign-off total with tiles and estimates
+     -
+     - 14,803
+     -
+     - 297.9
+     - 355.4
+
+Most of the power came from three places. The SRAM macros fell from 49.4 to
+12.9 mW of Liberty power, since each is now clocked only when accessed. The
+normalizer fell from 5.1 to 0.9 mW, idle but for about 128 cycles a
+step. The clock tree fell from 13.6 to 7.5 mW, since most of its leaves
+now sit behind clock gates. The fill path lost 2,200 flops and 5.2 of its
+8.4 mW.
+
+Static drop
+-----------
+
+The lower power took the drop at the north tiles only from 2.45% to 2.42%
+(VDD) in a trial build, because the tiles draw most of the current there
+(8 x 27.75 mW against the top's own 40 mW of logic). Each tile takes its
+current from the top's M7 straps through their crossings with its M6 pins,
+and M7 had a VSS and VDD pair only every 10.8 um, 0.288 um wide. With a
+pair every 5.4 um the same trial read 1.83% (VDD) and 1.74% (VSS), with
+routing still clean and setup after the ECO at +15.1 ps. The bump plan is
+that of release 1.0.
+
+Aims
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aim
+     - Release 1.0
+     - Release 1.1
+     - Result
+   * - top own cells (sign-off's count) at most 61,500
+     - 73,482
+     - 53,617
+     - met, 19,865 fewer
+   * - total power at the workload at most 337.6 mW
+     - 355.4 mW
+     - 297.9 mW
+     - met, 16.2% lower
+   * - static drop at most 2.35% on both rails
+     - 2.45% / 2.34%
+     - 1.83% / 1.74%
+     - met
+
+What went unchecked here: the power figures rest on activity from a run
+without cell delays, so glitch power is left out, and the SRAM and tile
+figures on Liberty and the estimates of the specification, as the sign-off
+command notes.
