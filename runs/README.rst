@@ -305,3 +305,14 @@ does not give. Each row names its record.
      - 0
      - 53,617 (sign-off count)
      - area_power.rst
+   * - release-1.1
+     - a823d00
+     - both levels, ``make release`` from a clean clone
+     - release sign-off (tile PASS, top FAIL on slew), own checks pass
+     - +15.5 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - -
+     - 0
+     - 74,467 (placed)
+     - area_power.rst

@@ -292,3 +292,36 @@ What went unchecked here: the power figures rest on activity from a run
 without cell delays, so glitch power is left out, and the SRAM and tile
 figures on Liberty and the estimates of the specification, as the sign-off
 command notes.
+
+Release run
+-----------
+
+``make release`` from a clean clone of commit a823d00, with an empty HOME
+and an empty build folder, took 66 minutes (3,961 s), its first 25 beside
+another whole run that we then stopped. Its routed DEFs of both levels are
+byte-identical to those of the build above. Lines of the top's report:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 428 s
+   FAIL  electrical   11 of 13 items passed, 420 s
+           fail slew/func/SS: 39 pins over; worst load_slew32959/A 0.3742 ns (at most 0.32), u_feeder.tag2_kbeat[1]$_DFF_P_/SE 0.3736 ns (at most 0.32)
+   PASS  clocks       16 of 16 items passed, 1651 s
+   PASS  ir           2 of 2 items passed, 1366 s
+   PASS  mutants      2 of 2 items passed, 2623 s
+   PASS  drc          3 of 3 items passed, 2969 s
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF FAIL colmar_attn (not signed off): 28 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The tile's run gave ``SIGNOFF PASS attn_tile: 27 passed``, and every own
+check passed (clock tree 25 items, flat timing 24 of 24, scan shift at both
+levels, reset from an unknown start, SLVT share, floorplan figures).
+
+Every failing pin hangs on a ``scan_en`` branch, mostly the feeder's scan
+flops and the clock gates that release 1.1 added. The flow repairs slew
+with the case analysis on ``scan_en`` lifted, but its last repair and
+check after the final route read function mode with ``scan_en`` held at 0,
+where they count no pin over the limit. Timed on the routed database with
+the case analysis lifted, the same layout shows 42 pins up to 380 ps. The
+next step is a slew repair of the test enables on extracted wires in the
+ECO stage, with the case analysis lifted, before its last route.
