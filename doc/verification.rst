@@ -726,8 +726,9 @@ The layout lane sets the length of a run. In the dry run from commit
 the top's layout check 31, of which the sign-off command's constraint audit
 took 23 on one core. The audit starts only after all six timing sessions of
 the top, so that check runs with six sign-off jobs (``LAYOUT_JOBS``). Its
-tools run at the same thread counts as with four. A run in lanes is
-expected to take about 40 minutes, and has not been timed yet.
+tools run at the same thread counts as with four. A run in lanes from a
+clean clone of commit f5a76a8 (release 1.1) took 29.9 minutes, with 22
+minutes in the top's layout check.
 
 Each step prints its result and seconds as it ends, and the run ends with
 the misses and the line ``N passed, M failed``. A step fails without
