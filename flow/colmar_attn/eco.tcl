@@ -67,6 +67,37 @@ detailed_route -top_routing_layer $max_signal_layer -output_drc $::env(REPORT_DI
 # wires run once more and keep only what gains.
 repair_routed
 
+# TEST ENABLE REPAIR
+# The rounds above judge slew in function mode, where case analysis holds
+# scan_en at 0, so its branches carry no transition and stay out of the
+# repair, which buffers only the port's own net. Sign-off limits slew on
+# every pin in both modes: in the release 1.1 build a rebuffer (BUFx2) from
+# the setup repair drove 30 scan enables of the feeder at 380 ps against
+# 320 ps at SS, and 42 pins were over. The enables are repaired here on
+# extracted wires with the case analysis lifted; only the cells that this
+# repair adds or resizes may move, and only their nets are routed again.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+unset_case_analysis [get_ports {scan_en scan_mode}]
+report_check_types -max_slew -violators > $::env(REPORT_DIR)/test_enable_slew.rpt
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+global_route -start_incremental
+repair_design -slew_margin $slew_margin
+detailed_placement
+foreach inst $fixed {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_route -end_incremental
+detailed_route -top_routing_layer $max_signal_layer -output_drc $::env(REPORT_DIR)/eco_enable_drc.rpt -verbose 1
+read_mode func
+
 # FILL
 filler_placement $fill_cells
 global_connect
@@ -84,6 +115,12 @@ close $report
 report_checks -path_delay max -corner slow -group_path_count 5 -sort_by_slack >> $::env(REPORT_DIR)/eco.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -sort_by_slack >> $::env(REPORT_DIR)/eco.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT_DIR)/eco.rpt
+set report [open $::env(REPORT_DIR)/eco.rpt a]
+puts $report "slew with the case analysis on scan_en and scan_mode lifted:"
+close $report
+unset_case_analysis [get_ports {scan_en scan_mode}]
+report_check_types -max_slew -violators >> $::env(REPORT_DIR)/eco.rpt
+read_mode func
 write_sram_leads $::env(REPORT_DIR)/sram_lead.rpt [get_cells -hierarchical -filter "ref_name =~ $sram_pattern"]
 write_offsets $::env(REPORT_DIR)/port_skew.rpt [port_register_targets clk]
 write_stage_offsets $::env(REPORT_DIR)/stage_offset.rpt [get_cells -filter "ref_name == $tile_master"] \
