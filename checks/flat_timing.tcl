@@ -51,7 +51,7 @@ if {[info exists ::env(LOGS)]} {
           }
         }
         PASS - FAIL {
-          if {[regexp {^(PASS|FAIL) (\w+): (.+)$} $line -> verdict name detail] && [regexp {slack -?[0-9.]+ ps|^no timed path} $detail]} {
+          if {[regexp {^(PASS|FAIL) (\w+): (.+)$} $line -> verdict name detail] && [regexp {slack -?[0-9.]+ ps|^no timed path|^[0-9]+ of [0-9]+ register clock pins} $detail]} {
             dict set results $name $verdict
             puts $line
           } else {
@@ -87,6 +87,13 @@ if {[info exists ::env(LOGS)]} {
     }
     if {!$header} {
       miss $log "has no section header"
+    }
+    if {![dict exists $results ${mode}_${corner}_clocked]} {
+      miss $log "has no result ${mode}_${corner}_clocked"
+    } elseif {[dict get $results ${mode}_${corner}_clocked] eq "FAIL"} {
+      incr failures
+    } else {
+      incr passes
     }
     foreach check {setup hold} {
       foreach group {all stall broadcast} {
@@ -287,6 +294,26 @@ proc clock_arrivals {end delay} {
   }
   list $launch $capture
 }
+
+# CLOCKED REGISTERS
+# Every register of the flat design, the tiles' included, must see its
+# clock in both modes. A clock gate whose enable or test enable is held at 1
+# by case analysis passes no edge in some timers, which would leave the
+# registers behind it out of every figure below without a word.
+set clock_pins [all_registers -edge_triggered -clock_pins]
+set unclocked {}
+foreach pin $clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) >= 1e20} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $clock_pins] == 0} {
+  give_up "no register clock pin in the flat design"
+}
+result ${mode}_${corner}_clocked [expr {[llength $unclocked] == 0}] \
+  [format "%d of %d register clock pins without a clock arrival%s" [llength $unclocked] [llength $clock_pins] \
+    [expr {[llength $unclocked] ? ", first [lindex $unclocked 0]" : ""}]]
 
 # WHOLE DESIGN
 foreach {check delay} {setup max hold min} {

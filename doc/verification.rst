@@ -436,6 +436,14 @@ slack of the whole design, and the worst path through any tile's ``stall``
 pin and through its other broadcast pins. Neither group has a timing
 exception.
 
+Each session first counts the register clock pins of the flat design, the
+tiles' included, that see no clock arrival, and fails on any. A clock gate
+whose enable or test enable is held at 1 by case analysis passes no edge in
+some timers, and its registers would then drop out of every figure without
+a word. On the routed build of 297a462 all 88,696 register clock pins see
+their clock at SS and FF in both modes, shift mode (``scan_en`` at 1 on
+every clock gate's test enable) included.
+
 Results
 -------
 
@@ -498,6 +506,10 @@ Each check was seen to fail on a bad input:
    * - ``clock-tree``
      - the tile's placed netlist, before its tree
      - FAIL, no clock tree yet (a clock gate's net drives 736 sinks)
+   * - ``flat-timing`` (clock count)
+     - the top's delivered function SDC with the enable and test enable of
+       ``u_feeder.u_tag2_icg`` held at 0, one session at SS
+     - FAIL, 14 of 88,696 register clock pins without a clock arrival
 
 RTL change after the freeze
 ---------------------------
