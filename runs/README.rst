@@ -316,3 +316,36 @@ does not give. Each row names its record.
      - 0
      - 74,467 (placed)
      - area_power.rst
+   * - slew-eco
+     - 297a462
+     - top ECO on the eae97f9 layouts, test enables repaired with the case analysis lifted
+     - ECO, sign-off electrical, slack, clocks
+     - +15.5 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - -
+     - 0
+     - 74,473 (placed)
+     - area_power.rst
+   * - release-1.1b
+     - 297a462
+     - both levels, ``make release`` from a clean clone
+     - release sign-off (tile PASS, top PASS), own checks pass
+     - +15.5 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - -
+     - 0
+     - 74,473 (placed)
+     - area_power.rst
+   * - lead-trial
+     - 297a462 with a gate-resize lead trim (not in the main line)
+     - top from the floorplan
+     - ECO, sign-off electrical, slack, clocks; clock-tree check
+     - +10.3 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - -
+     - 0
+     - -
+     - area_power.rst

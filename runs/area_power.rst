@@ -325,3 +325,89 @@ where they count no pin over the limit. Timed on the routed database with
 the case analysis lifted, the same layout shows 42 pins up to 380 ps. The
 next step is a slew repair of the test enables on extracted wires in the
 ECO stage, with the case analysis lifted, before its last route.
+
+Test-enable repair and second release run
+-----------------------------------------
+
+Commit 297a462 adds a step to the top's ECO after its last rounds of
+repair: the layout is extracted, the case analysis on ``scan_en`` and
+``scan_mode`` is lifted, and slew is repaired with the level's 10% margin,
+with every other cell locked, then routed incrementally. On the build of
+eae97f9's layouts it found the same 42 pins (worst ``load_slew32959/A``
+380.0 ps, a BUFx2 rebuffer of the setup repair driving 30 of the feeder's
+scan enables), inserted 6 buffers in 6 nets and routed them with no
+violation. The ECO's own report then lists no pin over the limit with the
+case analysis lifted, and its setup and hold figures did not move (+14.6 ps
+at SS, +10.5 ps at FF, flow). ``signoff run --only electrical,slack,clocks``
+on that build passed all three with setup +15.5 ps and hold +10.3 ps.
+
+``make release`` from a clean clone of commit 297a462, with an empty HOME
+and an empty build folder, took 56 minutes (3,333 s), part of it beside
+trial layouts and partial sign-off runs of 4 threads. Lines of the top's report:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 335 s
+   PASS  slack        36 of 36 items passed, 338 s
+   PASS  power        4 of 4 items passed, 553 s
+   PASS  ir           2 of 2 items passed, 920 s
+   PASS  clocks       16 of 16 items passed, 1325 s
+   PASS  mutants      2 of 2 items passed, 2393 s
+   PASS  drc          3 of 3 items passed, 2658 s
+   PASS  record       23 of 23 items passed, 0 s
+   figures: ... synth_cells=53617 ... power_mw=297.92 period_ns=0.7407 setup_slack_ns=0.015506 hold_slack_ns=0.010276 ...
+   SIGNOFF PASS colmar_attn: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The tile's run gave ``SIGNOFF PASS attn_tile: 27 passed``. Electrical
+reads 0 pins over at every corner in both modes, the worst slew 281.7 ps at
+SS on ``u_fill.g_entry[0].data[32]$_DFF_P_/SE``. Every own check passed,
+with the figures of the a823d00 run: clock tree (insertion 500.0 ps, skew
+68.5 ps, SRAM leads 40.2 to 51.9 ps, stage offsets within 18.8 ps), flat
+timing 24 of 24 (setup +14.6 ps, hold +8.1 ps), scan shift at both levels,
+reset from an unknown start, SLVT share (tile 9.2%, top 21.2%), floorplan
+figures. The top has 74,473 placed cells, 6 more than the a823d00 build.
+Stall injection with seeds 1, 2 and 3 on the RTL and on this build's
+netlists: each bit-exact, 768 of 768 tokens, 8.000 unstalled cycles a token.
+
+Lead trial
+----------
+
+A trial on a copy of the 297a462 build (its top from the floorplan on,
+4 threads, not committed to the main line) took up design review rows V1
+and V2: the lead trim first resizes the SRAM's own clock gate (nine sizes
+in three threshold flavours, each leaving the gate's loads at most 45 ps
+of slew at SS), where every sink below the gate is that SRAM's clock pin,
+and the shift of the trim on global routes is 10 ps for the KV store and 0
+for the staging SRAMs. Figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release build (297a462)
+     - Trial
+   * - SRAM leads, routed ECO
+     - 40.2 to 51.9 ps
+     - 46.3 to 55.3 ps
+   * - trims on global routes
+     - 7 lead buffers
+     - 6 gate resizes, no lead buffer
+   * - trims in the ECO
+     - 1 step past a gate, 1 pin buffer, 2 lead-buffer resizes
+     - 1 gate resize (scale SRAM 61.4 to 50.4 ps)
+   * - setup at SS / hold at FF, sign-off
+     - +15.5 / +10.3 ps
+     - +10.3 / +9.0 ps
+   * - worst stage offset (tile 7)
+     - 18.8 ps
+     - 20.0 ps, over the plan's 20 ps (clock-tree check FAIL)
+
+The figures are the second trial's. A first trial with the group shifts
+alone trimmed the scale SRAM in the ECO with a pin buffer (60.3 ps to
+40.1 ps, routed to 37.5 ps, outside the window); the gate resize of the
+second trial steps by 1 to 10 ps and centres every lead. The worst setup paths of the trial are the same port
+paths (``kv_tdata`` to ``u_fill.port_beat``) as in the release build, and
+tile 7's worst stage register is the same (``u_bcast.g_column[3].v[33]``):
+both moved with the new layout, not with the leads. The trial is not in
+the release, since it misses the stage plan and gives up 5 ps of setup;
+rows V1 and V2 stay open with its figures.
