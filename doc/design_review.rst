@@ -258,7 +258,13 @@ review. Each row is handled as above.
      - Open. The ECO steps past the gate only where a lead buffer of the
        earlier trim sits at the pin. The trim on global routes should step
        past the gate too, and the ECO should do it without a lead buffer.
-       All 13 leads of the release build lie inside 40 to 60 ps.
+       All 13 leads of the release build lie inside 40 to 60 ps. A trial
+       that resizes the SRAM's own gate first (steps of 1 to 10 ps, at
+       both trims) centred all 13 leads (46.3 to 55.3 ps), but its layout
+       missed the stage plan (20.0 ps) and lost 5 ps of setup, so it is
+       not in the release (area and power record, Lead trial). A short
+       lead behind a gate that is already the fastest is still left alone
+       on global routes.
      - ``make clock-tree`` (SRAM leads)
    * - V2
      - The trim on global routes aims 5 ps late for the routing loss behind
@@ -270,7 +276,9 @@ review. Each row is handled as above.
      - medium
      - Open. A shift of about 10 ps for the KV store's SRAMs alone, and
        none for the staging SRAMs. The ECO trim keeps every lead inside the
-       window in the release build.
+       window in the release build. The same trial set these shifts: the
+       KV store's leads were then routed at 50.5 to 55.3 ps (row V1 gives
+       why it is not in the release).
      - ``make clock-tree`` (SRAM leads); the flow's lead reports
    * - V3
      - The routed trim's header said that no clock pin moves to another net

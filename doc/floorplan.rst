@@ -391,6 +391,11 @@ global routes, where the wire estimates are close to the routed ones.
 
 The test enables are buffered by a repair
 with their case analysis lifted, because repair leaves a constant net alone.
+The repairs behind the tree read function mode, where ``scan_en`` is
+constant and its branches carry no transition, so the ECO repairs their
+slew once more on extracted wires with the case analysis lifted, after its
+last rounds of repair (6 buffers in the release 1.1 build, whose first
+release run had 39 enable pins over the 320 ps limit at SS).
 The leaf buffers of the interface column's registers join its group and
 stand among them, so that their pins see 33 ps of slew at TT at most. A
 clock buffer higher in the tree joins the group where the tree builder

@@ -17,6 +17,14 @@ of the build's top. The top's IR drop and power come from the sign-off power
 run of the same build, and the tile's from the release run of the ee88c78
 build. The section Changes from release 1.0 says what changed in the top.
 
+The released views come from the clean release build of commit 297a462.
+Its top differs from the eae97f9 build by the ECO's repair of the test
+enables' slew with the case analysis on ``scan_en`` and ``scan_mode``
+lifted (6 buffers on the ``scan_en`` branches, 74,473 placed cells). Its
+delivered SDCs time every port as the eae97f9 build's did (the same worst
+setup and hold at each corner and mode), and its sign-off slacks, clock
+figures, SRAM leads, stage offsets, IR drop and power are those given here.
+
 Views
 -----
 
