@@ -338,6 +338,17 @@ does not give. Each row names its record.
      - 0
      - 74,473 (placed)
      - area_power.rst
+   * - signoff-1.1
+     - f2b26fe (layouts of 297a462)
+     - both levels, ``make signoff`` from a clean clone
+     - whole sign-off (tile PASS, top PASS), own checks pass
+     - +15.5 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     - -
+     - 0
+     - 74,473 (placed)
+     - area_power.rst
    * - lead-trial
      - 297a462 with a gate-resize lead trim (not in the main line)
      - top from the floorplan

@@ -369,6 +369,14 @@ figures. The top has 74,473 placed cells, 6 more than the a823d00 build.
 Stall injection with seeds 1, 2 and 3 on the RTL and on this build's
 netlists: each bit-exact, 768 of 768 tokens, 8.000 unstalled cycles a token.
 
+``make signoff`` (without the release bars) from a clean clone of commit
+f2b26fe, whose layouts are those of 297a462 (it changes only the flat
+timing check and documents), with an empty HOME and an empty build folder,
+took 61 minutes and gave ``SIGNOFF PASS attn_tile: 27 passed`` and
+``SIGNOFF PASS colmar_attn: 29 passed``, record 23 of 23 with the same
+figures, and every own check passed (flat timing 28 of 28 with the new
+clock count).
+
 Lead trial
 ----------
 
