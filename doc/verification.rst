@@ -740,7 +740,11 @@ took 23 on one core. The audit starts only after all six timing sessions of
 the top, so that check runs with six sign-off jobs (``LAYOUT_JOBS``). Its
 tools run at the same thread counts as with four. A run in lanes from a
 clean clone of commit f5a76a8 (release 1.1) took 29.9 minutes, with 22
-minutes in the top's layout check.
+minutes in the top's layout check. A run of ``.ci/run`` from a clean clone
+of commit 399f453, whose top ECO adds the test-enable repair, took 35.3
+minutes (2,116 s) with nothing beside it, 29 passed and 0 failed: the top's
+flow took 434 s and its layout check 1,595 s, of which the constraint audit
+took 1,569 s. That is over the aim of 30 minutes; no step was cut.
 
 Each step prints its result and seconds as it ends, and the run ends with
 the misses and the line ``N passed, M failed``. A step fails without
