@@ -264,7 +264,9 @@ review. Each row is handled as above.
        missed the stage plan (20.0 ps) and lost 5 ps of setup, so it is
        not in the release (area and power record, Lead trial). A short
        lead behind a gate that is already the fastest is still left alone
-       on global routes.
+       on global routes. The next step is the gate resize in the ECO
+       alone, which keeps the layout up to the route as released and needs
+       no lead buffer there.
      - ``make clock-tree`` (SRAM leads)
    * - V2
      - The trim on global routes aims 5 ps late for the routing loss behind
