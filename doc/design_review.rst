@@ -264,9 +264,13 @@ review. Each row is handled as above.
        missed the stage plan (20.0 ps) and lost 5 ps of setup, so it is
        not in the release (area and power record, Lead trial). A short
        lead behind a gate that is already the fastest is still left alone
-       on global routes. The next step is the gate resize in the ECO
-       alone, which keeps the layout up to the route as released and needs
-       no lead buffer there.
+       on global routes. A second trial resized the gates in the
+       ECO alone, on the released layout up to the route: setup stayed at
+       +15.0 ps (flow) and the stage offsets as released, but each resized
+       gate's lead came out 4 to 10 ps below its estimate once routed, and
+       ``u_kv_store.u_kbank_3`` fell to 35.3 ps, outside the window. A gate
+       resize needs a margin for that, or a measure on the routed wires
+       before it is kept.
      - ``make clock-tree`` (SRAM leads)
    * - V2
      - The trim on global routes aims 5 ps late for the routing loss behind

@@ -419,3 +419,14 @@ tile 7's worst stage register is the same (``u_bcast.g_column[3].v[33]``):
 both moved with the new layout, not with the leads. The trial is not in
 the release, since it misses the stage plan and gives up 5 ps of setup;
 rows V1 and V2 stay open with its figures.
+
+A third trial on a copy of the 297a462 build kept the trim on global routes
+as released and let the ECO alone resize the gates. The layout up to the
+route stayed as released (the same leads on the routed layout), setup read
++15.0 ps and hold +10.5 ps in the flow, and stage offsets stayed within
+18.8 ps. The ECO resized five gates (scale SRAM 38.6 to 46.0 ps estimated,
+``u_kbank_3`` 43.0 to 45.5 ps, ``u_vbank_2`` and ``u_vbank_3`` to 42.4 and
+50.1 ps), but once routed those leads read 4 to 10 ps lower (scale SRAM
+41.8 ps, ``u_kbank_3`` 35.3 ps, outside the window; clock-tree check FAIL),
+since a resized gate's pins and wires change after the estimate. Its
+sign-off run was stopped unread.
