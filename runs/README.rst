@@ -360,3 +360,14 @@ does not give. Each row names its record.
      - 0
      - -
      - area_power.rst
+   * - lead-trial-eco
+     - 297a462 with a gate resize in the ECO's lead trim (not in the main line)
+     - top, layout up to the route as released
+     - ECO; clock-tree check FAIL (one SRAM lead 35.3 ps)
+     - +15.0 (flow)
+     - 0
+     - +10.5 (flow)
+     - -
+     - 0
+     - -
+     - area_power.rst
