@@ -1,4 +1,9 @@
 // Holds both resets for their minimum length from an unknown start and checks the control outputs.
+`ifdef ATTN_L32
+`define ATTN_TOP colmar_attn_l32
+`else
+`define ATTN_TOP colmar_attn
+`endif
 `timescale 1ns/1ps
 
 module reset_x_tb;
@@ -31,7 +36,7 @@ module reset_x_tb;
   always #(CFG_PERIOD / 2) cfg_clk = ~cfg_clk;
 
   // DESIGN
-  colmar_attn dut (
+  `ATTN_TOP dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .cfg_clk    (cfg_clk),

@@ -1,4 +1,9 @@
 // Shifts a known pattern through every scan chain of a stitched netlist.
+`ifdef ATTN_L32
+`define ATTN_TOP colmar_attn_l32
+`else
+`define ATTN_TOP colmar_attn
+`endif
 `timescale 1ns/1ps
 
 module scan_shift_tb;
@@ -25,7 +30,7 @@ module scan_shift_tb;
 
   // DESIGN
 `ifdef TOP_LEVEL
-  colmar_attn dut (
+  `ATTN_TOP dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .cfg_clk    (clk),

@@ -2,7 +2,11 @@
 package attn_pkg;
 
   // TILE DATAPATH
-  localparam int LANES        = 16;                 // INT8 x INT4 products per cycle in a tile
+`ifdef ATTN_L32
+  localparam int LANES        = 32;                 // INT8 x INT4 products per cycle in a tile
+`else
+  localparam int LANES        = 16;
+`endif
   localparam int DIM          = 128;                // head dimension
   localparam int TOKEN_BEATS  = DIM / LANES;        // broadcast beats per token
   localparam int BEAT_BITS    = 4 * LANES;          // width of bc_k and bc_v

@@ -1,4 +1,9 @@
 // Self-checking testbench of colmar_attn, run against the reference model's test cases.
+`ifdef ATTN_L32
+`define ATTN_TOP colmar_attn_l32
+`else
+`define ATTN_TOP colmar_attn
+`endif
 `timescale 1ns / 1ps
 
 module colmar_attn_tb;
@@ -98,7 +103,7 @@ module colmar_attn_tb;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  colmar_attn dut (
+  `ATTN_TOP dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .cfg_clk    (cfg_clk),

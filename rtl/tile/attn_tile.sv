@@ -1,5 +1,9 @@
 // Attention tile that scores one query head and accumulates its values.
+`ifdef ATTN_L32
+module attn_tile_l32
+`else
 module attn_tile
+`endif
   import attn_pkg::*;
 (
   input  logic                   clk,

@@ -1,5 +1,11 @@
 // Decode attention block for one KV head: eight query-head tiles under one top.
+`ifdef ATTN_L32
+`define ATTN_TILE attn_tile_l32
+module colmar_attn_l32
+`else
+`define ATTN_TILE attn_tile
 module colmar_attn
+`endif
   import attn_pkg::*;
 (
   // CLOCKS AND RESETS
@@ -326,7 +332,7 @@ module colmar_attn
   logic [32*HEADS-1:0]   res_data;
   logic [HEADS-1:0]      res_last;
 
-  attn_tile u_tile_0 (
+  `ATTN_TILE u_tile_0 (
     .clk       (clk),
     .rst_n     (tile_rst_n[0]),
     .stall     (tile_stall[0]),
@@ -349,7 +355,7 @@ module colmar_attn
     .scan_out  (scan_out[TOP_CHAINS + 0*TILE_CHAINS +: TILE_CHAINS])
   );
 
-  attn_tile u_tile_1 (
+  `ATTN_TILE u_tile_1 (
     .clk       (clk),
     .rst_n     (tile_rst_n[1]),
     .stall     (tile_stall[1]),
@@ -372,7 +378,7 @@ module colmar_attn
     .scan_out  (scan_out[TOP_CHAINS + 1*TILE_CHAINS +: TILE_CHAINS])
   );
 
-  attn_tile u_tile_2 (
+  `ATTN_TILE u_tile_2 (
     .clk       (clk),
     .rst_n     (tile_rst_n[2]),
     .stall     (tile_stall[2]),
@@ -395,7 +401,7 @@ module colmar_attn
     .scan_out  (scan_out[TOP_CHAINS + 2*TILE_CHAINS +: TILE_CHAINS])
   );
 
-  attn_tile u_tile_3 (
+  `ATTN_TILE u_tile_3 (
     .clk       (clk),
     .rst_n     (tile_rst_n[3]),
     .stall     (tile_stall[3]),
@@ -418,7 +424,7 @@ module colmar_attn
     .scan_out  (scan_out[TOP_CHAINS + 3*TILE_CHAINS +: TILE_CHAINS])
   );
 
-  attn_tile u_tile_4 (
+  `ATTN_TILE u_tile_4 (
     .clk       (clk),
     .rst_n     (tile_rst_n[4]),
     .stall     (tile_stall[4]),
@@ -441,7 +447,7 @@ module colmar_attn
     .scan_out  (scan_out[TOP_CHAINS + 4*TILE_CHAINS +: TILE_CHAINS])
   );
 
-  attn_tile u_tile_5 (
+  `ATTN_TILE u_tile_5 (
     .clk       (clk),
     .rst_n     (tile_rst_n[5]),
     .stall     (tile_stall[5]),
@@ -464,7 +470,7 @@ module colmar_attn
     .scan_out  (scan_out[TOP_CHAINS + 5*TILE_CHAINS +: TILE_CHAINS])
   );
 
-  attn_tile u_tile_6 (
+  `ATTN_TILE u_tile_6 (
     .clk       (clk),
     .rst_n     (tile_rst_n[6]),
     .stall     (tile_stall[6]),
@@ -487,7 +493,7 @@ module colmar_attn
     .scan_out  (scan_out[TOP_CHAINS + 6*TILE_CHAINS +: TILE_CHAINS])
   );
 
-  attn_tile u_tile_7 (
+  `ATTN_TILE u_tile_7 (
     .clk       (clk),
     .rst_n     (tile_rst_n[7]),
     .stall     (tile_stall[7]),
