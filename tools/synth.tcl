@@ -23,7 +23,13 @@ set_keep_hierarchy -all -across
 foreach module $::env(BLACKBOXES) {
   read_rtl -blackbox $module
 }
-read_rtl -top $design {*}$::env(RTL_FILES)
+set defines {}
+if {[info exists ::env(DEFINES)]} {
+  foreach define $::env(DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $design {*}$defines {*}$::env(RTL_FILES)
 link_design
 
 # CLOCK GATES
