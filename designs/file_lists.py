@@ -7,6 +7,12 @@ ROOT = Path(__file__).resolve().parent.parent
 TOP_JSON = ROOT / "design.json"
 TILE_JSON = ROOT / "designs" / "attn_tile.json"
 BENCH_LIST = ROOT / "tb" / "bench.f"
+
+# The 32-lane derivative builds the same sources under its own names.
+DERIVATIVE = "ATTN_L32"
+DERIVATIVE_JSONS = {TOP_JSON: ROOT / "designs" / "colmar_attn_l32.json",
+                    TILE_JSON: ROOT / "designs" / "attn_tile_l32.json"}
+DERIVATIVE_NAMES = {"colmar_attn": "colmar_attn_l32", "attn_tile": "attn_tile_l32"}
 DEFAULT_BENCH = ["tb/colmar_attn_tb.sv"]
 
 
@@ -32,6 +38,16 @@ def bench_list():
     return files, include
 
 
+def derivative(design):
+    # Same files and runs, with the define that selects 32 lanes and the derivative's names.
+    design = json.loads(json.dumps(design))
+    design["top"] = DERIVATIVE_NAMES[design["top"]]
+    design["defines"] = {DERIVATIVE: "1"}
+    design["macros"] = [DERIVATIVE_NAMES.get(name, name) for name in design["macros"]]
+    design["goal"] = {"figure": "bench_token_cycles", "claimed": None}
+    return design
+
+
 def main(check):
     package = ["rtl/attn_pkg.sv"]
     library = folder("rtl/lib")
@@ -52,11 +68,13 @@ def main(check):
         design = json.loads(path.read_text())
         design["files"] = lists["files"]
         design["bench"].update(lists["bench"])
-        text = json.dumps(design, indent=2) + "\n"
-        if text != path.read_text():
-            stale.append(str(path.relative_to(ROOT)))
-            if not check:
-                path.write_text(text)
+        texts = {path: json.dumps(design, indent=2) + "\n",
+                 DERIVATIVE_JSONS[path]: json.dumps(derivative(design), indent=2) + "\n"}
+        for target, text in texts.items():
+            if not target.exists() or text != target.read_text():
+                stale.append(str(target.relative_to(ROOT)))
+                if not check:
+                    target.write_text(text)
     if check and stale:
         sys.exit("file lists are out of date in %s: run make lists" % ", ".join(stale))
 
