@@ -5,9 +5,9 @@ EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null | head -n 1)
 SIMULATOR_VERSION := $(shell poppy --version 2>/dev/null | head -n 1)
 
 # SYNTHESIS
-# $(call run_synthesis,DESIGN,RTL,SDC,LIBS,BLACKBOXES,FOLDER,NETLIST)
+# $(call run_synthesis,DESIGN,RTL,SDC,LIBS,BLACKBOXES,FOLDER,NETLIST,DEFINES)
 run_synthesis = mkdir -p $(6) && \
-  DESIGN=$(1) RTL_FILES="$(2)" SDC_FILE=$(3) LIB_FILES="$(4)" BLACKBOXES="$(5)" \
+  DESIGN=$(1) RTL_FILES="$(2)" SDC_FILE=$(3) LIB_FILES="$(4)" BLACKBOXES="$(5)" DEFINES="$(strip $(8))" \
   REPORT_DIR=$(6)/reports STAGES_DIR=$(6)/stages NETLIST=$(7) THREADS=$(THREADS) \
   gatesyn --run-record $(6)/run.json tools/synth.tcl > $(6)/synth.log 2>&1 || \
   { tail -n 20 $(6)/synth.log; exit 1; }; \
@@ -23,9 +23,9 @@ run_router = ROUTER_HOOK=$(ROUTER_HOOK_FILE) laypnr -no_init -no_splash -threads
 # EQUIVALENCE
 # The checker refuses paths through a symbolic link and inputs in its own folder,
 # so it runs in the real folder with its inputs one level below.
-# $(call run_equivalence,DESIGN,RTL,NETLIST,LIBS,BLACKBOXES,CLOCKS,STAGES,FOLDER,SCAN)
+# $(call run_equivalence,DESIGN,RTL,NETLIST,LIBS,BLACKBOXES,CLOCKS,STAGES,FOLDER,SCAN,DEFINES)
 run_equivalence = rm -rf $(8) && mkdir -p $(8)/in && real=$$(realpath $(8)) && \
-  gatesyn ref --top $(1) $(addprefix --lib ,$(4)) $(addprefix --blackbox ,$(5)) \
+  gatesyn ref --top $(1) $(addprefix -D ,$(10)) $(addprefix --lib ,$(4)) $(addprefix --blackbox ,$(5)) \
     $(if $(9),--remove-port scan_out) -o $$real/in/ref.v --findings $$real/in/ref.found $(2) \
     > $$real/ref.log 2>&1 && \
   $(if $(9),perl -0777 -pe $(SCAN_OUT_PORT) $(3) | perl -pe $(SCAN_OUT_DECLARATION),cat $(3)) > $$real/in/net.v && \
@@ -60,8 +60,8 @@ SCAN_OUT_PORT = 's/^(module\s+\w+\s*\()([^;)]*)\)\s*;/$$1 . join(",", grep { !m{
 SCAN_OUT_DECLARATION = 's/^(\s*)output(\s.*\bscan_out\b)/$$1wire$$2/'
 
 # SIMULATOR
-# $(call run_simulation,FILES,TOP,PLUSARGS,LOG)
-run_simulation = poppy sim $(1) --top $(2) --seed 1 --threads $(THREADS) $(3) > $(4) 2>&1 || \
+# $(call run_simulation,FILES,TOP,PLUSARGS,LOG,DEFINES)
+run_simulation = poppy sim $(addprefix -D ,$(5)) $(1) --top $(2) --seed 1 --threads $(THREADS) $(3) > $(4) 2>&1 || \
   { tail -n 20 $(4); exit 1; }
 
 # Netlists run with the cell models' specify blocks off, so that every cell
