@@ -21,24 +21,41 @@ include tools/tools.mk
 
 .PHONY: all lists lists-check model bench mutants early synth equivalence check flow views gds sim signoff ci clean FORCE
 all: flow views gds equivalence
-.PHONY: synth-tile synth-top flow-tile flow-top bench-tile bench-top mutants-tile mutants-top early-tile early-top \
-  scan-shift-tile scan-shift-top reset-x slvt-share floorplan-figures clock-tree flat-timing \
-  layout-tile layout-top check-tile check-top picture-tile picture-top signoff-tile signoff-top \
-  equivalence-tile equivalence-top views-tile views-top
-
 # LEVELS
+# The 32-lane derivative builds the released sources with the define ATTN_L32,
+# under its own names, from the released levels' constraints and flow scripts.
+# Its targets carry the suffix 32 (flow-tile32, layout-top32) or -l32.
 TILE := attn_tile
 TOP := colmar_attn
-LEVELS := $(TILE) $(TOP)
+TILE32 := attn_tile_l32
+TOP32 := colmar_attn_l32
+TILES := $(TILE) $(TILE32)
+TOPS := $(TOP) $(TOP32)
+LEVELS := $(TILE) $(TOP) $(TILE32) $(TOP32)
+SHORT_$(TILE) := tile
+SHORT_$(TOP) := top
+SHORT_$(TILE32) := tile32
+SHORT_$(TOP32) := top32
+SUB_$(TOP) := $(TILE)
+SUB_$(TOP32) := $(TILE32)
+BASE_$(TILE) := $(TILE)
+BASE_$(TOP) := $(TOP)
+BASE_$(TILE32) := $(TILE)
+BASE_$(TOP32) := $(TOP)
+DEFINES_$(TILE32) := ATTN_L32=1
+DEFINES_$(TOP32) := ATTN_L32=1
 
 JSON_$(TILE) := designs/$(TILE).json
 JSON_$(TOP) := design.json
+JSON_$(TILE32) := designs/$(TILE32).json
+JSON_$(TOP32) := designs/$(TOP32).json
 rtl_of = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 $(foreach level,$(LEVELS),$(eval RTL_$(level) := $(call rtl_of,$(JSON_$(level)))))
-$(foreach level,$(LEVELS),$(eval SDC_$(level) := constraints/$(level).func.sdc))
+$(foreach level,$(LEVELS),$(eval SDC_$(level) := constraints/$(BASE_$(level)).func.sdc))
+level_sdcs = $(wildcard constraints/$(BASE_$(1)).*.sdc)
 
-CLOCKS_$(TILE) := clk
-CLOCKS_$(TOP) := clk cfg_clk
+$(foreach level,$(TILES),$(eval CLOCKS_$(level) := clk))
+$(foreach level,$(TOPS),$(eval CLOCKS_$(level) := clk cfg_clk))
 
 # LIBRARIES
 # Synthesis mixes three thresholds, and every stage reads the same set.
@@ -70,27 +87,29 @@ view_spef = $(BUILD)/$(1)/views/$(1).spef
 # against which the top clocks the stages that feed them.
 view_capture = $(BUILD)/$(1)/views/$(1)_capture.rpt
 view_files = $(call view_lef,$(1)) $(foreach corner,$(CORNERS),$(call view_lib,$(1),$(corner))) \
-  $(call view_netlist,$(1)) $(call view_spef,$(1)) $(if $(filter $(TILE),$(1)),$(call view_capture,$(1)))
-TILE_LEF := $(call view_lef,$(TILE))
-tile_lib = $(call view_lib,$(TILE),$(1))
-TILE_GDS := $(BUILD)/$(TILE)/$(TILE).gds
+  $(call view_netlist,$(1)) $(call view_spef,$(1)) $(if $(filter $(TILES),$(1)),$(call view_capture,$(1)))
+level_gds = $(BUILD)/$(1)/$(1).gds
+TILE_GDS := $(call level_gds,$(TILE))
 
-SYNTH_LIBS_$(TILE) := $(call cell_libs,SS)
-SYNTH_LIBS_$(TOP) := $(call cell_libs,SS) $(RAM_LIBS)
-BLACKBOXES_$(TOP) := $(TILE)
-LEF_FILES_$(TILE) := $(CELL_LEFS)
-LEF_FILES_$(TOP) := $(CELL_LEFS) $(RAM_LEFS) $(TILE_LEF)
-LIB_FILES_$(TILE) := $(call cell_libs,SS)
-LIB_FILES_$(TOP) := $(call cell_libs,SS) $(RAM_LIBS) $(call tile_lib,SS)
+$(foreach level,$(TILES),$(eval SYNTH_LIBS_$(level) := $(call cell_libs,SS)))
+$(foreach level,$(TILES),$(eval LEF_FILES_$(level) := $(CELL_LEFS)))
+$(foreach level,$(TILES),$(eval LIB_FILES_$(level) := $(call cell_libs,SS)))
 # Every stage loads FF beside SS, for hold repair at the fast corner. The SRAMs
 # have one view, which serves both corners.
-FAST_LIB_FILES_$(TILE) := $(call cell_libs,FF)
-FAST_LIB_FILES_$(TOP) := $(call cell_libs,FF) $(RAM_LIBS) $(call tile_lib,FF)
-BUILT_VIEWS_$(TOP) := $(TILE_LEF) $(call tile_lib,SS) $(call tile_lib,FF) $(call view_capture,$(TILE))
+$(foreach level,$(TILES),$(eval FAST_LIB_FILES_$(level) := $(call cell_libs,FF)))
+$(foreach level,$(TILES),$(eval GDS_FILES_$(level) := $(CELL_GDS)))
+define top_libraries
+SYNTH_LIBS_$(1) := $(call cell_libs,SS) $(RAM_LIBS)
+BLACKBOXES_$(1) := $(2)
+LEF_FILES_$(1) := $(CELL_LEFS) $(RAM_LEFS) $(call view_lef,$(2))
+LIB_FILES_$(1) := $(call cell_libs,SS) $(RAM_LIBS) $(call view_lib,$(2),SS)
+FAST_LIB_FILES_$(1) := $(call cell_libs,FF) $(RAM_LIBS) $(call view_lib,$(2),FF)
+BUILT_VIEWS_$(1) := $(call view_lef,$(2)) $(call view_lib,$(2),SS) $(call view_lib,$(2),FF) $(call view_capture,$(2))
+GDS_FILES_$(1) := $(CELL_GDS) $(call level_gds,$(2))
+endef
+$(foreach level,$(TOPS),$(eval $(call top_libraries,$(level),$(SUB_$(level)))))
 # A view of a level reads one corner of every library below it.
-view_libs = $(call cell_libs,$(2)) $(if $(filter $(TOP),$(1)),$(RAM_LIBS) $(call tile_lib,$(2)))
-GDS_FILES_$(TILE) := $(CELL_GDS)
-GDS_FILES_$(TOP) := $(CELL_GDS) $(TILE_GDS)
+view_libs = $(call cell_libs,$(2)) $(if $(filter $(TOPS),$(1)),$(RAM_LIBS) $(call view_lib,$(SUB_$(1)),$(2)))
 
 # CONTENT SUMS
 # A stage is redone when the sum of its inputs changes, whatever their dates.
@@ -119,19 +138,22 @@ model:
 # SYNTHESIS
 define synthesis_rules
 $(BUILD)/$(1)/synth.sum: FORCE
-	$$(call fingerprint,$(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl,$(SYNTH_LIBS_$(1)) $(BLACKBOXES_$(1)) $(SYNTHESIS_VERSION))
+	$$(call fingerprint,$(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl,$(SYNTH_LIBS_$(1)) $(BLACKBOXES_$(1)) $(SYNTHESIS_VERSION) \
+	  $(DEFINES_$(1)))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sum
 	@echo "synthesis of $(1)"
 	@rm -rf $(BUILD)/$(1)/synth
-	@$$(call run_synthesis,$(1),$(RTL_$(1)),$(SDC_$(1)),$(SYNTH_LIBS_$(1)),$(BLACKBOXES_$(1)),$(BUILD)/$(1)/synth,$$@)
+	@$$(call run_synthesis,$(1),$(RTL_$(1)),$(SDC_$(1)),$(SYNTH_LIBS_$(1)),$(BLACKBOXES_$(1)),$(BUILD)/$(1)/synth,$$@, \
+	  $(DEFINES_$(1)))
 	@cat $(BUILD)/$(1)/synth/reports/units.txt
+
+synth-$(SHORT_$(1)): $(BUILD)/$(1)/synth.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
-synth-tile: $(BUILD)/$(TILE)/synth.v
-synth-top: $(BUILD)/$(TOP)/synth.v
 synth: synth-tile synth-top
+synth-l32: synth-tile32 synth-top32
 
 # LAYOUT STAGES
 # Each stage is an OpenROAD script under flow/, in the level's own folder or shared.
@@ -139,25 +161,27 @@ synth: synth-tile synth-top
 # its own database and DEF.
 STAGES := floorplan scan_swap global_place scan_stitch place cts global_route route eco
 NON_STAGE_SCRIPTS := abstract check_floorplan deliver_sdc picture
-stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl flow/$(2).tcl))
+# A derivative level takes the scripts of its released level, where it has none
+# of its own.
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl flow/$(BASE_$(1))/$(2).tcl flow/$(2).tcl))
 flow_stages = $(foreach stage,$(STAGES),$(if $(call stage_script,$(1),$(stage)),$(stage)))
-flow_helpers = $(filter-out $(foreach name,$(STAGES) $(NON_STAGE_SCRIPTS),flow/$(name).tcl flow/$(1)/$(name).tcl), \
-  $(wildcard flow/*.tcl flow/$(1)/*.tcl))
+flow_helpers = $(filter-out $(foreach name,$(STAGES) $(NON_STAGE_SCRIPTS),flow/$(name).tcl flow/$(1)/$(name).tcl \
+  flow/$(BASE_$(1))/$(name).tcl), $(sort $(wildcard flow/*.tcl flow/$(1)/*.tcl flow/$(BASE_$(1))/*.tcl)))
 last_stage = $(lastword $(call flow_stages,$(1)))
-short_name = $(if $(filter $(TILE),$(1)),tile,top)
+short_name = $(SHORT_$(1))
 # $(call predecessor,STAGE,LIST) is empty for the first stage.
 predecessor = $(if $(filter $(1),$(word 2,$(2))),$(firstword $(2)),$(if $(word 3,$(2)),$(call predecessor,$(1),$(wordlist 2,99,$(2)))))
 
 # $(call layout_env,LEVEL) gives the variables that every flow script reads.
 layout_env = DESIGN=$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=$(SDC_$(1)) \
   LEF_FILES="$(LEF_FILES_$(1))" LIB_FILES="$(LIB_FILES_$(1))" FAST_LIB_FILES="$(FAST_LIB_FILES_$(1))" \
-  REPORT_DIR=$(BUILD)/$(1)/reports $(if $(filter $(TOP),$(1)),TILE_CAPTURE=$(call view_capture,$(TILE)))
+  REPORT_DIR=$(BUILD)/$(1)/reports $(if $(filter $(TOPS),$(1)),TILE_CAPTURE=$(call view_capture,$(SUB_$(1))))
 
 # $(call stage_rules,LEVEL,STAGE,INPUT)
 define stage_rules
 $(BUILD)/$(1)/$(2).sum: $(3) $(BUILT_VIEWS_$(1)) FORCE
 	$$(call fingerprint,$(3) $(BUILT_VIEWS_$(1)) $(call stage_script,$(1),$(2)) $(call flow_helpers,$(1)) $(ROUTER_HOOK_FILE) \
-	  $(wildcard constraints/$(1).*.sdc), \
+	  $(call level_sdcs,$(1)), \
 	  $(LEF_FILES_$(1)) $(LIB_FILES_$(1)) $(FAST_LIB_FILES_$(1)) $(ROUTER_VERSION) $(THREADS))
 
 $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(2).def &: $(BUILD)/$(1)/$(2).sum
@@ -181,6 +205,7 @@ $(foreach level,$(LEVELS),$(foreach stage,$(filter-out $(call flow_stages,$(leve
 $(foreach level,$(LEVELS),$(eval flow-$(call short_name,$(level)): \
   $(if $(call last_stage,$(level)),$(BUILD)/$(level)/$(call last_stage,$(level)).odb,; @echo "no layout stage of $(level) is written yet under flow/"; exit 1)))
 flow: flow-tile flow-top
+flow-l32: flow-tile32 flow-top32
 
 # HAND-OFF VIEWS
 # One session a corner, because a session with several corners gives every view
@@ -190,7 +215,7 @@ flow: flow-tile flow-top
 define views_rules
 $(BUILD)/$(1)/views.sum: $(BUILD)/$(1)/$(call last_stage,$(1)).odb FORCE
 	$$(call fingerprint,$(BUILD)/$(1)/$(call last_stage,$(1)).odb flow/abstract.tcl flow/deliver_sdc.tcl $(call flow_helpers,$(1)) \
-	  $(ROUTER_HOOK_FILE) $(wildcard constraints/$(1).*.sdc), \
+	  $(ROUTER_HOOK_FILE) $(call level_sdcs,$(1)), \
 	  $(foreach corner,$(CORNERS),$(call view_libs,$(1),$(corner))) $(ROUTER_VERSION) $(THREADS))
 
 $(call view_files,$(1)) &: $(BUILD)/$(1)/views.sum
@@ -200,22 +225,23 @@ $(call view_files,$(1)) &: $(BUILD)/$(1)/views.sum
 	  TIMING_VIEWS=1 ODB_IN=$(BUILD)/$(1)/$(call last_stage,$(1)).odb LEF_OUT=$(call view_lef,$(1)) \
 	  LIB_OUT=$(call view_lib,$(1),$(corner)) \
 	  $(if $(filter SS,$(corner)),NETLIST_OUT=$(call view_netlist,$(1)) SPEF_OUT=$(call view_spef,$(1)) \
-    $(if $(filter $(TILE),$(1)),CAPTURE_OUT=$(call view_capture,$(1)))) \
+    $(if $(filter $(TILES),$(1)),CAPTURE_OUT=$(call view_capture,$(1)))) \
 	  $$(call run_router,flow/abstract.tcl,$(BUILD)/$(1)/logs/abstract_$(corner).log) && ) true
 	@$(foreach step,measure write check,$(foreach corner,$(if $(filter write,$(step)),ALL,$(CORNERS)), \
 	  $(call layout_env,$(1)) LIB_FILES="$(call view_libs,$(1),$(corner))" STEP=$(step) CORNER=$(corner) CORNERS="$(CORNERS)" \
 	  ODB_IN=$(BUILD)/$(1)/$(call last_stage,$(1)).odb SPEF_FILE=$(BUILD)/$(1)/$(call last_stage,$(1)).spef \
-	  SDC_FILES="constraints/$(1).func.sdc constraints/$(1).shift.sdc" FIGURES_DIR=$(BUILD)/$(1)/sdc SDC_DIR=$(BUILD)/$(1)/views \
+	  SDC_FILES="constraints/$(BASE_$(1)).func.sdc constraints/$(BASE_$(1)).shift.sdc" FIGURES_DIR=$(BUILD)/$(1)/sdc \
+	  SDC_DIR=$(BUILD)/$(1)/views \
 	  $$(call run_router,flow/deliver_sdc.tcl,$(BUILD)/$(1)/logs/deliver_sdc_$(step)_$(corner).log) && \
 	  $(if $(filter check,$(step)),grep -hE '^(PASS|FAIL) ' $(BUILD)/$(1)/logs/deliver_sdc_$(step)_$(corner).log &&))) true
 	@touch $(call view_files,$(1))
 
 views-$(2): $(call view_files,$(1))
 endef
-$(eval $(call views_rules,$(TILE),tile))
-$(eval $(call views_rules,$(TOP),top))
+$(foreach level,$(LEVELS),$(eval $(call views_rules,$(level),$(SHORT_$(level)))))
 
 views: views-tile views-top
+views-l32: views-tile32 views-top32
 
 # GDS
 # The DEF of the last stage is streamed with the kit's cell layouts. The SRAM macros have no layout.
@@ -231,7 +257,8 @@ $(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/$(call last_stage,$(1)).odb $(BUILD)/$(1)/
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
-gds: $(TILE_GDS) $(BUILD)/$(TOP)/$(TOP).gds
+gds: $(TILE_GDS) $(call level_gds,$(TOP))
+gds-l32: $(call level_gds,$(TILE32)) $(call level_gds,$(TOP32))
 
 # EQUIVALENCE
 # The synthesized netlist, and the routed one with scan held in functional mode.
@@ -239,19 +266,19 @@ define equivalence_rules
 equivalence-synth-$(2): $(BUILD)/$(1)/synth.v
 	@echo "equivalence of $(1) after synthesis"
 	@$$(call run_equivalence,$(1),$(RTL_$(1)),$(BUILD)/$(1)/synth.v,$(SYNTH_LIBS_$(1)),$(BLACKBOXES_$(1)), \
-	  $(CLOCKS_$(1)),$(BUILD)/$(1)/synth/stages,$(BUILD)/$(1)/equivalence/synth,)
+	  $(CLOCKS_$(1)),$(BUILD)/$(1)/synth/stages,$(BUILD)/$(1)/equivalence/synth,,$(DEFINES_$(1)))
 
 equivalence-route-$(2): $(BUILD)/$(1)/$(call last_stage,$(1)).odb
 	@echo "equivalence of $(1) after routing"
 	@$$(call run_equivalence,$(1),$(RTL_$(1)),$(BUILD)/$(1)/$(call last_stage,$(1)).v,$(SYNTH_LIBS_$(1)),$(BLACKBOXES_$(1)), \
-	  $(CLOCKS_$(1)),$(BUILD)/$(1)/synth/stages,$(BUILD)/$(1)/equivalence/route,scan)
+	  $(CLOCKS_$(1)),$(BUILD)/$(1)/synth/stages,$(BUILD)/$(1)/equivalence/route,scan,$(DEFINES_$(1)))
 
 equivalence-$(2): equivalence-$(if $(filter route eco,$(call last_stage,$(1))),route,synth)-$(2)
 endef
-$(eval $(call equivalence_rules,$(TILE),tile))
-$(eval $(call equivalence_rules,$(TOP),top))
+$(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level),$(SHORT_$(level)))))
 
 equivalence: equivalence-tile equivalence-top
+equivalence-l32: equivalence-tile32 equivalence-top32
 
 # SIGN-OFF
 # Each run writes to a folder of its own. The top finds the tile's whole run there.
@@ -284,12 +311,14 @@ signoff-$(2): $(BUILD)/$(1)/$(call last_stage,$(1)).odb $(BUILD)/$(1)/$(1).gds $
 	signoff run signoff/$(1).toml -D build=$(BUILD) -D stage=$(call last_stage,$(1)) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/$(1)
 endef
-$(eval $(call signoff_rules,$(TILE),tile))
-$(eval $(call signoff_rules,$(TOP),top))
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level),$(SHORT_$(level)))))
 
 bench: bench-tile bench-top
 mutants: mutants-tile mutants-top
 early: early-tile early-top
+bench-l32: bench-tile32 bench-top32
+mutants-l32: mutants-tile32 mutants-top32
+early-l32: early-tile32 early-top32
 
 # FLOORPLAN AND SCAN CHECK
 # Utilization is judged after the scan swap, the rest on the placed design.
@@ -311,10 +340,10 @@ $(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/$(call last_stage,$(1)).def
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES_$(1))" DEF_IN=$$< IMAGE_OUT=$$@ IMAGE_RESOLUTION=0.1 \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
 endef
-$(eval $(call check_rules,$(TILE),tile))
-$(eval $(call check_rules,$(TOP),top))
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level),$(SHORT_$(level)))))
 
 check: check-tile check-top
+check-l32: check-tile32 check-top32
 
 # LAYOUT SLACK
 # The worst setup and hold slack of a level's last stage, from its own report,
@@ -333,8 +362,7 @@ slack-$(2): $(BUILD)/$(1)/$(call last_stage,$(1)).odb
 	@echo "$(1) after $(call last_stage,$(1))"
 	@awk -v stage=$(call last_stage,$(1)) $$(SLACK_AWK) $(BUILD)/$(1)/reports/$(call last_stage,$(1)).rpt
 endef
-$(eval $(call slack_rules,$(TILE),tile))
-$(eval $(call slack_rules,$(TOP),top))
+$(foreach level,$(LEVELS),$(eval $(call slack_rules,$(level),$(SHORT_$(level)))))
 
 # OWN CHECKS
 # Each prints PASS or FAIL lines with its figures and fails on a miss or a
@@ -347,86 +375,96 @@ $(CELL_MODELS): checks/cell_models.py
 	@mkdir -p $(@D)
 	@$(PYTHON) checks/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
 
+# Each own check runs for both products: the targets below for release 1.x,
+# and the same with the suffix 32 (level checks) or -l32 (the others) for the
+# derivative, whose logs go under checks/l32.
+# $(call own_check_rules,LEVEL_SUFFIX,PAIR_SUFFIX,TILE,TOP,FOLDER,DEFINES)
+define own_check_rules
 # Scan shift through the placed netlists. The top runs with every tile's own
-# stitched netlist, so that its 100 chains are shifted end to end.
-SCAN_NETLIST_$(TILE) ?= $(BUILD)/$(TILE)/place.v
-SCAN_NETLIST_$(TOP) ?= $(BUILD)/$(TOP)/place.v
+# stitched netlist, so that all its chains are shifted end to end.
+SCAN_NETLIST_$(3) ?= $(BUILD)/$(3)/place.v
+SCAN_NETLIST_$(4) ?= $(BUILD)/$(4)/place.v
 
-scan-shift-tile: $(BUILD)/$(TILE)/place.odb $(CELL_MODELS)
-	@$(PYTHON) checks/scan_lengths.py $(CHECKS)/scan_tile.lengths $(BUILD)/$(TILE)/reports/scan_chains.rpt
-	@$(call run_netlist_simulation,$(CELL_MODELS) $(SCAN_NETLIST_$(TILE)) checks/scan_shift_tb.sv,scan_shift_tb, \
-	  +lengths=$(CHECKS)/scan_tile.lengths,$(CHECKS)/scan_tile.log,)
-	@grep -E '^(PASS|FAIL) ' $(CHECKS)/scan_tile.log
+scan-shift-tile$(1): $(BUILD)/$(3)/place.odb $(CELL_MODELS)
+	@mkdir -p $(5)
+	@$(PYTHON) checks/scan_lengths.py $(5)/scan_tile.lengths $(BUILD)/$(3)/reports/scan_chains.rpt
+	@$$(call run_netlist_simulation,$(CELL_MODELS) $$(SCAN_NETLIST_$(3)) checks/scan_shift_tb.sv,scan_shift_tb, \
+	  +lengths=$(5)/scan_tile.lengths,$(5)/scan_tile.log,$(6))
+	@grep -E '^(PASS|FAIL) ' $(5)/scan_tile.log
 
-scan-shift-top: $(BUILD)/$(TILE)/place.odb $(BUILD)/$(TOP)/place.odb $(CELL_MODELS)
-	@$(PYTHON) checks/scan_lengths.py $(CHECKS)/scan_top.lengths $(BUILD)/$(TOP)/reports/scan_chains.rpt \
-	  --tile-report $(BUILD)/$(TILE)/reports/scan_chains.rpt
-	@$(call run_netlist_simulation,$(CELL_MODELS) $(RAM_MODELS) $(SCAN_NETLIST_$(TILE)) $(SCAN_NETLIST_$(TOP)) \
-	  checks/scan_shift_tb.sv,scan_shift_tb,+lengths=$(CHECKS)/scan_top.lengths,$(CHECKS)/scan_top.log,TOP_LEVEL)
-	@grep -E '^(PASS|FAIL) ' $(CHECKS)/scan_top.log
+scan-shift-top$(1): $(BUILD)/$(3)/place.odb $(BUILD)/$(4)/place.odb $(CELL_MODELS)
+	@mkdir -p $(5)
+	@$(PYTHON) checks/scan_lengths.py $(5)/scan_top.lengths $(BUILD)/$(4)/reports/scan_chains.rpt \
+	  --tile-report $(BUILD)/$(3)/reports/scan_chains.rpt
+	@$$(call run_netlist_simulation,$(CELL_MODELS) $(RAM_MODELS) $$(SCAN_NETLIST_$(3)) $$(SCAN_NETLIST_$(4)) \
+	  checks/scan_shift_tb.sv,scan_shift_tb,+lengths=$(5)/scan_top.lengths,$(5)/scan_top.log,TOP_LEVEL $(6))
+	@grep -E '^(PASS|FAIL) ' $(5)/scan_top.log
 
 # Both resets at their minimum length from an unknown start, on the RTL.
-RESET_X_RTL ?= $(RTL_$(TOP))
+RESET_X_RTL_$(4) ?= $(RTL_$(4))
 
-reset-x:
-	@mkdir -p $(CHECKS)
-	@$(call run_simulation,$(RESET_X_RTL) $(RAM_MODELS) tb/model_icg.sv checks/reset_x_tb.sv,reset_x_tb,,$(CHECKS)/reset_x.log)
-	@grep -E '^(PASS|FAIL) ' $(CHECKS)/reset_x.log
+reset-x$(2):
+	@mkdir -p $(5)
+	@$$(call run_simulation,$$(RESET_X_RTL_$(4)) $(RAM_MODELS) tb/model_icg.sv checks/reset_x_tb.sv,reset_x_tb,, \
+	  $(5)/reset_x.log,$(6))
+	@grep -E '^(PASS|FAIL) ' $(5)/reset_x.log
 
-last_def = $(BUILD)/$(1)/$(call last_stage,$(1)).def
-last_db = $(BUILD)/$(1)/$(call last_stage,$(1)).odb
-
-slvt-share: $(foreach level,$(LEVELS),$(call last_db,$(level)))
-	@$(PYTHON) checks/slvt_share.py $(foreach level,$(LEVELS),$(level)=$(call last_def,$(level)))
+slvt-share$(2): $(call last_db,$(3)) $(call last_db,$(4))
+	@$(PYTHON) checks/slvt_share.py $(foreach level,$(3) $(4),$(level)=$(call last_def,$(level)))
 
 # Cells, flops, area and power of the top by unit, from its last stage and the
 # instance table of its sign-off power check. POWER_TABLE may name another run's.
-POWER_TABLE ?= $(BUILD)/signoff/$(TOP)/power/instances.tsv
+POWER_TABLE_$(4) ?= $(BUILD)/signoff/$(4)/power/instances.tsv
 
-.PHONY: unit-table
-unit-table:
-	@$(PYTHON) checks/unit_table.py $(call last_def,$(TOP)) --lef $(CELL_LEFS) $(RAM_LEFS) $(TILE_LEF) \
-	  --power $(POWER_TABLE)
+unit-table$(2):
+	@$(PYTHON) checks/unit_table.py $(call last_def,$(4)) --tile-master $(3) \
+	  --lef $(CELL_LEFS) $(RAM_LEFS) $(call view_lef,$(3)) --power $$(POWER_TABLE_$(4))
 
 # The floorplan check measures the tile utilization and the channels, and its
 # logs are read afresh.
-floorplan-figures:
-	@rm -f $(foreach level,$(LEVELS),$(BUILD)/$(level)/logs/check_floorplan.log)
-	@$(MAKE) --no-print-directory -k check-tile check-top > /dev/null 2>&1 || true
-	@$(PYTHON) checks/floorplan_figures.py $(BUILD)/$(TILE)/logs/check_floorplan.log \
-	  $(BUILD)/$(TOP)/logs/check_floorplan.log
+floorplan-figures$(2):
+	@rm -f $(BUILD)/$(3)/logs/check_floorplan.log $(BUILD)/$(4)/logs/check_floorplan.log
+	@$(MAKE) --no-print-directory -k check-tile$(1) check-top$(1) > /dev/null 2>&1 || true
+	@$(PYTHON) checks/floorplan_figures.py $(BUILD)/$(3)/logs/check_floorplan.log \
+	  $(BUILD)/$(4)/logs/check_floorplan.log
 
 # Clock insertion and skew, flat over the top and its eight tiles, from the
 # hand-off netlist and parasitics of each level.
-FLAT_NETLISTS := $(call view_netlist,$(TILE)) $(call view_netlist,$(TOP))
-FLAT_SPEF := top=$(call view_spef,$(TOP)) \
-  $(foreach head,0 1 2 3 4 5 6 7,u_tile_$(head)=$(call view_spef,$(TILE)))
-FLAT_INPUTS := $(call view_files,$(TILE)) $(call view_files,$(TOP))
+FLAT_NETLISTS_$(4) := $(call view_netlist,$(3)) $(call view_netlist,$(4))
+FLAT_SPEF_$(4) := top=$(call view_spef,$(4)) \
+  $(foreach head,0 1 2 3 4 5 6 7,u_tile_$(head)=$(call view_spef,$(3)))
+FLAT_INPUTS_$(4) := $(call view_files,$(3)) $(call view_files,$(4))
 
-clock-tree: $(FLAT_INPUTS)
-	@mkdir -p $(CHECKS)
-	@DESIGN=$(TOP) NETLISTS="$(FLAT_NETLISTS)" LEF_FILES="$(CELL_LEFS) $(RAM_LEFS)" \
-	  LIB_FILES="$(call cell_libs,SS) $(RAM_LIBS)" SDC_FILE=$(SDC_$(TOP)) SPEF_FILES="$(FLAT_SPEF)" \
-	  $(call run_router,checks/clock_tree.tcl,$(CHECKS)/clock_tree.log)
-	@grep -E '^(PASS|FAIL) ' $(CHECKS)/clock_tree.log
+clock-tree$(2): $$(FLAT_INPUTS_$(4))
+	@mkdir -p $(5)
+	@DESIGN=$(4) NETLISTS="$$(FLAT_NETLISTS_$(4))" LEF_FILES="$(CELL_LEFS) $(RAM_LEFS)" \
+	  LIB_FILES="$(call cell_libs,SS) $(RAM_LIBS)" SDC_FILE=$(SDC_$(4)) SPEF_FILES="$$(FLAT_SPEF_$(4))" TILE_MASTER=$(3) \
+	  $$(call run_router,checks/clock_tree.tcl,$(5)/clock_tree.log)
+	@grep -E '^(PASS|FAIL) ' $(5)/clock_tree.log
 
 # Flat timing over the top and its tiles, from the delivered views and SDCs, one
 # corner and mode a session. The logs are read back, and a missing section or a
 # line that does not parse fails the check.
+FLAT_LOGS_$(4) := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(5)/flat_timing_$(mode)_$(corner).log))
+
+flat-timing$(2): $$(FLAT_INPUTS_$(4))
+	@mkdir -p $(5)
+	@rm -f $$(FLAT_LOGS_$(4))
+	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  ( DESIGN=$(4) CORNER=$$$$corner NETLISTS="$$(FLAT_NETLISTS_$(4))" LEF_FILES="$(CELL_LEFS) $(RAM_LEFS)" \
+	    LIB_FILES="$$$$(if [ $$$$corner = SS ]; then echo '$(call cell_libs,SS)'; else echo '$(call cell_libs,FF)'; fi) $(RAM_LIBS)" \
+	    SDC_FILE=$(BUILD)/$(4)/views/$(4).$$$$mode.sdc SPEF_FILES="$$(FLAT_SPEF_$(4))" TILE_MASTER=$(3) \
+	    $$(call run_router,checks/flat_timing.tcl,$(5)/flat_timing_$$$${mode}_$$$$corner.log) ) > /dev/null || true; \
+	done; done
+	@LOGS="$$(FLAT_LOGS_$(4))" tclsh checks/flat_timing.tcl
+endef
+
+last_def = $(BUILD)/$(1)/$(call last_stage,$(1)).def
+last_db = $(BUILD)/$(1)/$(call last_stage,$(1)).odb
 FLAT_CORNERS := SS FF
 FLAT_MODES := func shift
-FLAT_LOGS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(CHECKS)/flat_timing_$(mode)_$(corner).log))
-
-flat-timing: $(FLAT_INPUTS)
-	@mkdir -p $(CHECKS)
-	@rm -f $(FLAT_LOGS)
-	@for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
-	  ( DESIGN=$(TOP) CORNER=$$corner NETLISTS="$(FLAT_NETLISTS)" LEF_FILES="$(CELL_LEFS) $(RAM_LEFS)" \
-	    LIB_FILES="$$(if [ $$corner = SS ]; then echo '$(call cell_libs,SS)'; else echo '$(call cell_libs,FF)'; fi) $(RAM_LIBS)" \
-	    SDC_FILE=$(BUILD)/$(TOP)/views/$(TOP).$$mode.sdc SPEF_FILES="$(FLAT_SPEF)" TILE_MASTER=$(TILE) \
-	    $(call run_router,checks/flat_timing.tcl,$(CHECKS)/flat_timing_$${mode}_$$corner.log) ) > /dev/null || true; \
-	done; done
-	@LOGS="$(FLAT_LOGS)" tclsh checks/flat_timing.tcl
+$(eval $(call own_check_rules,,,$(TILE),$(TOP),$(CHECKS),))
+$(eval $(call own_check_rules,32,-l32,$(TILE32),$(TOP32),$(CHECKS)/l32,$(DEFINES_$(TOP32))))
 
 # SIMULATION
 # A quick run of one test in the simulator, outside sign-off.
@@ -436,43 +474,45 @@ sim:
 	$(call run_simulation,-f tb/bench.f,colmar_attn_tb,+test=$(TEST),$(BUILD)/sim/$(TEST).log)
 
 # Stall injection on the workload case, on the RTL and on the hand-off netlists
-# of both levels. Outside CI.
+# of both levels, for each product. Outside CI.
 STALL_SEED ?= 1
-STALL_NETLIST_$(TILE) ?= $(call view_netlist,$(TILE))
-STALL_NETLIST_$(TOP) ?= $(call view_netlist,$(TOP))
 STALL_LINES := grep -hE '^(stall_injection: |FIGURE unstalled_token_cycles|BENCH FAIL)'
 # $(call stall_verdict,WHAT,LOG)
 stall_verdict = $(STALL_LINES) $(2) || true; \
   echo "$$(test $$status = 0 && echo PASS || echo FAIL) stall_injection on $(1), seed $(STALL_SEED), $$(( $$(date +%s) - start )) s"; \
   exit $$status
 
-.PHONY: stall-injection stall-injection-netlist bench-32
-stall-injection:
-	@mkdir -p $(BUILD)/sim
-	@start=$$(date +%s); status=0; \
-	( $(call run_simulation,-f tb/bench.f,colmar_attn_tb,+test=stall_injection +seed=$(STALL_SEED),$(BUILD)/sim/stall_injection.log) ) \
-	  > /dev/null || status=1; \
-	$(call stall_verdict,the RTL,$(BUILD)/sim/stall_injection.log)
+# $(call stall_rules,SUFFIX,TILE,TOP,FOLDER,DEFINES)
+define stall_rules
+STALL_NETLIST_$(2) ?= $(call view_netlist,$(2))
+STALL_NETLIST_$(3) ?= $(call view_netlist,$(3))
 
-stall-injection-netlist: $(CELL_MODELS) $(STALL_NETLIST_$(TILE)) $(STALL_NETLIST_$(TOP))
-	@mkdir -p $(BUILD)/sim
-	@start=$$(date +%s); status=0; \
-	( $(call run_netlist_simulation,$(CELL_MODELS) $(RAM_MODELS) $(STALL_NETLIST_$(TILE)) $(STALL_NETLIST_$(TOP)) \
-	  rtl/attn_pkg.sv tb/attn_stream_check.sv tb/colmar_attn_tb.sv,colmar_attn_tb,+test=stall_injection +seed=$(STALL_SEED), \
-	  $(BUILD)/sim/stall_injection_netlist.log,) ) > /dev/null || status=1; \
-	$(call stall_verdict,the netlists,$(BUILD)/sim/stall_injection_netlist.log)
+stall-injection$(1):
+	@mkdir -p $(4)
+	@start=$$$$(date +%s); status=0; \
+	( $$(call run_simulation,-f tb/bench.f,colmar_attn_tb,+test=stall_injection +seed=$$(STALL_SEED), \
+	  $(4)/stall_injection.log,$(5)) ) > /dev/null || status=1; \
+	$$(call stall_verdict,the RTL,$(4)/stall_injection.log)
 
-# The workload at 32 lanes on the RTL, from a copy of the package with LANES = 32.
-# Outside CI.
+stall-injection-netlist$(1): $(CELL_MODELS) $$(STALL_NETLIST_$(2)) $$(STALL_NETLIST_$(3))
+	@mkdir -p $(4)
+	@start=$$$$(date +%s); status=0; \
+	( $$(call run_netlist_simulation,$(CELL_MODELS) $(RAM_MODELS) $$(STALL_NETLIST_$(2)) $$(STALL_NETLIST_$(3)) \
+	  rtl/attn_pkg.sv tb/attn_stream_check.sv tb/colmar_attn_tb.sv,colmar_attn_tb,+test=stall_injection +seed=$$(STALL_SEED), \
+	  $(4)/stall_injection_netlist.log,$(5)) ) > /dev/null || status=1; \
+	$$(call stall_verdict,the netlists,$(4)/stall_injection_netlist.log)
+endef
+.PHONY: stall-injection stall-injection-netlist stall-injection-l32 stall-injection-netlist-l32 bench-32
+$(eval $(call stall_rules,,$(TILE),$(TOP),$(BUILD)/sim,))
+$(eval $(call stall_rules,-l32,$(TILE32),$(TOP32),$(BUILD)/sim/l32,$(DEFINES_$(TOP32))))
+
+# The workload at 32 lanes on the RTL. Outside CI.
 bench-32:
-	@mkdir -p $(BUILD)/lanes32
-	@sed -E 's/^(\s*localparam int LANES\s*=\s*)16;/\132;/' rtl/attn_pkg.sv > $(BUILD)/lanes32/attn_pkg.sv
-	@grep -qE '^\s*localparam int LANES\s*=\s*32;' $(BUILD)/lanes32/attn_pkg.sv || { echo "FAIL bench-32: LANES not found in rtl/attn_pkg.sv"; exit 1; }
-	@sed 's#^rtl/attn_pkg.sv$$#$(BUILD)/lanes32/attn_pkg.sv#' tb/bench.f > $(BUILD)/lanes32/bench.f
+	@mkdir -p $(BUILD)/sim/l32
 	@start=$$(date +%s); status=0; \
-	( $(call run_simulation,-f $(BUILD)/lanes32/bench.f,colmar_attn_tb,+test=workload,$(BUILD)/lanes32/workload.log) ) \
+	( $(call run_simulation,-f tb/bench.f,colmar_attn_tb,+test=workload,$(BUILD)/sim/l32/workload.log,$(DEFINES_$(TOP32))) ) \
 	  > /dev/null || status=1; \
-	grep -hE '^(workload: |token cost|FIGURE (token_cycles|lanes|cycles) |BENCH FAIL)' $(BUILD)/lanes32/workload.log || true; \
+	grep -hE '^(workload: |token cost|FIGURE (token_cycles|lanes|cycles|rotation_cycles) |BENCH FAIL)' $(BUILD)/sim/l32/workload.log || true; \
 	echo "$$(test $$status = 0 && echo PASS || echo FAIL) workload at 32 lanes, $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
@@ -485,40 +525,47 @@ bench-32:
 # as they stand (CI_SUMS_KEPT, as in CI), because two makes that rewrite one
 # sum at once can rebuild a stage. Each own check prints its PASS and FAIL lines
 # whatever the others gave.
-OWN_CHECKS := reset-x scan-shift-tile scan-shift-top slvt-share floorplan-figures clock-tree flat-timing
-SIGNOFF_LOG := $(BUILD)/signoff/make_signoff
+# $(call signoff_all_rules,LEVEL_SUFFIX,PAIR_SUFFIX,TILE,TOP)
+define signoff_all_rules
+OWN_CHECKS$(2) := reset-x$(2) scan-shift-tile$(1) scan-shift-top$(1) slvt-share$(2) floorplan-figures$(2) \
+  clock-tree$(2) flat-timing$(2)
+SIGNOFF_LOG$(2) := $(BUILD)/signoff/make_signoff$(2)
 
-.PHONY: signoff-beside-top-build signoff-top-build signoff-tile-side signoff-beside-top signoff-top-side own-checks
-signoff:
-	@mkdir -p $(SIGNOFF_LOG)
-	@rm -f $(SIGNOFF_LOG)/*.status
-	$(MAKE) --no-print-directory synth-tile flow-tile views-tile $(TILE_GDS)
-	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-beside-top-build
-	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-beside-top
+.PHONY: signoff$(2) signoff-beside-top-build$(2) signoff-top-build$(2) signoff-tile-side$(2) signoff-beside-top$(2) \
+  signoff-top-side$(2) own-checks$(2)
+signoff$(2):
+	@mkdir -p $$(SIGNOFF_LOG$(2))
+	@rm -f $$(SIGNOFF_LOG$(2))/*.status
+	$$(MAKE) --no-print-directory synth-tile$(1) flow-tile$(1) views-tile$(1) $(call level_gds,$(3))
+	$$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-beside-top-build$(2)
+	$$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-beside-top$(2)
 	@status=0; for step in tile-side top-side own-checks; do \
-	  echo "== $$step: $$(cat $(SIGNOFF_LOG)/$$step.status)"; \
-	  test "$$(cat $(SIGNOFF_LOG)/$$step.status)" = 0 || status=1; done; exit $$status
+	  echo "== $$$$step: $$$$(cat $$(SIGNOFF_LOG$(2))/$$$$step.status)"; \
+	  test "$$$$(cat $$(SIGNOFF_LOG$(2))/$$$$step.status)" = 0 || status=1; done; exit $$$$status
 
-signoff-beside-top-build: signoff-top-build signoff-tile-side
-signoff-beside-top: signoff-top-side own-checks
+signoff-beside-top-build$(2): signoff-top-build$(2) signoff-tile-side$(2)
+signoff-beside-top$(2): signoff-top-side$(2) own-checks$(2)
 
-signoff-top-build:
-	$(MAKE) --no-print-directory synth-top flow-top views-top $(BUILD)/$(TOP)/$(TOP).gds
+signoff-top-build$(2):
+	$$(MAKE) --no-print-directory synth-top$(1) flow-top$(1) views-top$(1) $(call level_gds,$(4))
 
-signoff-tile-side:
-	@status=0; $(MAKE) --no-print-directory CI_SUMS_KEPT=1 signoff-tile || status=1; \
-	  $(MAKE) --no-print-directory CI_SUMS_KEPT=1 equivalence-tile || status=1; \
-	  echo $$status > $(SIGNOFF_LOG)/tile-side.status
+signoff-tile-side$(2):
+	@status=0; $$(MAKE) --no-print-directory CI_SUMS_KEPT=1 signoff-tile$(1) || status=1; \
+	  $$(MAKE) --no-print-directory CI_SUMS_KEPT=1 equivalence-tile$(1) || status=1; \
+	  echo $$$$status > $$(SIGNOFF_LOG$(2))/tile-side.status
 
-signoff-top-side:
-	@status=0; $(MAKE) --no-print-directory CI_SUMS_KEPT=1 signoff-top || status=1; \
-	  echo $$status > $(SIGNOFF_LOG)/top-side.status
+signoff-top-side$(2):
+	@status=0; $$(MAKE) --no-print-directory CI_SUMS_KEPT=1 signoff-top$(1) || status=1; \
+	  echo $$$$status > $$(SIGNOFF_LOG$(2))/top-side.status
 
-own-checks:
-	@status=0; $(MAKE) --no-print-directory CI_SUMS_KEPT=1 equivalence-top || status=1; \
-	  for check in $(OWN_CHECKS); do echo "== $$check"; \
-	  $(MAKE) --no-print-directory CI_SUMS_KEPT=1 $$check || status=1; done; \
-	  echo $$status > $(SIGNOFF_LOG)/own-checks.status
+own-checks$(2):
+	@status=0; $$(MAKE) --no-print-directory CI_SUMS_KEPT=1 equivalence-top$(1) || status=1; \
+	  for check in $$(OWN_CHECKS$(2)); do echo "== $$$$check"; \
+	  $$(MAKE) --no-print-directory CI_SUMS_KEPT=1 $$$$check || status=1; done; \
+	  echo $$$$status > $$(SIGNOFF_LOG$(2))/own-checks.status
+endef
+$(eval $(call signoff_all_rules,,,$(TILE),$(TOP)))
+$(eval $(call signoff_all_rules,32,-l32,$(TILE32),$(TOP32)))
 
 # RELEASE
 # The whole sign-off of every level with the sign-off command's release bars, on
@@ -534,11 +581,13 @@ release:
 # failed. A step that fails, or a sign-off run that leaves items open, is a miss. A
 # miss whose step or check stands in signoff/pending is known, and any other fails
 # the run.
-CI_STEPS ?= lists-check model bench-tile bench-top mutants-tile mutants-top synth-tile synth-top \
-  flow-tile check-tile slack-tile early-tile $(if $(filter route eco,$(call last_stage,$(TILE))),layout-tile) \
-  flow-top check-top slack-top early-top $(if $(filter route eco,$(call last_stage,$(TOP))),layout-top) \
-  equivalence-tile equivalence-top views-tile views-top \
-  reset-x scan-shift-tile scan-shift-top slvt-share floorplan-figures clock-tree flat-timing
+# $(call product_steps,LEVEL_SUFFIX,PAIR_SUFFIX)
+product_steps = bench-tile$(1) bench-top$(1) mutants-tile$(1) mutants-top$(1) synth-tile$(1) synth-top$(1) \
+  flow-tile$(1) check-tile$(1) slack-tile$(1) early-tile$(1) layout-tile$(1) \
+  flow-top$(1) check-top$(1) slack-top$(1) early-top$(1) layout-top$(1) \
+  equivalence-tile$(1) equivalence-top$(1) views-tile$(1) views-top$(1) \
+  reset-x$(2) scan-shift-tile$(1) scan-shift-top$(1) slvt-share$(2) floorplan-figures$(2) clock-tree$(2) flat-timing$(2)
+CI_STEPS ?= lists-check model $(call product_steps,,) $(call product_steps,32,-l32)
 
 include ci.mk
 

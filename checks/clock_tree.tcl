@@ -5,6 +5,9 @@ set sram_lead_min 40.0
 set sram_lead_max 60.0
 set stage_offset_limit 20.0
 set tile_master attn_tile
+if {[info exists ::env(TILE_MASTER)]} {
+  set tile_master $::env(TILE_MASTER)
+}
 set tile_count 8
 
 set failures 0

@@ -19,10 +19,10 @@ FLOW_GROUPS = [
 ]
 
 
-def unit_of(name, master):
+def unit_of(name, master, tile_master):
     if master.startswith("fakeram"):
         return "SRAM macros"
-    if master == "attn_tile":
+    if master == tile_master:
         return "tiles"
     if "." in name or "/" in name:
         return re.split(r"[./]", name, maxsplit=1)[0]
@@ -78,6 +78,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--tile-master", default="attn_tile")
     parser.add_argument("--power", help="instances.tsv of the sign-off power check")
     args = parser.parse_args()
 
@@ -90,7 +91,7 @@ def main():
             continue
         if master not in sizes:
             sys.exit(f"FAIL unit_table: no LEF size for {master}")
-        unit = unit_of(name, master)
+        unit = unit_of(name, master, args.tile_master)
         row = rows[unit]
         row[0] += 1
         row[1] += 1 if FLOP.match(master) else 0

@@ -13,15 +13,16 @@ source $flow_dir/scan_procs.tcl
 # TARGETS
 # These come from the specification and are kept apart from the flow
 # settings, which are checked against them.
-set targets {
-  attn_tile {
-    utilization 0.68 utilization_tolerance 0.01 chains 10 chain_limit 1000
-    top_layer M5 pin_layer M5 supply_pin_layer M6
-  }
-  colmar_attn {
-    chains 20 chain_limit 1000 top_layer M7 channel 12.0 tile_chains 10
-  }
+set tile_target {
+  level tile utilization 0.68 utilization_tolerance 0.01 chains 10 chain_limit 1000
+  top_layer M5 pin_layer M5 supply_pin_layer M6
 }
+set top_target {
+  level top chains 20 chain_limit 1000 top_layer M7 channel 12.0 tile_chains 10
+}
+set targets [dict create \
+  attn_tile $tile_target attn_tile_l32 $tile_target \
+  colmar_attn [concat $top_target tile_master attn_tile] colmar_attn_l32 [concat $top_target tile_master attn_tile_l32]]
 set target [dict get $targets $design]
 
 set failures 0
@@ -140,7 +141,7 @@ proc pin_side {block bterm} {
   return inside
 }
 
-if {$design eq "attn_tile"} {
+if {[dict get $target level] eq "tile"} {
   set misplaced {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -173,11 +174,11 @@ if {$design eq "attn_tile"} {
 
 # TOP ARRANGEMENT
 set chain_count [dict get $target chains]
-if {$design eq "colmar_attn"} {
+if {[dict get $target level] eq "top"} {
   set tiles {}
   set srams {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "attn_tile"} {
+    if {[[$inst getMaster] getName] eq [dict get $target tile_master]} {
       regexp {([0-9]+)[^0-9]*$} [$inst getName] -> head
       lappend tiles [list $head $inst]
     } elseif {[[$inst getMaster] isBlock]} {

@@ -24,10 +24,10 @@ STRAP_WIDTH = 1.8
 STRAP_FIRST = {"VSS": 2.08, "VDD": 4.88}
 
 
-def points(rail):
+def points(rail, columns, rows):
     lines = []
-    for row in range(ROWS):
-        for column in range(COLUMNS):
+    for row in range(rows):
+        for column in range(columns):
             on_vdd = (row + column) % 2 == 0
             if on_vdd != (rail == "VDD"):
                 continue
@@ -45,9 +45,11 @@ def points(rail):
 
 
 def main():
+    # The 32-lane die takes its own bump counts: COLUMNS ROWS on the command line.
+    columns, rows = (int(sys.argv[1]), int(sys.argv[2])) if len(sys.argv) == 3 else (COLUMNS, ROWS)
     for rail in ("VDD", "VSS"):
         print(f"sources.{rail} = [")
-        for line in points(rail):
+        for line in points(rail, columns, rows):
             print(f"  {line},")
         print("]")
     return 0

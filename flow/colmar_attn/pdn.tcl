@@ -25,7 +25,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells attn_tile -halo 1.0
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells $tile_master -halo 1.0
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMS
