@@ -467,11 +467,19 @@ module colmar_attn_tb;
 
   // Under injection the gaps are at most 127 cycles, so that a step's first half is
   // normally filled before the previous step ends and the step runs on its schedule.
+  // The gaps were drawn for 8 beats a token and scale with TOKEN_BEATS, rounded up, so
+  // that 32 lanes still get more than the 0.5 beats a cycle their tiles take. The draw
+  // itself is the same at every lane count, and at 16 lanes so is every gap.
+  localparam int INJECTION_TOKEN_BEATS = 8;
+
   function automatic int kv_next_gap();
+    int gap;
     if (!stall_mix || kv_index >= kv_total || step_clean[kv_step[kv_index]])
       return 0;
-    if (injection)
-      return random_gap(kv_random, 16, 16, 112);
+    if (injection) begin
+      gap = random_gap(kv_random, 16, 16, 112);
+      return (gap * TOKEN_BEATS + INJECTION_TOKEN_BEATS - 1) / INJECTION_TOKEN_BEATS;
+    end
     return random_gap(kv_random, 4, 128, 1024);
   endfunction
 
