@@ -1,13 +1,18 @@
 #!/bin/sh
 set -e
 root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
-out=${KV_UNIT_OUT:-$root/build/kv_rtl/unit}
+lanes=${KV_UNIT_LANES:-16}
+case "$lanes" in
+  16) defines=""; out=${KV_UNIT_OUT:-$root/build/kv_rtl/unit} ;;
+  32) defines="-DATTN_L32"; out=${KV_UNIT_OUT:-$root/build/kv_rtl/unit_l32} ;;
+  *) echo "KV_UNIT_LANES is 16 or 32, not $lanes"; exit 1 ;;
+esac
 seeds=${*:-"1 2 3 4 5 6 7 8"}
 cd "$root"
 mkdir -p "$out"
 
 # BUILD
-verilator --binary --timing --assert -j 4 -Wno-fatal --x-assign unique --x-initial unique \
+verilator --binary --timing --assert -j 4 -Wno-fatal --x-assign unique --x-initial unique $defines \
   -f tests/unit/kv/files.f --top-module tb_kv -Mdir "$out/obj" >"$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; exit 1; }
 
@@ -28,6 +33,14 @@ if "$out/obj/Vtb_kv" +seed=1 +ideal=1 >"$out/ideal.log" 2>&1; then
 else
   grep -h "MISMATCH\|FAIL" "$out/ideal.log" | head -20
   status=1
+fi
+
+# CHECK OF THE RATE CHECK
+if "$out/obj/Vtb_kv" +seed=1 +ideal=1 +fill_bar=800 >"$out/fill_bar.log" 2>&1; then
+  echo "the ideal run passed a fill bar of 0.80 beats a cycle"
+  status=1
+else
+  echo "fill bar raised to 0.80: failed as it must ($(grep -h "fill rate [0-9]* beats" "$out/fill_bar.log" | sed 's/.*: //'))"
 fi
 
 # CHECK OF THE CHECKER

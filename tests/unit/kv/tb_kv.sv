@@ -23,6 +23,7 @@ module tb_kv;
   int          hold_rate = 10;                 // percent of cycles with out_hold
   int          wrong_lag = 0;                  // added to the expected V lag, to prove the check
   int          ideal = 0;                      // no stall causes from outside or from the query side
+  int          fill_bar = 750;                 // least fill rate of the ideal run, beats per 1,000 cycles
 
   // DESIGN SIGNALS
   logic                              kv_tvalid = 1'b0;
@@ -172,6 +173,7 @@ module tb_kv;
     .clk                  (clk),
     .rst_n                (rst_n),
     .stall_next           (stall_next),
+    .scan_en              (1'b0),
     .qrd_req              (qrd_req),
     .qrd_head             (qrd_head),
     .qrd_beat             (qrd_beat),
@@ -733,6 +735,7 @@ module tb_kv;
     void'($value$plusargs("wrong_lag=%d", wrong_lag));
     void'($value$plusargs("fill_rate=%d", fixed_rate));
     void'($value$plusargs("ideal=%d", ideal));
+    void'($value$plusargs("fill_bar=%d", fill_bar));
     if (ideal != 0) begin
       error_rate = 0;
       hold_rate = 0;
@@ -780,11 +783,14 @@ module tb_kv;
     $display("seed %0d: errors empty %0d misplaced %0d framing %0d short %0d nonfinite %0d",
              seed, exp_empty, exp_misplaced, exp_framing, exp_short, exp_nonfinite);
     if (rate_cycles > 0) begin
-      $display("seed %0d: fill rate %0.3f beats a cycle over %0d cycles with both banks reading",
-               seed, real'(rate_beats) / real'(rate_cycles), rate_cycles);
+      $display("seed %0d: fill rate %0.3f beats a cycle over %0d cycles with both banks reading (%0d beats)",
+               seed, real'(rate_beats) / real'(rate_cycles), rate_cycles, rate_beats);
     end
-    if (ideal != 0 && (rate_cycles < 1000 || 4 * rate_beats < 3 * rate_cycles - 8)) begin
-      fail($sformatf("fill rate %0d beats in %0d cycles, expected at least 0.75 a cycle", rate_beats, rate_cycles));
+    // The fill takes three beats in every four cycles, and a measured window may end
+    // inside that pattern, so the count may fall two beats short of the bar.
+    if (ideal != 0 && (rate_cycles < 1000 || 1000 * rate_beats < fill_bar * rate_cycles - 2000)) begin
+      fail($sformatf("fill rate %0d beats in %0d cycles, expected at least %0.3f a cycle",
+                     rate_beats, rate_cycles, real'(fill_bar) / 1000.0));
     end
     if (errors == 0) begin
       $display("PASS seed %0d", seed);
