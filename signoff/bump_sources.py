@@ -24,15 +24,15 @@ STRAP_WIDTH = 1.8
 STRAP_FIRST = {"VSS": 2.08, "VDD": 4.88}
 
 
-def points(rail, columns, rows):
+def points(rail, columns, rows, first_x, first_y):
     lines = []
     for row in range(rows):
         for column in range(columns):
             on_vdd = (row + column) % 2 == 0
             if on_vdd != (rail == "VDD"):
                 continue
-            x_centre = FIRST + column * PITCH
-            y_centre = FIRST + row * PITCH
+            x_centre = first_x + column * PITCH
+            y_centre = first_y + row * PITCH
             count = int(PAD / STEP)
             ys = [y_centre - (count - 1) * STEP / 2 + k * STEP for k in range(count)]
             reach = (PAD - STRAP_WIDTH) / 2
@@ -45,11 +45,15 @@ def points(rail, columns, rows):
 
 
 def main():
-    # The 32-lane die takes its own bump counts: COLUMNS ROWS on the command line.
-    columns, rows = (int(sys.argv[1]), int(sys.argv[2])) if len(sys.argv) == 3 else (COLUMNS, ROWS)
+    # Another die gives its bump array on the command line: COLUMNS ROWS X Y,
+    # with the first bump at (X, Y).
+    if len(sys.argv) == 5:
+        columns, rows, first_x, first_y = int(sys.argv[1]), int(sys.argv[2]), float(sys.argv[3]), float(sys.argv[4])
+    else:
+        columns, rows, first_x, first_y = COLUMNS, ROWS, FIRST, FIRST
     for rail in ("VDD", "VSS"):
         print(f"sources.{rail} = [")
-        for line in points(rail, columns, rows):
+        for line in points(rail, columns, rows, first_x, first_y):
             print(f"  {line},")
         print("]")
     return 0
