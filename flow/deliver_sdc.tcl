@@ -28,6 +28,12 @@ proc reference_lines {sdc} {
   return $found
 }
 
+# A delivered SDC carries the design's name, which the derivative's differs
+# from that of the constraints it was written from.
+proc delivered_sdc {folder sdc} {
+  return $folder/$::env(DESIGN).[mode_of $sdc].sdc
+}
+
 # DESIGN
 # The routed database and its extracted SPEF, with the drivers that sign-off
 # sets, so that the clock arrivals are those of sign-off.
@@ -271,10 +277,10 @@ if {$step eq "write"} {
         exit 1
       }
     }
-    set channel [open $sdc_dir/[file tail $sdc] w]
+    set channel [open [delivered_sdc $sdc_dir $sdc] w]
     puts -nonewline $channel $text
     close $channel
-    puts "wrote $sdc_dir/[file tail $sdc]"
+    puts "wrote [delivered_sdc $sdc_dir $sdc]"
 
     # Port table for the integration notes, one row a bus and budget.
     set groups {}
@@ -339,7 +345,7 @@ if {$step eq "check"} {
   set failures 0
   foreach sdc $::env(SDC_FILES) {
     set mode [mode_of $sdc]
-    set delivered $sdc_dir/[file tail $sdc]
+    set delivered [delivered_sdc $sdc_dir $sdc]
     if {[catch {set expected [read_figures $figures_dir/${mode}_$corner.txt]} message]} {
       puts "FAIL sdc_${mode}_$corner: $message"
       incr failures
