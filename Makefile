@@ -339,6 +339,16 @@ picture-$(2): $(BUILD)/$(1)/$(1).png
 $(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/$(call last_stage,$(1)).def
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES_$(1))" DEF_IN=$$< IMAGE_OUT=$$@ IMAGE_RESOLUTION=0.1 \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1
+
+# The placed design with its cell density, and the global route's congestion.
+picture-place-$(2): $(BUILD)/$(1)/place.def
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES_$(1))" DEF_IN=$$< IMAGE_OUT=$(BUILD)/$(1)/$(1)_placement.png \
+	  IMAGE_RESOLUTION=0.1 openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture_place.log 2>&1
+
+picture-congestion-$(2): $(BUILD)/$(1)/global_route.def
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES_$(1))" DEF_IN=$$< IMAGE_OUT=$(BUILD)/$(1)/$(1)_congestion.png \
+	  CONGESTION_REPORT=$(BUILD)/$(1)/reports/congestion.rpt IMAGE_RESOLUTION=0.1 \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/$(1)/logs/picture_congestion.log 2>&1
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level),$(SHORT_$(level)))))
 

@@ -13,7 +13,7 @@ set options {
 }
 if {[info exists ::env(CONGESTION_REPORT)]} {
   odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] congestion $::env(CONGESTION_REPORT)
-  lappend options {Layers/* false} {Nets/* false}
+  lappend options {Layers/* false} {Nets/* false} {Instances/StdCells/* false}
 } else {
   lappend options {{Heat Maps/Placement Density} true}
 }
