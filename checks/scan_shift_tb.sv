@@ -1,8 +1,10 @@
 // Shifts a known pattern through every scan chain of a stitched netlist.
 `ifdef ATTN_L32
 `define ATTN_TOP colmar_attn_l32
+`define SCAN_TILE attn_tile_l32
 `else
 `define ATTN_TOP colmar_attn
+`define SCAN_TILE attn_tile
 `endif
 `timescale 1ns/1ps
 
@@ -54,7 +56,7 @@ module scan_shift_tb;
     .scan_out   (scan_out)
   );
 `else
-  attn_tile dut (
+  `SCAN_TILE dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .stall      (1'b0),
