@@ -647,11 +647,11 @@ Release 1.1 changes
 -------------------
 
 The area and power record of release 1.1 (``runs/``) gives the reason for
-each change. Every change is sequential, so no equivalence proof against
-the release 1.0 RTL covers it: a register group moves behind a clock gate
-(``attn_icg``) whose enable is exactly the ``if`` condition that loaded it
-before, stall and reset terms included, or a register loses bits that its
-values never reach, or the fill's write path is rebuilt. Each level's new
+each change. Every change is sequential, so the equivalence check of each
+level against its own RTL does not cover it. A register group moves behind
+a clock gate (``attn_icg``) whose enable is exactly the ``if`` condition
+that loaded it before, stall and reset terms included, or a register loses
+bits that its values never reach, or the fill's write path is rebuilt. Each level's new
 netlist is proved equal to its own RTL by the equivalence checker in CI,
 and the locked testbench, the unit bench of each unit and the model cover
 the change itself:
@@ -699,11 +699,140 @@ control 16 of 20 (80%). With the ``small_scales`` run added, the mutant
 check catches 26 of 30 (86.7%), control 16 of 20 (80%), and bench 16 of 16
 with unchanged coverage. The survivors are in the table above.
 
-The equivalence checker was also run on the old RTL against two of the new
-netlists, with the clock gates read as enables. It found no differing
-point, but gave no proof (INCONCLUSIVE for the output unit, whose old skid
-entry 3 has no partner, and NOT-EQUIVALENT with the feeder's eight gates
-left unpaired), so it is not counted as evidence.
+Unit proofs of the clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We proved the clock-gate changes unit by unit against the RTL of 1d94c62
+with the equivalence checker. Each unit of the later commit is synthesized
+alone with the project's synthesis script, and the checker compares that
+netlist twice, against the unit's own RTL and against the same unit of
+1d94c62. In the second comparison each clock gate is read as the load
+enable of the flops that it clocks. The test enable (``scan_en``, or
+``test_enable`` in the SRAM wrappers) is held at 0, and the 1d94c62 unit
+gets it as an unread port. A unit passes only where both comparisons end
+in a checked proof.
+
+The proofs compare the units at their ports, in the checker's replace
+mode. Every start state of the new netlist acts as some start state of the
+old RTL, so a renamed register such as an output skid entry does not
+matter. The checker can't pair registers one to one across a clock gate,
+because it counts the gate's latch as a register without a partner and
+gives no answer. Where the old RTL's reference holds an x (out-of-range
+indexes and case defaults), any value of it is allowed, as in the level
+checks. Shift mode, where the gates are held open, is not compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Commits
+     - Cells, flops, gates
+     - Result
+   * - ``attn_norm_recip``
+     - c8eed4c
+     - 194, 54, 2
+     - proved
+   * - ``attn_norm_lane``
+     - c8eed4c
+     - 1,651, 381, 10
+     - proved
+   * - ``attn_norm``
+     - c8eed4c
+     - 13,319, 3,006, 80
+     - proved
+   * - ``attn_out``
+     - 7df4b1b
+     - 3,418, 1,168, 4
+     - proved, with the skid entries renamed
+   * - ``attn_feeder``
+     - d350915
+     - 1,210, 326, 8
+     - proved
+   * - ``attn_rot_input``, ``attn_rot_xform``, ``attn_kwb``
+     - 7946e95
+     - 1,498 / 9,875 / 1,108 cells
+     - proved
+   * - ``attn_quant_lane``
+     - d3e1db2
+     - 1,322, 159, 0
+     - proved with the partial products narrowed from 24 to 23 bits, on
+       its clock ``clk_q``
+   * - ``attn_quant_recip``
+     - d3e1db2
+     - 165, 56, 3
+     - proved
+   * - ``attn_quant_scale``
+     - d3e1db2
+     - 1,061, 196, 8
+     - clock gates proved with the narrowed quotient written into the old
+       RTL. The narrowing itself is refuted (below)
+   * - ``attn_quant``
+     - d3e1db2
+     - 7,939, 1,551, 22
+     - clock gates proved with the narrowed quotient written into the old RTL
+   * - ``attn_rotate`` at d3e1db2
+     - 6e1d9c0, 7946e95, d3e1db2
+     - 24,025, 5,977, 93
+     - clock gates proved with the narrowed quotient written into the old RTL
+   * - ``attn_sram_256x128``, ``attn_sram_256x32`` at 6e1d9c0
+     - 6e1d9c0
+     - 258 / 66 cells
+     - read capture gate proved
+   * - ``attn_kv_store`` at 6e1d9c0
+     - 6e1d9c0
+     - 2,018, 1,065, 9
+     - proved
+   * - ``attn_kv_queue``
+     - 9cf52bd
+     - 568, 276, 2
+     - proved, with the entries renamed
+   * - SRAM wrappers, macro clock
+     - 47a3e99
+     - 258 / 66 cells
+     - not equivalent at the macro's clock pin, stays argued
+   * - ``attn_fill``
+     - 9cf52bd
+     - 4,471 old registers without a partner
+     - not equivalent, stays argued
+
+Cell, flop and gate counts are those of the unit's synthesis in the run.
+Between d3e1db2 and 297a462 the rotation unit changes only in its SRAM
+wrappers, and the KV store between 6e1d9c0 and 297a462 only in those and
+one assertion, so the rows above cover both units of release 1.1 but for
+the macro clock.
+
+Three changes stay argued as in the table before:
+
+* The macro clock gate of 47a3e99. The macros are compared at their pins,
+  and a gated clock pin is not a load enable. That the macro does nothing
+  on an edge without ``ce`` is a property of the macro, which the check
+  doesn't see.
+* The quotient of ``attn_quant_scale``, narrowed from 24 to 21 bits. The
+  checker gives a difference on ``scale`` with inputs that hold ``start``
+  high while the unit divides. In the old RTL such a start reloads the
+  dividend under a running count, so fewer than twelve shifts reach the
+  quotient before it is read, and older bits can stay in its top three
+  bits. The difference stays when both sides start from a reset. The
+  narrowing therefore rests on the quantizer starting the scale unit only
+  when it is idle. The quantizer takes a new peak only while
+  ``scale_busy`` is low, and a start follows that take, but the unit proof
+  does not see it. The whole quantizer with the old quotient, compared
+  from a reset, gave no answer (no relation found in the 600 s budget, and
+  no difference either), so it is counted as undecided.
+* The fill write entries of 9cf52bd, whose registers differ in number and
+  meaning.
+
+We saw the proof fail on broken enables. A copy of the divider whose data
+gate lost its stall term, a copy of the output unit whose skid entry gate
+lost ``load_above`` and a copy of the feeder whose sequencing gate lost its
+reset term each passed against their own RTL and were refuted against
+1d94c62 (not equivalent, exit 1). The 17 jobs took 156 s at 4 threads,
+and the three mutants 17 s:
+
+.. code-block:: text
+
+   make -f tools/gate_equivalence.mk SHELL=/bin/bash THREADS=4 \
+     GATE_EQUIVALENCE_DIR=DIR gate-equivalence gate-equivalence-mutants
 
 CI
 --
