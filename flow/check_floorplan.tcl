@@ -63,8 +63,10 @@ proc core_cell_area {block} {
   return $area
 }
 
-set settings [interp create -safe]
-$settings invokehidden source $settings_file
+# The settings are read in an interpreter of their own, so that their names
+# stay apart from the check's. A derivative's settings source its base level's.
+set settings [interp create]
+$settings eval [list source $settings_file]
 proc setting {name} {
   global settings
   return [$settings eval [list set $name]]
