@@ -34,6 +34,38 @@ foreach inst $fixed {
 global_route -end_incremental
 detailed_route -top_routing_layer $max_signal_layer -output_drc $::env(REPORT_DIR)/eco_drc.rpt -verbose 1
 
+# TEST ENABLE REPAIR
+# As at the top, the repair above judges slew with scan_en held at 0 by case
+# analysis, so its branches stay out of it. In the 32-lane tile an INVx1
+# rebuffer of the scan enable drove eleven inverters at 384 ps against 320 ps
+# at SS. A level that sets test_enable_repair repairs the enables on extracted
+# wires with the case analysis lifted, and only the cells that this adds or
+# resizes move. The released tile has no enable over the limit, and keeps its
+# layout.
+if {[info exists test_enable_repair] && $test_enable_repair} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  report_check_types -max_slew -violators > $::env(REPORT_DIR)/test_enable_slew.rpt
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend fixed $inst
+    }
+  }
+  global_route -start_incremental
+  repair_design -slew_margin $test_enable_slew_margin
+  detailed_placement
+  foreach inst $fixed {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  global_route -end_incremental
+  detailed_route -top_routing_layer $max_signal_layer -output_drc $::env(REPORT_DIR)/eco_enable_drc.rpt -verbose 1
+  read_mode func
+}
+
 # FILL
 filler_placement $fill_cells
 global_connect
