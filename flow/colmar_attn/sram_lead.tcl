@@ -185,6 +185,18 @@ proc trim_sram_leads {srams low high window cells log {routed 0}} {
         estimate_parasitics -global_routing
         puts $log [format "%s: lead %.1f ps, clock moved from %s to %s" $name $lead [$net getName] [$upper getName]]
         set moved 1
+        # The gate's own net can lie far from the pin. In the 32-lane top the
+        # move left three leads 30 to 40 ps shorter, so a move that leaves the
+        # lead further outside the window is taken back.
+        set after [lindex [sram_lead $sram] 2]
+        if {$after ne "" && [window_margin $after $window] < [window_margin $lead $window]} {
+          global_route -start_incremental
+          $iterm disconnect
+          $iterm connect $net
+          global_route -end_incremental
+          estimate_parasitics -global_routing
+          puts $log [format "%s: lead %.1f ps there, clock moved back to %s" $name $after [$net getName]]
+        }
         continue
       }
       set box [$iterm getBBox]
