@@ -16,6 +16,23 @@ attn_tile,setup_slack_ns,0.05332
 attn_tile,synth_cells,35290
 attn_tile,timed_endpoints,37124
 attn_tile,wire_length_um,161148
+attn_tile_l32,bench_cycles,4563
+attn_tile_l32,bench_lanes,32
+attn_tile_l32,bench_rotation_cycles,763
+attn_tile_l32,bench_step_overhead_cycles,151
+attn_tile_l32,bench_token_cycles,4
+attn_tile_l32,cell_area_um2,8211.49
+attn_tile_l32,core_area_um2,11183
+attn_tile_l32,die_area_um2,11645.3
+attn_tile_l32,excepted_endpoints,0
+attn_tile_l32,exceptions,4
+attn_tile_l32,hold_slack_ns,0.007527
+attn_tile_l32,period_ns,0.7407
+attn_tile_l32,power_mw,27.0378
+attn_tile_l32,setup_slack_ns,0.053566
+attn_tile_l32,synth_cells,48392
+attn_tile_l32,timed_endpoints,39100
+attn_tile_l32,wire_length_um,252331
 colmar_attn,bench_cycles,7620
 colmar_attn,bench_lanes,16
 colmar_attn,bench_rotation_cycles,763
