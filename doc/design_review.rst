@@ -4,8 +4,9 @@ Design review
 The block plan was reviewed by reading only, against the requirements, in
 three parts: ordinary operation, limits, errors and mode changes, and the
 budgets. A second set of cases came from a later reading of the plan
-(rows S1 to S6), and rows V1 to V4 come from a reading of the release 1.1
-changes by a reviewer who had no part in them. Each row gives the failing case, its severity, the fix now
+(rows S1 to S6), rows V1 to V4 come from a reading of the release 1.1
+changes, and rows D1 to D4 from the review of the 32-lane derivative's
+plan. Each row gives the failing case, its severity, the fix now
 in the specification, and the test or run that covers it. The runs are
 those of the top-level testbench (``+test=NAME``) and of the reference
 model's accuracy check.
@@ -302,3 +303,54 @@ review. Each row is handled as above.
      - low
      - Both texts now describe the write entries.
      - reading
+   * - D1
+     - The stall-injection profile of release 1.x draws KV gaps of about 1.5
+       cycles a beat, so its source gives about 0.40 beats a cycle, below
+       the 0.5 that scoring needs at 32 lanes. A 32-lane run was bit-exact
+       but found too few steps on time and wrote no
+       ``unstalled_token_cycles``.
+     - high
+     - Under injection each drawn KV gap is scaled by the beats a token
+       over 8 and rounded up, so the draw is the same at both lane counts
+       and every 16-lane gap is the released one. The source then gives
+       about 0.57 beats a cycle at 32 lanes.
+     - ``+test=stall_injection`` with seeds 1 to 3 at 32 lanes: bit-exact,
+       ``unstalled_token_cycles`` 4.000 on all three; seed 2 fails the
+       bench's own check of the writeback sink's refusals (46 cycles in a
+       row against 100), a miss of the test's strength that stays listed.
+       At 16 lanes the same seeds give release 1.1's cycle counts (32-lane
+       function runs record)
+   * - D2
+     - Copies of the released limits would have held the derivative to the
+       16-lane outline goals, and the plan's 11,800 um2 was a core figure
+       taken for a die.
+     - medium
+     - The derivative's limits carry no outline goal until its RTL freeze.
+       The tile is sized by the same 68% rule and shaped for a 1.6:1 die
+       with the released spine.
+     - the first placement: tile 114.10 x 102.06 um (11,645 um2) at 0.680
+       after the scan swap, die 528.61 x 330.48 um (174,694 um2), 1.60:1
+       (32-lane first pass record)
+   * - D3
+     - At least 11 chains a tile would widen the top's scan ports and,
+       through the package constant shared by both lane counts, the released
+       tile's too.
+     - low
+     - Ten chains a tile while it stays under 10,000 flops. The chain count
+       is a flow setting of the level, and no port of either product
+       changed.
+     - the scan chain reports (ten chains of 973 or 974 flops in the 32-lane
+       tile, 100 chains end to end at the 32-lane top, both shifted by
+       ``make scan-shift-tile32`` and ``scan-shift-top32``); the 16-lane
+       netlists of both levels are byte-identical to release 1.1's
+   * - D4
+     - A fill bar of 0.5 beats a cycle equals steady scoring and leaves
+       nothing for the registered half release, the close of a half and
+       the full flag.
+     - low
+     - The bar is 0.75 beats a cycle with all K and V banks reading.
+     - the KV unit bench at 32 lanes (``KV_UNIT_LANES=32
+       tests/unit/kv/run.sh``): 1,072 beats in 1,431 cycles (0.749), with
+       exactly three beats in every four cycles in its trace, the window
+       ending inside that pattern; 0.750 at 16 lanes. A 256-token step of
+       the 32-lane workload takes 1,199 cycles, 1,024 and a fill of 175
