@@ -461,6 +461,34 @@ fill's beats wait in two write entries, whose 512 data flops are enabled
 from registers alone, so they never wait for the decision to commit a
 beat.
 
+32-lane derivative
+------------------
+
+The derivative keeps the arrangement, pin sides, interface column, channel
+rule, spine order and grids of release 1.1. Only the tile's shape is its
+own: its core aspect is set so that, at 68% utilization, the die again
+comes to 1.6:1 with a spine of about 124 um. Its first pass gave a tile of
+114.10 x 102.06 um (11,645 um2) and a die of 528.61 x 330.48 um
+(174,694 um2), against the plan's estimate of 118 x 106 um and 546 x 341
+um, since its cells came 4% under the estimate.
+
+A broadcast column now carries 128 bits of K and 128 of V with the scales
+and framing, about 300 bits a cycle. The spine cut table of the derivative
+(32-lane first pass record) has its busiest cut at ``u_stage_2``, 55% of
+the free tracks against the limit of 60%, and the cut at the interface
+column's east edge at 43%. Global route leaves 150 tracks over the derated
+capacity and none over the real tracks, 70 of them in the spine.
+
+The bump array keeps its 50 um pitch and grows to 11 by 7, centred on the
+die with the first bump at (14.3, 15.2) um. The tile grid is the released
+one, which holds the 32-lane tile's drop to 0.37%.
+
+.. image:: img/top32_placement.png
+
+.. image:: img/top32_congestion.png
+
+.. image:: img/tile32_placement.png
+
 Open items
 ----------
 

@@ -54,3 +54,23 @@ colmar_attn,synth_cells,53617
 colmar_attn,timed_endpoints,66793
 colmar_attn,token_lane_cycles,128
 colmar_attn,wire_length_um,1.19087e+06
+colmar_attn_l32,bench_cycles,4563
+colmar_attn_l32,bench_lanes,32
+colmar_attn_l32,bench_rotation_cycles,763
+colmar_attn_l32,bench_step_overhead_cycles,151
+colmar_attn_l32,bench_token_cycles,4
+colmar_attn_l32,bench_unstalled_step_overhead_cycles,151
+colmar_attn_l32,bench_unstalled_token_cycles,4
+colmar_attn_l32,cell_area_um2,12760.2
+colmar_attn_l32,core_area_um2,172843
+colmar_attn_l32,die_area_um2,174694
+colmar_attn_l32,excepted_endpoints,1946
+colmar_attn_l32,exceptions,17
+colmar_attn_l32,hold_slack_ns,0.009527
+colmar_attn_l32,max_delays_ns,4.7407
+colmar_attn_l32,period_ns,0.7407
+colmar_attn_l32,power_mw,304.201
+colmar_attn_l32,setup_slack_ns,0.002748
+colmar_attn_l32,synth_cells,55473
+colmar_attn_l32,timed_endpoints,71873
+colmar_attn_l32,wire_length_um,1.38884e+06
