@@ -242,34 +242,38 @@ Each check of the run was seen to fail on a bad input:
 32 lanes
 ~~~~~~~~
 
-``LANES`` is a constant of ``attn_pkg``, which the simulator cannot set from
-its command line (its parameter options reach the top's parameters only),
-and the RTL has no define for it. ``make bench-32`` therefore writes a copy
-of ``rtl/attn_pkg.sv`` with ``LANES`` = 32 into the build folder and runs the
-``workload`` test with that copy in place of the package. The bench takes
-``TOKEN_BEATS`` and ``LANES`` from the same package, so it expects 4 cycles a
-token and 32 in the ``LANES`` register. It is not a CI step.
+The define ``ATTN_L32`` sets ``LANES`` to 32 in ``attn_pkg`` and gives the
+top and tile their derivative names, and the bench and the own checks'
+benches follow it. The 32-lane levels run every check of the released ones
+from their own design files, which the file-list script writes from the
+released ones with the define and the names (``make bench-top32``,
+``mutants-top32`` and the other targets with the suffix 32 or -l32). The
+bench takes ``TOKEN_BEATS`` and ``LANES`` from the package, so it expects 4
+cycles a token and 32 in the ``LANES`` register. ``make bench-32`` runs the
+``workload`` test at 32 lanes alone.
 
 The cases do not depend on ``LANES``. The model has no lane parameter, the
 ports carry whole tokens, and the tile's arithmetic is per token, so the width
 of the broadcast changes only the schedule: a step takes 4L + 151 cycles
-instead of 8L + 151.
+instead of 8L + 151. Back-to-back short steps at 32 lanes wait on the
+rotation (718 to 763 cycles), so the workload's ``token_cycles`` comes from
+its longer steps.
 
-From commit f2a5038 (``make bench-32``, ``THREADS=3``) the run passed in
-1 s: 256 of 256 output beats and 36 writeback beats bit-exact, 4.000 cycles a
-token from steps 3 and 2 (1,175 and 663 cycles), ``LANES`` read as 32 and
-4,563 cycles for the case against 7,620 at 16 lanes (``make sim``, same
-commit). Step 1 took 1,230 cycles against its 1,175: its rotation
-could only start after step 0's and took 718 cycles (1,024 are allowed),
-longer than step 0's 663, so back-to-back short steps at 32 lanes wait on the
-rotation.
+Under stall injection the KV source's drawn gaps are scaled by the beats a
+token over 8 and rounded up, so the 16-lane draw is the released one and
+the 32-lane source gives about 0.57 beats a cycle, above the 0.5 that
+scoring needs. Before that change a 32-lane run was exact but found too few
+steps on time to write its figure (design review row D1).
 
-From commit f0ea9f4 we also ran ``stall_injection`` at 32 lanes, outside
-the target. The output and the token counts were exact, but the run failed
-its figure: step 2's first half was filled 39 cycles after step 1's first
-output beat, so only step 3 counted as on time, although step 2 took
-exactly its 663 unstalled cycles. At 32 lanes the tiles take a token every
-4 cycles, faster than the injected fill gaps deliver.
+Every bench run of the design list passes at both lane counts, in the
+simulator and in Verilator. The 32-lane workload gives ``lanes`` 32,
+``token_cycles`` 4.000 and ``rotation_cycles`` 763, and stall injection
+with seeds 1 to 3 is bit-exact with ``unstalled_token_cycles`` 4.000 on
+the RTL and on the routed netlists of the 3db033a build. Seed 2 fails the
+bench's own check of how much was injected, since at 32 lanes its
+writebacks come at other cycles and the sink refused at most 46 cycles in
+a row against the check's 100. That run is a listed miss. The 32-lane
+function runs record and the 32-lane first pass record give the figures.
 
 Unit benches
 ------------
