@@ -145,8 +145,8 @@ The tile grows by 13,100 cells, 10,800 of them in the accumulator, whose
 eight, and 1,400 in the wider adder tree of the dot product. Its flops grow
 by only 498. The top grows by 1,860 cells, most of them in the broadcast
 stages (128 bits of K and V a column in place of 64) and the feeder.
-Synthesis estimated +10 ps at the tile and -139 ps at the top (released
-levels: +9 and -214 ps).
+Synthesis's layout estimate gave +10 ps at the tile and -27 ps at the top
+(released levels: +9 and -44 ps).
 
 Placement
 ---------
