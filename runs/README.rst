@@ -371,3 +371,36 @@ does not give. Each row names its record.
      - 0
      - -
      - area_power.rst
+   * - rebuild-1.1
+     - 3db033a, 16 lanes
+     - both levels from synthesis, with the derivative's scripts
+     - GDS and views; make release (tile SIGNOFF PASS, 28 checks)
+     - +53.3 (sign-off, tile)
+     - 0
+     - +8.0 (sign-off, tile)
+     - -
+     - 0
+     - routed DEFs equal release 1.1's
+     - derivative_first_pass.rst
+   * - l32-pass1
+     - c2f4112, 32 lanes
+     - tile and top from synthesis
+     - ECO, GDS; tile sign-off (electrical FAIL, slew of scan_en); clock-tree check (4 SRAM leads 1.3 to 11.4 ps)
+     - +45.3 tile, +12.7 top (flow)
+     - 0
+     - +8.0 tile, +10.1 top (flow)
+     - 0 real
+     - 0
+     - 48,392 / 55,494
+     - derivative_first_pass.rst
+   * - l32-pass3
+     - 3db033a, 32 lanes
+     - tile and top from synthesis
+     - whole sign-off (tile PASS; top 28 passed, clocks FAIL on TT slew); own checks (stage offsets FAIL)
+     - +53.6 tile, +2.7 top (sign-off)
+     - 0
+     - +7.5 tile, +9.5 top (sign-off)
+     - 0 real
+     - 0
+     - 55,399 / 84,731 (placed)
+     - derivative_first_pass.rst
