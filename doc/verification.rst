@@ -842,7 +842,8 @@ CI
 --
 
 ``.ci/run`` runs ``make ci`` on a clean clone. The steps of ``CI_STEPS``
-run in four lanes side by side (``ci.mk``). Each lane takes its steps one
+run in eight lanes side by side (``ci.mk``), four for release 1.x's levels
+and four, with the same steps, for the 32-lane levels. Each lane takes its steps one
 at a time, and every step but the top's layout check runs at four threads,
 so a run stays near 14 of the machine's 15 cores. A step starts once the steps that build its inputs
 have ended.
@@ -877,7 +878,12 @@ minutes in the top's layout check. A run of ``.ci/run`` from a clean clone
 of commit 399f453, whose top ECO adds the test-enable repair, took 35.3
 minutes (2,116 s) with nothing beside it, 29 passed and 0 failed: the top's
 flow took 434 s and its layout check 1,595 s, of which the constraint audit
-took 1,569 s. That is over the aim of 30 minutes; no step was cut.
+took 1,569 s. That is over the aim of 30 minutes; no step was cut. With
+the 32-lane lanes, a run of ``.ci/run`` from a clean clone of commit
+e77d879 took 50.8 minutes (3,046 s), with a re-run of release 1.1's
+sign-off beside it at a lower priority: 55 passed and one miss, the
+32-lane stage offsets, which ``signoff/pending`` lists. The 32-lane top's
+flow took 1,291 s and its layout check 1,637 s.
 
 Each step prints its result and seconds as it ends, and the run ends with
 the misses and the line ``N passed, M failed``. A step fails without
