@@ -933,6 +933,24 @@ flat-timing`` and ``make slvt-share`` on them:
 
 Flat hold over the whole design is +8.1 ps at FF on both builds.
 
+32-lane derivative
+------------------
+
+The derivative is delivered as ``colmar_attn_l32`` with eight copies of
+``attn_tile_l32``, built by ``make views-l32 gds-l32`` into
+``build/colmar_attn_l32/`` and ``build/attn_tile_l32/``. Its views have the
+same kinds and names with the derivative's level name (LEF, a Liberty file
+a corner, the netlist, SPEF, ``colmar_attn_l32.func.sdc`` and
+``colmar_attn_l32.shift.sdc``), so both products can sit in one library.
+Its ports, beat layouts, registers, clocks, resets, modes, scan ports (100
+chains) and pin sides are those of release 1.x, and ``LANES`` reads 32. The
+die is 528.61 x 330.48 um and the tile 114.10 x 102.06 um. The bump array
+keeps its 50 um pitch, 11 by 7 bumps centred on the die. In its first pass
+the top drew 304.2 mW at TT on the workload, with a drop of 1.49% (VDD) and
+1.48% (VSS), and the insertion at the latest ``clk`` sink is 540.9 ps. The
+derivative is not signed off yet (README, 32-lane derivative), so its
+views serve floorplanning and trial integration only.
+
 Status
 ------
 
