@@ -374,10 +374,10 @@ does not give. Each row names its record.
    * - rebuild-1.1
      - 3db033a, 16 lanes
      - both levels from synthesis, with the derivative's scripts
-     - GDS and views; make release (tile SIGNOFF PASS, 28 checks)
-     - +53.3 (sign-off, tile)
+     - GDS and views; sign-off with the release bars (tile PASS, 28 checks; top PASS, 30 checks)
+     - +15.5 (sign-off, top)
      - 0
-     - +8.0 (sign-off, tile)
+     - +10.3 (sign-off, top)
      - -
      - 0
      - routed DEFs equal release 1.1's

@@ -363,7 +363,17 @@ recorded here:
 The released levels take neither path (the tile sets no test-enable repair
 and the top's trim made no such move), and a rebuild of release 1.1 with
 these scripts gives its routed DEFs, views, netlists and delivered SDCs
-byte for byte.
+byte for byte. That build's sign-off with the release bars, run through a
+link inside the project, gave::
+
+  SIGNOFF PASS attn_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  PASS  record       23 of 23 items passed
+  SIGNOFF PASS colmar_attn: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with setup +15.5 ps, hold +10.3 ps and 297.92 mW as released, and every
+own check passed. Its first ``make release``, with the build folder outside
+the project, had failed the top's levels and record checks, since the
+sign-off command then found no tile run on that GDS.
 
 Sign-off
 --------
