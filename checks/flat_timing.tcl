@@ -207,12 +207,11 @@ foreach {path file} $spef_files {
 }
 
 # CONSTRAINTS
-# The delivered SDC names the top's own reference pin for each corner. The
-# project SDC would look for the mean over every register, tiles included,
-# and time the ports against a tile register.
+# The delivered SDC names the top's own reference pin for each corner and sets
+# the clocks propagated. The project SDC would look for the mean over every
+# register, tiles included, and time the ports against a tile register.
 set sdc_corner $corner
 read_sdc $sdc
-set_propagated_clock [all_clocks]
 puts "SECTION $mode $corner crpr [expr {[sta::crpr_enabled] ? "on" : "off"}]"
 foreach name [lsort [info globals *_edge]] {
   set words [set ::$name]

@@ -16,9 +16,14 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
-# The SRAM macros ship a typical view only, so their arcs take 10% each way.
+# The SRAM macros ship a typical view only, so each of their arcs takes 10% against
+# the path: the delay arcs (clock to rd_out) 0.90 early and 1.10 late, and the setup
+# and hold checks of ce_in, we_in, addr_in and wd_in 1.10, late for setup and early
+# for hold, so that each check asks 55 ps where the view gives 50.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 
 # DRIVERS AND LOADS
 # Timing views are written without drivers, because the abstract would count the clock driver into every arc.

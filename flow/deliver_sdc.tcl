@@ -250,10 +250,27 @@ if {$step eq "write"} {
       }
     }
 
-    # The helper's lines go, and the block takes the place of the first.
+    # The helper's lines go, and the block takes the place of the first. The
+    # helper set the clocks propagated once the tree was built, so the delivered
+    # file does so itself after its last clock.
     set channel [open $sdc]
     set lines [split [string trimright [read $channel] \n] \n]
     close $channel
+    set last_clock -1
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+      if {[regexp {^\s*create_(generated_)?clock\s} [lindex $lines $index]]} {
+        set last_clock $index
+      }
+    }
+    if {$last_clock < 0} {
+      puts "FAIL deliver_sdc: [file tail $sdc] creates no clock"
+      exit 1
+    }
+    set propagated {
+      "# The block's clock tree is built: its clocks are propagated."
+      "set_propagated_clock \[all_clocks\]"
+    }
+    set lines [linsert $lines [expr {$last_clock + 1}] {*}$propagated]
     set out {}
     set placed 0
     foreach line $lines {
@@ -334,8 +351,8 @@ if {$step eq "write"} {
 }
 
 # CHECK
-# Each delivered SDC is read at one corner and must give every port the
-# slack that the project SDC gave it there.
+# Each delivered SDC is read at one corner, exactly as delivered, and must
+# give every port the slack that the project SDC gave it there.
 if {$step eq "check"} {
   set corner $::env(CORNER)
   set sdc_dir $::env(SDC_DIR)
@@ -356,8 +373,8 @@ if {$step eq "check"} {
       incr failures
       continue
     }
+    # The file is read as delivered, with no command added.
     read_sdc $delivered
-    set_propagated_clock [all_clocks]
     set channel [open $figures_dir/${mode}_${corner}_delivered.txt w]
     port_figures $channel
     close $channel
