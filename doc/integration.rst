@@ -246,7 +246,9 @@ Resets
 * ``rst_n`` must be held low for at least 64 ``clk`` cycles and 4
   ``cfg_clk`` cycles, and ``cfg_rst_n`` for at least 8 cycles of each clock.
 * Both clocks must run during a reset, because the resets are synchronized
-  in both their assertion and their release.
+  in both their assertion and their release. Outside a reset either clock
+  may stop and restart; an access to a ``clk`` register then waits for
+  ``clk``.
 * Both reset pins are asynchronous. In function mode only the wire to the
   first synchronizer stage is bounded (740.7 ps for ``rst_n``, 4 ns for
   ``cfg_rst_n``), and hold is not checked. The bounds are met by 631.0 and

@@ -140,11 +140,14 @@ The stream carries each step's sequence as halves of n tokens,
 last V beat. ``kv_tuser[17]`` on that beat is 1 when the half is the last of
 its step. Only the last half of a step may have n < 128. Halves are filled
 in order into SRAM halves 0, 1, 0, 1 and so on. Steps follow each other in
-the same order as the query stream's steps.
+the same order as the query stream's kept steps.
 
-Errors set a bit of ``STATUS`` and discard the half: the beats up to and
-including the next ``kv_tlast`` are taken and dropped, and the half is
-filled again by the next beats.
+The first three errors below set their bit and discard the half: the beats
+up to and including the next ``kv_tlast`` are taken and dropped, and the
+half is filled again by the next beats. ``kv_short_half`` and
+``kv_nonfinite`` set their bit and keep the half. A V beat that opens a
+half sets ``kv_empty`` alone; any other beat sets the bit of every rule that
+it breaks. Dropped beats set no bit.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +162,7 @@ filled again by the next beats.
      - ``kv_framing``
    * - a half with n < 128 without the end-of-step flag (taken as the end of its step)
      - ``kv_short_half``
-   * - an FP16 scale of exponent 31 (replaced by 65504 of its sign; the half is kept)
+   * - an FP16 scale of exponent 31 (replaced by 65504 of its sign; the half is kept; set even when a later error discards the half)
      - ``kv_nonfinite``
 
 Ordering. The fill writes a half only after compute has released it, K part
@@ -175,11 +178,13 @@ A step is 72 beats: beats 1 to 64 are heads 0 to 7, eight beats each, and
 beats 65 to 72 the new key. Beat j of a vector carries elements 16j .. 16j+15.
 ``q_tlast`` is 1 on beat 72 only. A ``q_tlast`` on another beat, or a beat 72
 without it, sets ``q_misplaced_last`` and drops that step's beats up to and
-including the next ``q_tlast``. Non-finite elements set ``q_nonfinite`` and
-count as zero. A scale that saturates sets ``scale_sat``.
+including the next ``q_tlast``. A dropped step takes no KV step, gives no
+output or writeback, sets no other status bit and leaves ``ROT_CYCLES``
+unchanged. Non-finite elements set ``q_nonfinite`` and count as zero. A
+scale that saturates sets ``scale_sat``.
 
-``q_tready`` is 0 while both step buffers hold a step that is not yet loaded
-into the tiles.
+``q_tready`` is 0 exactly while both step buffers hold a step that is not
+yet loaded into the tiles.
 
 Output stream
 -------------
@@ -195,7 +200,10 @@ A step gives 9 beats: beats 1 to 8 carry the new key's INT4 codes,
 elements 16b .. 16b + 15 in beat b + 1, element 16b + i at bits
 [4i+3:4i]; beat 9 carries its FP16 scale in bits [15:0] and zero above, with
 ``kwb_last``. The writeback of a step leaves in step order and does not wait
-for the step's scoring.
+for the step's scoring. The writeback holds one step. The next step's key is
+quantized, and its rotation ends, only after this step's last writeback
+beat has been accepted, so a writeback sink must not wait for a later
+step's output.
 
 Register port
 -------------
@@ -203,8 +211,9 @@ Register port
 A request is a one-cycle pulse of ``cfg_req`` with ``cfg_we``, ``cfg_addr``
 and ``cfg_wdata`` valid in that cycle. The block answers with a one-cycle
 ``cfg_ack``, with ``cfg_rdata`` valid in that cycle (0 for a write). The next
-request may come in the cycle after ``cfg_ack``; a request before it is
-ignored and sets ``CFG_STATUS.overrun``. A ``cfg_clk`` register is answered
+request may come in the cycle after ``cfg_ack``; a request before it,
+including one in the cycle of ``cfg_ack``, is ignored and sets
+``CFG_STATUS.overrun``. A ``cfg_clk`` register is answered
 in the 2nd cycle after the request. A ``clk`` register crosses a four-phase
 handshake with two-flop synchronizers each way and is answered within 12
 ``cfg_clk`` cycles when both clocks run at their nominal frequency.
@@ -266,9 +275,19 @@ handshake with two-flop synchronizers each way and is answered within 12
      - ``ROT_CYCLES``
      - clk
      - R
-     - the last step's rotation time, from its first query beat accepted (or the end of the previous step's rotation, if later) to its last quantized vector written
+     - the last step's rotation time, from its first query beat accepted (or the end of the previous step's rotation, if later) to its last quantized vector written, so it includes any wait for the previous step's writeback
 
-Other addresses read 0 and ignore writes. Counters are 32 bits, wrap, and
+A ``STATUS`` bit is set within 4 cycles of the event that it reports: a
+fill error (``kv_empty``, ``kv_misplaced_last``, ``kv_framing``) when the
+offending beat reaches the head of the fill's two-entry port buffer, which
+waits while the beat ahead of it waits for its half to be released;
+``kv_nonfinite`` and ``kv_short_half`` when their beat is committed to its
+half; ``q_misplaced_last`` at the offending beat; ``q_nonfinite`` at the
+step's last beat; ``scale_sat`` when the step's rotation ends. The register
+shows each bit two cycles after that event.
+
+Other addresses are answered in the 2nd cycle with 0, ignore writes and
+never set ``aborted``. Counters are 32 bits, wrap, and
 are read as a snapshot: the ``clk`` side copies the counter into the
 read-data holding register when it takes the request.
 
@@ -285,8 +304,10 @@ Register accesses against resets:
   depends on the phase of the reset and is free.
 * ``cfg_rst_n`` ends every access on the ``cfg_clk`` side without an
   acknowledge. A ``clk`` write already taken by the ``clk`` side is
-  performed. A request in the first cycle after ``cfg_rst_n`` ends is taken
-  normally; one to a ``clk`` register waits until the previous handshake has
-  returned to idle.
+  performed. A request in the first cycle after the internal reset of
+  ``cfg_rst_n`` ends (the cycle after the 3rd ``cfg_clk`` edge after the pin
+  rises) is taken normally; an earlier one is ignored without an
+  acknowledge. One to a ``clk`` register waits until the previous handshake
+  has returned to idle.
 * In the first cycle after ``rst_n``'s internal reset ends, ``kv_tready`` and
   ``q_tready`` may already be 1, and every register holds its reset value.

@@ -344,8 +344,9 @@ the result path and the normalizer from the next edge. It has three causes:
   for ``out_tvalid`` before raising ``out_tready`` cannot deadlock the block.
 * An unfilled half inside a step: the feeder's next K or V read falls in a
   half that the fill has not completed.
-* The next step cannot start: its queries are not rotated, or its first half
-  is not filled. This cause is held off until the previous step's drain is
+* The next step cannot start: its queries are not rotated (which includes a
+  key waiting for the previous step's writeback), or its first half is not
+  filled. This cause is held off until the previous step's drain is
   finished and its last output beat has been accepted, because the next
   step's inputs may depend on this step's output, and the last step of a
   stream has no successor.
@@ -421,12 +422,13 @@ Throughput
 * Each tile scores a token every TOKEN_BEATS cycles: 8 at 16 lanes, so 256
   tokens take 2,048 cycles plus the step overhead (4 and 1,024 at 32 lanes).
   The locked goal holds the product of cycles a token and lanes to 128.
-* A step's nine rotations take at most 1,024 cycles with the query stream
-  at full rate. The time counts from the later of the step's first query
-  beat accepted and the end of the previous step's rotation, to the last
-  quantized vector written, so that a step whose queries wait in the second
-  step buffer is not charged for the wait. The register ``ROT_CYCLES``
-  holds the last step's figure.
+* A step's nine rotations end within 1,024 cycles of the latest of its
+  first query beat accepted, the end of the previous step's rotation and
+  the acceptance of the previous step's last writeback beat, with the query
+  stream at full rate. ``ROT_CYCLES`` counts from the later of the first
+  two, to the last quantized vector written, so it includes any wait for
+  the writeback; a step whose queries wait in the second step buffer is not
+  charged for that wait. The register holds the last step's figure.
 
 Internal contracts
 ------------------
