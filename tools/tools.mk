@@ -15,9 +15,11 @@ run_synthesis = mkdir -p $(6) && \
 
 # ROUTER
 # $(call run_router,SCRIPT,LOG)
-# The hook gives the stages' router-only steps.
+# The hook gives the stages' router-only steps, and a stage's own hook, where
+# there is one, the steps of that stage alone.
 ROUTER_HOOK_FILE := tools/router_hook.tcl
-run_router = ROUTER_HOOK=$(ROUTER_HOOK_FILE) laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 || \
+router_stage_hook = $(wildcard tools/router_$(1).tcl)
+run_router = ROUTER_HOOK=$(ROUTER_HOOK_FILE) ROUTER_STAGE_HOOK=$(call router_stage_hook,$(basename $(notdir $(1)))) laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 || \
   { tail -n 20 $(2); exit 1; }
 
 # EQUIVALENCE
