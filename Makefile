@@ -159,7 +159,8 @@ synth-l32: synth-tile32 synth-top32
 # Each stage is an OpenROAD script under flow/, in the level's own folder or shared.
 # It reads the database of the stage before (the netlist for the first) and writes
 # its own database and DEF.
-STAGES := floorplan scan_swap global_place scan_stitch place cts global_route route eco
+# A level may close timing in a stage of its own after the ECO.
+STAGES := floorplan scan_swap global_place scan_stitch place cts global_route route eco close
 NON_STAGE_SCRIPTS := abstract check_floorplan deliver_sdc picture
 # A derivative level takes the scripts of its released level, where it has none
 # of its own.
@@ -181,6 +182,7 @@ layout_env = DESIGN=$(1) NETLIST=$(BUILD)/$(1)/synth.v SDC_FILE=$(SDC_$(1)) \
 define stage_rules
 $(BUILD)/$(1)/$(2).sum: $(3) $(BUILT_VIEWS_$(1)) FORCE
 	$$(call fingerprint,$(3) $(BUILT_VIEWS_$(1)) $(call stage_script,$(1),$(2)) $(call flow_helpers,$(1)) $(ROUTER_HOOK_FILE) \
+	  $(call router_stage_hook,$(2)) \
 	  $(call level_sdcs,$(1)), \
 	  $(LEF_FILES_$(1)) $(LIB_FILES_$(1)) $(FAST_LIB_FILES_$(1)) $(ROUTER_VERSION) $(THREADS))
 
