@@ -48,7 +48,13 @@ Clocks
      - 8 ps
 
 Every cell and net is derated by 5% early and late. The SRAM macros have a
-typical view only, so their cell delays take 10% each way.
+typical view only (0.7 V, 25 C), so every arc of theirs takes 10% against
+the path. Their delay arcs (clock to ``rd_out``) are derated by 0.90 early
+and 1.10 late. Their setup and hold checks on ``ce_in``, ``we_in``,
+``addr_in`` and ``wd_in`` are check arcs, which a cell-delay derate leaves
+alone, so they are derated separately by 1.10, late for setup and early for
+hold: each asks 55 ps where the view gives 50 ps. Figures that rest on the
+macros' view remain estimates.
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output carries 4 fF.
 The timing views of a hardened block are written with the environment
@@ -251,11 +257,13 @@ arrival at the level's registers, the early and late arrival at the chosen
 pin and the pin's full name, and the worst port slack. Where the pin differs
 by corner, the copy selects it with the Tcl variable ``sdc_corner`` (SS, TT
 or FF), which must be set before the file is read. No line of the copy
-sources another file.
+sources another file. The project files get propagated clocks from the
+helper once the tree is built, so the copy sets its clocks propagated itself,
+right after the last clock.
 
-The same step then reads each copy at each corner and compares the setup
-and hold slack of every data port with the slack that the project SDC gave
-it there. A gap over 0.01 ps or a port that is timed in one file only fails
+The same step then reads each copy at each corner exactly as delivered, with
+no command added, and compares the setup and hold slack of every data port
+with the slack that the project SDC gave it there. A gap over 0.01 ps or a port that is timed in one file only fails
 the step. On the e9 databases (commit 11a20b3, views step of commit
 8358304) all twelve comparisons pass with no gap. A copy of the top's
 function SDC that names the TT pin at SS failed by 24.8 ps at

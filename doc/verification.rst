@@ -514,6 +514,11 @@ Each check was seen to fail on a bad input:
      - the top's delivered function SDC with the enable and test enable of
        ``u_feeder.u_tag2_icg`` held at 0, one session at SS
      - FAIL, 14 of 88,696 register clock pins without a clock arrival
+   * - views step, delivered SDC check
+     - the delivered SDCs of the f52e400 build of both products, which set
+       no propagated clocks, read as delivered
+     - FAIL at every level, corner and mode, the largest port slack gap 26.8
+       to 112.6 ps
 
 RTL change after the freeze
 ---------------------------
