@@ -118,6 +118,11 @@ set sram_lead_trim {44 56}                ;# leads outside are trimmed
 # ECO trims what is left.
 set sram_lead_route_shift 5.0
 set trim_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+# A trim buffer drives its group within this slew at SS. In the first build
+# with the derated SRAM checks, BUFx2_ASAP7_75t_R drove six groups of 23 to 26
+# stage registers at 113 to 123 ps at SS and 74 to 80 ps at TT, against the
+# clock pins' 60 ps at TT; TT slews on those nets were 0.64 to 0.71 of SS.
+set clock_trim_slew 80.0
 set hold_margin 5
 set eco_hold_margin 10                   ;# the last incremental route took up to 6 ps of hold
 set eco_setup_margin 15                  ;# and up to 26 ps of setup on the port paths

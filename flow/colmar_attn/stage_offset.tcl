@@ -123,13 +123,25 @@ proc clock_mean_arrival {clock_name} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
+# Worst slew at the given pins, at the slow corner.
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set slew [get_property [get_pins $pin] slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
 # Trims the leaf nets of the clock pins in targets, a dict of pin name to
 # target arrival, to a mean offset within limit of target. With moves 0 a
 # late group is left as it is: a leaf net moved to an earlier tap loads
 # that tap's net, and in commit 8b7f6fa five such moves on the port
 # registers left 192 clock pins at 111.7 ps of slew at TT.
 proc trim_clock_groups {targets target limit cells prefix log {moves 1}} {
-  global block
+  global block clock_trim_slew
   set serial 0
   set groups {}
   dict for {pin pin_target} $targets {
@@ -181,12 +193,16 @@ proc trim_clock_groups {targets target limit cells prefix log {moves 1}} {
       set buffer [clock_driver [lindex $iterms 0]]
       set best ""
       set best_mean ""
+      set best_fits 0
       foreach cell $cells {
         replace_cell [get_cells [$buffer getName]] $cell
         set trial [mean_offset $targets $pins]
-        if {$best eq "" || abs($trial - $target) < abs($best_mean - $target)} {
+        set fits [expr {[worst_slew $pins] <= $clock_trim_slew}]
+        if {$best eq "" || ($fits && !$best_fits)
+            || ($fits == $best_fits && abs($trial - $target) < abs($best_mean - $target))} {
           set best $cell
           set best_mean $trial
+          set best_fits $fits
         }
       }
       if {abs($best_mean - $target) >= abs($mean - $target)} {
@@ -205,8 +221,9 @@ proc trim_clock_groups {targets target limit cells prefix log {moves 1}} {
         break
       }
       replace_cell [get_cells [$buffer getName]] $best
-      puts $log [format "%s: %d stages, mean offset %.1f ps, buffer %s of %s added for %.1f ps" \
-        $net [llength $pins] $mean [$buffer getName] $best $best_mean]
+      puts $log [format "%s: %d stages, mean offset %.1f ps, buffer %s of %s added for %.1f ps, slew %.1f ps%s" \
+        $net [llength $pins] $mean [$buffer getName] $best $best_mean [worst_slew $pins] \
+        [expr {$best_fits ? "" : ", over the trim's bound with every size"}]]
     }
   }
 }
