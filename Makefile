@@ -159,8 +159,7 @@ synth-l32: synth-tile32 synth-top32
 # Each stage is an OpenROAD script under flow/, in the level's own folder or shared.
 # It reads the database of the stage before (the netlist for the first) and writes
 # its own database and DEF.
-# A level may close timing in a stage of its own after the ECO.
-STAGES := floorplan scan_swap global_place scan_stitch place cts global_route route eco close
+STAGES := floorplan scan_swap global_place scan_stitch place cts global_route route eco
 NON_STAGE_SCRIPTS := abstract check_floorplan deliver_sdc picture
 # A derivative level takes the scripts of its released level, where it has none
 # of its own.
