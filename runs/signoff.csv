@@ -40,20 +40,20 @@ colmar_attn,bench_step_overhead_cycles,151
 colmar_attn,bench_token_cycles,8
 colmar_attn,bench_unstalled_step_overhead_cycles,151
 colmar_attn,bench_unstalled_token_cycles,8
-colmar_attn,cell_area_um2,11505.3
+colmar_attn,cell_area_um2,11440.2
 colmar_attn,core_area_um2,147376
 colmar_attn,die_area_um2,149086
 colmar_attn,excepted_endpoints,1954
 colmar_attn,exceptions,17
-colmar_attn,hold_slack_ns,0.010276
+colmar_attn,hold_slack_ns,0.009936
 colmar_attn,max_delays_ns,4.7407
 colmar_attn,period_ns,0.7407
-colmar_attn,power_mw,297.916
-colmar_attn,setup_slack_ns,0.015506
-colmar_attn,synth_cells,53617
+colmar_attn,power_mw,298.251
+colmar_attn,setup_slack_ns,0.018021
+colmar_attn,synth_cells,53454
 colmar_attn,timed_endpoints,66793
 colmar_attn,token_lane_cycles,128
-colmar_attn,wire_length_um,1.19087e+06
+colmar_attn,wire_length_um,1.20547e+06
 colmar_attn_l32,bench_cycles,4563
 colmar_attn_l32,bench_lanes,32
 colmar_attn_l32,bench_rotation_cycles,763
