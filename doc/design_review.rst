@@ -259,7 +259,11 @@ review. Each row is handled as above.
      - Open. The ECO steps past the gate only where a lead buffer of the
        earlier trim sits at the pin. The trim on global routes should step
        past the gate too, and the ECO should do it without a lead buffer.
-       All 13 leads of the release build lie inside 40 to 60 ps. A trial
+       All 13 leads of the release 1.2 build lie inside 40 to 60 ps (42.5
+       to 52.9 ps). In the 32-lane build of 8c87aa6 the leads of
+       ``u_kv_store.u_kbank_1``, ``u_scale`` and ``u_vbank_1`` are left at
+       36.7 to 39.5 ps, with their hold at FF met under the derated 55 ps
+       check. A trial
        that resizes the SRAM's own gate first (steps of 1 to 10 ps, at
        both trims) centred all 13 leads (46.3 to 55.3 ps), but its layout
        missed the stage plan (20.0 ps) and lost 5 ps of setup, so it is

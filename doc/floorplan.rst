@@ -387,7 +387,10 @@ global routes, where the wire estimates are close to the routed ones.
   net at a time with a buffer ahead of their clock pins, or by one move to
   an earlier net, to a mean offset of 12 +- 6 ps, because detailed routing
   made them 10 to 15 ps earlier and the earliest stage of a net lies about
-  10 ps before its mean. The limit is 20 ps.
+  10 ps before its mean. The limit is 20 ps. The buffer is the size that
+  brings the mean nearest the target among those that drive the net within
+  80 ps of slew at SS. On those nets the TT slew is 0.64 to 0.71 of the SS
+  slew, so 80 ps keeps the clock pins under their 60 ps limit at TT.
 
 The test enables are buffered by a repair
 with their case analysis lifted, because repair leaves a constant net alone.
