@@ -6,24 +6,23 @@ eight placed copies of the hardened tile ``attn_tile``. The chip sees only
 the top. These notes give what the chip needs beyond the port list of the
 Colmar-ATTN interface document.
 
-Every figure here comes from the release 1.1 build of commit eae97f9's flow
-and RTL unless it names another build. Both levels of that build were made
-with ``make flow views gds`` on 4 threads, and the tile's layout is
-byte-identical to release 1.0's (the ee88c78 build). The figures are taken
-from the build's hand-off views and layout reports, from the flat checks run
-on those views (``make clock-tree`` and ``make flat-timing``), from the scan,
-reset and simulation runs named in each section and from the sign-off record
-of the build's top. The top's IR drop and power come from the sign-off power
-run of the same build, and the tile's from the release run of the ee88c78
-build. The section Changes from release 1.0 says what changed in the top.
+Every figure here comes from the release 1.2 build, the build of commit
+05ecec5's flow and RTL, unless it names another build. Both levels of that
+build were made with ``make flow views gds`` on 4 threads. The top was laid
+out again from its floorplan, because its SDCs and its clock trims changed,
+and the tile's layout is byte-identical to release 1.1's and release 1.0's
+(the ee88c78 build). The figures are taken from the build's hand-off views
+and layout reports, from the flat checks run on those views
+(``make clock-tree`` and ``make flat-timing``), from the scan, reset and
+simulation runs named in each section and from the sign-off run of the
+build's top. The top's IR drop and power come from the sign-off power run of
+the same build, and the tile's from the release run of the ee88c78 build.
+The section Changes from release 1.0 says what changed in the top.
 
-The released views come from the clean release build of commit 297a462.
-Its top differs from the eae97f9 build by the ECO's repair of the test
-enables' slew with the case analysis on ``scan_en`` and ``scan_mode``
-lifted (6 buffers on the ``scan_en`` branches, 74,473 placed cells). Its
-delivered SDCs time every port as the eae97f9 build's did (the same worst
-setup and hold at each corner and mode), and its sign-off slacks, clock
-figures, SRAM leads, stage offsets, IR drop and power are those given here.
+The released views are those of this build. It was built in an empty
+folder with ``make signoff SIGNOFF_FLAGS=--record``, which also wrote the
+sign-off record, and then signed off with the release bars by ``make
+release``. The section Changes from release 1.1 says what changed.
 
 Views
 -----
@@ -51,7 +50,7 @@ fast clock-to-output.
      - ``colmar_attn_SS.lib``, ``_TT.lib``, ``_FF.lib``
    * - scan netlist, after the ECO
      - ``attn_tile.v`` (40,412 cells)
-     - ``colmar_attn.v`` (74,467 cells and 13 SRAMs)
+     - ``colmar_attn.v`` (74,124 cells and 13 SRAMs)
    * - parasitics, extracted after the ECO
      - ``attn_tile.spef``
      - ``colmar_attn.spef``
@@ -63,12 +62,13 @@ fast clock-to-output.
      - none
 
 The cell counts leave out fillers, decaps and taps. With them the top's
-netlist holds 269,609 instances (the eight tiles and 13 SRAMs included) and
+netlist holds 269,969 instances (the eight tiles and 13 SRAMs included) and
 the tile's 71,174. SLVT cells make up 9.2% of the tile's cells (3,705 of
-40,412) and 21.2% of the top's (15,789 of 74,467), against a limit of 32%
+40,412) and 19.0% of the top's (14,060 of 74,124), against a limit of 32%
 (``make slvt-share``).
 
-The delivered SDCs stand alone. Their port delays count from the clock pin
+The delivered SDCs stand alone. They set their clocks propagated, because
+the clock trees are built. Their port delays count from the clock pin
 of the register nearest the mean clock arrival, and that pin is written out
 by name for each corner, with the arrivals it stands for as comments
 (Colmar-ATTN constraints, Delivered constraints). The pin differs by corner,
@@ -76,7 +76,7 @@ so a flow sets ``sdc_corner`` to ``SS``, ``TT`` or ``FF`` before it reads
 the file. A flow that times the block as a macro, where the pin is hidden,
 adds the mean arrival of the table below to each budget instead.
 
-.. list-table:: Mean clock arrival at the registers, ps (release 1.1 build, delivered SDCs)
+.. list-table:: Mean clock arrival at the registers, ps (release 1.2 build, delivered SDCs)
    :header-rows: 1
 
    * - Level, clock
@@ -84,23 +84,26 @@ adds the mean arrival of the table below to each budget instead.
      - TT
      - FF
    * - top, ``clk``
-     - 447.8
-     - 339.7
-     - 278.5
+     - 446.4
+     - 339.0
+     - 279.1
    * - top, ``cfg_clk``
-     - 172.8
-     - 125.3
-     - 99.6
+     - 147.7
+     - 107.4
+     - 85.9
    * - tile, ``clk``
      - 184.2
      - 136.5
      - 110.7
 
-The reference pins arrive early and late at 415.0 and 480.6 ps for the
+The reference pins arrive early and late at 414.1 and 478.7 ps for the
 top's ``clk`` at SS, and at 168.4 and 199.9 ps for the tile's. The views
 step checked each delivered SDC against the project's at every corner and
-in both modes (``deliver_sdc_check_*.log``). All 1,405 ports of the top and
-224 of the tile got the same slack from both, with no gap.
+in both modes (``deliver_sdc_check_*.log``). It reads each delivered SDC
+exactly as delivered, with no command added, so the file's own
+``set_propagated_clock`` is what the comparison times with. All 1,405
+ports of the top and 224 of the tile got the same slack from both, with no
+gap, in all twelve comparisons.
 
 Placement and pins
 ------------------
@@ -117,20 +120,20 @@ with the clock on M6 and M7, and leaves M8 and M9 to the supplies. The tile
 routes signals on M2 to M5 with its clock on M4 and M5, below its own M6
 supply pins.
 
-.. list-table:: Top pins (release 1.1 build, ``colmar_attn.lef``)
+.. list-table:: Top pins (release 1.2 build, ``colmar_attn.lef``)
    :header-rows: 1
 
    * - Ports
      - Edge and stretch
      - Layers
    * - ``kv_*``
-     - west, beside the north tile row (y 218.9 to 302.2 um)
+     - west, beside the north tile row (y 218.9 to 288.3 um)
      - M4, M6
    * - ``clk``, ``rst_n``, ``q_*``
      - west, beside the spine (y 90.6 to 214.8 um)
      - M4, M6
    * - ``out_*``, ``kwb_*``
-     - west, beside the south tile row (y 50.0 to 86.5 um)
+     - west, beside the south tile row (y 3.4 to 86.6 um)
      - M4, M6
    * - ``cfg_*``, ``cfg_clk``, ``cfg_rst_n``, ``scan_en``, ``scan_mode``,
        ``scan_in[0:19]``, ``scan_out[0:19]``
@@ -162,9 +165,14 @@ checkerboard, 10 columns by 6 rows, with the first VDD bump at (25, 25) um
 and 16 um pads. Each pad feeds the M9 straps of its rail under it at points
 2 um apart along its length (``signoff/bump_sources.py`` prints them). A
 bump plan with fewer or farther bumps needs the analysis again. The top's
-figures below are from the sign-off power run of the release 1.1 build, on
+figures below are from the sign-off power run of the release 1.2 build, on
 this plan. The tile's are those of the ee88c78 build's tile release run,
-whose layout release 1.1 keeps. They were not renewed on this build.
+whose layout release 1.2 keeps, and the tile's sign-off run on the release
+1.2 build gave the same figures.
+
+The top's drop and power are estimates. The SRAM macros are characterized
+at 0.7 V and 25 C only, and the run counts them with the requirements'
+estimates of 3.0 mW for each 256x128 SRAM and 1.0 mW for the 256x32.
 
 .. list-table:: Static IR drop and power
    :header-rows: 1
@@ -185,10 +193,10 @@ whose layout release 1.1 keeps. They were not renewed on this build.
      - 1.83% (12.8 mV, at ``u_tile_1``)
      - 1.74% (12.2 mV, at ``u_tile_0``)
      - 2.5%
-     - 297.9 mW, with the eight tiles
-     - top sign-off power run, release 1.1 build
+     - 298.3 mW, with the eight tiles
+     - top sign-off power run, release 1.2 build
 
-Of the 297.9 mW, the top's own cells and SRAMs draw 75.9 mW and each tile
+Of the 298.3 mW, the top's own cells and SRAMs draw 76.2 mW and each tile
 the 27.75 mW of its own run. The worst drop lies in the north tile row
 (y = 259 um) on both rails. It leaves 0.67% of the top's share, so a chip
 bump plan with fewer or farther bumps over the tiles must be analysed
@@ -201,7 +209,7 @@ Clocks
   asynchronous, and the block crosses between them itself.
 * Insertion delay and skew are measured flat over the top and its tiles at
   SS with 5% derates, from the ``clk`` port to every flop and SRAM (``make
-  clock-tree`` on the release 1.1 build):
+  clock-tree`` on the release 1.2 build):
 
 .. list-table::
    :header-rows: 1
@@ -213,32 +221,32 @@ Clocks
      - Limit
    * - ``clk``
      - 88,584
-     - 500.0 ps
-     - 68.5 ps
+     - 501.1 ps
+     - 74.2 ps
      - 650 ps, 120 ps
    * - ``cfg_clk``
      - 125
-     - 192.7 ps
-     - 25.5 ps
+     - 168.7 ps
+     - 16.3 ps
      - 650 ps, 120 ps
 
-The latest ``clk`` sink is a register of the last normalizer lane
-(``u_norm.g_lane[7].u_lane.s3_product[32]``) and the earliest a KV store
-SRAM (``u_kv_store.u_kbank_3``, 431.5 ps). For balancing against its
-neighbours the chip should take the mean arrival of the Views section,
-which the port budgets count from.
+The latest ``clk`` sink is a register of the feeder (``u_feeder.gap_out``)
+and the earliest the scale store's SRAM (``u_kv_store.u_scale``,
+426.8 ps). For balancing against its neighbours the chip should take the
+mean arrival of the Views section, which the port budgets count from.
 
 Inside the block, the tile's views give the mean clock arrival at the 170
 registers behind its broadcast and stall pins: 174.5 ps at SS
 (``attn_tile_capture.rpt``). The top builds each tile's broadcast and stall
-stages to that arrival. Flat, every tile's stages lie within 18.8 ps of the
-mean of its own capture registers (limit 20 ps), the worst being tile 7
-(18.8 ps late) and tile 1 (14.0 ps early).
+stages to that arrival. Flat, every tile's stages lie within 16.7 ps of the
+mean of its own capture registers (limit 20 ps), the worst being tile 6
+(16.7 ps late) and tile 2 (12.0 ps early).
 
 Each SRAM's clock comes through its own clock gate and is built ahead of
-its input registers. All 13 SRAMs lead by 40.2 to 51.9 ps, inside the
-planned 40 to 60 ps. The shortest lead is that of the scale store
-(``u_kv_store.u_scale``).
+its input registers. All 13 SRAMs lead by 42.5 to 52.9 ps, inside the
+planned 40 to 60 ps. The shortest lead is that of the staging bank
+``u_rotate.u_stage_0``. The leads are estimates, because the SRAM macros
+are characterized at 0.7 V and 25 C only (Colmar-ATTN constraints, Clocks).
 
 Resets
 ------
@@ -251,10 +259,11 @@ Resets
   ``clk``.
 * Both reset pins are asynchronous. In function mode only the wire to the
   first synchronizer stage is bounded (740.7 ps for ``rst_n``, 4 ns for
-  ``cfg_rst_n``), and hold is not checked. The bounds are met by 631.0 and
-  3,847.6 ps at SS.
+  ``cfg_rst_n``), and hold is not checked. The bounds are met by 558.1 and
+  3,837.2 ps at SS. Like every port slack of the top, these are estimates
+  (Port timing).
 
-On the release 1.1 build, ``make reset-x`` found no control output unknown
+On the release 1.2 build, ``make reset-x`` found no control output unknown
 in the 556 ``clk`` and 38 ``cfg_clk`` cycles after resets of 64 ``clk`` and
 8 ``cfg_clk`` cycles.
 
@@ -267,7 +276,7 @@ clock gate open. Every scan flop is an ``SDFH`` with only an inverting
 output, so each chain inverts once a flop, and a pattern comes out inverted
 when its chain has an odd length.
 
-.. list-table:: Scan chains (release 1.1 build, ``scan_chains.rpt`` of both levels)
+.. list-table:: Scan chains (release 1.2 build, ``scan_chains.rpt`` of both levels)
    :header-rows: 1
 
    * - Chains
@@ -288,7 +297,7 @@ when its chain has an odd length.
      - ``scan_in[20:99]``, ``scan_out[20:99]``
 
 The block has 100 chains and 88,683 scan flops. On the placed netlists of
-the release 1.1 build, ``make scan-shift-top`` shifted a pattern through
+the release 1.2 build, ``make scan-shift-top`` shifted a pattern through
 all 100 chains (125 to 924 flops), and every chain returned it after 1,180
 shifts at 10 ns. ``make scan-shift-tile`` did the same for the tile's ten
 chains of 923 and 924 flops.
@@ -299,19 +308,24 @@ Port timing
 The views step writes this table into ``build/colmar_attn/sdc/ports_func.rst``
 from the delivered function-mode SDC, with the router's timing on the
 flow's extracted SPEF. Each row is one bus or pin with one budget, and gives
-its worst slack in ps. The worst port setup is ``kv_tdata`` at SS (+14.6 ps,
-``kv_tdata[68]``), and the worst port hold is ``cfg_wdata`` at FF (+11.4 ps,
-``cfg_wdata[15]``). On the ``clk`` ports the worst hold is ``kv_tuser`` at
-FF (+12.7 ps).
+its worst slack in ps. The worst port setup is ``kv_tdata`` at SS (+16.0 ps,
+``kv_tdata[502]``), and the worst port hold is ``cfg_addr`` at FF (+12.1 ps,
+``cfg_addr[9]``). On the ``clk`` ports the worst hold is ``kv_tdata`` at FF
+(+14.7 ps, ``kv_tdata[49]``).
 
 In shift mode every port budget is 4 ns. The worst port setup slack there
-is 5,387.1 ps (``cfg_req``) and the reset bound 3,264.1 ps (``cfg_rst_n``),
+is 5,228.5 ps (``cfg_req``) and the reset bound 3,237.8 ps (``rst_n``),
 both at SS, and port hold is the same as in function mode
 (``ports_shift.rst``). The tile's tables are written beside it in
 ``build/attn_tile/sdc/``. Its worst port setup is ``stall`` at SS
 (+116.1 ps) and its worst hold ``scan_in`` at FF (+13.1 ps).
 
-.. list-table:: Port slack in function mode, ps (release 1.1 build)
+The top's port slacks in both modes are estimates. The SRAM macros are
+characterized at 0.7 V and 25 C only, and the top's SDCs stretch that view
+by 10% against each path (Colmar-ATTN constraints, Clocks). The tile holds
+no SRAM, so its figures are not affected.
+
+.. list-table:: Port slack in function mode, ps (release 1.2 build, estimates)
    :header-rows: 1
 
    * - Ports
@@ -330,53 +344,53 @@ both at SS, and port hold is the same as in function mode
      - output
      - cfg_clk
      - 0.0 to 4000.0
-     - 5698.4
-     - 5795.8
-     - 5848.4
-     - 199.3
-     - 133.9
-     - 97.4
+     - 5715.0
+     - 5805.3
+     - 5854.6
+     - 186.7
+     - 124.7
+     - 89.3
    * - ``cfg_addr[0:15]``
      - 16
      - input
      - cfg_clk
      - 0.0 to 4000.0
-     - 5789.0
-     - 5848.3
-     - 5879.9
-     - 52.6
-     - 24.9
-     - 11.8
+     - 5791.0
+     - 5850.7
+     - 5881.1
+     - 48.7
+     - 23.4
+     - 12.1
    * - ``cfg_rdata[0:31]``
      - 32
      - output
      - cfg_clk
      - 0.0 to 4000.0
-     - 5668.4
-     - 5774.9
-     - 5832.1
-     - 158.9
-     - 112.6
-     - 82.2
+     - 5670.4
+     - 5776.7
+     - 5830.0
+     - 176.3
+     - 118.7
+     - 85.1
    * - ``cfg_req``
      - 1
      - input
      - cfg_clk
      - 0.0 to 4000.0
-     - 5387.1
-     - 5575.6
-     - 5683.5
-     - 99.7
+     - 5228.5
+     - 5470.0
+     - 5606.1
+     - 100.2
      - 64.6
-     - 44.8
+     - 45.7
    * - ``cfg_rst_n``
      - 1
      - input
      - none
      - none
-     - 3847.6
-     - 3900.4
-     - 3926.1
+     - 3837.2
+     - 3893.0
+     - 3920.5
      - none
      - none
      - none
@@ -385,218 +399,218 @@ both at SS, and port hold is the same as in function mode
      - input
      - cfg_clk
      - 0.0 to 4000.0
-     - 5757.7
-     - 5832.8
-     - 5872.7
-     - 49.4
-     - 23.9
-     - 11.4
+     - 5744.2
+     - 5823.9
+     - 5865.4
+     - 47.2
+     - 24.1
+     - 13.0
    * - ``cfg_we``
      - 1
      - input
      - cfg_clk
      - 0.0 to 4000.0
-     - 5813.2
-     - 5869.9
-     - 5899.8
-     - 65.3
-     - 33.3
-     - 16.3
+     - 5776.7
+     - 5841.1
+     - 5873.8
+     - 101.9
+     - 64.0
+     - 42.7
    * - ``kv_tdata[0:511]``
      - 512
      - input
      - clk
      - 0.0 to 400.0
-     - 14.6
-     - 108.0
-     - 159.2
-     - 73.2
-     - 37.3
-     - 17.8
+     - 16.0
+     - 113.8
+     - 163.6
+     - 42.2
+     - 25.3
+     - 14.7
    * - ``kv_tlast``
      - 1
      - input
      - clk
      - 0.0 to 400.0
-     - 30.3
-     - 120.3
-     - 167.9
-     - 86.3
-     - 48.7
-     - 29.1
+     - 88.9
+     - 150.8
+     - 187.9
+     - 47.2
+     - 29.0
+     - 21.3
    * - ``kv_tready``
      - 1
      - output
      - clk
      - 0.0 to 400.0
-     - 97.5
-     - 160.3
-     - 191.3
-     - 90.7
-     - 77.8
-     - 64.5
+     - 96.5
+     - 171.4
+     - 215.2
+     - 91.6
+     - 71.0
+     - 59.1
    * - ``kv_tuser[0:17]``
      - 18
      - input
      - clk
      - 0.0 to 400.0
-     - 17.5
-     - 112.3
-     - 160.8
-     - 50.8
-     - 25.7
-     - 12.7
+     - 21.3
+     - 112.7
+     - 161.3
+     - 55.4
+     - 33.6
+     - 22.8
    * - ``kv_tvalid``
      - 1
      - input
      - clk
      - 0.0 to 400.0
-     - 21.1
-     - 111.2
-     - 160.0
-     - 63.9
-     - 35.3
-     - 22.8
+     - 64.1
+     - 138.1
+     - 176.4
+     - 36.8
+     - 22.5
+     - 16.1
    * - ``kwb_data[0:63]``
      - 64
      - output
      - clk
      - 0.0 to 330.0
-     - 62.8
-     - 169.5
-     - 222.3
-     - 130.2
-     - 97.8
-     - 73.0
+     - 62.3
+     - 180.5
+     - 238.3
+     - 121.7
+     - 94.1
+     - 62.0
    * - ``kwb_last``
      - 1
      - output
      - clk
      - 0.0 to 330.0
-     - 85.4
-     - 180.2
-     - 228.5
-     - 155.5
-     - 119.0
-     - 91.6
+     - 71.2
+     - 191.1
+     - 242.2
+     - 160.0
+     - 121.5
+     - 81.5
    * - ``kwb_ready``
      - 1
      - input
      - clk
      - 0.0 to 330.0
-     - 24.4
-     - 134.9
-     - 192.5
-     - 41.1
-     - 21.9
-     - 13.7
+     - 55.9
+     - 151.2
+     - 200.9
+     - 58.4
+     - 42.3
+     - 31.5
    * - ``kwb_valid``
      - 1
      - output
      - clk
      - 0.0 to 330.0
-     - 102.1
-     - 186.9
-     - 231.3
-     - 147.3
-     - 114.7
-     - 90.1
+     - 109.7
+     - 211.3
+     - 250.2
+     - 137.5
+     - 111.0
+     - 76.2
    * - ``out_tdata[0:255]``
      - 256
      - output
      - clk
      - 0.0 to 330.0
-     - 68.0
-     - 172.2
-     - 218.1
-     - 118.3
-     - 91.7
-     - 69.4
+     - 54.4
+     - 150.3
+     - 195.5
+     - 118.0
+     - 85.4
+     - 63.0
    * - ``out_tlast``
      - 1
      - output
      - clk
      - 0.0 to 330.0
-     - 84.9
-     - 183.8
-     - 234.2
-     - 125.4
-     - 97.7
-     - 74.9
+     - 77.8
+     - 183.0
+     - 238.8
+     - 125.9
+     - 98.5
+     - 79.4
    * - ``out_tready``
      - 1
      - input
      - clk
      - 0.0 to 330.0
-     - 18.8
-     - 121.1
-     - 176.3
-     - 58.9
-     - 39.6
+     - 16.1
+     - 120.0
+     - 170.2
+     - 57.0
+     - 38.0
      - 27.0
    * - ``out_tvalid``
      - 1
      - output
      - clk
      - 0.0 to 330.0
-     - 85.1
-     - 180.7
-     - 230.0
-     - 151.1
-     - 117.1
-     - 91.1
+     - 136.4
+     - 213.4
+     - 254.4
+     - 114.3
+     - 93.6
+     - 78.5
    * - ``q_tdata[0:255]``
      - 256
      - input
      - clk
      - 0.0 to 300.0
-     - 63.1
-     - 187.7
-     - 251.4
-     - 83.1
-     - 43.6
-     - 22.4
+     - 116.3
+     - 217.3
+     - 267.5
+     - 53.3
+     - 29.2
+     - 17.7
    * - ``q_tlast``
      - 1
      - input
      - clk
      - 0.0 to 300.0
-     - 57.2
-     - 170.4
-     - 226.7
-     - 108.6
-     - 65.0
-     - 37.3
+     - 107.0
+     - 199.3
+     - 248.2
+     - 93.7
+     - 57.6
+     - 37.7
    * - ``q_tready``
      - 1
      - output
      - clk
      - 0.0 to 300.0
-     - 105.5
-     - 214.8
-     - 270.8
-     - 161.0
-     - 113.0
-     - 79.6
+     - 118.0
+     - 238.8
+     - 290.1
+     - 149.5
+     - 107.8
+     - 66.8
    * - ``q_tvalid``
      - 1
      - input
      - clk
      - 0.0 to 300.0
-     - 102.2
-     - 206.3
-     - 261.7
-     - 85.7
-     - 51.5
-     - 31.7
+     - 107.7
+     - 199.7
+     - 248.6
+     - 93.4
+     - 61.0
+     - 39.7
    * - ``rst_n``
      - 1
      - input
      - none
      - none
-     - 631.0
-     - 664.7
-     - 681.5
+     - 558.1
+     - 620.2
+     - 653.1
      - none
      - none
      - none
@@ -616,23 +630,23 @@ both at SS, and port hold is the same as in function mode
      - input
      - cfg_clk
      - 0.0 to 4000.0
-     - 5827.2
-     - 5877.3
-     - 5907.2
-     - 60.1
-     - 30.6
-     - 13.0
+     - 5829.9
+     - 5881.7
+     - 5908.8
+     - 52.8
+     - 28.0
+     - 14.8
    * - ``scan_in[1:99]``
      - 99
      - input
      - clk
      - 0.0 to 296.3
-     - 77.0
-     - 184.5
-     - 246.7
-     - 86.2
-     - 50.3
-     - 25.0
+     - 85.0
+     - 186.9
+     - 241.4
+     - 52.6
+     - 29.0
+     - 16.5
    * - ``scan_mode``
      - 1
      - input
@@ -649,37 +663,42 @@ both at SS, and port hold is the same as in function mode
      - output
      - cfg_clk
      - 0.0 to 4000.0
-     - 5647.6
-     - 5753.6
-     - 5811.2
-     - 259.5
-     - 175.7
-     - 130.5
+     - 5793.8
+     - 5851.5
+     - 5883.5
+     - 138.3
+     - 91.2
+     - 65.6
    * - ``scan_out[1:99]``
      - 99
      - output
      - clk
      - 0.0 to 296.3
-     - 41.8
-     - 154.3
-     - 214.7
-     - 115.6
-     - 86.1
-     - 61.8
+     - 42.4
+     - 160.2
+     - 221.2
+     - 121.6
+     - 81.3
+     - 58.7
 
 Flat timing
 -----------
 
 ``make flat-timing`` times the top and its eight tiles flat from the views
 and delivered SDCs of both levels, one corner and mode a session, in the
-router. On the release 1.1 build it met setup and hold in both modes at SS
-and FF (24 items). Clock arrivals below are the clock network delay at the
-launch and capture registers. The worst setup paths in function mode are
-port paths, the same as in the port table, and every worst hold path lies
-inside one tile and ends at a scan input. The eight tiles give the same
-hold slack to 0.01 ps.
+router. On the release 1.2 build all 28 items passed: setup and hold in both
+modes at SS and FF, and in each session a clock arrival at every one of the
+88,696 register clock pins. Clock arrivals below are the clock network delay
+at the launch and capture registers. In function mode the two worst setup
+paths at SS lie inside the rotation unit (+11.6 and +15.7 ps), and the next
+two are port paths, the first of them the port table's worst
+(``kv_tdata[502]``, +16.0 ps). At FF the worst setup path is a port path,
+the same as in the port table (``kv_tuser[8]``). Every worst hold path lies
+inside one tile and ends at a scan input. The eight tiles give the same hold
+slack to 0.01 ps. Like the port slacks, the flat slacks of the top are
+estimates, because they rest on the SRAMs' typical view.
 
-.. list-table:: Worst flat paths (release 1.1 build)
+.. list-table:: Worst flat paths (release 1.2 build, estimates)
    :header-rows: 1
 
    * - Mode, corner, check
@@ -688,51 +707,51 @@ hold slack to 0.01 ps.
      - To
      - Launch, capture clock
    * - func SS setup
-     - +14.6 ps
-     - ``kv_tdata[68]``
-     - ``u_fill.port_beat[599]``
-     - port, 423.0 ps
+     - +11.6 ps
+     - ``u_rotate.u_xform.pair_q[1][5]``
+     - ``u_rotate.u_xform.half_q[0][16]``
+     - 485.7, 415.7 ps
    * - func SS hold
      - +20.6 ps
-     - ``u_tile_3/u_weight.w3_mv[7]``
-     - ``u_tile_3/u_weight.w4_lo[1]`` (scan input)
-     - 407.9, 471.3 ps
+     - ``u_tile_1/u_weight.w3_mv[7]``
+     - ``u_tile_1/u_weight.w4_lo[1]`` (scan input)
+     - 408.5, 470.4 ps
    * - func FF setup
-     - +159.2 ps
-     - ``kv_tdata[84]``
-     - ``u_fill.port_beat[84]``
-     - port, 271.2 ps
+     - +161.3 ps
+     - ``kv_tuser[8]``
+     - ``u_fill.port_beat[520]``
+     - port, 259.0 ps
    * - func FF hold
      - +8.1 ps
-     - ``u_tile_7/u_softmax.x2_slope_lo[9]``
-     - ``u_tile_7/u_softmax.x1_frac[2]`` (scan input)
-     - 253.6, 292.9 ps
+     - ``u_tile_3/u_softmax.x2_slope_lo[9]``
+     - ``u_tile_3/u_softmax.x1_frac[2]`` (scan input)
+     - 265.5, 305.8 ps
    * - shift SS setup
-     - +344.0 ps
-     - ``u_regs.u_cfg.cross_we``
-     - ``u_regs.u_clk.status[7]``
+     - +375.2 ps
+     - ``u_regs.u_cfg.addr_q[2]``
+     - ``u_regs.u_clk.scratch[11]``
      - crossing bound, latency not counted
    * - shift SS hold
      - +20.6 ps
-     - ``u_tile_3/u_weight.w3_mv[7]``
-     - ``u_tile_3/u_weight.w4_lo[1]`` (scan input)
-     - 407.9, 471.3 ps
+     - ``u_tile_1/u_weight.w3_mv[7]``
+     - ``u_tile_1/u_weight.w4_lo[1]`` (scan input)
+     - 408.5, 470.4 ps
    * - shift FF setup
-     - +510.7 ps
-     - ``u_regs.u_cfg.cross_we``
-     - ``u_regs.u_clk.cross_rdata[15]``
+     - +550.1 ps
+     - ``u_regs.u_cfg.addr_q[2]``
+     - ``u_regs.u_clk.cross_rdata[7]``
      - crossing bound, latency not counted
    * - shift FF hold
      - +8.1 ps
-     - ``u_tile_7/u_softmax.x2_slope_lo[9]``
-     - ``u_tile_7/u_softmax.x1_frac[2]`` (scan input)
-     - 253.6, 292.9 ps
+     - ``u_tile_3/u_softmax.x2_slope_lo[9]``
+     - ``u_tile_3/u_softmax.x1_frac[2]`` (scan input)
+     - 265.5, 305.8 ps
 
 The check also reports the paths from the top's broadcast and stall stages
 (``u_bcast``) into the tiles' capture registers, over all eight tiles. They
 meet with no exception:
 
-.. list-table:: Stall and broadcast paths, worst slack in ps (release 1.1 build)
+.. list-table:: Stall and broadcast paths, worst slack in ps (release 1.2 build, estimates)
    :header-rows: 1
 
    * - Mode, corner
@@ -741,33 +760,36 @@ meet with no exception:
      - Stall hold
      - Broadcast hold
    * - func SS
-     - 272.4
-     - 117.2
-     - 122.5
-     - 136.4
+     - 252.7
+     - 74.3
+     - 131.3
+     - 130.9
    * - func FF
-     - 503.3
-     - 429.9
-     - 38.7
-     - 51.4
+     - 498.9
+     - 393.7
+     - 51.6
+     - 54.2
    * - shift SS
-     - 9,531.7
-     - 9,376.5
-     - 122.5
-     - 136.4
+     - 9,512.0
+     - 9,333.6
+     - 131.3
+     - 130.9
    * - shift FF
-     - 9,762.6
-     - 9,689.2
-     - 38.7
-     - 51.4
+     - 9,758.2
+     - 9,653.0
+     - 51.6
+     - 54.2
 
-The worst broadcast setup is ``u_bcast.g_column[0].v[29]`` into tile 0 at
-SS, and the worst stall hold ``u_bcast.g_column[1].stall_pins[1]`` into
-tile 5 at FF. The flow's own timing of the top after its ECO, on its
-extracted wires, read +14.6 ps of setup at SS and +10.5 ps of hold at FF in
-function mode (``eco.rpt``). The sign-off record of the build's top read
-+15.5 ps of setup at SS (``kv_tdata[73]``) and +10.3 ps of hold at FF, both
-in function mode.
+The worst broadcast setup is ``u_bcast.g_column[3].vvalid`` into tile 7 at
+SS, and the worst stall hold ``u_bcast.g_column[1].stall_pins[0]`` into
+tile 1 at FF. The flow's own timing of the top after its ECO, on its
+extracted wires, read +11.6 ps of setup at SS and +10.0 ps of hold at FF in
+function mode (``eco.rpt``). The top's sign-off run on this build read
++18.0 ps of setup at SS, on a port path (``kv_tdata[193]``), and +9.9 ps of
+hold at FF, into a scan input of the rotation unit
+(``u_rotate.u_input.in_data[222]``), both in function mode. The flow's and
+the sign-off run's slacks are estimates for the same reason as the flat
+ones.
 
 Stall injection
 ---------------
@@ -775,11 +797,11 @@ Stall injection
 The ``stall_injection`` test replays the workload case with random gaps at
 the KV source and random refusals at both output sinks, checks every beat
 bit for bit and counts the tokens fed (Colmar-ATTN verification plan, Stall
-injection). On the release 1.1 build we ran it with ``THREADS=4`` and seeds
+injection). On the release 1.2 build we ran it with ``THREADS=4`` and seeds
 1, 2 and 3, on the RTL (``make stall-injection``) and on the routed netlists
 of both levels from ``build/*/views/`` (``make stall-injection-netlist``):
 
-.. list-table:: Stall injection (release 1.1 build)
+.. list-table:: Stall injection (release 1.2 build)
    :header-rows: 1
 
    * - Run
@@ -791,7 +813,7 @@ of both levels from ``build/*/views/`` (``make stall-injection-netlist``):
      - 256 of 256, 36 of 36
      - 768, 768
      - 8.000
-     - 2 s
+     - 1 s
    * - RTL, seed 2
      - 256 of 256, 36 of 36
      - 768, 768
@@ -806,21 +828,21 @@ of both levels from ``build/*/views/`` (``make stall-injection-netlist``):
      - 256 of 256, 36 of 36
      - 768, 768
      - 8.000
-     - 4 s
+     - 7 s
    * - netlists, seed 2
      - 256 of 256, 36 of 36
      - 768, 768
      - 8.000
-     - 5 s
+     - 6 s
    * - netlists, seed 3
      - 256 of 256, 36 of 36
      - 768, 768
      - 8.000
-     - 4 s
+     - 6 s
 
 For each seed the RTL and the netlists gave the same counts:
 
-.. list-table:: Stalls of each seed, cycles (release 1.1 build)
+.. list-table:: Stalls of each seed, cycles (release 1.2 build)
    :header-rows: 1
 
    * - Seed
@@ -853,8 +875,57 @@ For each seed the RTL and the netlists gave the same counts:
      - 8,696
 
 ``make bench-32`` ran the workload at 32 lanes on the RTL of the release
-1.1 build with ``THREADS=4``. It passed in 1 s and took 4,563 cycles, at
+1.2 build with ``THREADS=4``. It passed in 1 s and took 4,563 cycles, at
 4.000 cycles a token.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 changes the hand-off constraints and, through them, the top's
+layout. RTL, ports, budgets, clocks, the outline and the tile's layout are
+those of release 1.1.
+
+* Every delivered SDC sets its clocks propagated after its last clock.
+  Release 1.1's delivered SDCs set none, so a flow that read them as
+  delivered timed the block with ideal clocks, and its port slacks at the
+  top lay 63.9 to 87.0 ps from the signed-off ones.
+* The top's SDCs derate the SRAM macros' setup and hold checks by 1.10
+  (late for setup, early for hold), so each asks 55 ps where the macro
+  view gives 50 ps. Release 1.1 derated their delay arcs only.
+* The top was laid out again from its floorplan, since its SDCs feed every
+  stage. The clock trims of the broadcast stages and the port registers
+  now choose their buffers among the sizes that keep their group within
+  80 ps of slew at SS. In the first build with the new constraints
+  the stage trim's weakest buffer drove six leaves of broadcast stages at
+  74 to 80 ps at TT, over the 60 ps clock-pin limit.
+
+.. list-table:: Figures of the top that changed
+   :header-rows: 1
+
+   * - Figure
+     - release 1.1 build
+     - release 1.2 build
+   * - sign-off setup at SS / hold at FF (estimate)
+     - +15.5 / +10.3 ps
+     - +18.0 / +9.9 ps
+   * - flat setup at SS / hold at FF (estimate)
+     - +14.6 / +8.1 ps
+     - +11.6 / +8.1 ps
+   * - worst SRAM input, setup at SS / hold at FF, derated checks (estimate)
+     - +42.5 / +22.5 ps (release 1.1's layout timed with the new SDC)
+     - +19.9 / +24.5 ps
+   * - SRAM leads (estimate) / stage offsets
+     - 40.2 to 51.9 / 18.8 ps
+     - 42.5 to 52.9 / 16.7 ps
+   * - port skew at SS / clock-pin slew at TT, sign-off
+     - pass, figures not recorded
+     - 18.3 / 43.8 ps
+   * - cells, fillers, decaps and taps aside / SLVT share
+     - 74,467 / 21.2%
+     - 74,124 / 19.0%
+   * - power with the tiles, TT / drop VDD, VSS (estimate)
+     - 297.9 mW / 1.83%, 1.74%
+     - 298.3 mW / 1.83%, 1.74%
 
 Changes from release 1.0
 ------------------------
@@ -878,9 +949,9 @@ in its RTL and in two steps of its flow:
   crossings.
 
 Sign-off's port skew at SS was 25.8 ps in release 1.0 (limit 37.0 ps).
-It was not measured on the release 1.1 build, whose sign-off record ran
-without the clock checks, so the table below keeps the release 1.0 figure
-alone. The other figures that changed come from the sign-off power runs,
+The release run of the release 1.1 build passed its clock checks, but no
+record of that build keeps the figure, so the table below keeps the
+release 1.0 figure alone. The other figures that changed come from the sign-off power runs,
 the views and reports of each build and from ``make clock-tree``, ``make
 flat-timing`` and ``make slvt-share`` on them:
 
@@ -892,7 +963,7 @@ flat-timing`` and ``make slvt-share`` on them:
      - release 1.1 build
    * - port skew at SS, sign-off (limit 37.0 ps)
      - 25.8 ps (12c53c6 build)
-     - not measured
+     - pass, figure not recorded
    * - power at the workload, TT, with the eight tiles
      - 355.4 mW
      - 297.9 mW
@@ -947,18 +1018,21 @@ a corner, the netlist, SPEF, ``colmar_attn_l32.func.sdc`` and
 Its ports, beat layouts, registers, clocks, resets, modes, scan ports (100
 chains) and pin sides are those of release 1.x, and ``LANES`` reads 32. The
 die is 528.61 x 330.48 um and the tile 114.10 x 102.06 um. The bump array
-keeps its 50 um pitch, 11 by 7 bumps centred on the die. In its first pass
-the top drew 304.2 mW at TT on the workload, with a drop of 1.49% (VDD) and
-1.48% (VSS), and the insertion at the latest ``clk`` sink is 540.9 ps. The
-derivative is not signed off yet (README, 32-lane derivative), so its
-views serve floorplanning and trial integration only.
+keeps its 50 um pitch, 11 by 7 bumps centred on the die. Its constraints
+are those of release 1.2, and its delivered SDCs set their clocks
+propagated. In the build of commit 8c87aa6 the top's drop is 1.49% on
+both rails (an estimate), and the insertion at the latest ``clk`` sink is
+511.4 ps. Its sign-off power check passed, but the run ended out of memory
+before it wrote the total. In the first pass the top drew 304.2 mW at TT on
+the workload. The derivative is not signed off
+(README, 32-lane derivative), so its views serve floorplanning and trial
+integration only.
 
 Status
 ------
 
-The tile gave SIGNOFF PASS with the release bars on the ee88c78 build, and
-release 1.1 keeps its layout. The sign-off record of the release 1.1
-build's top passed its design, bench, size, placement, routing, power,
-slack, constraint and exception checks, and its power run the power and IR
-checks. The README's status section gives the release verdicts and lists
-what stays open.
+Both levels of the release 1.2 build gave SIGNOFF PASS in the run that
+wrote the sign-off record, ``attn_tile`` with 27 checks and ``colmar_attn``
+with 29. With the release bars the tile gave SIGNOFF PASS (28 checks)
+and the top SIGNOFF PASS (30 checks, record 23 of 23). The README's status section lists what stays
+open.

@@ -404,3 +404,36 @@ does not give. Each row names its record.
      - 0
      - 55,399 / 84,731 (placed)
      - derivative_first_pass.rst
+   * - handoff-first
+     - 63af9bb, 16 lanes; 463a008, 32 lanes
+     - both tops from synthesis with the derated SRAM checks; tiles unchanged
+     - 16 lanes: whole sign-off (top FAIL on clock-pin slew at TT, 145 pins at up to 74.5 ps); 32 lanes: ECO at -1.3 ps, closing stage to +8.2 ps
+     - +12.6 (sign-off, top); +8.2 (flow, 32-lane top)
+     - 0
+     - +8.3 (sign-off, top)
+     - -
+     - 0
+     - 73,803 (placed, top)
+     - handoff_constraints.rst
+   * - release-1.2
+     - 05ecec5, 16 lanes
+     - both levels from synthesis in an empty folder, slew-bounded clock trims
+     - whole sign-off with the record (tile PASS, 27 checks; top PASS, 29 checks); release bars: tile PASS (28 checks), top PASS (30 checks, record 23 of 23)
+     - +18.0 (sign-off, top)
+     - 0
+     - +9.9 (sign-off, top)
+     - -
+     - 0
+     - 74,124 (placed, top)
+     - handoff_constraints.rst
+   * - l32-pass4
+     - 8c87aa6, 32 lanes
+     - top from synthesis with the release 1.2 constraints and trims; tile unchanged
+     - whole sign-off (tile PASS, 27 checks; top: 26 checks passed, then out of memory before DRC); own checks (three SRAM leads short, flat setup -1.1 ps)
+     - +53.6 tile (sign-off), +4.2 top (flow)
+     - 0
+     - +7.5 tile (sign-off), +10.1 top (flow)
+     - -
+     - 0
+     - 55,399 / 81,933 (placed)
+     - handoff_constraints.rst
